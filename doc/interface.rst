@@ -1,0 +1,405 @@
+Interface
+=========
+
+The receive descriptor prefetch cache (RDC) hands each packet descriptor
+request the next receive descriptor of its queue. This page gives what you
+see at the ports and registers of ``rdc_top`` and at the boundary of the
+hardened slice ``rdc_slice``. It is written so that you can verify the block
+from it alone.
+
+Conventions
+-----------
+
+Every interface except APB is valid/ready. A transfer happens on a rising
+edge of ``clk`` at which both valid and ready are high. Once valid is high it
+stays high, with its data unchanged, until the transfer. Ready may rise and
+fall at any time. Bit 0 is the least significant bit of every field.
+
+Queue ``q`` (12 bits) belongs to slice ``q % SLICES`` as local queue
+``q / SLICES``. ``SLICES`` is the parameter of ``rdc_top`` (5 to 8, default
+8), and the block serves queues ``0`` to ``512 * SLICES - 1``. A request or
+doorbell for a queue outside that range is accepted and dropped, and a
+request gets no response.
+
+Ring indices are 16-bit counters that wrap at 65,536. The driver keeps at
+most ``RING_SIZE - 1`` descriptors posted and not yet handed out, so the
+number posted is always ``(producer - consumer) mod 65536``. Every ring has
+the size that ``RING_LOG2`` gives.
+
+Ports of rdc_top
+----------------
+
+=================  =====  ======  ========================================
+Port               Dir    Width   Description
+=================  =====  ======  ========================================
+``clk``            in     1       Core clock, 1.05 GHz in functional mode
+``rst_n``          in     1       Core reset, active low
+``db_valid``       in     1       Doorbell valid
+``db_ready``       out    1       Doorbell ready
+``db_data``        in     48      Doorbell, see below
+``fr_valid``       out    1       Fetch request valid
+``fr_ready``       in     1       Fetch request ready
+``fr_data``        out    96      Fetch request, see below
+``cpl_valid``      in     1       Completion beat valid
+``cpl_ready``      out    1       Completion beat ready
+``cpl_tag``        in     8       Tag of the read that the beat belongs to
+``cpl_data``       in     256     Beat data, two descriptors
+``pr0_valid``      in     1       Packet request valid, Ethernet port 0
+``pr0_ready``      out    1       Packet request ready, port 0
+``pr0_data``       in     64      Packet request, see below
+``pr1_*``          ..     ..      The same for Ethernet port 1
+``rsp0_valid``     out    1       Response valid, port 0
+``rsp0_ready``     in     1       Response ready, port 0
+``rsp0_data``      out    192     Response, see below
+``rsp1_*``         ..     ..      The same for Ethernet port 1
+``apb_pclk``       in     1       APB clock, 100 MHz, asynchronous to ``clk``
+``apb_presetn``    in     1       APB reset, active low
+``apb_psel``       in     1       APB select
+``apb_penable``    in     1       APB enable
+``apb_pwrite``     in     1       APB write
+``apb_paddr``      in     12      APB byte address
+``apb_pwdata``     in     32      APB write data
+``apb_prdata``     out    32      APB read data
+``apb_pready``     out    1       APB ready
+``apb_pslverr``    out    1       APB error
+``scan_en``        in     1       Scan shift enable, 0 in functional mode
+``scan_in``        in     41      Scan chain inputs
+``scan_out``       out    41      Scan chain outputs
+=================  =====  ======  ========================================
+
+With ``SLICES`` other than 8 the scan ports are ``4 * SLICES + 9`` wide.
+Scan chains ``4s`` to ``4s+3`` run through slice ``s``, chains
+``4 * SLICES`` to ``4 * SLICES + 7`` through the top's ``core_clk``
+registers, and the last chain through the ``apb_clk`` registers. In the RTL
+the scan outputs are tied low. The chains are stitched after placement.
+
+Field layouts
+-------------
+
+Doorbell (``db_data``)
+
+=========  ==========================================================
+Bits       Field
+=========  ==========================================================
+11:0       Queue
+15:12      Reserved, ignored
+31:16      Producer index: one past the last descriptor posted
+47:32      Reserved, ignored
+=========  ==========================================================
+
+A doorbell that moves the producer index backwards or by more than
+``RING_SIZE - 1`` past the consumer index breaks the driver's rule above,
+and the outcome is undefined.
+
+Packet request (``pr0_data``, ``pr1_data``)
+
+=========  ==========================================================
+Bits       Field
+=========  ==========================================================
+11:0       Queue
+15:12      Reserved, ignored
+47:16      Request ID, returned in the response
+63:48      Reserved, ignored
+=========  ==========================================================
+
+Response (``rsp0_data``, ``rsp1_data``)
+
+=========  ==========================================================
+Bits       Field
+=========  ==========================================================
+127:0      Descriptor, as read from host memory. Zero with NO_DESC
+159:128    Request ID
+171:160    Queue
+173:172    Status, see below
+175:174    Zero
+191:176    Ring index of the descriptor. Zero with NO_DESC
+=========  ==========================================================
+
+A request that arrives on port ``p`` is answered on ``rsp<p>``.
+
+========  =============  ===================================================
+Status    Name           Meaning
+========  =============  ===================================================
+0         DESC           The descriptor is valid
+1         NO_DESC_FULL   The ring had no cached descriptor and the parking
+                         table was full
+2         NO_DESC_TIME   The request waited parked past ``PARK_TIMEOUT``
+3         NO_DESC_OFF    The block was disabled when the request was
+                         looked up
+========  =============  ===================================================
+
+Fetch request (``fr_data``)
+
+=========  ==========================================================
+Bits       Field
+=========  ==========================================================
+63:0       Byte address of the first descriptor
+71:64      Tag
+74:72      Descriptor count: 1, 2 or 4
+95:75      Zero
+=========  ==========================================================
+
+The address of descriptor ``i`` of queue ``q`` is
+``RING_BASE + 16 * (q * RING_SIZE + (i mod RING_SIZE))``. Descriptors are
+128 bits, and a read never crosses the end of a ring.
+
+Completion beat (``cpl_tag``, ``cpl_data``)
+
+A read of one or two descriptors returns one beat, and a read of four
+returns two beats, in order, under the read's tag. The first descriptor of a
+beat is in ``cpl_data[127:0]`` and the second in ``cpl_data[255:128]``. A
+read of one descriptor carries it in ``cpl_data[127:0]``, and the upper half
+is ignored. Beats of different tags may interleave, and reads may complete in
+any order.
+
+Operation
+---------
+
+Lookups
+~~~~~~~
+
+Each packet request is a lookup of its queue. When the queue holds a cached
+descriptor and has no parked requests, the response carries the next
+descriptor in ring order, at index ``consumer``, and the consumer index
+advances by one. Otherwise the request is parked until a refill lands, and is
+then answered in arrival order. The parking table of a slice has 128 entries.
+A request that would park when all 128 are in use is answered
+NO_DESC_FULL at once. A parked request that has waited more than the parking
+time-out is answered NO_DESC_TIME.
+
+Requests of one queue receive descriptors in the order in which they were
+accepted, and every ring index goes out at most once until the ring wraps.
+Of two requests of one queue accepted at the same edge, the one on ``pr0``
+comes first. A request answered with NO_DESC consumes no index.
+
+Refills
+~~~~~~~
+
+The block fetches descriptors that the driver has posted, ahead of their
+use. A queue has at most one read outstanding. A read is requested on any
+event of a queue (a lookup, a doorbell, a landing or a retry) when the block
+is enabled, no read of the queue is outstanding, at least one descriptor is
+posted and not cached, and either the cached count is at most the threshold
+or the queue has parked requests. Let ``f = consumer + cached``, the index
+of the next descriptor to fetch, and ``n`` the number posted beyond it. The
+read is
+
+- one descriptor at ``f``, when ``f`` is odd or ``n`` is 1;
+- four descriptors at ``f``, when the queue holds no cached descriptor,
+  ``f`` is a multiple of four and ``n`` is at least 4;
+- else two descriptors at ``f``.
+
+The threshold is ``THRESH_FAST`` when the queue's last two lookups were at
+most ``RATE_GAP`` cycles apart, and ``THRESH_SLOW`` otherwise. Both are at
+most 2.
+
+A read that cannot be issued at once, for want of a reorder-buffer slot, a
+tag or a free cache line, is remembered for its queue and issued later from
+the queue's state at that time. A read lands once all its beats have
+arrived. A queue's reads land in issue order, and the descriptors of a
+landing are cached before any later lookup of the queue is answered.
+
+Each slice caches up to four descriptors of each of up to 256 queues. When a
+read needs a line and none is free, a line whose queue has no read
+outstanding and no parked request is taken, and that queue's cached
+descriptors are dropped. Its next lookup then fetches them again from its
+consumer index.
+
+Doorbells
+~~~~~~~~~
+
+A doorbell sets the producer index of its queue. Doorbells are stored while
+the block is enabled or disabled, except between a core reset and the next
+write of ``ENABLE`` = 1, when they are accepted and discarded. After a core
+reset, software restarts every ring at index 0, sets ``ENABLE``, waits until
+``STATUS.ENABLED`` reads 1 and then rings the doorbells again.
+
+Completions
+~~~~~~~~~~~
+
+A beat on a tag that is outstanding goes to the read that the tag names. A
+tag is freed on the last beat of its read and may be issued again in the next
+cycle. A beat on a tag that is not outstanding is dropped and counted in
+``STAT_BAD_TAG``. ``cpl_ready`` is high whenever the block is out of reset
+and its queue-state tables are cleared.
+
+Where requests meet
+-------------------
+
+=====================================  ======================================
+Case                                   Outcome
+=====================================  ======================================
+Both ports on one queue in one cycle   ``pr0`` first, then ``pr1``
+Both ports on one slice in one cycle   Both are accepted. The order between
+                                       the two queues is free
+Lookup and landing on one queue        The landing's descriptors serve the
+                                       lookup if the lookup is not answered
+                                       yet. Order of service is by
+                                       acceptance, as above
+Lookup and doorbell on one queue       Order free. A doorbell never makes a
+                                       descriptor available before its read
+                                       lands
+Lookup of a queue whose line was       The queue holds no cached
+taken                                  descriptor, and the lookup parks and
+                                       starts a read at its consumer index
+Retry and new request, one queue       Parked requests are served first
+Retry and new request, other queues    Retries are served ahead of new
+                                       lookups of the same slice
+Two slices' reads, one cycle           Round robin, one read per cycle
+Two slices' responses, one port        Round robin. Order between slices is
+                                       free. Responses of one queue on one
+                                       port leave in acceptance order
+Cache bank: lookup and landing         The lookup goes first. A landing that
+                                       has waited eight cycles takes the
+                                       bank, and lookups stall one cycle.
+                                       Only the latency shows this
+Reorder buffer: beat and release       The beat goes first. ``cpl_ready``
+                                       never falls for this reason
+Tag reuse                              A tag can be issued again in the
+                                       cycle after its last beat
+Beat on a freed tag                    Dropped and counted
+APB access during APB reset            ``apb_pready`` is low. A transfer
+                                       that is pending when the reset ends
+                                       completes normally
+APB access during core reset           Served. Configuration written then
+                                       reaches the core after its reset,
+                                       with ``ENABLE`` at 0
+=====================================  ======================================
+
+Registers
+---------
+
+Registers are 32 bits wide at word addresses, in the ``apb_clk`` domain.
+Reads of unused bits return 0. A read or write of an address that is not
+listed, or a write of an out-of-range value, is answered with
+``apb_pslverr`` and changes nothing. Every transfer takes one wait state
+(``apb_pready`` rises in the second cycle of the access phase).
+
+=======  ==================  ====  =======  ================================
+Offset   Name                Type  Reset    Fields
+=======  ==================  ====  =======  ================================
+0x000    ``CTRL``            RW    0        [0] ``ENABLE``
+0x004    ``STATUS``          RO/   0        [0] ``CORE_RESET`` (sticky, write
+                             W1C            1 to clear), [1] ``ENABLED``, [2]
+                                            ``CORE_READY``, [3] ``BUSY``
+0x008    ``RING_BASE_LO``    RW    0        [31:4] base address bits 31:4,
+                                            [3:0] read 0
+0x00C    ``RING_BASE_HI``    RW    0        base address bits 63:32
+0x010    ``RING_LOG2``       RW    8        [4:0] log2 of ring size, 2 to 16
+0x014    ``PREDICT``         RW    see      [1:0] ``THRESH_SLOW`` (reset 1),
+                                   fields   [9:8] ``THRESH_FAST`` (reset 2),
+                                            [23:16] ``RATE_GAP`` (reset 16)
+0x018    ``PARK_TIMEOUT``    RW    64       [7:0] time-out in units of 256
+                                            core cycles, 0 for none
+0x020    ``STAT_DESC``       RO    0        Responses with a descriptor
+0x024    ``STAT_NO_DESC``    RO    0        Responses with NO_DESC
+0x028    ``STAT_FETCH``      RO    0        Fetch requests sent
+0x02C    ``STAT_BEAT``       RO    0        Completion beats accepted
+0x030    ``STAT_BAD_TAG``    RO    0        Beats dropped on a tag that is
+                                            not outstanding
+0x034    ``STAT_TIMEOUT``    RO    0        Responses with NO_DESC_TIME
+0x038    ``TAGS_OUT``        RO    0        [8:0] tags outstanding
+=======  ==================  ====  =======  ================================
+
+``ENABLED`` is the enable that the core has acknowledged. ``CORE_READY`` is
+1 when the core is out of reset and has cleared its tables. ``BUSY`` is 1
+while a configuration transfer to the core is under way. The thresholds
+accept 0 to 2, and ``RING_LOG2`` 2 to 16.
+
+Statistics are 32-bit counters in the core that wrap. They are copied to the
+APB side continuously, and a read returns a copy at most 2 us old. A core
+reset clears them.
+
+Configuration reaches the core by a handshake that carries every
+configuration register at once. A write starts a transfer when none is under
+way, and otherwise the registers' latest values follow when it ends. A
+change takes effect in the core within 1 us of the write. Configuration
+must not change while the block is enabled, except ``ENABLE`` itself and
+the fields of ``PREDICT`` and ``PARK_TIMEOUT``.
+
+Resets
+------
+
+=====================  ====================================================
+Reset                  Minimum length and effect
+=====================  ====================================================
+``rst_n``              Low for at least 16 ``clk`` cycles with ``clk``
+                       running. Every ``core_clk`` register returns to its
+                       reset value, every ring index to 0 and every tag to
+                       free. After ``rst_n`` rises, the slices clear their
+                       queue-state tables in 160 cycles or fewer. Until that
+                       ends, ``db_ready``, ``cpl_ready``, ``pr0_ready`` and
+                       ``pr1_ready`` are low and ``fr_valid``, ``rsp0_valid``
+                       and ``rsp1_valid`` are low. The APB side sees the core
+                       reset, sets ``STATUS.CORE_RESET``, clears ``ENABLE``
+                       and drops any configuration transfer that was under
+                       way. The core then stays disabled until software
+                       writes ``ENABLE`` = 1 again
+``apb_presetn``        Low for at least 4 ``apb_pclk`` cycles with both
+                       clocks running. The APB registers return to their
+                       reset values, ``ENABLE`` = 0 among them, and a
+                       configuration transfer carries them to the core. Ring
+                       positions, cached descriptors and reads in flight
+                       are kept
+Both together          As ``rst_n``, with the APB registers at reset values
+=====================  ====================================================
+
+``rst_n`` must be asserted only while the DMA engine holds no read of this
+block, or together with the reset of the DMA engine's read channel.
+
+Slice boundary
+--------------
+
+``rdc_slice`` is a hardened partition. Its ports are registered inside the
+slice with at most a buffer between pin and register. Every interface from
+the top to the slice and back, except completions, uses valid with credit
+return in place of ready. The receiver has a four-entry buffer, the sender
+starts with four credits, spends one for each transfer, and gets one back for
+each ``*_credit`` pulse, so both sides can register every signal. Completion
+beats need no credits, because the slice writes every beat into its reorder
+buffer in the cycle after it arrives.
+
+=====================  ====  =====  ========================================
+Port                   Dir   Width  Description
+=====================  ====  =====  ========================================
+``clk``                in    1      Core clock
+``rst_n``              in    1      Reset, active low, synchronous to
+                                    ``clk``
+``scan_en``            in    1      Scan shift enable
+``scan_in``            in    4      Scan chain inputs
+``scan_out``           out   4      Scan chain outputs
+``cfg_enable``         in    1      ``ENABLE`` as the core holds it
+``cfg_thresh_slow``    in    2      ``THRESH_SLOW``
+``cfg_thresh_fast``    in    2      ``THRESH_FAST``
+``cfg_rate_gap``       in    8      ``RATE_GAP``
+``cfg_park_timeout``   in    8      ``PARK_TIMEOUT``
+``init_done``          out   1      The queue-state clear has ended
+``req_valid``          in    1      Lookup valid
+``req_data``           in    42     [8:0] local queue, [40:9] request ID,
+                                    [41] Ethernet port
+``req_credit``         out   1      Lookup credit return
+``db_valid``           in    1      Doorbell valid
+``db_data``            in    25     [8:0] local queue, [24:9] producer
+                                    index
+``db_credit``          out   1      Doorbell credit return
+``fr_valid``           out   1      Read request valid
+``fr_data``            out   33     [8:0] local queue, [24:9] first
+                                    index, [29:25] reorder-buffer slot,
+                                    [32:30] descriptor count
+``fr_credit``          in    1      Read request credit return
+``cpl_valid``          in    1      Beat valid
+``cpl_slot``           in    5      Reorder-buffer slot
+``cpl_beat``           in    1      Beat number within the read
+``cpl_data``           in    256    Beat data
+``rsp0_valid``         out   1      Response valid, Ethernet port 0
+``rsp0_data``          out   187    [127:0] descriptor, [159:128] request
+                                    ID, [168:160] local queue, [170:169]
+                                    status, [186:171] ring index
+``rsp0_credit``        in    1      Response credit return, port 0
+``rsp1_*``             ..    ..     The same for Ethernet port 1
+=====================  ====  =====  ========================================
+
+The slice sends a read request only when it holds a free reorder-buffer
+slot, and the top gives it a tag from its pool. The top's tag table records
+the slice, the slot, the number of beats and the beats received, and sends
+each beat to its slice with the slot and beat number.

@@ -1,0 +1,3 @@
+# Tool names and their own options
+
+THREADS ?= 8
