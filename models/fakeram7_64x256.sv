@@ -1,0 +1,26 @@
+// 64x256 SRAM model
+
+module fakeram7_64x256 (
+  input  logic         clk,
+  output logic [255:0] rd_out,
+  input  logic         we_in,
+  input  logic         ce_in,
+  input  logic [5:0]   addr_in,
+  input  logic [255:0] wd_in
+);
+
+  logic [255:0] memory [64];
+
+  // write replaces the word, read holds until the next access
+  always_ff @(posedge clk) begin
+    if (ce_in) begin
+      if (we_in) begin
+        memory[addr_in] <= wd_in;
+        rd_out <= 'x;
+      end else begin
+        rd_out <= memory[addr_in];
+      end
+    end
+  end
+
+endmodule
