@@ -179,8 +179,10 @@ The block fetches descriptors that the driver has posted, ahead of their
 use. A queue has at most one read outstanding. A read is requested on any
 event of a queue (a lookup, a doorbell, a landing or a retry) when the block
 is enabled, no read of the queue is outstanding, at least one descriptor is
-posted and not cached, and either the cached count is at most the threshold
-or the queue has parked requests. Let ``f = consumer + cached``, the index
+posted and not cached, the cached count is at most 2, and either the cached
+count is at most the threshold or the queue has parked requests. The limit of
+2 keeps every read inside the line's free slots, also for a queue with parked
+requests. Let ``f = consumer + cached``, the index
 of the next descriptor to fetch, and ``n`` the number posted beyond it. The
 read is
 
