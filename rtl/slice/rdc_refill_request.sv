@@ -1,0 +1,160 @@
+// Refill requests
+
+module rdc_refill_request
+  import rdc_slice_pkg::*;
+(
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         enable,
+  input  logic [1:0]   thresh_slow,
+  input  logic [1:0]   thresh_fast,
+
+  // write stage of every event
+  input  logic         write_valid,
+  input  logic [8:0]   write_queue,
+  input  queue_state_t write_state,
+
+  // issue source
+  input  logic         slot_available,
+  input  logic         line_available,
+  output logic         issue_valid,
+  output logic [8:0]   issue_queue,
+  input  logic         issue_start,
+
+  // refill issue from the update stage
+  input  logic         issue_fire,
+  input  logic [8:0]   issue_fire_queue,
+  input  logic [7:0]   issue_line,
+  input  logic [15:0]  issue_first,
+  input  logic [2:0]   issue_count,
+
+  // reorder buffer
+  output logic         allocate,
+  output logic [8:0]   allocate_queue,
+  output logic [7:0]   allocate_line,
+  output logic [1:0]   allocate_position,
+  output logic [2:0]   allocate_count,
+  input  logic [4:0]   free_slot,
+
+  // read request port
+  output logic         fr_valid,
+  output logic [32:0]  fr_data,
+  input  logic         fr_credit
+);
+
+  logic [511:0] wanted;
+  logic         write_wanted;
+  logic [15:0]  write_first;
+  logic [2:0]   write_count;
+  logic [8:0]   pointer;
+  logic         found_after;
+  logic [8:0]   first_after;
+  logic         found_any;
+  logic [8:0]   first_any;
+  logic         candidate_valid;
+  logic [1:0]   wait_cycles;
+  logic         can_send;
+  logic [15:0]  allocate_first;
+
+  // recompute the queue's wanted bit after each event
+  rdc_refill_size size (
+    .state       (write_state),
+    .enable      (enable),
+    .thresh_slow (thresh_slow),
+    .thresh_fast (thresh_fast),
+    .wanted      (write_wanted),
+    .first       (write_first),
+    .count       (write_count)
+  );
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      wanted <= '0;
+    end else if (write_valid) begin
+      wanted[write_queue] <= write_wanted;
+    end
+  end
+
+  // take wanted queues in round robin
+  always_comb begin
+    found_after = 1'b0;
+    first_after = 9'd0;
+    found_any = 1'b0;
+    first_any = 9'd0;
+    for (int q = 511; q >= 0; q--) begin
+      if (wanted[q]) begin
+        found_any = 1'b1;
+        first_any = 9'(q);
+        if (9'(q) >= pointer) begin
+          found_after = 1'b1;
+          first_after = 9'(q);
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      candidate_valid <= 1'b0;
+      issue_queue <= 9'd0;
+    end else begin
+      candidate_valid <= found_any;
+      issue_queue <= found_after ? first_after : first_any;
+    end
+  end
+
+  // Space refill issues four cycles apart, so that the slot, credit, line candidate and wanted bits that the next
+  // issue checks include the previous one.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      wait_cycles <= 2'd0;
+      pointer <= 9'd0;
+    end else if (issue_start) begin
+      wait_cycles <= 2'd3;
+      pointer <= issue_queue + 9'd1;
+    end else if (wait_cycles != 2'd0) begin
+      wait_cycles <= wait_cycles - 2'd1;
+    end
+  end
+
+  assign issue_valid = candidate_valid & enable & slot_available & can_send & line_available & (wait_cycles == 2'd0);
+
+  // hand the issued read to the reorder buffer
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      allocate <= 1'b0;
+      allocate_queue <= 9'd0;
+      allocate_line <= 8'd0;
+      allocate_first <= 16'd0;
+      allocate_count <= 3'd0;
+    end else begin
+      allocate <= issue_fire;
+      allocate_queue <= issue_fire_queue;
+      allocate_line <= issue_line;
+      allocate_first <= issue_first;
+      allocate_count <= issue_count;
+    end
+  end
+
+  assign allocate_position = allocate_first[1:0];
+
+  // load the read request register
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fr_valid <= 1'b0;
+      fr_data <= 33'd0;
+    end else begin
+      fr_valid <= allocate;
+      fr_data <= {allocate_count, free_slot, allocate_first, allocate_queue};
+    end
+  end
+
+  rdc_credit_counter credits (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .send      (allocate),
+    .credit_in (fr_credit),
+    .can_send  (can_send)
+  );
+
+endmodule
