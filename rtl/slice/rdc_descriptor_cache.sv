@@ -11,7 +11,8 @@ module rdc_descriptor_cache (
   input  logic [7:0]     fill_line,
   input  logic [4*128-1:0] fill_data,
   output logic [3:0]     fill_grant,
-  output logic           release_urgent
+  output logic           release_urgent,
+  input  logic           scan_en
 );
 
   logic [3:0]   lookup_hit;
@@ -65,7 +66,7 @@ module rdc_descriptor_cache (
   rdc_clock_gate data_gate (
     .clk         (clk),
     .enable      (lookup_pending | ~rst_n),
-    .test_enable (1'b0),
+    .test_enable (scan_en),
     .gated_clk   (data_clock)
   );
 

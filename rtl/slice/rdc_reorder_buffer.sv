@@ -22,7 +22,8 @@ module rdc_reorder_buffer (
   output logic [8:0]     landing_queue,
   output logic [7:0]     landing_line,
   output logic [2:0]     landing_count,
-  input  logic           landing_ready
+  input  logic           landing_ready,
+  input  logic           scan_en
 );
 
   // beat input registers
@@ -98,7 +99,7 @@ module rdc_reorder_buffer (
   rdc_clock_gate beat_gate (
     .clk         (clk),
     .enable      (cpl_valid | ~rst_n),
-    .test_enable (1'b0),
+    .test_enable (scan_en),
     .gated_clk   (beat_clock)
   );
 
@@ -193,7 +194,7 @@ module rdc_reorder_buffer (
     rdc_clock_gate metadata_gate (
       .clk         (clk),
       .enable      ((allocation_valid && allocation_slot == 5'(s)) | ~rst_n),
-      .test_enable (1'b0),
+      .test_enable (scan_en),
       .gated_clk   (metadata_clock)
     );
 
@@ -322,7 +323,7 @@ module rdc_reorder_buffer (
     rdc_clock_gate field_gate (
       .clk         (clk),
       .enable      (field_load[b] | ~rst_n),
-      .test_enable (1'b0),
+      .test_enable (scan_en),
       .gated_clk   (field_clock)
     );
 

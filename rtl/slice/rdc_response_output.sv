@@ -19,7 +19,8 @@ module rdc_response_output
   input  logic         rsp0_credit,
   output logic         rsp1_valid,
   output logic [186:0] rsp1_data,
-  input  logic         rsp1_credit
+  input  logic         rsp1_credit,
+  input  logic         scan_en
 );
 
   // answer register
@@ -89,7 +90,7 @@ module rdc_response_output
       rdc_clock_gate fields_gate (
         .clk         (clk),
         .enable      ((push && write_pointer == 3'(e)) | ~rst_n),
-        .test_enable (1'b0),
+        .test_enable (scan_en),
         .gated_clk   (fields_clock)
       );
 
@@ -110,7 +111,7 @@ module rdc_response_output
       rdc_clock_gate descriptor_gate (
         .clk         (clk),
         .enable      (descriptor_due[e] | ~rst_n),
-        .test_enable (1'b0),
+        .test_enable (scan_en),
         .gated_clk   (descriptor_clock)
       );
 
@@ -197,7 +198,7 @@ module rdc_response_output
     rdc_clock_gate output_gate (
       .clk         (clk),
       .enable      (pop | ~rst_n),
-      .test_enable (1'b0),
+      .test_enable (scan_en),
       .gated_clk   (output_clock)
     );
 
