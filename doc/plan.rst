@@ -1,0 +1,545 @@
+Plan
+====
+
+The receive descriptor prefetch cache (RDC) of the 2x400GbE RDMA NIC hands
+each arriving packet the next receive descriptor of its queue, so that the
+NIC never waits on host memory for a descriptor. It keeps up to four
+descriptors of each active queue on chip, fetches more ahead of use from the
+doorbells and the recent packet rate, and parks packets whose queue has none
+until a refill lands. You build it on the ASAP7 kit at 1.05 GHz as one top
+level, ``rdc_top``, with eight copies of one hardened partition,
+``rdc_slice``. The block holds about 312,000 cells and 80 SRAM macros.
+
+This plan is the specification's main document. It gives the data flow, the
+clocks, modes and resets, the hit path and the throughput argument, the
+floorplan with its derivations, and the budgets of every level. What is seen
+at the ports and registers is binding in :doc:`Interface <interface>`. The
+units are specified in :doc:`Slice <slice>`, :doc:`Slice Datapath
+<slice_datapath>` and :doc:`Top <top>`, and the protocol models in
+:doc:`Models <model>`. The findings of the plan's review are kept in
+:doc:`Design Review <design_review>`, and what chip integration needs is in
+:doc:`Integration <integration>`.
+
+Figures marked *estimate* come from this plan and are replaced by the run
+named with them, which is listed again under `Estimates`_.
+
+Data flow
+---------
+
+A packet descriptor request enters on ``pr0`` or ``pr1`` at the south edge.
+The top registers it and steers it by queue number to the slice that owns
+the queue. The slice's queue-state pipeline reads the queue's state and, on a
+hit, reads the descriptor at the consumer index from the descriptor cache.
+The answer leaves through the slice's response output for the request's
+Ethernet port, and the top's response arbiter of that port merges the eight
+slices onto ``rsp0`` or ``rsp1``.
+
+Refills run the other way. The slice's predictor decides on a read, and the
+top's request arbiter takes one slice's read per cycle, gives it a tag from
+the tag pool, forms the host address and sends it on ``fr`` at the north
+edge. Completions return on ``cpl`` out of order. The top's tag table sends
+each beat to the slice and reorder-buffer slot that its tag names. The
+reorder buffer releases each queue's reads in issue order into the cache,
+the landing updates the queue's state, and parked packets of the queue are
+retried oldest first. Doorbells enter on ``db`` at the north edge and go to
+the owning slice, where they set the queue's producer index.
+
+Every change to a queue's state passes through its slice's queue-state
+pipeline, one event per cycle. Between the top and a slice, every interface
+except completions uses valid with credit return, so that both sides
+register every signal at the slice edge.
+
+Sizing and queue mapping
+------------------------
+
+The sizing parameter is ``SLICES``, the number of slices of ``rdc_top``. It
+is planned at 8 (4,096 queues), and the design accepts 5 to 8. Queue ``q``
+(12 bits) belongs to slice ``q mod SLICES`` as local queue ``q div SLICES``.
+With ``SLICES`` = 8 these are ``q[2:0]`` and ``q[11:3]``, so consecutive
+queue numbers fall on different slices and a driver's queues spread over
+all of them. Each slice serves 512 local queues (9 bits). The slice has no
+parameter that the top overrides, and the scan ports of ``rdc_top`` are
+``4 * SLICES + 9`` wide.
+
+The floorplan, the clock trunk and the sign-off are for ``SLICES`` = 8.
+Another value needs its own floorplan, because the die holds two rows of
+four slices.
+
+Hit path
+--------
+
+A hit without contention passes eight registers. The hit latency is counted
+in cycles from the cycle in which the request is accepted (cycle 1) to the
+first cycle in which ``rsp0_valid`` or ``rsp1_valid`` is high with its
+response, both included. With the accepting edge as edge 0, a response that
+is first seen at edge ``N`` has a latency of ``N + 1`` cycles. The
+specification's limit is 11 cycles, and the plan takes 9.
+
+=====  ==================================================  ====================
+Edge   Register                                            Specified in
+=====  ==================================================  ====================
+0      Top input register of ``pr0`` or ``pr1``            Top
+1      Slice input register, the request buffer entry.     Slice
+       The top's steering queue falls through when empty
+2      Queue-state macro's address                         Slice
+3      Cache macro's address, loaded at the end of the     Slice (update stage)
+       update stage                                        into Slice Datapath
+4      Cache data register                                 Slice Datapath
+5      Slice output register of the response output        Slice Datapath
+6      First level of the response tree (two 4-to-1        Top
+       nodes, a four-entry buffer for each slice)
+7      Tree root, which is the ``rsp0`` or ``rsp1``        Top
+       output register
+=====  ==================================================  ====================
+
+``rsp_valid`` is seen at edge 8, which is a latency of 9 cycles. Two
+registers may be added during timing closure, none of them in the update
+stage, whose read, update and forwarding of a queue's entry stay in one
+cycle. A register that is added goes into this table and into its chapter.
+The bench's isolated-hit run (``+test=hit_latency``) prints ``FIGURE
+hit_latency_cycles N``, the largest latency that it sees on any slice and
+either port.
+
+Throughput
+----------
+
+The block sustains two lookups per cycle, with the two ports on different
+slices, and one completion beat per cycle. The argument is as follows.
+
+- Each port's input register takes one request per cycle, and each slice's
+  pipeline takes one event per cycle. At two lookups per cycle a slice sees a
+  quarter of a lookup per cycle on average, and for every two descriptors one
+  refill issue and one landing, so its pipeline is about half loaded. Two
+  requests for one slice at one edge both enter its four-entry steering
+  queue and drain one per cycle.
+- A beat carries two descriptors, so one beat per cycle exactly feeds two
+  lookups per cycle. Reads are therefore sized to fill their beats: two
+  descriptors from an even index, or four from a multiple of four into an
+  empty line. The next index to fetch stays even for as long as every read
+  has two or four descriptors. A read of one descriptor, and so a part-filled
+  beat, is made only when that index is odd, which follows a line taken from
+  a queue whose consumer index is odd, or when exactly one descriptor is
+  posted. Rings that post in pairs then see no part-filled beat.
+- At one read of two descriptors per cycle and a read round trip of ``R``
+  cycles, from the grant of the tag to the last beat, ``R`` reads are in
+  flight. The 256 tags cover ``R`` up to 256 cycles. Each slice issues an
+  eighth of the reads, so its 32 reorder-buffer slots cover the same 256
+  cycles.
+- A queue has at most one read outstanding and asks for the next when its
+  cached count falls to its threshold ``T`` (at most 2). With lookups spread
+  evenly over ``Q`` queues, a queue consumes ``2 / Q`` descriptors per cycle,
+  and its ``T`` descriptors cover the round trip when ``Q`` is at least
+  ``2R / T``. At ``R`` = 256 that is 256 queues at ``T`` = 2 and 512 at
+  ``T`` = 1. With fewer queues, packets park and the rate falls.
+- Beats have priority on the reorder buffer, so ``cpl_ready`` never falls
+  for it, and a slice receives on average an eighth of a beat per cycle,
+  which leaves its releases most cycles. Lookups have priority on a cache
+  bank, and a release that has waited eight cycles takes one cycle from the
+  lookups of its slice, which the slice's input buffer absorbs.
+
+The workload runs (``+test=workload`` at ``THRESH_FAST`` and ``THRESH_SLOW``
+of 2, ``+test=workload_thresh1`` at 1) meet both conditions on ``R`` and
+``Q`` with margin, and wrap their rings during the run. Over a steady window
+of at least 2,000 cycles they print ``FIGURE lookups_per_kcycle N`` (requests
+accepted on ``pr0`` and ``pr1`` together per 1,000 cycles), ``FIGURE
+cpl_beats_per_kcycle N`` (beats accepted on ``cpl`` per 1,000 cycles) and the
+count of part-filled beats. The specification's limits are 2,000 lookups and
+1,000 beats per 1,000 cycles.
+
+Clocks and modes
+----------------
+
+================  ============  ==========================  ========================
+Clock             Source port   Period                      Registers
+================  ============  ==========================  ========================
+``core_clk``      ``clk``       0.952 ns in ``func``,       Every slice register and
+                                10 ns in ``shift``          the top but APB
+``apb_clk``       ``apb_pclk``  10 ns                       APB registers and the
+                                                            APB side of the crossings
+================  ============  ==========================  ========================
+
+The two clocks are asynchronous in both modes. The specification's
+uncertainty is 29 ps for setup and 8 ps for hold, at SS, 0.63 V, 100 C for
+setup, with hold also checked at FF, 0.77 V, 0 C.
+
+The modes are ``func`` and ``shift``, and ``scan_en`` selects between them.
+
+- In ``func``, ``scan_en`` is 0. Every scan flop takes its functional input,
+  and every clock gate follows its enable.
+- In ``shift``, ``scan_en`` is 1. Every scan flop takes its scan input, so
+  each chain moves one bit per clock, and the test enable of every clock gate
+  (``ICGx*``, through ``rdc_clock_gate``) holds the gate open. ``core_clk``
+  runs at 100 MHz on ``clk``, and the ``apb_clk`` chain shifts on
+  ``apb_pclk``. Macro contents and all state are lost, and a functional run
+  after a shift starts with both resets.
+
+The chains are ordered as :doc:`Interface <interface>` (Ports of rdc_top)
+states, and each chain stays inside one clock domain. No chain ends on the
+first stage of a synchronizer.
+
+Resets
+------
+
+Each domain has its own reset, ``rst_n`` for ``core_clk`` and
+``apb_presetn`` for ``apb_clk``. Every flop has a synchronous reset, since
+the kit's scan flops have no asynchronous one. The minimum lengths and what each
+reset does, alone or with the other, are binding in :doc:`Interface
+<interface>` (Resets). In short:
+
+- ``rst_n`` is held low for at least 16 ``clk`` cycles with ``clk`` running.
+  A core reset alone returns every ring to index 0 and every tag to free,
+  and the slices then clear their queue-state tables while no port takes a
+  transfer. The APB side notices the reset, sets ``STATUS.CORE_RESET``,
+  clears ``ENABLE`` and drops any configuration transfer, so the core stays
+  disabled until software writes ``ENABLE`` = 1 again. Doorbells are
+  discarded from the core reset until the core takes ``ENABLE`` = 1.
+- ``apb_presetn`` is held low for at least 4 ``apb_pclk`` cycles with both
+  clocks running. An APB reset alone returns the APB registers to their
+  defaults and carries ``ENABLE`` = 0 to the core, which keeps its ring
+  positions, cached descriptors and reads in flight and still stores
+  doorbells.
+
+The lengths suffice for these reasons. :doc:`Top <top>` (Resets and
+Crossings) gives the edges.
+
+- Clocks. Both resets are synchronous, so ``clk`` must run through a core
+  reset. Both clocks must run through an APB reset, because the core side
+  closes its half of each handshake when it sees the APB levels fall.
+- Pipelines. ``rst_n`` passes a two-stage synchronizer and then one register
+  for each top unit and each slice, so every core register sees the reset
+  at the same edge and needs it at one edge. Of the 16 cycles, at least 15
+  edges reach every register after the synchronizer's uncertainty of one
+  edge, which also covers the slice's own register on its ``rst_n`` pin. The
+  credit counters, buffers and valids of both sides of every slice interface
+  are reset in the same window, and no port accepts a transfer until every
+  slice has raised ``init_done``. ``apb_presetn`` passes a two-stage
+  synchronizer, and 4 cycles reach every APB register for at least 3 edges.
+- Handshakes. The crossings are four-phase handshakes of levels. The APB
+  side learns of a core reset from the core's ``core_up`` level, which stays
+  low until the APB side has answered, so the length of ``rst_n`` does not
+  matter to it. The core takes no configuration until the APB side has
+  noticed its reset and dropped the old transfer, so an old ``ENABLE`` = 1
+  never restarts the core.
+
+The rule for integration, that ``rst_n`` is asserted only while the DMA
+engine holds no read of this block or together with the reset of its read
+channel, is stated in :doc:`Integration <integration>`.
+
+Floorplan
+---------
+
+Slice area
+~~~~~~~~~~
+
+The macro sizes are those of the kit's LEF views.
+
+==========================  ===============  =====  ============
+Item                        Size (um)        Count  Area (um2)
+==========================  ===============  =====  ============
+``fakeram_256x128``         16.72 x 84.0     4      5,617.9
+``fakeregfile_128x64``      8.36 x 33.6      5      1,404.5
+``fakeram7_64x256``         33.25 x 46.8     1      1,556.1
+Macros                                       10     8,578.5
+Standard cells, estimate    35,000 cells            4,500
+Standard cells, first       not yet run             (to be entered)
+synthesis
+Macros and cells                                    13,078.5
+Outline at 62%                                      21,094
+==========================  ===============  =====  ============
+
+The cell area is an estimate of 35,000 cells at about 0.13 um2 each. The
+first synthesis of ``rdc_slice`` replaces it in the table above, and the
+outline and die below are recomputed from it before RTL freeze, when the
+outline is fixed.
+
+Die and slice outline
+~~~~~~~~~~~~~~~~~~~~~
+
+The die is a 2:1 rectangle, wider than tall. It holds two rows of four
+slices, all in the same orientation, with a 12 um channel between the rows
+and between the columns, 12 um margins on the west and east, and a 22 um
+strip on the north and the south for the top's logic. With a slice of
+width ``w`` and height ``h``:
+
+- die width ``4w + 3 x 12 + 2 x 12 = 4w + 60``,
+- die height ``2h + 12 + 2 x 22 = 2h + 56``,
+- a 2:1 die gives ``4w + 60 = 2 (2h + 56)``, so ``w = h + 13``,
+- with ``w x h`` = 21,094 um2, ``h`` = 138.9 um and ``w`` = 151.9 um.
+
+============  ======================  =============  ========================
+Level         Outline (um)            Area (um2)     Note
+============  ======================  =============  ========================
+Slice         151.8 x 138.8           21,070         62.1% with the estimate
+Die           667.2 x 333.6           222,578        exactly 2:1
+============  ======================  =============  ========================
+
+The strip height sets the slice's shape. At 22 um the slice is 13 um wider
+than tall, which suits four 84 um cache banks side by side with their
+lanes. The two strips hold 29,357 um2 for the top's cells, whose first
+estimate (32,000 cells) is about 4,100 um2, so the strips are far from full
+and have room for the response buffers, the tag table and the clock and
+reset registers.
+
+Column ``k`` (0 to 3, west to east) holds slice ``2k`` in the north row and
+slice ``2k + 1`` in the south row. The two slices of a completion pair
+share a column, and the west half holds slices 0 to 3, the first node of
+each response tree. The north strip holds doorbell routing, the request
+arbiter, the tag pool and completion distribution under the north pins,
+with each column's completion broadcast register above its column. The
+south strip holds request steering and the response arbiters above the
+south pins. The APB registers and the clock root sit at the southwest
+corner. The channels are plain: they carry repeaters and the clock trunk
+only, and top signals that cross a slice row route over it on M6 and M7.
+
+Slice pins
+~~~~~~~~~~
+
+Host-side pins are on the slice's north edge and packet pins on its south
+edge, both on M5. The clock, reset, scan and configuration pins are on the
+west edge on M4, around the middle of its height, where the clock trunk
+reaches them from the channel.
+
+==========  =====  ==========================================================
+Edge        Pins   Ports
+==========  =====  ==========================================================
+North       325    ``cpl_*`` (263), ``fr_*`` (35) and ``db_*`` (27)
+South       422    ``req_*`` (44), ``rsp0_*`` and ``rsp1_*`` (189 each)
+West        33     ``clk``, ``rst_n``, ``scan_en``, ``scan_in``, ``scan_out``,
+                   ``cfg_*`` and ``init_done``
+==========  =====  ==========================================================
+
+The completion pins lie over the reorder buffer's lane, toward the west of
+the north edge, and the doorbell and read request pins over the reorder
+buffer itself. The packet pins lie in the middle of the south edge.
+
+Macro placement in the slice
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every macro has its pins on its left edge on M4 and blocks M1 to M4 over its
+whole area. M4 runs horizontally, so a macro is placed in R0 (pins west) or
+MY (pins east) to face the logic that it serves, and nothing crosses a macro
+horizontally inside a slice. M5 runs vertically over every macro. The
+arrangement therefore keeps horizontal bands free of macros: the south band
+(``y`` below 36 um) across the whole slice, and the north band (``y`` above
+120 um) over the two bank pairs.
+
+==============  ==============  ==============  ======  ===========================
+Macro           x (um)          y (um)          Orient  Faces
+==============  ==============  ==============  ======  ===========================
+Cache bank 0    4.00-20.72      36.0-120.0      MY      Lane A (x 20.72-34.72)
+Cache bank 1    34.72-51.44     36.0-120.0      R0      Lane A
+Cache bank 2    102.36-119.08   36.0-120.0      MY      Lane B (x 119.08-133.08)
+Cache bank 3    133.08-149.80   36.0-120.0      R0      Lane B
+Queue state 0   52.94-61.30     38.0-71.6       MY      Lane x 61.30-68.54
+Queue state 1   68.54-76.90     38.0-71.6       R0      Lane x 61.30-68.54
+Queue state 2   76.90-85.26     38.0-71.6       MY      Lane x 85.26-92.50
+Queue state 3   92.50-100.86    38.0-71.6       R0      Lane x 85.26-92.50
+Reorder buffer  65.61-98.86     90.0-136.8      R0      Lane x 51.44-65.61
+Parking         141.44-149.80   1.0-34.6        R0      South band
+==============  ==============  ==============  ======  ===========================
+
+Coordinates are from the slice's southwest corner and are the first
+floorplan. The floorplan script finds the macros by query, places them
+here and snaps them to the grid. The first placement's global route
+confirms or moves them, and the outline and pins stay as fixed at RTL
+freeze.
+
+- The four cache banks stand in the middle of the slice as two facing
+  pairs. Banks 0 and 1 (slots 0 and 1) share lane A, and banks 2 and 3 share
+  lane B. A full beat writes slots 0 and 1 or slots 2 and 3, so a fill uses
+  one lane. The lanes are 14 um wide, so their rows get tap cells.
+- The reorder buffer stands at the north edge, between the bank pairs, with
+  its pins toward a 14 um lane that reaches the completion pins above. Fills
+  reach lane A across the north band and lane B across the south band.
+- The four queue-state macros stand in a row below the reorder buffer, near
+  the south pins, as two facing pairs. The update stage sits between them
+  and the reorder buffer and in the south band below them.
+- The parking macro stands in the southeast corner, facing the south band,
+  where its table logic sits next to the update stage.
+- The lanes between the queue-state macros (7.2 um), the 3.5 um gap east of
+  the reorder buffer and the 4 um strip along the west edge are narrower
+  than 14 um and hold no cells. They carry wires only.
+
+Routing layers and power
+------------------------
+
+============  =================  ==============================================
+Level         Signal layers      Supply
+============  =================  ==============================================
+Slice         M1 to M5           M1 and M2 rails, M5 straps, which are the
+                                 slice's supply pins
+Top           M1 to M7           M1 and M2 rails in the strips, a mesh on M8
+                                 and M9 that feeds every slice's M5 supply pins
+                                 and the strips' grid
+============  =================  ==============================================
+
+The specification's IR-drop limit is 3% per rail. The drops of the two
+levels add, so it is shared out: 1% inside a slice, from its M5 supply pins
+to its cells and macros, and 2% at the top, from the top's M9 supply pins to
+the slice pins and the top's cells. At the typical corner's 0.70 V, which
+the IR check uses, these are 7.0 mV and 14.0 mV.
+
+Each ``fakeram_256x128`` is taken at 1.5 mW and every other macro at 0.8
+mW. The cell power is a first estimate at the typical corner, without clock
+gating: about 7,000 flops (a fifth of the cells) at 0.8 fJ of clock-pin
+energy per cycle, a clock net of about 7 pF, and the other 28,000 cells
+toggling once in ten cycles.
+
+===========================  ============  ============  ==================
+Item                         Slice (mW)    Block (mW)    Note
+===========================  ============  ============  ==================
+Macros, 4 x 1.5 + 6 x 0.8    10.8          86.4          specification's
+Cells, estimate              11.2          99.8          top's cells 10.2
+Total, estimate              22.0          186.2
+Current at 0.70 V, estimate  31 mA         266 mA
+===========================  ============  ============  ==================
+
+The power of the workload run (``+test=workload``) on the routed netlist
+replaces the cell estimate.
+
+Clock distribution
+------------------
+
+The clock enters at the southwest corner, where the NIC's clock spine ends.
+The specification's limits are 650 ps of insertion delay and 120 ps of skew
+across the hierarchy, shared out as follows.
+
+======================  =============  ==========  =============================
+Part                    Insertion      Skew        Measured from
+======================  =============  ==========  =============================
+Top trunk               330 ps         65 ps       ``clk`` to each slice's clock
+                                                   pin, with the top's own tree
+Slice tree              280 ps         45 ps       slice clock pin to its flops
+                                                   and macros
+Kept back               40 ps          10 ps       the skew for the kit update
+Total                   650 ps         120 ps
+======================  =============  ==========  =============================
+
+The trunk runs up the west margin to the channel between the rows, and
+east along it to an H-tree whose centre lies at ``x`` = 251.7 um. Its two
+levels (163.8 um and 81.9 um) end at the four column channels (``x`` = 6.0,
+169.8, 333.6 and 497.4 um), and from each a vertical branch of 75.4 um
+reaches the west-edge clock pins of the column's two slices. The path to
+every slice is about 746 um long (418.5 to the centre, 245.7 in the tree,
+81.4 to the pin), so the slices are balanced by construction. All buffers
+stand in the margin, the channels and the strips, and the wires run on M6
+and M7. The top's own registers hang off the trunk through branches that
+are padded to the slices' flop arrival.
+
+A repeated M6 or M7 wire takes about 35 ps per 100 um at the slow corner
+(*estimate*, from the kit's layer resistance and capacitance with a
+repeater every 100 to 150 um), so the trunk takes about 260 ps of its
+330 ps. The top's clock tree run replaces this figure, and the project's
+flat clock script measures insertion and skew across the hierarchy.
+
+Port budgets
+------------
+
+Port timing counts from the mean clock arrival at the port registers. Every
+port of ``rdc_top`` is driven by ``BUFx4_ASAP7_75t_L`` and loaded with 5 fF.
+The minimum input and output delays are 0.
+
+=============================  ======  =================  =====================
+Ports                          Mode    Outside (ps)       Inside, after 29 ps
+                                                          of uncertainty (ps)
+=============================  ======  =================  =====================
+``db_*``, ``fr_*``, ``cpl_*``  func    476                447
+``pr*_*``, ``rsp*_*``          func    381                542
+``apb_*``                      both    4,000 (40%)        5,971
+Any other port                 func    381 (40%)          542
+Every port                     shift   4,000 (40%)        5,971
+=============================  ======  =================  =====================
+
+Every slice port is registered inside the slice with at most a buffer
+between pin and flop. Of each period, 60% goes to the top's side of a slice
+port, which holds the long wires to the eight slices, and the slice is timed
+with these delays:
+
+====================  ======  ================  ================  ============
+Slice ports           Mode    Input delay       Output delay      Inside
+====================  ======  ================  ================  ============
+Every port but        func    571 ps            571 ps            352 ps
+``clk``
+Every port but        shift   6,000 ps          6,000 ps          3,971 ps
+``clk``
+====================  ======  ================  ================  ============
+
+The slice's ports are driven by ``BUFx4_ASAP7_75t_L`` and loaded with 5 fF,
+as the top's first cell on each slice wire stands next to the pin. The
+project's flat timing across the hierarchy checks the real wires.
+
+Threshold voltage
+-----------------
+
+SLVT cells make up at most 28% of the cells at each level, counted on the
+slice's and the top's final netlists by the project's own script. LVT is
+unrestricted. Flip-flops, latches and clock gates are never SLVT (see
+`Kit update`_).
+
+Kit update
+----------
+
+A late kit update is absorbed by an ECO after closure. A script of the
+project builds the updated kit from the installed one, outside the
+repository. The update bans these cells, in every threshold voltage where
+noted:
+
+===========================================  ==================================
+Banned                                       Cells
+===========================================  ==================================
+SLVT flip-flops                              ``DFF*_ASAP7_75t_SL``,
+                                             ``SDF*_ASAP7_75t_SL``
+SLVT latches                                 ``DHL*_ASAP7_75t_SL``,
+                                             ``DLL*_ASAP7_75t_SL``
+SLVT clock gates                             ``ICG*_ASAP7_75t_SL``
+Smallest drive of AOI and OAI cells with     ``AOI221xp5``, ``AOI222xp33``,
+more than four inputs, every threshold       ``AOI311xp33``, ``AOI321xp33``,
+voltage                                      ``AOI322xp5``, ``AOI331xp33``,
+                                             ``AOI332xp33``, ``AOI333xp33``,
+                                             ``OAI221xp5``, ``OAI222xp33``,
+                                             ``OAI311xp33``, ``OAI321xp33``,
+                                             ``OAI322xp33``, ``OAI331xp33``,
+                                             ``OAI332xp33``, ``OAI333xp33``
+===========================================  ==================================
+
+It also raises wire capacitance by 8% on M1 to M5 and by 5% on M6 and M7.
+
+- Don't-use list. Swapping an SLVT scan flop for LVT costs 23 to 27 ps on a
+  flop-to-flop path at SS, and of the banned AOI and OAI functions only
+  ``AOI221`` has another drive. Every banned cell is therefore on the
+  don't-use list from the first synthesis, at every level.
+- Raised-capacitance trial. Before closure, time the routed slice and top
+  with the raised capacitance, and keep the setup reserve that this trial
+  shows through the rest of closure.
+- ECO. The ECO is a script on the routed databases of the slice master and
+  the top. It finds banned cells by query, replaces any that it finds,
+  extracts with the raised capacitance and repairs timing. One slice master
+  serves all eight instances, and the outline and pins don't change. Its
+  own sign-off holds it to the same limits, with the routed original as its
+  frozen start.
+- Skew. The raised capacitance slows the M1 to M5 slice trees by up to 8%
+  and the M6 and M7 trunk by up to 5%. The 10 ps kept back covers the
+  difference.
+
+Estimates
+---------
+
+================================  ======================  ==========================
+Figure                            Plan                    Replaced by
+================================  ======================  ==========================
+Slice cells and cell area         35,000, 4,500 um2       first synthesis of the
+                                                          slice
+Slice outline and die             151.8 x 138.8 um,       recomputed from the first
+                                  667.2 x 333.6 um        synthesis, fixed at RTL
+                                                          freeze
+Top cells                         32,000, 4,100 um2       first synthesis of the top
+Cell power                        11.2 mW a slice,        workload power on the
+                                  186.2 mW the block      routed netlists
+Trunk insertion                   about 260 ps            top clock tree run and the
+                                                          flat clock script
+Setup reserve for the update      none yet                raised-capacitance trial
+Hit latency                       9 cycles                ``+test=hit_latency``
+Throughput                        2,000 lookups and       ``+test=workload``
+                                  1,000 beats per
+                                  1,000 cycles
+================================  ======================  ==========================
