@@ -159,8 +159,8 @@ Layout             ``rdc_top.gds``, with the slices merged in
 Abstract           ``rdc_top.lef``
 Timing models      ``rdc_top_ss.lib``, ``rdc_top_ff.lib``,         SS, FF, TT
                    ``rdc_top_tt.lib``
-Netlists           ``rdc_top.v`` and ``rdc_slice.v``, routed, with
-                   scan
+Netlists           ``rdc_top.v`` and ``rdc_slice.v``, routed and
+                   with scan
 Parasitics         ``rdc_top_CORNER.spef`` and                     SS, FF, TT
                    ``rdc_slice_CORNER.spef``
 Constraints        ``rdc_top_func.sdc`` and ``rdc_top_shift.sdc``
