@@ -94,8 +94,10 @@ To reset the core alone, quiesce it first:
 #. Write ``CTRL.ENABLE`` = 0, and wait until ``STATUS.ENABLED`` and
    ``STATUS.BUSY`` read 0. The block then starts no read, while reads in
    flight still land.
-#. Wait 2 us, the largest age of a statistics copy, and then until
-   ``TAGS_OUT`` reads 0.
+#. Keep ``fr_ready`` high, so that the read requests that the block still
+   holds leave within a few cycles. Then wait until ``TAGS_OUT`` reads 0 in a
+   read made at least 3 us after step 1, since a statistics copy may be up
+   to 2 us old.
 #. Assert ``rst_n``.
 
 Software after a reset

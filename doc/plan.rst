@@ -158,9 +158,9 @@ Clock             Source port   Period                      Registers
                                                             APB side of the crossings
 ================  ============  ==========================  ========================
 
-The two clocks are asynchronous in both modes. The specification's
-uncertainty is 29 ps for setup and 8 ps for hold, at SS, 0.63 V, 100 C for
-setup, with hold also checked at FF, 0.77 V, 0 C.
+The two clocks are asynchronous in both modes. Setup is timed at SS
+(0.63 V, 100 C) and hold at SS and FF (0.77 V, 0 C), with the
+specification's uncertainty of 29 ps for setup and 8 ps for hold.
 
 The modes are ``func`` and ``shift``, and ``scan_en`` selects between them.
 
@@ -282,8 +282,8 @@ reset registers.
 
 Column ``k`` (0 to 3, west to east) holds slice ``2k`` in the north row and
 slice ``2k + 1`` in the south row. The two slices of a completion pair
-share a column, and the west half holds slices 0 to 3, the first node of
-each response tree. The north strip holds doorbell routing, the request
+share a column, and the west half holds slices 0 to 3, the inputs of the
+first node of each response tree. The north strip holds doorbell routing, the request
 arbiter, the tag pool and completion distribution under the north pins,
 with each column's completion broadcast register above its column. The
 south strip holds request steering and the response arbiters above the
@@ -481,8 +481,7 @@ Kit update
 
 A late kit update is absorbed by an ECO after closure. A script of the
 project builds the updated kit from the installed one, outside the
-repository. The update bans these cells, in every threshold voltage where
-noted:
+repository. The update bans these cells:
 
 ===========================================  ==================================
 Banned                                       Cells
@@ -493,8 +492,8 @@ SLVT latches                                 ``DHL*_ASAP7_75t_SL``,
                                              ``DLL*_ASAP7_75t_SL``
 SLVT clock gates                             ``ICG*_ASAP7_75t_SL``
 Smallest drive of AOI and OAI cells with     ``AOI221xp5``, ``AOI222xp33``,
-more than four inputs, every threshold       ``AOI311xp33``, ``AOI321xp33``,
-voltage                                      ``AOI322xp5``, ``AOI331xp33``,
+more than four inputs, in every threshold    ``AOI311xp33``, ``AOI321xp33``,
+voltage (any ``_ASAP7_75t_*`` suffix)        ``AOI322xp5``, ``AOI331xp33``,
                                              ``AOI332xp33``, ``AOI333xp33``,
                                              ``OAI221xp5``, ``OAI222xp33``,
                                              ``OAI311xp33``, ``OAI321xp33``,
