@@ -9,8 +9,8 @@ module rdc_credit_counter (
 );
 
   logic       credit_returned;
-  logic [2:0] credits;
-  logic [2:0] credits_next;
+  logic [2:0] credit_count;
+  logic [2:0] count_next;
 
   // register the returned credit
   always_ff @(posedge clk) begin
@@ -23,23 +23,23 @@ module rdc_credit_counter (
 
   // count the credits held
   always_comb begin
-    credits_next = credits;
+    count_next = credit_count;
     if (credit_returned && !send) begin
-      credits_next = credits + 3'd1;
+      count_next = credit_count + 3'd1;
     end else if (send && !credit_returned) begin
-      credits_next = credits - 3'd1;
+      count_next = credit_count - 3'd1;
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      credits <= 3'd4;
+      credit_count <= 3'd4;
     end else begin
-      credits <= credits_next;
+      credit_count <= count_next;
     end
   end
 
   // A returned credit is usable in the cycle it is registered, so that four credits cover the four-cycle loop.
-  assign can_send = (credits != 3'd0) | credit_returned;
+  assign can_send = (credit_count != 3'd0) | credit_returned;
 
 endmodule
