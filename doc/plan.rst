@@ -124,7 +124,8 @@ slices, and one completion beat per cycle. The argument is as follows.
   cycles, from the grant of the tag to the last beat, ``R`` reads are in
   flight. The 256 tags cover ``R`` up to 256 cycles. Each slice issues an
   eighth of the reads, so its 32 reorder-buffer slots cover the same 256
-  cycles.
+  cycles. A slice starts at most one refill issue in four cycles, twice the
+  rate that its eighth needs.
 - A queue has at most one read outstanding and asks for the next when its
   cached count falls to its threshold ``T`` (at most 2). With lookups spread
   evenly over ``Q`` queues, a queue consumes ``2 / Q`` descriptors per cycle,
@@ -355,7 +356,7 @@ freeze.
   the south pins, as two facing pairs. The update stage sits between them
   and the reorder buffer and in the south band below them.
 - The parking macro stands in the southeast corner, facing the south band,
-  where its table logic sits next to the update stage.
+  which also holds its table logic and the lower part of the update stage.
 - The lanes between the queue-state macros (7.2 um), the 3.5 um gap east of
   the reorder buffer and the 4 um strip along the west edge are narrower
   than 14 um and hold no cells. They carry wires only.
@@ -388,7 +389,7 @@ toggling once in ten cycles.
 ===========================  ============  ============  ==================
 Item                         Slice (mW)    Block (mW)    Note
 ===========================  ============  ============  ==================
-Macros, 4 x 1.5 + 6 x 0.8    10.8          86.4          specification's
+Macros, 4 x 1.5 + 6 x 0.8    10.8          86.4          specification's mW
 Cells, estimate              11.2          99.8          top's cells 10.2
 Total, estimate              22.0          186.2
 Current at 0.70 V, estimate  31 mA         266 mA
@@ -411,16 +412,17 @@ Top trunk               330 ps         65 ps       ``clk`` to each slice's clock
                                                    pin, with the top's own tree
 Slice tree              280 ps         45 ps       slice clock pin to its flops
                                                    and macros
-Kept back               40 ps          10 ps       the skew for the kit update
+Kept back               40 ps          10 ps       margin, and skew for the kit
+                                                   update
 Total                   650 ps         120 ps
 ======================  =============  ==========  =============================
 
 The trunk runs up the west margin to the channel between the rows, and
-east along it to an H-tree whose centre lies at ``x`` = 251.7 um. Its two
+east along it to an H-tree whose center lies at ``x`` = 251.7 um. Its two
 levels (163.8 um and 81.9 um) end at the four column channels (``x`` = 6.0,
 169.8, 333.6 and 497.4 um), and from each a vertical branch of 75.4 um
 reaches the west-edge clock pins of the column's two slices. The path to
-every slice is about 746 um long (418.5 to the centre, 245.7 in the tree,
+every slice is about 746 um long (418.5 to the center, 245.7 in the tree,
 81.4 to the pin), so the slices are balanced by construction. All buffers
 stand in the margin, the channels and the strips, and the wires run on M6
 and M7. The top's own registers hang off the trunk through branches that
@@ -536,7 +538,7 @@ Cell power                        11.2 mW a slice,        workload power on the
                                   186.2 mW the block      routed netlists
 Trunk insertion                   about 260 ps            top clock tree run and the
                                                           flat clock script
-Setup reserve for the update      none yet                raised-capacitance trial
+Setup reserve for the update      not yet known           raised-capacitance trial
 Hit latency                       9 cycles                ``+test=hit_latency``
 Throughput                        2,000 lookups and       ``+test=workload``
                                   1,000 beats per
