@@ -361,6 +361,13 @@ freeze.
   the reorder buffer and the 4 um strip along the west edge are narrower
   than 14 um and hold no cells. They carry wires only.
 
+The cache address leaves the update stage and reaches lanes A and B around
+banks 1 and 2, through the north or the south band, over about 100 to 150
+um. With the queue-state macro's 218 ps from clock to data and the cache
+macro's 50 ps of setup, this is the tightest path of the slice, and the
+first placement's timing shows whether the banks must move closer to the
+update stage.
+
 Routing layers and power
 ------------------------
 
