@@ -248,6 +248,11 @@ Macros and cells                                    13,078.5
 Outline at 62%                                      21,094
 ==========================  ===============  =====  ============
 
+The kit's macro views have a typical corner only, with 218 ps from clock to
+read data and 50 ps of setup and hold on every input. Every timing figure
+that rests on them is an estimate, and the timing sign-off derates these
+instances by 10%.
+
 The cell area is an estimate of 35,000 cells at about 0.13 um2 each. The
 first synthesis of ``rdc_slice`` replaces it in the table above, and the
 outline and die below are recomputed from it before RTL freeze, when the
@@ -364,7 +369,7 @@ freeze.
 The cache address leaves the update stage and reaches lanes A and B around
 banks 1 and 2, through the north or the south band, over about 100 to 150
 um. With the queue-state macro's 218 ps from clock to data and the cache
-macro's 50 ps of setup, this is the tightest path of the slice, and the
+macro's 50 ps of setup (both typical-only), this is the tightest path of the slice, and the
 first placement's timing shows whether the banks must move closer to the
 update stage.
 
