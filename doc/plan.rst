@@ -250,7 +250,7 @@ Outline at 62%                                      21,094
 
 The kit's macro views have a typical corner only, with 218 ps from clock to
 read data and 50 ps of setup and hold on every input. Every timing figure
-that rests on them is an estimate, and the timing sign-off derates these
+that rests on them is an estimate, and the constraints derate these
 instances by 10%.
 
 The cell area is an estimate of 35,000 cells at about 0.13 um2 each. The
