@@ -297,6 +297,12 @@ south pins. The APB registers and the clock root sit at the southwest
 corner. The channels are plain: they carry repeaters and the clock trunk
 only, and top signals that cross a slice row route over it on M6 and M7.
 
+The block's host-side pins (``db_*``, ``fr_*``, ``cpl_*``, 414 pins) are on
+the north edge and its packet pins (``pr0_*``, ``pr1_*``, ``rsp0_*``,
+``rsp1_*``, 520 pins) on the south edge, both on M7. ``clk``, ``rst_n`` and
+the APB pins (85) are on the west edge at the southwest corner, and the scan
+pins (83) above them, on M6. The supply pins are the top's M9 straps.
+
 Slice pins
 ~~~~~~~~~~
 
