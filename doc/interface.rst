@@ -172,6 +172,11 @@ accepted, and every ring index goes out at most once until the ring wraps.
 Of two requests of one queue accepted at the same edge, the one on ``pr0``
 comes first. A request answered with NO_DESC consumes no index.
 
+A lookup that hits, with no other traffic, is answered within 11 cycles.
+Latency counts cycles inclusively: the cycle in which the request transfers
+is the first, and the first cycle in which ``rsp_valid`` is high with its
+response is the last. The design takes nine.
+
 Refills
 ~~~~~~~
 
