@@ -39,7 +39,8 @@ top's request arbiter takes one slice's read per cycle, gives it a tag from
 the tag pool, forms the host address and sends it on ``fr`` at the north
 edge. Completions return on ``cpl`` out of order. The top's tag table sends
 each beat to the slice and reorder-buffer slot that its tag names. The
-reorder buffer releases each queue's reads in issue order into the cache,
+reorder buffer releases each queue's reads into the cache in the order in
+which they were sent,
 the landing updates the queue's state, and parked packets of the queue are
 retried oldest first. Doorbells enter on ``db`` at the north edge and go to
 the owning slice, where they set the queue's producer index.
@@ -109,7 +110,7 @@ slices, and one completion beat per cycle. The argument is as follows.
 - Each port's input register takes one request per cycle, and each slice's
   pipeline takes one event per cycle. At two lookups per cycle a slice sees a
   quarter of a lookup per cycle on average, and for every two descriptors one
-  refill issue and one landing, so its pipeline is about half loaded. Two
+  refill event and one landing, so its pipeline is about half loaded. Two
   requests for one slice at one edge both enter its four-entry steering
   queue and drain one per cycle.
 - A beat carries two descriptors, so one beat per cycle exactly feeds two
@@ -122,9 +123,9 @@ slices, and one completion beat per cycle. The argument is as follows.
   posted. Rings that post in pairs then see no part-filled beat.
 - At one read of two descriptors per cycle and a read round trip of ``R``
   cycles, from the grant of the tag to the last beat, ``R`` reads are in
-  flight. The 256 tags cover ``R`` up to 256 cycles. Each slice issues an
+  flight. The 256 tags cover ``R`` up to 256 cycles. Each slice sends an
   eighth of the reads, so its 32 reorder-buffer slots cover the same 256
-  cycles. A slice starts at most one refill issue in four cycles, twice the
+  cycles. A slice sends at most one read in four cycles, twice the
   rate that its eighth needs.
 - A queue has at most one read outstanding and asks for the next when its
   cached count falls to its threshold ``T`` (at most 2). With lookups spread
