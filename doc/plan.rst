@@ -40,9 +40,8 @@ the tag pool, forms the host address and sends it on ``fr`` at the north
 edge. Completions return on ``cpl`` out of order. The top's tag table sends
 each beat to the slice and reorder-buffer slot that its tag names. The
 reorder buffer releases each queue's reads into the cache in the order in
-which they were sent,
-the landing updates the queue's state, and parked packets of the queue are
-retried oldest first. Doorbells enter on ``db`` at the north edge and go to
+which they were sent, the landing updates the queue's state, and parked
+packets of the queue are retried oldest first. Doorbells enter on ``db`` at the north edge and go to
 the owning slice, where they set the queue's producer index.
 
 Every change to a queue's state passes through its slice's queue-state
