@@ -373,4 +373,8 @@ module rdc_reorder_buffer (
     end
   end
 
+  // check the pipeline's side
+  allocate_needs_slot: assert property (@(posedge clk) disable iff (!rst_n) allocate |-> slot_available);
+  beat_needs_read: assert property (@(posedge clk) disable iff (!rst_n) beat_valid |-> !free_vector[beat_slot]);
+
 endmodule
