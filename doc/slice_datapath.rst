@@ -60,14 +60,17 @@ Descriptors       Row 0 fills                 Row 1 fills
 ================  ==========================  ==============================
 
 The slot is freed when its last row is read. Each fill register raises its
-bit of ``fill_enable`` until the cache grants it (``fill_grant``). When
-every row has been read and every bank granted, the read lands:
-``landing_valid`` rises with the queue, line and count, and stays high until
-``landing_ready``. All cache writes of the read are done at the edge before
-``landing_valid`` rises, so the landing event never sees a descriptor that
-is not yet in the cache. The next release starts in the cycle after the
-read has landed. A read that has finished its fills while the previous
-landing is still waiting keeps its place until that landing is taken.
+bit of ``fill_enable`` until the cache grants it (``fill_grant``). In the
+cycle after the last grant the read lands. Its queue, line and count enter
+a two-entry landing queue, whose head drives ``landing_valid``,
+``landing_queue``, ``landing_line`` and ``landing_count`` until
+``landing_ready``. All cache writes of the read are done at least one edge
+before ``landing_valid`` shows it, so the landing event never sees a
+descriptor that is not yet in the cache. The next release starts in the
+cycle in which a read lands, and it waits while both landing entries are
+full. No grant and no ``landing_ready`` reaches more than the fill enables
+and the landing queue's pointers, which keeps both late signals off wide
+loads.
 
 Reads leave in the order in which they complete, not in the order in which
 they were issued. Each queue's reads still land in issue order, because a
@@ -189,8 +192,8 @@ Row read of a release          A cycle without a beat
 Fill of a bank                 A cycle without a lookup of that bank, at
                                most until ``release_urgent`` makes a gap
 Release of the next read       The landing of the read before
-Landing                        Every fill of its read, the previous landing,
-                               then ``landing_ready``
+Landing                        Every fill of its read and a free landing
+                               entry, then ``landing_ready``
 Response                       A credit and the responses ahead of it on
                                its port
 =============================  ==============================================

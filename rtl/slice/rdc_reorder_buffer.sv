@@ -81,7 +81,15 @@ module rdc_reorder_buffer (
   logic [3:0]   field_load;
   logic [3:0]   fill_remaining;
   logic         release_done;
-  logic         landing_free;
+
+  // landing queue
+  logic [8:0]   held_queue [2];
+  logic [7:0]   held_line [2];
+  logic [2:0]   held_count [2];
+  logic         held_write;
+  logic         held_read;
+  logic [1:0]   held_total;
+  logic         landing_taken;
 
   // register the incoming beat
   always_ff @(posedge clk) begin
@@ -234,7 +242,7 @@ module rdc_reorder_buffer (
   end
 
   // queue the completed reads
-  assign release_start = !release_busy && completed_count != 6'd0;
+  assign release_start = (!release_busy || release_done) && completed_count != 6'd0;
 
   always_ff @(posedge clk) begin
     for (int i = 0; i < 32; i++) begin
@@ -292,7 +300,7 @@ module rdc_reorder_buffer (
         release_busy <= 1'b1;
         rows_left <= (slot_count[completed[completed_read]] == 3'd4) ? 2'd2 : 2'd1;
         next_row <= 1'b0;
-      end else if (release_done && landing_free) begin
+      end else if (release_done) begin
         release_busy <= 1'b0;
       end else if (macro_read) begin
         rows_left <= rows_left - 2'd1;
@@ -353,25 +361,45 @@ module rdc_reorder_buffer (
     end
   end
 
-  // land the read once every bank is written
-  assign release_done = release_busy && rows_left == 2'd0 && !return_valid && fill_remaining == 4'd0;
-  assign landing_free = !landing_valid || landing_ready;
+  // A read finishes in the cycle after its last grant, so that no grant reaches the landing logic. Two landings
+  // are held, so that landing_ready only advances the queue.
+  assign release_done = release_busy && rows_left == 2'd0 && !return_valid && fill_enable == 4'd0 && held_total != 2'd2;
+  assign landing_taken = landing_valid && landing_ready;
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < 2; i++) begin
+      if (!rst_n) begin
+        held_queue[i] <= 9'd0;
+        held_line[i] <= 8'd0;
+        held_count[i] <= 3'd0;
+      end else if (release_done && held_write == 1'(i)) begin
+        held_queue[i] <= release_queue;
+        held_line[i] <= release_line;
+        held_count[i] <= release_count;
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      landing_valid <= 1'b0;
-      landing_queue <= 9'd0;
-      landing_line <= 8'd0;
-      landing_count <= 3'd0;
-    end else if (release_done && landing_free) begin
-      landing_valid <= 1'b1;
-      landing_queue <= release_queue;
-      landing_line <= release_line;
-      landing_count <= release_count;
-    end else if (landing_ready) begin
-      landing_valid <= 1'b0;
+      held_write <= 1'b0;
+      held_read <= 1'b0;
+      held_total <= 2'd0;
+    end else begin
+      if (release_done) begin
+        held_write <= !held_write;
+      end
+      if (landing_taken) begin
+        held_read <= !held_read;
+      end
+      held_total <= held_total + {1'b0, release_done} - {1'b0, landing_taken};
     end
   end
+
+  assign landing_valid = held_total != 2'd0;
+  assign landing_queue = held_queue[held_read];
+  assign landing_line = held_line[held_read];
+  assign landing_count = held_count[held_read];
 
   // check the pipeline's side
   allocate_needs_slot: assert property (@(posedge clk) disable iff (!rst_n) allocate |-> slot_available);
