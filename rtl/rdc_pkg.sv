@@ -12,13 +12,6 @@ package rdc_pkg;
   localparam int TAG_BITS = 8;
   localparam int SLOT_BITS = 5;
   localparam int LINE_BITS = 8;
-  localparam int STATUS_BITS = 2;
-  localparam int COUNT_BITS = 3;
-
-  // slice sizes
-  localparam int SLOTS = 32;
-  localparam int LINES = 256;
-  localparam int BANKS = 4;
 
   // response status codes
   localparam logic [1:0] STATUS_DESC = 2'd0;
