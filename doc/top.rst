@@ -197,8 +197,8 @@ Statistics
 ----------
 
 The counters are in the ``core_clk`` domain and count events at the ports
-of the top, from registered copies of each event, so a count moves two
-cycles after its event.
+of the top, from registered copies of each event, so a count moves within
+three cycles of its event.
 
 ==================  ==========================================================
 Counter             Counts
@@ -223,9 +223,8 @@ APB registers
 -------------
 
 An access takes one wait state. ``apb_pready``, ``apb_prdata`` and
-``apb_pslverr`` are loaded at the first edge of the access phase and are
-seen at the second. A write takes effect at the edge that completes the
-access. The address must be word aligned, and an address whose bits 1:0
+``apb_pslverr`` are loaded at the first edge of the access phase, and a
+write takes effect at that edge. The access completes at the second edge. The address must be word aligned, and an address whose bits 1:0
 are not zero is answered as an address that is not listed.
 
 A write that is answered with ``apb_pslverr`` changes nothing. These writes
@@ -243,7 +242,8 @@ A write to ``CTRL``, ``RING_BASE_LO``, ``RING_BASE_HI``, ``RING_LOG2``,
 ``PREDICT`` or ``PARK_TIMEOUT`` marks the configuration as changed. The
 next transfer to the core then carries every configuration field, and
 ``BUSY`` reads 1 from the write until the core has acknowledged that
-transfer. ``ENABLED`` is the ``ENABLE`` of the last transfer that the core
+transfer. A core reset and an APB reset also mark the configuration as
+changed. ``ENABLED`` is the ``ENABLE`` of the last transfer that the core
 acknowledged. ``CORE_READY`` is 1 while the APB side knows the core to be
 out of reset with its tables cleared.
 
@@ -324,8 +324,8 @@ registers and the slices are reset from edge 3, and run again from the
 third edge after the first edge that samples ``rst_n`` high. A transfer that
 a port completes at edges 0 to 3 is lost. From edge 3 on, every ready and
 valid of the core ports is low, and ``db_ready``, ``cpl_ready``,
-``pr0_ready`` and ``pr1_ready`` stay low until one cycle after every slice
-raises ``init_done``.
+``pr0_ready`` and ``pr1_ready`` stay low until two edges after the last slice raises
+``init_done``.
 
 In the APB domain, counting from the first ``apb_pclk`` edge that samples
 ``apb_presetn`` low as edge 0, the APB registers are reset from edge 2, and
