@@ -1,0 +1,68 @@
+# Layout flow targets
+
+-include tools/laypnr.mk
+
+LAYOUT_ROOT = $(abspath $(BUILD))/pnr
+DONT_USE_LIST = $(LAYOUT_ROOT)/dont_use.txt
+
+# Run a step of the stock flow with our settings
+# The don't-use list goes on the command line, since the platform overwrites it.
+layout_flow = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk WORK_HOME=$(LAYOUT_ROOT)/$(1) \
+  PROJECT_ROOT=$(CURDIR) BUILD_ROOT=$(abspath $(BUILD)) NUM_CORES=$(LAYOUT_THREADS) \
+  YOSYS_EXE=$$(command -v yosys) $(LAYOUT_FLOW_VARIABLES) \
+  DONT_USE_CELLS="$$(cat $(DONT_USE_LIST))"
+results_of = $(LAYOUT_ROOT)/$(1)/results/asap7/$(1)/base
+reports_of = $(LAYOUT_ROOT)/$(1)/reports/asap7/$(1)/base
+
+# Run a stage only when the content of its inputs has changed
+# $(1) is the stage's sum file, $(2) its inputs, $(3) its command. A stage's sum
+# file is an input of the next stage, so a change reruns every stage after it.
+define layout_stage
+	@mkdir -p $(dir $(1))
+	@sums=$$(sha256sum $(2)) || exit 1; \
+	sum=$$(echo "$$sums" | sha256sum | cut -c1-64); \
+	if [ -f $(1) ] && [ "$$(cat $(1))" = "$$sum" ]; then \
+	  echo "$(notdir $(1)): inputs unchanged, kept"; \
+	else \
+	  rm -f $(1) && $(3) && echo "$$sum" > $(1); \
+	fi
+endef
+
+# Keep the cells that the kit update bans out of every repair
+$(DONT_USE_LIST): scripts/banned_cells.py
+	@mkdir -p $(dir $@)
+	python3 scripts/banned_cells.py --build -o $@
+
+# Slice
+SLICE_LAYOUT = $(LAYOUT_ROOT)/rdc_slice
+SLICE_RESULTS = $(call results_of,rdc_slice)
+SLICE_SETTINGS = flow/rdc_slice/config.mk tools/laypnr.mk flow/flow.mk $(DONT_USE_LIST)
+SLICE_FLOORPLAN_INPUTS = $(BUILD)/syn/rdc_slice/synth.v sdc/rdc_slice.sdc $(SLICE_SETTINGS) \
+  flow/common/derate.tcl flow/rdc_slice/macros.tcl flow/rdc_slice/pins.tcl \
+  flow/rdc_slice/pdn.tcl flow/common/scan_swap.tcl
+SLICE_PLACE_INPUTS = $(SLICE_LAYOUT)/floorplan.sum $(SLICE_SETTINGS) flow/common/scan_stitch.tcl \
+  flow/common/placed_report.tcl flow/common/picture.tcl
+SLICE_VIEWS_INPUTS = $(SLICE_LAYOUT)/place.sum flow/common/views.tcl
+
+.PHONY: floorplan-slice place-slice views-slice
+floorplan-slice: $(DONT_USE_LIST)
+	$(call layout_stage,$(SLICE_LAYOUT)/floorplan.sum,$(SLICE_FLOORPLAN_INPUTS),\
+	  $(call layout_flow,rdc_slice) do-yosys do-1_synth do-floorplan)
+
+place-slice: floorplan-slice
+	$(call layout_stage,$(SLICE_LAYOUT)/place.sum,$(SLICE_PLACE_INPUTS),\
+	  flock $(LAYOUT_ROOT)/placement.lock $(call layout_flow,rdc_slice) do-place && \
+	  $(call layout_flow,rdc_slice) run RUN_SCRIPT=$(CURDIR)/flow/common/placed_report.tcl \
+	    RUN_LOG_NAME_STEM=3_6_placed_report && \
+	  cp $(SLICE_RESULTS)/placed.def $(SLICE_LAYOUT)/placed.def && \
+	  QT_QPA_PLATFORM=offscreen $(call layout_flow,rdc_slice) run OPENROAD_EXE=$(PICTURE_EXE) \
+	    RUN_SCRIPT=$(CURDIR)/flow/common/picture.tcl RUN_LOG_NAME_STEM=3_7_picture \
+	    PICTURE=$(CURDIR)/runs/rdc_slice_placed.png)
+
+views-slice: place-slice
+	$(call layout_stage,$(SLICE_LAYOUT)/views.sum,$(SLICE_VIEWS_INPUTS),\
+	  $(call layout_flow,rdc_slice) run RUN_SCRIPT=$(CURDIR)/flow/common/views.tcl \
+	    RUN_LOG_NAME_STEM=3_8_views_slow CORNERS=slow && \
+	  $(call layout_flow,rdc_slice) run RUN_SCRIPT=$(CURDIR)/flow/common/views.tcl \
+	    RUN_LOG_NAME_STEM=3_8_views_fast CORNERS=fast)

@@ -1,0 +1,47 @@
+# Slice layout settings
+
+export DESIGN_NAME = rdc_slice
+export PLATFORM = asap7
+export FLOW_VARIANT = base
+SLICE_FLOW = $(PROJECT_ROOT)/flow/rdc_slice
+COMMON_FLOW = $(PROJECT_ROOT)/flow/common
+
+# Netlist and constraints
+export SYNTH_NETLIST_FILES = $(BUILD_ROOT)/syn/rdc_slice/synth.v
+export SDC_FILE = $(PROJECT_ROOT)/sdc/rdc_slice.sdc
+
+# Libraries
+export ASAP7_USE_VT = LVT RVT SLVT
+export CORNER = WC
+export CORNERS = slow fast
+MEMORIES = fakeram_256x128 fakeregfile_128x64 fakeram7_64x256
+export ADDITIONAL_LEFS = $(foreach memory,$(MEMORIES),$(PLATFORM_DIR)/lef/$(memory).lef)
+export ADDITIONAL_LIBS = $(foreach memory,$(MEMORIES),$(PLATFORM_DIR)/lib/NLDM/$(memory).lib)
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# Floorplan
+export PRE_FLOORPLAN_TCL = $(COMMON_FLOW)/derate.tcl
+export CORE_UTILIZATION ?= 62
+export CORE_ASPECT_RATIO = 0.914
+export CORE_MARGIN = 1.08
+export MACRO_PLACEMENT_TCL = $(SLICE_FLOW)/macros.tcl
+export MACRO_PLACE_HALO = 2 2
+export POST_MACRO_PLACE_TCL = $(SLICE_FLOW)/pins.tcl
+
+# Power grid and scan swap
+export PDN_TCL = $(SLICE_FLOW)/pdn.tcl
+export POST_PDN_TCL = $(COMMON_FLOW)/scan_swap.tcl
+export SCAN_ENABLE_PORT = scan_en
+
+# Placement and scan stitching
+export PLACE_DENSITY = 0.60
+export POST_GLOBAL_PLACE_TCL = $(COMMON_FLOW)/scan_stitch.tcl
+export SCAN_DOMAINS = clk 4 0
+export SCAN_SYNC_FIRST = *sync*first*
+export SCAN_CHAIN_FILE = $(RESULTS_DIR)/scan_chains.txt
+
+# Routing layers
+export MIN_ROUTING_LAYER = M2
+export MIN_CLK_ROUTING_LAYER = M4
+export MAX_ROUTING_LAYER = M5

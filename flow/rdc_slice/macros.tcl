@@ -1,0 +1,121 @@
+# Slice macro placement
+
+set block [ord::get_db_block]
+set units [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set core_x0 [expr {[$core xMin] / double($units)}]
+set core_y0 [expr {[$core yMin] / double($units)}]
+set core_x1 [expr {[$core xMax] / double($units)}]
+set core_y1 [expr {[$core yMax] / double($units)}]
+set center_x [expr {($core_x0 + $core_x1) / 2.0}]
+
+# Find the memories by master, and tell the parking table from the queue state by name
+set banks {}
+set queue_state {}
+set parking {}
+set reorder_buffer {}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  switch -glob -- $master {
+    fakeram_256x128 { lappend banks $inst }
+    fakeram7_64x256 { lappend reorder_buffer $inst }
+    fakeregfile_128x64 {
+      if {[string match -nocase *park* [$inst getName]]} {
+        lappend parking $inst
+      } else {
+        lappend queue_state $inst
+      }
+    }
+  }
+}
+if {[llength $banks] != 4 || [llength $queue_state] != 4 || [llength $parking] != 1 ||
+    [llength $reorder_buffer] != 1} {
+  error "slice macros: expected 4 banks, 4 queue-state, 1 parking and 1 reorder buffer, found\
+    [llength $banks], [llength $queue_state], [llength $parking] and [llength $reorder_buffer]"
+}
+proc by_name {a b} { expr {[lsort -dictionary [list [$a getName] [$b getName]]] eq [list [$a getName] [$b getName]] ? -1 : 1} }
+set banks [lsort -command by_name $banks]
+set queue_state [lsort -command by_name $queue_state]
+
+proc width_of {inst} {
+  set master [$inst getMaster]
+  expr {[$master getWidth] / double([[$master getLib] getDbUnitsPerMicron])}
+}
+proc height_of {inst} {
+  set master [$inst getMaster]
+  expr {[$master getHeight] / double([[$master getLib] getDbUnitsPerMicron])}
+}
+set bank_width [width_of [lindex $banks 0]]
+set bank_height [height_of [lindex $banks 0]]
+set regfile_width [width_of [lindex $queue_state 0]]
+set regfile_height [height_of [lindex $queue_state 0]]
+set buffer_width [width_of $reorder_buffer]
+set buffer_height [height_of $reorder_buffer]
+
+# Place each macro and report where it went
+proc place {inst x y orientation} {
+  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation
+  $inst setPlacementStatus FIRM
+  set box [$inst getBBox]
+  set units [[ord::get_db_block] getDbUnitsPerMicron]
+  puts [format "macro %-40s %-6s (%.3f %.3f) (%.3f %.3f)" [$inst getName] [$inst getOrient] \
+    [expr {[$box xMin] / double($units)}] [expr {[$box yMin] / double($units)}] \
+    [expr {[$box xMax] / double($units)}] [expr {[$box yMax] / double($units)}]]
+}
+
+# Size the logic columns
+# The outer columns hold only the interface registers of banks 0 and 3. They stay
+# wider than 14 um so that their rows get taps.
+set outer_column 16.0
+set pair_width [expr {2 * $bank_width}]
+set west_pair_x [expr {$core_x0 + $outer_column}]
+set east_pair_x [expr {$core_x1 - $outer_column - $pair_width}]
+set central_column [expr {$east_pair_x - $west_pair_x - $pair_width}]
+if {$central_column < $buffer_width + 2 * 6.0} {
+  error [format "slice macros: central column of %.1f um can't hold the reorder buffer" $central_column]
+}
+
+# Put the queue-state and parking macros along the south edge, facing the centre
+set row_y $core_y0
+place [lindex $queue_state 0] $west_pair_x $row_y MY
+place [lindex $queue_state 1] [expr {$west_pair_x + $pair_width - $regfile_width}] $row_y MY
+place $parking [expr {$center_x - $regfile_width / 2.0}] $row_y R0
+place [lindex $queue_state 2] $east_pair_x $row_y R0
+place [lindex $queue_state 3] [expr {$east_pair_x + $pair_width - $regfile_width}] $row_y R0
+
+# Stand the banks above them, back to back in two pairs
+# Read data leaves at the bottom of each bank towards the response outputs, and the
+# band below the banks carries the outer banks' read data to the centre.
+set band 8.0
+set bank_y [expr {$row_y + $regfile_height + $band}]
+if {$bank_y + $bank_height > $core_y1} {
+  error [format "slice macros: banks end at %.1f um, above the core's top at %.1f um" \
+    [expr {$bank_y + $bank_height}] $core_y1]
+}
+place [lindex $banks 0] $west_pair_x $bank_y R0
+place [lindex $banks 1] [expr {$west_pair_x + $bank_width}] $bank_y MY
+place [lindex $banks 2] $east_pair_x $bank_y R0
+place [lindex $banks 3] [expr {$east_pair_x + $bank_width}] $bank_y MY
+
+# Put the reorder buffer at the north edge in the central column
+# Its pins face west, where the completion data enters.
+set buffer_x [expr {$center_x - $buffer_width / 2.0}]
+# Ask for a spot one row below the edge, since the placement snaps upwards.
+set buffer_y [expr {$core_y1 - $buffer_height - 0.27}]
+place $reorder_buffer $buffer_x $buffer_y R0
+
+# Keep logic out of the gaps beside the reorder buffer
+# The gaps carry the wires between the reorder buffer and the inner banks' pins, so
+# only repair buffers may stand there.
+set gap_bottom [expr {[[$reorder_buffer getBBox] yMin] / double($units) - 2.0}]
+set gap_top [expr {min($core_y1, $bank_y + $bank_height + 2.0)}]
+foreach {x_low x_high} [list \
+    [expr {$west_pair_x + $pair_width}] $buffer_x \
+    [expr {$buffer_x + $buffer_width}] $east_pair_x] {
+  set blockage [odb::dbBlockage_create $block \
+    [expr {round($x_low * $units)}] [expr {round($gap_bottom * $units)}] \
+    [expr {round($x_high * $units)}] [expr {round($gap_top * $units)}]]
+  $blockage setSoft
+  puts [format "soft blockage beside the reorder buffer (%.3f %.3f) (%.3f %.3f)" \
+    $x_low $gap_bottom $x_high $gap_top]
+}
