@@ -83,6 +83,7 @@ set macro_area 0.0
 foreach cell [get_cells *] {
     set master [get_property $cell ref_name]
     set size [get_property $cell area]
+    if {$size eq ""} { set size 0.0 }
     if {[get_property $cell is_macro] || ![string match *_ASAP7_75t_* $master]} {
         dict incr counts macros
         set macro_area [expr {$macro_area + $size}]

@@ -55,3 +55,10 @@ synth-slice: $(SYNTHESIS_DIR)/dont_use.txt
 
 synth-top: $(SYNTHESIS_DIR)/dont_use.txt
 	$(call synthesize_level,rdc_top,$(TOP_SOURCES),sdc/rdc_top.sdc,blackbox=rdc_slice $(if $(SLICE_LIBERTY),box_lib=$(SLICE_LIBERTY)),$(SLICE_LIBERTY))
+
+# Four-state simulator
+SIMULATOR := poppy sim
+SIMULATOR_FLAGS := --timescale 1ns/1ps --threads $(THREADS) --build-threads $(THREADS)
+SIMULATOR_FILES := -f
+SIMULATOR_INCLUDE := +incdir+
+SIMULATOR_TOP := --top
