@@ -1,0 +1,44 @@
+# Project checks
+
+SIGNOFF ?= signoff
+CHECK_DIR := $(BUILD)/check
+LEVELS := rdc_slice rdc_top
+
+# Steps of make check, in order; each is a make target
+CHECK_STEPS := check-lock $(foreach level,$(LEVELS),check-bench-$(level)) synth-slice synth-top \
+	$(foreach level,$(LEVELS),check-early-$(level))
+
+.PHONY: check early check-lock $(foreach level,$(LEVELS),check-bench-$(level) check-early-$(level))
+
+# Run every step, report each, and fail if any failed
+check:
+	@mkdir -p $(CHECK_DIR)
+	@passed=0; failed=0; \
+	for step in $(CHECK_STEPS); do \
+		start=$$(date +%s); \
+		echo "check: $$step"; \
+		if $(MAKE) --no-print-directory $$step > $(CHECK_DIR)/$$step.log 2>&1; then \
+			passed=$$((passed + 1)); result=pass; \
+		else \
+			failed=$$((failed + 1)); result=FAIL; \
+			tail -25 $(CHECK_DIR)/$$step.log | sed 's/^/    /'; \
+		fi; \
+		grep -h '^SIGNOFF \|^LOCK ' $(CHECK_DIR)/$$step.log | sed 's/^/    /'; \
+		printf 'check: %-24s %s %5d s\n' $$step $$result $$(( $$(date +%s) - start )); \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+check-lock:
+	$(SIGNOFF) lock
+
+# Sign-off's sources, design and bench on each level
+check-bench-%:
+	$(SIGNOFF) run signoff/$*.toml --only lock,design,bench
+
+# Constraints of each level on its synthesized netlist
+check-early-%:
+	@test -s $(BUILD)/syn/$*/synth.v || { echo "no netlist $(BUILD)/syn/$*/synth.v"; exit 1; }
+	$(SIGNOFF) run signoff/$*.toml --early $(BUILD)/syn/$*/synth.v
+
+early: $(foreach level,$(LEVELS),check-early-$(level))
