@@ -61,6 +61,8 @@ module rdc_request_arbiter #(
   logic [2:0]               offset_count;
   logic [7:0]               offset_tag;
 
+  logic [63:32]             base_upper_next;
+  logic [32:4]              lower_sum;
   logic                     address_valid;
   logic [70:0]              address_entry;
 
@@ -168,14 +170,24 @@ module rdc_request_arbiter #(
     end
   end
 
-  // Add the ring base
+  // Add the ring base, choosing its upper half by the carry of the lower
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      base_upper_next <= 32'd0;
+    end else begin
+      base_upper_next <= ring_base[63:32] + 32'd1;
+    end
+  end
+
+  assign lower_sum = {1'b0, ring_base[31:4]} + {1'b0, offset_value};
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       address_valid <= 1'b0;
       address_entry <= '0;
     end else begin
       address_valid <= offset_valid;
-      address_entry <= {offset_count, offset_tag, ring_base + 60'(offset_value)};
+      address_entry <= {offset_count, offset_tag, lower_sum[32] ? base_upper_next : ring_base[63:32], lower_sum[31:4]};
     end
   end
 

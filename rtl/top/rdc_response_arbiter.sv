@@ -134,15 +134,17 @@ module rdc_response_arbiter #(
     end
   end
 
+  // The spare loads whenever it is empty, so that rsp_ready reaches only
+  // the root's own load.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       spare_valid <= 1'b0;
       spare_entry <= '0;
-    end else if (output_free) begin
-      spare_valid <= 1'b0;
-    end else if (take) begin
-      spare_valid <= 1'b1;
-      spare_entry <= incoming;
+    end else begin
+      spare_valid <= !output_free & (spare_valid | take);
+      if (!spare_valid) begin
+        spare_entry <= incoming;
+      end
     end
   end
 

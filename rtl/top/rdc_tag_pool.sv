@@ -34,7 +34,9 @@ module rdc_tag_pool (
   logic [8:0]        stored;
   logic              refill;
   logic              take_stored;
+  logic              last_hit;
   logic              push;
+  logic [7:0]        push_tag;
   logic              push_stored;
 
   logic [255:0][8:0] fields;
@@ -57,8 +59,18 @@ module rdc_tag_pool (
   assign lookup_beat = row_received;
   assign last_beat = !row_two_beats | row_received;
 
-  // Free the tag on its last beat
-  assign push = lookup_hit & last_beat;
+  // Free the tag on its last beat, into the list one cycle later
+  assign last_hit = lookup_hit & last_beat;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      push <= 1'b0;
+      push_tag <= 8'd0;
+    end else begin
+      push <= last_hit;
+      push_tag <= lookup_tag;
+    end
+  end
 
   // Write the row of a granted tag
   for (genvar t = 0; t < 256; t++) begin : row
@@ -90,7 +102,7 @@ module rdc_tag_pool (
     end
 
     assign free_list_write[t] = push_stored & (tail == 8'(t));
-    assign free_list_data[t] = lookup_tag;
+    assign free_list_data[t] = push_tag;
 
     rdc_gated_register #(
       .WIDTH       (8),
@@ -119,20 +131,28 @@ module rdc_tag_pool (
       tag <= free_list[head];
     end else if (refill) begin
       tag_available <= push;
-      tag <= lookup_tag;
+      tag <= push_tag;
     end
   end
 
-  // Move the list pointers
+  // Move the list pointers, choosing the count late among precomputed values
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       head <= 8'd0;
       tail <= 8'd255;
-      stored <= 9'd255;
     end else begin
       head <= head + {7'd0, take_stored};
       tail <= tail + {7'd0, push_stored};
-      stored <= stored + {8'd0, push_stored} - {8'd0, take_stored};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      stored <= 9'd255;
+    end else if (push_stored && !take_stored) begin
+      stored <= stored + 9'd1;
+    end else if (take_stored && !push_stored) begin
+      stored <= stored - 9'd1;
     end
   end
 
@@ -140,8 +160,10 @@ module rdc_tag_pool (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       tags_out <= 9'd0;
-    end else begin
-      tags_out <= tags_out + {8'd0, allocate} - {8'd0, push};
+    end else if (allocate && !push) begin
+      tags_out <= tags_out + 9'd1;
+    end else if (push && !allocate) begin
+      tags_out <= tags_out - 9'd1;
     end
   end
 
