@@ -146,10 +146,10 @@ The beat data reaches the slices in two hops of one cycle each, with no
 logic between registers. The look-up register sits at the north edge by
 the completion pins. Each broadcast register holds the data, the slot, the
 beat number and one valid for each of its two slices (slices ``2k`` and
-``2k + 1``, or slice ``SLICES - 1`` alone when ``SLICES`` is odd), and is
-placed between them. Place the two slices of a pair in one column, one in
-each row, so that no net of the completion bus crosses the die in one
-cycle.
+``2k + 1``, or slice ``SLICES - 1`` alone when ``SLICES`` is odd). The two
+slices of a pair stand in one column, slice ``2k`` in the north row, and
+the pair's broadcast register is placed in the north strip above that
+column. No net of the completion bus then crosses the die in one cycle.
 
 Response arbiters
 -----------------
@@ -174,9 +174,9 @@ order.
 Hit path
 --------
 
-A packet request that hits passes these registers of the top. Of the
-plan's nine cycles, the top takes three registers, and the slice's are
-listed in the Slice document, section Hit path registers.
+A packet request that hits passes eight registers, three of them in the
+top. The slice's registers are listed in the Slice document, section Hit
+path registers.
 
 ======================  ======================================  ============
 Register                Module                                  Edge
@@ -184,14 +184,15 @@ Register                Module                                  Edge
 Input register          ``rdc_request_steering``                0
 Slice input register    in the slice. The steering queue falls  1
                         through when empty
-(slice registers)       ``rdc_slice``                           2 to 6
-First tree level        buffer of ``rdc_response_arbiter``      7
-Root                    ``rsp0`` or ``rsp1`` output register    8
+(slice registers)       ``rdc_slice``                           2 to 5
+First tree level        buffer of ``rdc_response_arbiter``      6
+Root                    ``rsp0`` or ``rsp1`` output register    7
 ======================  ======================================  ============
 
-Edge 0 is the edge that accepts the request, and ``rsp_valid`` is seen at
-edge 9, which is the plan's nine cycles. No stage of the top may be added to
-this path without adding it to this table. The limit is eleven cycles.
+Edge 0 is the edge that accepts the request, and ``rsp_valid`` is first
+sampled high at edge 8. Counting the cycle that accepts the request as the
+first, the hit takes nine cycles, against a limit of eleven. No stage of
+the top may be added to this path without adding it to this table.
 
 Statistics
 ----------
