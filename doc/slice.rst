@@ -23,8 +23,8 @@ Arbitration   The event arbiter picks one event. Its local queue addresses
               queue is compared with the queues of the two older events
 Update        The entry arrives from its macro or from one of the two older
               updates. The new entry, the answer, the cache lookup, the line
-              table, the line-lost bits and the parking flops are computed
-              and written in this one cycle
+              table and the parking flops are computed and written in this
+              one cycle
 Write         The new entry is written into its macro. The refill-wanted bit
               of the queue is recomputed from the new entry, the parking
               macro is written for a packet that parked, and a refill that
@@ -52,6 +52,8 @@ Refill issue   A queue whose refill-wanted bit is set. Sizes the read from the
                sends the read
 Time-out       The time-out scan. Answers the head of a queue's parked
                packets with NO_DESC_TIME
+Drop           A refill issue that took a line from another queue. Clears
+               the former owner's ``cached`` and ``line_valid``
 =============  ===============================================================
 
 Arbitration
@@ -60,6 +62,7 @@ Arbitration
 No event is started until the queue-state table is cleared. After that the
 arbiter takes the first ready source in this order:
 
+#. a drop, which always starts in the cycle after its line was taken,
 #. a retry,
 #. a time-out,
 #. a landing,
@@ -119,11 +122,11 @@ covers exactly that case.
 
 Within the cycle the update stage computes, from the selected entry:
 
-- the owner check, which clears ``cached`` and ``line_valid`` when the
-  queue's line-lost bit is set,
+- the owner check, which clears ``cached`` and ``line_valid`` for a drop
+  event and for an event of the queue whose line was taken in the previous
+  cycle,
 - for a lookup or retry, whether it hits (``cached`` not 0 and, for a
-  lookup, no parked packets), the new ``consumer`` and ``cached``, and the
-  cache lookup of bank ``consumer mod 4`` of ``line``,
+  lookup, no parked packets) and the new ``consumer`` and ``cached``,
 - for a landing, ``cached`` plus the read's count,
 - for a refill issue, the read's size and whether it may go out,
 - the new ``parked`` flag and the line table's busy bit,
@@ -131,6 +134,11 @@ Within the cycle the update stage computes, from the selected entry:
 
 Every event writes its entry back, also when nothing but the owner check
 changed it.
+
+Every lookup of an enabled slice and every retry reads bank
+``consumer mod 4`` of ``line`` from the descriptor cache, whether it hits or
+not. The read address then depends on no decision about the entry and
+leaves early in the update stage. Only a hit takes the data.
 
 Predictor
 ~~~~~~~~~
@@ -187,14 +195,16 @@ back, so that lines are taken from other queues only when none is free.
 Owner check
 ~~~~~~~~~~~
 
-When a line is taken from its owner, the owner's line-lost bit (512 flops)
-is set. This is the comparison of the line's owner with the queue, made once
-at the moment the owner changes. Every event of a queue reads the queue's
-line-lost bit at its update stage. When it is set, the event treats the
-queue as holding no line and no cached descriptor, writes ``line_valid`` = 0
-and ``cached`` = 0 back, and clears the bit. A stale line pointer therefore
-never reaches the cache. The queue's next read starts again at its
-``consumer`` index.
+The owner of a line is compared with the queue when the line changes owner.
+A refill issue that takes a line from another queue starts a drop event for
+the former owner in the next cycle, ahead of every other source. The drop
+event treats the queue as holding no line and no cached descriptor and
+writes ``line_valid`` = 0 and ``cached`` = 0 back. The one event that can
+reach the update stage in between, the former owner's own, gets the same
+treatment from a comparison with the drop event's queue. A stale line
+pointer therefore never reaches the cache, and the queue's next read starts
+again at its ``consumer`` index. The line's new descriptors arrive no
+earlier than a read round trip later, long after both events.
 
 Parking
 ~~~~~~~
@@ -224,11 +234,12 @@ its entry, and the next entry of the queue becomes its head. A retry that
 finds no cached descriptor clears the ready bits of its queue and leaves the
 packet parked until the next landing.
 
-Retries of one queue run one per cycle, oldest first. The retry source
-treats the next entry of a retry that has just started, or that is in its
-update stage, as the head at once, so the link written in one cycle serves
-the retry of the next. Such a retry checks at its update stage that its
-entry is still valid and the head, and does nothing otherwise.
+Retries of one queue run oldest first, one every second cycle, and retries
+of other queues fill the cycles between. The retry source treats the next
+entry of a retry or time-out in the update stage as the head already, so the
+link written in that cycle serves a retry that starts in the next. A retry
+checks at its update stage that its entry is still valid and the head, and
+does nothing otherwise.
 
 Parking time-out
 ~~~~~~~~~~~~~~~~
@@ -241,6 +252,8 @@ valid, the head of its queue, ``PARK_TIMEOUT`` is not 0 and the epoch has
 advanced by more than ``PARK_TIMEOUT`` since the packet parked. The pointer
 then stays until the time-out event has started. A read of a row that is
 being written, or that was written in the previous cycle, is discarded.
+After a time-out the pointer goes to the packet behind it, which has often
+waited as long.
 
 The time-out event reads the queue's entry like any other event. At its
 update stage it checks again that the packet is valid and the head of its
@@ -249,16 +262,19 @@ head, and writes the ``parked`` flag and the line's busy bit together with
 the entry. Since every removal checks the valid bit in the same update
 stage, a packet is answered exactly once.
 
-A packet is answered NO_DESC_TIME after waiting more than ``PARK_TIMEOUT``
-x 256 cycles and at most (``PARK_TIMEOUT`` + 1) x 256 + 160 cycles, unless
-retries and lookups fill the pipeline for longer.
+Only the head of a queue's parked packets can time out, and the packets
+behind it are younger. A packet is answered NO_DESC_TIME only after it has
+waited more than ``PARK_TIMEOUT`` x 256 cycles since it parked. Once it is
+the head and has waited that long, it is answered within 256 + 160 cycles,
+unless retries and lookups fill the pipeline for longer.
 
 Clear after reset
 ~~~~~~~~~~~~~~~~~
 
-After ``rst_n`` rises, the slice writes zero into the 128 rows of all four
-queue-state macros at once, which takes 128 cycles, and then raises
-``init_done``. No event is started before that. The parking macro holds
+The slice registers ``rst_n`` once at its pin and resets every other
+register from that copy. After the copy rises, the slice writes zero into
+the 128 rows of all four queue-state macros at once, which takes 128
+cycles, and then raises ``init_done``, 129 cycles after ``rst_n`` rises. No event is started before that. The parking macro holds
 nothing until a packet parks, so it isn't cleared.
 
 Disabled slice

@@ -10,6 +10,8 @@ module rdc_event_arbiter
   input  logic              release_urgent,
 
   // sources
+  input  logic              drop_valid,
+  input  logic [8:0]        drop_queue,
   input  logic              request_valid,
   input  logic [41:0]       request_data,
   output logic              request_ready,
@@ -25,7 +27,6 @@ module rdc_event_arbiter
   input  logic [6:0]        retry_entry,
   input  logic [8:0]        retry_queue,
   input  logic              retry_port,
-  output logic              retry_start,
   input  logic              timeout_valid,
   input  logic [6:0]        timeout_entry,
   input  logic [8:0]        timeout_queue,
@@ -57,6 +58,7 @@ module rdc_event_arbiter
   localparam logic [1:0] SHARED_DOORBELL = 2'd1;
   localparam logic [1:0] SHARED_LOOKUP = 2'd2;
 
+  logic        open;
   logic        request_port;
   logic        lookup_eligible;
   logic        retry_eligible;
@@ -67,17 +69,21 @@ module rdc_event_arbiter
   logic        pick_issue;
   logic        pick_doorbell;
   logic        pick_lookup;
+  logic        retry_start;
   event_kind_t start_kind;
+
+  // A drop event goes first. It follows a line take by one cycle and always starts at once.
+  assign open = init_done & ~drop_valid;
 
   // check what each source may start
   assign request_port = request_data[41];
-  assign lookup_eligible = init_done & request_valid & answer_room[request_port] & ~release_urgent;
-  assign retry_eligible = init_done & retry_valid & answer_room[retry_port] & ~release_urgent;
-  assign timeout_eligible = init_done & timeout_valid & answer_room[timeout_port];
-  assign doorbell_eligible = init_done & doorbell_valid;
+  assign lookup_eligible = open & request_valid & answer_room[request_port] & ~release_urgent;
+  assign retry_eligible = open & retry_valid & answer_room[retry_port] & ~release_urgent;
+  assign timeout_eligible = open & timeout_valid & answer_room[timeout_port];
+  assign doorbell_eligible = open & doorbell_valid;
 
   // rotate among issue, doorbell and lookup
-  assign shared_busy = retry_eligible | timeout_eligible | (init_done & landing_valid);
+  assign shared_busy = retry_eligible | timeout_eligible | (open & landing_valid);
 
   always_comb begin
     pick_issue = 1'b0;
@@ -90,21 +96,21 @@ module rdc_event_arbiter
             pick_doorbell = 1'b1;
           end else if (lookup_eligible) begin
             pick_lookup = 1'b1;
-          end else if (issue_valid && init_done) begin
+          end else if (issue_valid && open) begin
             pick_issue = 1'b1;
           end
         end
         SHARED_DOORBELL: begin
           if (lookup_eligible) begin
             pick_lookup = 1'b1;
-          end else if (issue_valid && init_done) begin
+          end else if (issue_valid && open) begin
             pick_issue = 1'b1;
           end else if (doorbell_eligible) begin
             pick_doorbell = 1'b1;
           end
         end
         default: begin
-          if (issue_valid && init_done) begin
+          if (issue_valid && open) begin
             pick_issue = 1'b1;
           end else if (doorbell_eligible) begin
             pick_doorbell = 1'b1;
@@ -131,17 +137,20 @@ module rdc_event_arbiter
   // take the first ready source
   assign retry_start = retry_eligible;
   assign timeout_start = timeout_eligible & ~retry_eligible;
-  assign landing_ready = init_done & landing_valid & ~retry_eligible & ~timeout_eligible;
+  assign landing_ready = open & landing_valid & ~retry_eligible & ~timeout_eligible;
   assign issue_start = pick_issue;
   assign request_ready = pick_lookup;
   assign doorbell_ready = pick_doorbell;
 
-  assign start_valid = retry_start | timeout_start | landing_ready | pick_issue | pick_doorbell | pick_lookup;
+  assign start_valid = drop_valid | retry_start | timeout_start | landing_ready | pick_issue | pick_doorbell | pick_lookup;
   assign start_park_read = retry_start | timeout_start;
   assign start_entry = retry_start ? retry_entry : timeout_entry;
 
   always_comb begin
-    if (retry_start) begin
+    if (drop_valid) begin
+      start_kind = EVENT_DROP;
+      start_queue = drop_queue;
+    end else if (retry_start) begin
       start_kind = EVENT_RETRY;
       start_queue = retry_queue;
     end else if (timeout_start) begin

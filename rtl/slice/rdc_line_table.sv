@@ -3,6 +3,7 @@
 module rdc_line_table (
   input  logic       clk,
   input  logic       rst_n,
+  input  logic       scan_en,
 
   // update stage
   input  logic       event_valid,
@@ -13,21 +14,23 @@ module rdc_line_table (
   input  logic       line_write_owned,
   input  logic       line_write_busy,
   input  logic       line_allocate,
-  input  logic       lost_set,
-  input  logic [8:0] lost_set_queue,
 
   // line candidate for a refill issue
   output logic       candidate_valid,
   output logic       candidate_usable,
   output logic [7:0] candidate_line,
-  output logic       candidate_owned,
-  output logic [8:0] candidate_owner
+
+  // drop event toward the arbiter
+  output logic       drop_valid,
+  output logic [8:0] drop_queue
 );
 
   logic [255:0] owned;
   logic [255:0] busy;
   logic [8:0]   owner [256];
-  logic [511:0] lost;
+  logic [8:0]   owner_data;
+  logic         candidate_owned;
+  logic [8:0]   candidate_owner;
   logic [7:0]   scan;
   logic         free_any;
   logic [7:0]   free_line;
@@ -43,44 +46,38 @@ module rdc_line_table (
     end
   end
 
-  // owner of each line, loaded when the line is taken
+  // Load a line's owner only when the line is taken. Each owner register has its own clock gate, which also runs
+  // during reset so that the synchronous reset reaches it.
+  assign owner_data = rst_n ? event_queue : 9'd0;
+
   for (genvar l = 0; l < 256; l++) begin : line
-    always_ff @(posedge clk) begin
+    logic       owner_clock;
+    logic [8:0] owner_register;
+
+    rdc_clock_gate owner_gate (
+      .clk         (clk),
+      .enable      (~rst_n | (line_allocate & (line_write_line == 8'(l)))),
+      .test_enable (scan_en),
+      .gated_clk   (owner_clock)
+    );
+
+    always_ff @(posedge owner_clock) begin
       if (!rst_n) begin
-        owner[l] <= 9'd0;
-      end else if (line_allocate && line_write_line == 8'(l)) begin
-        owner[l] <= event_queue;
+        owner_register <= 9'd0;
+      end else begin
+        owner_register <= owner_data;
       end
     end
-  end
 
-  // line-lost bits
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      lost <= '0;
-    end else begin
-      if (event_valid) begin
-        lost[event_queue] <= 1'b0;
-      end
-      if (lost_set) begin
-        lost[lost_set_queue] <= 1'b1;
-      end
-    end
+    assign owner[l] = owner_register;
   end
-
-  assign line_lost = lost[event_queue];
 
   // find the lowest free line
-  always_comb begin
-    free_any = 1'b0;
-    free_line = 8'd0;
-    for (int l = 255; l >= 0; l--) begin
-      if (!owned[l]) begin
-        free_any = 1'b1;
-        free_line = 8'(l);
-      end
-    end
-  end
+  rdc_find_first #(.INDEX_BITS(8)) free_finder (
+    .request (~owned),
+    .found   (free_any),
+    .index   (free_line)
+  );
 
   // Keep one candidate. With no free line the scan stops at the first line that is not busy and moves on once that
   // line is taken.
@@ -114,5 +111,19 @@ module rdc_line_table (
 
   // check the candidate again in the update stage
   assign candidate_usable = candidate_valid & ~busy[candidate_line] & (owned[candidate_line] == candidate_owned);
+
+  // Send a drop event to the former owner of a taken line in the next cycle. The event that is in the update stage
+  // meanwhile may be that queue's own, so it is told here.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      drop_valid <= 1'b0;
+      drop_queue <= 9'd0;
+    end else begin
+      drop_valid <= line_allocate & candidate_owned;
+      drop_queue <= candidate_owner;
+    end
+  end
+
+  assign line_lost = event_valid & drop_valid & (event_queue == drop_queue);
 
 endmodule

@@ -5,6 +5,7 @@ module rdc_parking_table
 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic [7:0]  park_timeout,
 
   // sources toward the arbiter
@@ -18,7 +19,6 @@ module rdc_parking_table
   output logic        timeout_port,
 
   // arbitration stage
-  input  logic        retry_start,
   input  logic        timeout_start,
   input  logic        start_park_read,
   input  logic [6:0]  start_entry,
@@ -53,6 +53,10 @@ module rdc_parking_table
   logic [127:0] queue_match;
   logic [127:0] tail_match;
   logic [6:0]   entry_next;
+  logic         start_behind;
+  logic [8:0]   queue_data;
+  logic         port_data;
+  logic [6:0]   next_data;
 
   logic         free_low_valid;
   logic [6:0]   free_low;
@@ -62,6 +66,8 @@ module rdc_parking_table
   logic [6:0]   first_low;
   logic         found_high;
   logic [6:0]   first_high;
+  logic [127:0] free_reversed;
+  logic [6:0]   last_free;
   logic         park_last;
   logic [6:0]   park_last_entry;
   logic         low_usable;
@@ -74,7 +80,6 @@ module rdc_parking_table
   logic [127:0] eligible;
   logic         retry_found;
   logic [6:0]   retry_choice;
-  logic [6:0]   retry_next;
 
   logic         write_valid;
   logic [6:0]   write_entry;
@@ -99,31 +104,47 @@ module rdc_parking_table
 
   assign tail_match = queue_match & tail;
 
+  // Read the link and tail bit of a retry or time-out as it starts. A packet that parks behind that entry in the
+  // same cycle changes both, so it is forwarded.
+  assign start_behind = park & tail_match[start_entry];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      entry_tail <= 1'b0;
+      entry_next <= 7'd0;
+    end else if (start_behind) begin
+      entry_tail <= 1'b0;
+      entry_next <= park_entry;
+    end else begin
+      entry_tail <= tail[start_entry];
+      entry_next <= next[start_entry];
+    end
+  end
+
   // read the event's entry
   assign entry_valid = valid[event_entry];
   assign entry_head = head[event_entry];
-  assign entry_tail = tail[event_entry];
-  assign entry_next = next[event_entry];
 
   // choose the entry for a packet that parks
   always_comb begin
-    found_low = 1'b0;
-    first_low = 7'd0;
-    found_high = 1'b0;
-    first_high = 7'd0;
-    for (int i = 127; i >= 0; i--) begin
-      if (!valid[i]) begin
-        found_low = 1'b1;
-        first_low = 7'(i);
-      end
-    end
     for (int i = 0; i < 128; i++) begin
-      if (!valid[i]) begin
-        found_high = 1'b1;
-        first_high = 7'(i);
-      end
+      free_reversed[i] = ~valid[127-i];
     end
   end
+
+  rdc_find_first #(.INDEX_BITS(7)) low_finder (
+    .request (~valid),
+    .found   (found_low),
+    .index   (first_low)
+  );
+
+  rdc_find_first #(.INDEX_BITS(7)) high_finder (
+    .request (free_reversed),
+    .found   (found_high),
+    .index   (last_free)
+  );
+
+  assign first_high = 7'd127 - last_free;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -148,6 +169,12 @@ module rdc_parking_table
   assign high_usable = free_high_valid & ~(park_last & (free_high == park_last_entry));
   assign park_available = low_usable | high_usable;
   assign park_entry = low_usable ? free_low : free_high;
+
+  // Load the queue, port and link registers through clock gates, since each loads only when a packet parks. The
+  // gates also run during reset so that the synchronous reset reaches the registers.
+  assign queue_data = rst_n ? event_queue : 9'd0;
+  assign port_data = rst_n & event_port;
+  assign next_data = rst_n ? park_entry : 7'd0;
 
   // entry flops
   for (genvar i = 0; i < 128; i++) begin : entry
@@ -185,41 +212,59 @@ module rdc_parking_table
       end
     end
 
-    always_ff @(posedge clk) begin
+    logic       entry_clock;
+    logic       link_clock;
+    logic [8:0] queue_register;
+    logic       port_register;
+    logic [6:0] next_register;
+
+    rdc_clock_gate entry_gate (
+      .clk         (clk),
+      .enable      (~rst_n | (park & (park_entry == 7'(i)))),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clock)
+    );
+
+    always_ff @(posedge entry_clock) begin
       if (!rst_n) begin
-        queue[i] <= 9'd0;
-        port[i] <= 1'b0;
-      end else if (park && park_entry == 7'(i)) begin
-        queue[i] <= event_queue;
-        port[i] <= event_port;
+        queue_register <= 9'd0;
+        port_register <= 1'b0;
+      end else begin
+        queue_register <= queue_data;
+        port_register <= port_data;
       end
     end
 
-    always_ff @(posedge clk) begin
+    assign queue[i] = queue_register;
+    assign port[i] = port_register;
+
+    rdc_clock_gate link_gate (
+      .clk         (clk),
+      .enable      (~rst_n | (park & tail_match[i])),
+      .test_enable (scan_en),
+      .gated_clk   (link_clock)
+    );
+
+    always_ff @(posedge link_clock) begin
       if (!rst_n) begin
-        next[i] <= 7'd0;
-      end else if (park && tail_match[i]) begin
-        next[i] <= park_entry;
+        next_register <= 7'd0;
+      end else begin
+        next_register <= next_data;
       end
     end
+
+    assign next[i] = next_register;
   end
 
-  // Find the next retry. The next entry of a retry that has just started, or is in its update stage, counts as its
-  // queue's head already, so that one queue's retries run one per cycle.
+  // Find the next retry. The next entry of a retry or time-out in the update stage counts as its queue's head
+  // already, so the link written in this cycle serves a retry that starts in the next.
   assign removing = event_valid & ((event_kind == EVENT_RETRY) | (event_kind == EVENT_TIMEOUT)) & entry_valid;
-  assign retry_next = next[retry_entry];
 
   always_comb begin
     effective_head = head;
     excluded = '0;
-    if (retry_start) begin
-      excluded[retry_entry] = 1'b1;
-      if (!tail[retry_entry]) begin
-        effective_head[retry_next] = 1'b1;
-      end
-    end
-    if (timeout_start) begin
-      excluded[timeout_entry] = 1'b1;
+    if (start_park_read) begin
+      excluded[start_entry] = 1'b1;
     end
     if (removing) begin
       excluded[event_entry] = 1'b1;
@@ -231,16 +276,11 @@ module rdc_parking_table
 
   assign eligible = valid & ready & effective_head & ~excluded;
 
-  always_comb begin
-    retry_found = 1'b0;
-    retry_choice = 7'd0;
-    for (int i = 127; i >= 0; i--) begin
-      if (eligible[i]) begin
-        retry_found = 1'b1;
-        retry_choice = 7'(i);
-      end
-    end
-  end
+  rdc_find_first #(.INDEX_BITS(7)) retry_finder (
+    .request (eligible),
+    .found   (retry_found),
+    .index   (retry_choice)
+  );
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -265,7 +305,7 @@ module rdc_parking_table
     end else begin
       write_valid <= park;
       write_entry <= park_entry;
-      write_data <= {22'd0, epoch, event_port, event_id};
+      write_data <= {13'd0, event_queue, epoch, event_port, event_id};
     end
   end
 
@@ -287,7 +327,7 @@ module rdc_parking_table
   assign raise = scan_check & valid[scan_check_entry] & head[scan_check_entry] & (park_timeout != 8'd0) & (age > {1'b0, park_timeout}) & ~(write_valid & (write_entry == scan_check_entry));
 
   // Scan the parking macro when no retry or time-out reads it. A row that is written at this edge would read X, so
-  // the scan skips it.
+  // the scan skips it. After a time-out the scan goes to the packet behind, which has often waited as long.
   assign scan_read = ~start_park_read & ~timeout_valid & ~raise & ~(write_valid & (write_entry == scan));
   assign read_enable = start_park_read | scan_read;
   assign read_address = start_park_read ? start_entry : scan;
@@ -300,7 +340,9 @@ module rdc_parking_table
     end else begin
       scan_check <= scan_read;
       scan_check_entry <= scan;
-      if (scan_read) begin
+      if (remove && event_kind == EVENT_TIMEOUT && !entry_tail) begin
+        scan <= entry_next;
+      end else if (scan_read) begin
         scan <= scan + 7'd1;
       end
     end
@@ -316,8 +358,8 @@ module rdc_parking_table
     end else if (raise) begin
       timeout_valid <= 1'b1;
       timeout_entry <= scan_check_entry;
-      timeout_queue <= queue[scan_check_entry];
-      timeout_port <= port[scan_check_entry];
+      timeout_queue <= read_data[50:42];
+      timeout_port <= read_data[32];
     end else if (timeout_start || (remove && event_entry == timeout_entry)) begin
       timeout_valid <= 1'b0;
     end

@@ -26,15 +26,11 @@ module rdc_queue_update
   input  logic         line_lost,
   input  logic         candidate_usable,
   input  logic [7:0]   candidate_line,
-  input  logic         candidate_owned,
-  input  logic [8:0]   candidate_owner,
   output logic         line_write,
   output logic [7:0]   line_write_line,
   output logic         line_write_owned,
   output logic         line_write_busy,
   output logic         line_allocate,
-  output logic         lost_set,
-  output logic [8:0]   lost_set_queue,
 
   // parking table
   input  logic         entry_valid,
@@ -76,6 +72,7 @@ module rdc_queue_update
   logic         is_landing;
   logic         is_issue;
   logic         is_timeout;
+  logic         is_drop;
   logic         has_cached;
   logic         must_park;
   logic         lookup_hit;
@@ -90,6 +87,9 @@ module rdc_queue_update
   logic [2:0]   refill_count;
   logic         need_line;
   logic [15:0]  gap;
+  logic [15:0]  consumer_next;
+  logic [2:0]   cached_less;
+  logic [2:0]   cached_more;
   logic         release_line;
 
   // decode the event
@@ -99,11 +99,12 @@ module rdc_queue_update
   assign is_landing = event_valid & (event_kind == EVENT_LANDING);
   assign is_issue = event_valid & (event_kind == EVENT_ISSUE);
   assign is_timeout = event_valid & (event_kind == EVENT_TIMEOUT);
+  assign is_drop = event_valid & (event_kind == EVENT_DROP);
 
   // drop a line that was taken from the queue
   always_comb begin
     checked = state;
-    if (line_lost) begin
+    if (line_lost || is_drop) begin
       checked.cached = 3'd0;
       checked.line_valid = 1'b0;
     end
@@ -139,15 +140,18 @@ module rdc_queue_update
 
   // compute the new entry
   assign gap = cycle - checked.last_lookup;
+  assign consumer_next = state.consumer + 16'd1;
+  assign cached_less = state.cached - 3'd1;
+  assign cached_more = checked.cached + event_count;
 
   always_comb begin
     updated = checked;
     if (hit) begin
-      updated.consumer = checked.consumer + 16'd1;
-      updated.cached = checked.cached - 3'd1;
+      updated.consumer = consumer_next;
+      updated.cached = cached_less;
     end
     if (is_landing) begin
-      updated.cached = checked.cached + event_count;
+      updated.cached = cached_more;
       updated.fetching = 1'b0;
     end
     if (is_doorbell) begin
@@ -187,8 +191,6 @@ module rdc_queue_update
   assign line_write_owned = ~release_line;
   assign line_write_busy = ~release_line & (updated.fetching | updated.parked);
   assign line_allocate = issue_fire & need_line;
-  assign lost_set = line_allocate & candidate_owned;
-  assign lost_set_queue = candidate_owner;
 
   // change the parking table
   assign park = lookup_park;
@@ -218,8 +220,9 @@ module rdc_queue_update
     end
   end
 
-  // read the cache for a hit
-  assign lookup_valid = hit;
+  // Read the cache for every lookup and retry, hit or not. The read needs no decision on the entry, so the bank
+  // address leaves early in the update stage, and only a hit takes the data.
+  assign lookup_valid = (is_lookup & enable) | is_retry;
   assign lookup_line = checked.line;
   assign lookup_bank = checked.consumer[1:0];
 

@@ -47,10 +47,19 @@ module rdc_refill_request
   logic [15:0]  write_first;
   logic [2:0]   write_count;
   logic [8:0]   pointer;
+  logic [15:0]  low_after;
+  logic [31:0]  group_any;
+  logic [31:0]  group_after;
   logic         found_after;
-  logic [8:0]   first_after;
+  logic [4:0]   first_after;
   logic         found_any;
-  logic [8:0]   first_any;
+  logic [4:0]   first_any;
+  logic [4:0]   group;
+  logic         group_masked;
+  logic [15:0]  group_low;
+  logic [15:0]  group_wanted;
+  logic         found_queue;
+  logic [3:0]   first_queue;
   logic         candidate_valid;
   logic [1:0]   wait_cycles;
   logic         can_send;
@@ -75,31 +84,63 @@ module rdc_refill_request
     end
   end
 
-  // take wanted queues in round robin
+  // Take wanted queues in round robin, in two steps. The first picks the group of sixteen queues at or after the
+  // pointer, and the second the queue within that group.
   always_comb begin
-    found_after = 1'b0;
-    first_after = 9'd0;
-    found_any = 1'b0;
-    first_any = 9'd0;
-    for (int q = 511; q >= 0; q--) begin
-      if (wanted[q]) begin
-        found_any = 1'b1;
-        first_any = 9'(q);
-        if (9'(q) >= pointer) begin
-          found_after = 1'b1;
-          first_after = 9'(q);
-        end
+    for (int b = 0; b < 16; b++) begin
+      low_after[b] = 4'(b) >= pointer[3:0];
+    end
+    for (int g = 0; g < 32; g++) begin
+      group_any[g] = wanted[g*16 +: 16] != 16'd0;
+      if (5'(g) > pointer[8:4]) begin
+        group_after[g] = group_any[g];
+      end else if (5'(g) == pointer[8:4]) begin
+        group_after[g] = (wanted[g*16 +: 16] & low_after) != 16'd0;
+      end else begin
+        group_after[g] = 1'b0;
       end
     end
   end
+
+  rdc_find_first #(.INDEX_BITS(5)) after_finder (
+    .request (group_after),
+    .found   (found_after),
+    .index   (first_after)
+  );
+
+  rdc_find_first #(.INDEX_BITS(5)) any_finder (
+    .request (group_any),
+    .found   (found_any),
+    .index   (first_any)
+  );
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      group <= 5'd0;
+      group_masked <= 1'b0;
+      group_low <= 16'd0;
+    end else begin
+      group <= found_after ? first_after : first_any;
+      group_masked <= found_after & (first_after == pointer[8:4]);
+      group_low <= low_after;
+    end
+  end
+
+  assign group_wanted = wanted[group*16 +: 16] & (group_masked ? group_low : 16'hffff);
+
+  rdc_find_first #(.INDEX_BITS(4)) queue_finder (
+    .request (group_wanted),
+    .found   (found_queue),
+    .index   (first_queue)
+  );
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       candidate_valid <= 1'b0;
       issue_queue <= 9'd0;
     end else begin
-      candidate_valid <= found_any;
-      issue_queue <= found_after ? first_after : first_any;
+      candidate_valid <= found_queue;
+      issue_queue <= {group, first_queue};
     end
   end
 

@@ -44,6 +44,7 @@ module rdc_slice
 );
 
   // configuration registers
+  logic        reset_n;
   logic        enable;
   logic [1:0]  thresh_slow;
   logic [1:0]  thresh_fast;
@@ -68,7 +69,6 @@ module rdc_slice
   logic [6:0]  retry_entry;
   logic [8:0]  retry_queue;
   logic        retry_port;
-  logic        retry_start;
   logic        timeout_valid;
   logic [6:0]  timeout_entry;
   logic [8:0]  timeout_queue;
@@ -101,15 +101,13 @@ module rdc_slice
   logic        candidate_valid;
   logic        candidate_usable;
   logic [7:0]  candidate_line;
-  logic        candidate_owned;
-  logic [8:0]  candidate_owner;
+  logic        drop_valid;
+  logic [8:0]  drop_queue;
   logic        line_write;
   logic [7:0]  line_write_line;
   logic        line_write_owned;
   logic        line_write_busy;
   logic        line_allocate;
-  logic        lost_set;
-  logic [8:0]  lost_set_queue;
 
   // parking table
   logic        entry_valid;
@@ -164,9 +162,18 @@ module rdc_slice
   // Scan chains are stitched after placement.
   assign scan_out = 4'd0;
 
-  // register the configuration
+  // Register the reset at the pin. Every other register of the slice takes its reset from here.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      reset_n <= 1'b0;
+    end else begin
+      reset_n <= 1'b1;
+    end
+  end
+
+  // register the configuration
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
       enable <= 1'b0;
       thresh_slow <= 2'd0;
       thresh_fast <= 2'd0;
@@ -183,7 +190,7 @@ module rdc_slice
 
   // count cycles for the predictor
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       cycle <= 16'd0;
     end else begin
       cycle <= cycle + 16'd1;
@@ -193,7 +200,7 @@ module rdc_slice
   // input buffers
   rdc_credit_buffer #(.WIDTH(42)) request_buffer (
     .clk       (clk),
-    .rst_n     (rst_n),
+    .rst_n     (reset_n),
     .in_valid  (req_valid),
     .in_data   (req_data),
     .out_valid (request_valid),
@@ -204,7 +211,7 @@ module rdc_slice
 
   rdc_credit_buffer #(.WIDTH(25)) doorbell_buffer (
     .clk       (clk),
-    .rst_n     (rst_n),
+    .rst_n     (reset_n),
     .in_valid  (db_valid),
     .in_data   (db_data),
     .out_valid (doorbell_valid),
@@ -216,10 +223,12 @@ module rdc_slice
   // event arbiter
   rdc_event_arbiter arbiter (
     .clk              (clk),
-    .rst_n            (rst_n),
+    .rst_n            (reset_n),
     .init_done        (init_done),
     .answer_room      (answer_room),
     .release_urgent   (release_urgent),
+    .drop_valid       (drop_valid),
+    .drop_queue       (drop_queue),
     .request_valid    (request_valid),
     .request_data     (request_data),
     .request_ready    (request_ready),
@@ -235,7 +244,6 @@ module rdc_slice
     .retry_entry      (retry_entry),
     .retry_queue      (retry_queue),
     .retry_port       (retry_port),
-    .retry_start      (retry_start),
     .timeout_valid    (timeout_valid),
     .timeout_entry    (timeout_entry),
     .timeout_queue    (timeout_queue),
@@ -262,7 +270,7 @@ module rdc_slice
   // queue-state table
   rdc_queue_state_table queue_state (
     .clk          (clk),
-    .rst_n        (rst_n),
+    .rst_n        (reset_n),
     .init_done    (init_done),
     .start_valid  (start_valid),
     .start_queue  (start_queue),
@@ -294,15 +302,11 @@ module rdc_slice
     .line_lost         (line_lost),
     .candidate_usable  (candidate_usable),
     .candidate_line    (candidate_line),
-    .candidate_owned   (candidate_owned),
-    .candidate_owner   (candidate_owner),
     .line_write        (line_write),
     .line_write_line   (line_write_line),
     .line_write_owned  (line_write_owned),
     .line_write_busy   (line_write_busy),
     .line_allocate     (line_allocate),
-    .lost_set          (lost_set),
-    .lost_set_queue    (lost_set_queue),
     .entry_valid       (entry_valid),
     .entry_head        (entry_head),
     .entry_tail        (entry_tail),
@@ -332,7 +336,7 @@ module rdc_slice
 
   // check that a landing fills its own queue's line
   always_ff @(posedge clk) begin
-    if (rst_n && event_valid && event_kind == EVENT_LANDING) begin
+    if (reset_n && event_valid && event_kind == EVENT_LANDING) begin
       assert (update_state.line_valid && !line_lost && update_state.line == event_line);
     end
   end
@@ -340,7 +344,8 @@ module rdc_slice
   // line table
   rdc_line_table lines (
     .clk              (clk),
-    .rst_n            (rst_n),
+    .rst_n            (reset_n),
+    .scan_en          (scan_en),
     .event_valid      (event_valid),
     .event_queue      (event_queue),
     .line_lost        (line_lost),
@@ -349,19 +354,18 @@ module rdc_slice
     .line_write_owned (line_write_owned),
     .line_write_busy  (line_write_busy),
     .line_allocate    (line_allocate),
-    .lost_set         (lost_set),
-    .lost_set_queue   (lost_set_queue),
     .candidate_valid  (candidate_valid),
     .candidate_usable (candidate_usable),
     .candidate_line   (candidate_line),
-    .candidate_owned  (candidate_owned),
-    .candidate_owner  (candidate_owner)
+    .drop_valid       (drop_valid),
+    .drop_queue       (drop_queue)
   );
 
   // parking table
   rdc_parking_table parking (
     .clk             (clk),
-    .rst_n           (rst_n),
+    .rst_n           (reset_n),
+    .scan_en         (scan_en),
     .park_timeout    (park_timeout),
     .retry_valid     (retry_valid),
     .retry_entry     (retry_entry),
@@ -371,7 +375,6 @@ module rdc_slice
     .timeout_entry   (timeout_entry),
     .timeout_queue   (timeout_queue),
     .timeout_port    (timeout_port),
-    .retry_start     (retry_start),
     .timeout_start   (timeout_start),
     .start_park_read (start_park_read),
     .start_entry     (start_entry),
@@ -397,7 +400,7 @@ module rdc_slice
   // refill requests and the read request port
   rdc_refill_request refills (
     .clk               (clk),
-    .rst_n             (rst_n),
+    .rst_n             (reset_n),
     .enable            (enable),
     .thresh_slow       (thresh_slow),
     .thresh_fast       (thresh_fast),
@@ -428,7 +431,7 @@ module rdc_slice
   // reorder buffer
   rdc_reorder_buffer reorder (
     .clk               (clk),
-    .rst_n             (rst_n),
+    .rst_n             (reset_n),
     .cpl_valid         (cpl_valid),
     .cpl_slot          (cpl_slot),
     .cpl_beat          (cpl_beat),
@@ -448,13 +451,14 @@ module rdc_slice
     .landing_queue     (landing_queue),
     .landing_line      (landing_line),
     .landing_count     (landing_count),
-    .landing_ready     (landing_ready)
+    .landing_ready     (landing_ready),
+    .scan_en           (scan_en)
   );
 
   // descriptor cache
   rdc_descriptor_cache cache (
     .clk            (clk),
-    .rst_n          (rst_n),
+    .rst_n          (reset_n),
     .lookup_valid   (lookup_valid),
     .lookup_line    (lookup_line),
     .lookup_bank    (lookup_bank),
@@ -463,13 +467,14 @@ module rdc_slice
     .fill_line      (fill_line),
     .fill_data      (fill_data),
     .fill_grant     (fill_grant),
-    .release_urgent (release_urgent)
+    .release_urgent (release_urgent),
+    .scan_en        (scan_en)
   );
 
   // response outputs
   rdc_response_output responses (
     .clk               (clk),
-    .rst_n             (rst_n),
+    .rst_n             (reset_n),
     .answer_valid      (answer_valid),
     .answer_port       (answer_port),
     .answer_id         (answer_id),
@@ -484,7 +489,8 @@ module rdc_slice
     .rsp0_credit       (rsp0_credit),
     .rsp1_valid        (rsp1_valid),
     .rsp1_data         (rsp1_data),
-    .rsp1_credit       (rsp1_credit)
+    .rsp1_credit       (rsp1_credit),
+    .scan_en           (scan_en)
   );
 
 endmodule

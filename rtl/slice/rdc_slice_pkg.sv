@@ -23,7 +23,8 @@ package rdc_slice_pkg;
     EVENT_DOORBELL = 3'd2,
     EVENT_LANDING  = 3'd3,
     EVENT_ISSUE    = 3'd4,
-    EVENT_TIMEOUT  = 3'd5
+    EVENT_TIMEOUT  = 3'd5,
+    EVENT_DROP     = 3'd6
   } event_kind_t;
 
 endpackage
