@@ -38,6 +38,7 @@ Module                             Job
                                    buffers, the two nodes and the root
 ``rdc_round_robin``                Round-robin arbiter used by the three
                                    arbiters
+``rdc_gated_register``             A register behind a clock gate
 ``rdc_queue_split``                Queue number to slice and local queue
 ``rdc_queue_join``                 Slice and local queue to queue number
 ``rdc_statistics``                 Statistics counters and their snapshot

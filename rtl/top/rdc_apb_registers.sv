@@ -108,7 +108,8 @@ module rdc_apb_registers (
     .q     ({snapshot_requested, up_seen, acknowledged})
   );
 
-  // Judge core_up only once the synchronizer holds values from the core
+  // Judge core_up only once the synchronizer holds values from the core,
+  // so that an APB reset alone is not taken for a core reset.
   always_ff @(posedge apb_pclk) begin
     if (!reset_n) begin
       settle <= 2'b00;
@@ -286,7 +287,8 @@ module rdc_apb_registers (
     end
   end
 
-  // Take a snapshot, and keep it only if its request stays up three more cycles
+  // A core reset can clear the bus in the cycle in which it is taken, so
+  // keep a snapshot only if its request is still up three cycles later.
   assign capture = (receive_state == RECEIVE_WAIT) & snapshot_requested & observing;
   assign commit = (receive_state == RECEIVE_CHECK) & (wait_count == 2'd2) & snapshot_requested;
 

@@ -75,8 +75,9 @@ module rdc_core_control #(
     end
   end
 
-  // Raise core_up once the APB side has noticed the reset, and take
-  // configuration only after it has seen core_up
+  // Raise core_up only after the APB side has noticed the reset, and take
+  // configuration only after it has seen core_up, so that no configuration
+  // from before the reset reaches the core.
   rdc_sync #(
     .WIDTH (2)
   ) apb_sync (

@@ -135,7 +135,7 @@ module rdc_tag_pool (
     end
   end
 
-  // Move the list pointers, choosing the count late among precomputed values
+  // Move the list pointers and count
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       head <= 8'd0;
