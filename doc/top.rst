@@ -321,9 +321,10 @@ Resets
 (``rdc_reset_sync``) in their own domain. In the core, a register for each
 unit of the top and for each slice then carries the reset, so that every
 core register and every slice sees the reset at the same edge. Counting
-from the first ``clk`` edge that samples ``rst_n`` low as edge 0, the core
-registers and the slices are reset from edge 3, and run again from the
-third edge after the first edge that samples ``rst_n`` high. A transfer that
+from the first ``clk`` edge that samples ``rst_n`` low as edge 0, the top's
+core registers are reset from edge 3 and the slices' ``rst_n`` pins are low
+from the same edge. Both run again from the third edge after the first edge
+that samples ``rst_n`` high. A transfer that
 a port completes at edges 0 to 3 is lost. From edge 3 on, every ready and
 valid of the core ports is low, and ``db_ready``, ``cpl_ready``,
 ``pr0_ready`` and ``pr1_ready`` stay low until two edges after the last slice raises
@@ -334,7 +335,10 @@ In the APB domain, counting from the first ``apb_pclk`` edge that samples
 run again from the second edge after the first edge that samples
 ``apb_presetn`` high. An access that completes at edges 0 to 2 is served
 before the reset. From edge 2 on, ``apb_pready`` is low until the reset
-ends, and an access that is pending then completes with its one wait state.
+ends. Counting from the first edge that samples ``apb_presetn`` high as edge
+``r``, an access whose setup phase was sampled at edge ``r`` or earlier
+completes at edge ``r + 3``, so it can take up to two more wait states than
+usual. An access that starts later takes its one wait state.
 
 =================  ================  ========================================
 Reset              Minimum           Why it suffices
