@@ -274,7 +274,7 @@ Clear after reset
 The slice registers ``rst_n`` once at its pin and resets every other
 register from that copy. After the copy rises, the slice writes zero into
 the 128 rows of all four queue-state macros at once, which takes 128
-cycles, and then raises ``init_done``, 129 cycles after ``rst_n`` rises. No event is started before that. The parking macro holds
+cycles, and then raises ``init_done``, 130 cycles after ``rst_n`` rises. No event is started before that. The parking macro holds
 nothing until a packet parks, so it isn't cleared.
 
 Disabled slice

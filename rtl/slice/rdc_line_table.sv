@@ -56,7 +56,7 @@ module rdc_line_table (
 
     rdc_clock_gate owner_gate (
       .clk         (clk),
-      .enable      (~rst_n | (line_allocate & (line_write_line == 8'(l)))),
+      .enable      (~rst_n | (line_allocate & (candidate_line == 8'(l)))),
       .test_enable (scan_en),
       .gated_clk   (owner_clock)
     );

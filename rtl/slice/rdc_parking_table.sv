@@ -121,9 +121,16 @@ module rdc_parking_table
     end
   end
 
-  // read the event's entry
-  assign entry_valid = valid[event_entry];
-  assign entry_head = head[event_entry];
+  // Read the valid and head bits as the event starts, with the change that the event in the update stage makes.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      entry_valid <= 1'b0;
+      entry_head <= 1'b0;
+    end else begin
+      entry_valid <= valid[start_entry] & ~(remove & (event_entry == start_entry));
+      entry_head <= head[start_entry] | (remove & ~entry_tail & (entry_next == start_entry));
+    end
+  end
 
   // choose the entry for a packet that parks
   always_comb begin

@@ -6,6 +6,7 @@ module rdc_queue_state_table
   input  logic         clk,
   input  logic         rst_n,
   output logic         init_done,
+  output logic         init_done_port,
 
   // arbitration stage
   input  logic         start_valid,
@@ -41,6 +42,15 @@ module rdc_queue_state_table
       if (clear_row == 7'd127) begin
         init_done <= 1'b1;
       end
+    end
+  end
+
+  // keep a copy for the slice port
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      init_done_port <= 1'b0;
+    end else begin
+      init_done_port <= init_done;
     end
   end
 

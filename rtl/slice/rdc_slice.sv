@@ -45,6 +45,7 @@ module rdc_slice
 
   // configuration registers
   logic        reset_n;
+  logic        cleared;
   logic        enable;
   logic [1:0]  thresh_slow;
   logic [1:0]  thresh_fast;
@@ -224,7 +225,7 @@ module rdc_slice
   rdc_event_arbiter arbiter (
     .clk              (clk),
     .rst_n            (reset_n),
-    .init_done        (init_done),
+    .init_done        (cleared),
     .answer_room      (answer_room),
     .release_urgent   (release_urgent),
     .drop_valid       (drop_valid),
@@ -269,18 +270,19 @@ module rdc_slice
 
   // queue-state table
   rdc_queue_state_table queue_state (
-    .clk          (clk),
-    .rst_n        (reset_n),
-    .init_done    (init_done),
-    .start_valid  (start_valid),
-    .start_queue  (start_queue),
-    .update_valid (event_valid),
-    .update_queue (event_queue),
-    .update_state (update_state),
-    .result_state (result_state),
-    .write_valid  (write_valid),
-    .write_queue  (write_queue),
-    .write_state  (write_state)
+    .clk            (clk),
+    .rst_n          (reset_n),
+    .init_done      (cleared),
+    .init_done_port (init_done),
+    .start_valid    (start_valid),
+    .start_queue    (start_queue),
+    .update_valid   (event_valid),
+    .update_queue   (event_queue),
+    .update_state   (update_state),
+    .result_state   (result_state),
+    .write_valid    (write_valid),
+    .write_queue    (write_queue),
+    .write_state    (write_state)
   );
 
   // update stage
