@@ -88,8 +88,8 @@ otherwise waits there, with a second register behind it for the ready
 register's late fall. Doorbells therefore go out one per cycle, in
 acceptance order.
 
-A doorbell is dropped in the input register, and never reaches a slice,
-when its queue is at or above ``512 * SLICES`` or when the core is in its
+A doorbell is accepted and dropped, and never reaches a slice, when its
+queue is at or above ``512 * SLICES`` or when the core is in its
 discard window. The window opens at a core reset and closes at the edge at
 which the core takes a configuration with ``ENABLE`` = 1. A doorbell
 accepted in the window is counted nowhere.
@@ -136,12 +136,13 @@ beat passes three registers in the top:
    and the beat number that the tag table gives,
 #. the broadcast register of the beat's pair of slices.
 
-The tag table is read and written in the cycle between the input and
-look-up registers. A beat whose tag is outstanding goes to its slice. It is
-beat 0 when the first-beat bit is clear, and beat 1 otherwise. On the read's
-last beat (the only beat of a one-beat read, or beat 1) the outstanding bit
-is cleared and the tag goes to the tail of the free list. A beat whose tag is not outstanding goes
-to no slice and is counted in ``STAT_BAD_TAG``.
+The tag table is read and written in the cycle between the input and look-up
+registers. A beat whose tag is outstanding goes to its slice. It is beat 0
+when the first-beat bit is clear, and beat 1 otherwise. On the read's last
+beat (the only beat of a one-beat read, or beat 1) the outstanding bit is
+cleared, and in the next cycle the tag goes to the tail of the free list. A
+beat whose tag is not outstanding goes to no slice and is counted in
+``STAT_BAD_TAG``.
 
 The beat data reaches the slices in two hops of one cycle each, with no
 logic between registers. The look-up register sits at the north edge by
@@ -226,8 +227,9 @@ APB registers
 
 An access takes one wait state. ``apb_pready``, ``apb_prdata`` and
 ``apb_pslverr`` are loaded at the first edge of the access phase, and a
-write takes effect at that edge. The access completes at the second edge. The address must be word aligned, and an address whose bits 1:0
-are not zero is answered as an address that is not listed.
+write takes effect at that edge. The access completes at the second edge.
+The address must be word aligned, and an address whose bits 1:0 are not zero
+is answered as an address that is not listed.
 
 A write that is answered with ``apb_pslverr`` changes nothing. These writes
 are refused:
@@ -320,15 +322,14 @@ Resets
 ``rst_n`` and ``apb_presetn`` each pass a two-stage reset synchronizer
 (``rdc_reset_sync``) in their own domain. In the core, a register for each
 unit of the top and for each slice then carries the reset, so that every
-core register and every slice sees the reset at the same edge. Counting
-from the first ``clk`` edge that samples ``rst_n`` low as edge 0, the top's
-core registers are reset from edge 3 and the slices' ``rst_n`` pins are low
-from the same edge. Both run again from the third edge after the first edge
-that samples ``rst_n`` high. A transfer that
-a port completes at edges 0 to 3 is lost. From edge 3 on, every ready and
-valid of the core ports is low, and ``db_ready``, ``cpl_ready``,
-``pr0_ready`` and ``pr1_ready`` stay low until two edges after the last slice raises
-``init_done``.
+core register and every slice sees the reset at the same edge. Counting from
+the first ``clk`` edge that samples ``rst_n`` low as edge 0, the top's core
+registers are reset from edge 3 and the slices' ``rst_n`` pins are low from
+the same edge. Both run again from the third edge after the first edge that
+samples ``rst_n`` high. A transfer that a port completes at edges 0 to 3 is
+lost. From edge 3 on, every ready and valid of the core ports is low, and
+``db_ready``, ``cpl_ready``, ``pr0_ready`` and ``pr1_ready`` stay low until
+two edges after the last slice raises ``init_done``.
 
 In the APB domain, counting from the first ``apb_pclk`` edge that samples
 ``apb_presetn`` low as edge 0, the APB registers are reset from edge 2, and
