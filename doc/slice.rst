@@ -211,8 +211,8 @@ Parking
 
 A lookup parks when the queue has no cached descriptor or already has
 parked packets, and the slice is enabled. The parking table has 128 entries.
-The parking macro holds each entry's request ID, Ethernet port and park
-time, and flops hold, for each entry, its local queue, port, a valid bit, a
+The parking macro holds each entry's request ID, Ethernet port, park time
+and local queue, and flops hold, for each entry, its local queue, port, a valid bit, a
 link to the next entry of the same queue, head and tail bits and a ready
 bit. Parking a packet is one macro write. The tail of the queue is found by
 matching the queue against the 128 valid tail entries, and its link and tail
@@ -274,8 +274,9 @@ Clear after reset
 The slice registers ``rst_n`` once at its pin and resets every other
 register from that copy. After the copy rises, the slice writes zero into
 the 128 rows of all four queue-state macros at once, which takes 128
-cycles, and then raises ``init_done``, 130 cycles after ``rst_n`` rises. No event is started before that. The parking macro holds
-nothing until a packet parks, so it isn't cleared.
+cycles, and then raises ``init_done``, 130 cycles after ``rst_n`` rises.
+No event is started before that. The parking macro holds nothing until a
+packet parks, so it isn't cleared.
 
 Disabled slice
 ~~~~~~~~~~~~~~
@@ -289,13 +290,9 @@ first ``ENABLE`` are dropped by the top and never reach the slice.
 Hit path registers
 ~~~~~~~~~~~~~~~~~~
 
-A lookup that hits passes these slice registers:
-
-#. the request buffer entry (the slice input register),
-#. the queue-state macro's address,
-#. the cache macro's address, loaded at the end of the update stage,
-#. the cache data register,
-#. the slice output register in the response output.
-
-The answer enters the response output in the update stage, together with
-the cache lookup, and is joined there by the descriptor two cycles later.
+The slice core holds edges 1 to 3 of the Plan, section Hit path: the
+request buffer entry (the slice input register), the queue-state macro's
+address, and the cache macro's address, which the update stage drives
+straight through the bank multiplexer. The answer enters the response
+output in the same update stage, and the Slice Datapath document gives the
+registers that follow.
