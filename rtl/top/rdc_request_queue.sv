@@ -24,6 +24,7 @@ module rdc_request_queue #(
   logic [1:0]            tail;
   logic [1:0]            second_position;
   logic [2:0]            count;
+  logic [2:0]            count_next;
   logic [2:0]            space;
   logic                  queued;
   logic                  send_head;
@@ -33,7 +34,6 @@ module rdc_request_queue #(
   logic                  store_second;
 
   // Send the oldest request while a credit is held
-  assign queued = count != 3'd0;
   assign send_head = can_send & queued;
   assign send_first = can_send & !queued & first_valid;
   assign send_second = can_send & !queued & !first_valid & second_valid;
@@ -73,16 +73,21 @@ module rdc_request_queue #(
     );
   end
 
-  // Advance the pointers and the count
+  // Advance the pointers and the count, and register whether entries are
+  // queued, since that bit selects the data sent to the slice
+  assign count_next = count + {2'd0, store_first} + {2'd0, store_second} - {2'd0, send_head};
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       head <= 2'd0;
       tail <= 2'd0;
       count <= 3'd0;
+      queued <= 1'b0;
     end else begin
       head <= head + {1'b0, send_head};
       tail <= tail + {1'b0, store_first} + {1'b0, store_second};
-      count <= count + {2'd0, store_first} + {2'd0, store_second} - {2'd0, send_head};
+      count <= count_next;
+      queued <= count_next != 3'd0;
     end
   end
 
