@@ -234,12 +234,13 @@ its entry, and the next entry of the queue becomes its head. A retry that
 finds no cached descriptor clears the ready bits of its queue and leaves the
 packet parked until the next landing.
 
-Retries of one queue run oldest first, one every second cycle, and retries
-of other queues fill the cycles between. The retry source treats the next
-entry of a retry or time-out in the update stage as the head already, so the
-link written in that cycle serves a retry that starts in the next. A retry
-checks at its update stage that its entry is still valid and the head, and
-does nothing otherwise.
+Retries of one queue run oldest first, one per cycle. The retry source
+treats the next entry of a retry that starts, or of a retry or time-out in
+the update stage, as the head already, so the link written in one cycle
+serves the retry of the next. The link of a starting retry is read when the
+retry is chosen, one cycle earlier. A retry checks at its update stage that
+its entry is still valid and the head, and does nothing otherwise, so a
+retry started behind one that found no descriptor does nothing either.
 
 Parking time-out
 ~~~~~~~~~~~~~~~~

@@ -80,6 +80,9 @@ module rdc_parking_table
   logic [127:0] eligible;
   logic         retry_found;
   logic [6:0]   retry_choice;
+  logic         retry_launch;
+  logic         retry_tail;
+  logic [6:0]   retry_link;
 
   logic         write_valid;
   logic [6:0]   write_entry;
@@ -263,15 +266,21 @@ module rdc_parking_table
     assign next[i] = next_register;
   end
 
-  // Find the next retry. The next entry of a retry or time-out in the update stage counts as its queue's head
-  // already, so the link written in this cycle serves a retry that starts in the next.
+  // Find the next retry. The next entry of a retry that starts now, or of a retry or time-out in the update stage,
+  // counts as its queue's head already, so that one queue's retries start one per cycle. The link of the starting
+  // retry was registered with it. A packet that parks behind it meanwhile changes a tail bit of 1, which only
+  // leaves that link unused.
   assign removing = event_valid & ((event_kind == EVENT_RETRY) | (event_kind == EVENT_TIMEOUT)) & entry_valid;
+  assign retry_launch = start_park_read & ~timeout_start;
 
   always_comb begin
     effective_head = head;
     excluded = '0;
     if (start_park_read) begin
       excluded[start_entry] = 1'b1;
+    end
+    if (retry_launch && !retry_tail) begin
+      effective_head[retry_link] = 1'b1;
     end
     if (removing) begin
       excluded[event_entry] = 1'b1;
@@ -295,11 +304,15 @@ module rdc_parking_table
       retry_entry <= 7'd0;
       retry_queue <= 9'd0;
       retry_port <= 1'b0;
+      retry_tail <= 1'b1;
+      retry_link <= 7'd0;
     end else begin
       retry_valid <= retry_found;
       retry_entry <= retry_choice;
       retry_queue <= queue[retry_choice];
       retry_port <= port[retry_choice];
+      retry_tail <= tail[retry_choice];
+      retry_link <= next[retry_choice];
     end
   end
 
