@@ -402,7 +402,7 @@ module rdc_reorder_buffer (
   assign landing_count = held_count[held_read];
 
   // check the pipeline's side
-  allocate_needs_slot: assert property (@(posedge clk) disable iff (!rst_n) allocate |-> slot_available);
-  beat_needs_read: assert property (@(posedge clk) disable iff (!rst_n) beat_valid |-> !free_vector[beat_slot]);
+  allocate_needs_slot: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) allocate |-> slot_available);
+  beat_needs_read: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) beat_valid |-> !free_vector[beat_slot]);
 
 endmodule

@@ -221,7 +221,7 @@ module rdc_response_output
     end
 
     // check that the pipeline kept to answer_room
-    queue_never_overflows: assert property (@(posedge clk) disable iff (!rst_n) count_next <= 4'd8);
+    queue_never_overflows: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) count_next <= 4'd8);
   end
 
   assign port_credit = {rsp1_credit, rsp0_credit};
