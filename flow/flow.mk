@@ -3,7 +3,7 @@
 -include tools/laypnr.mk
 
 LAYOUT_ROOT = $(abspath $(BUILD))/pnr
-DONT_USE_LIST = $(LAYOUT_ROOT)/dont_use.txt
+DONT_USE_LIST = $(SYNTHESIS_DIR)/dont_use.txt
 
 # Run a step of the stock flow with our settings
 # The don't-use list goes on the command line, since the platform overwrites it.
@@ -11,7 +11,7 @@ layout_flow = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk WORK_HOME=$(LAYOUT_ROOT)/$(1) \
   PROJECT_ROOT=$(CURDIR) BUILD_ROOT=$(abspath $(BUILD)) NUM_CORES=$(LAYOUT_THREADS) \
   YOSYS_EXE=$$(command -v yosys) $(LAYOUT_FLOW_VARIABLES) \
-  DONT_USE_CELLS="$$(cat $(DONT_USE_LIST))"
+  DONT_USE_CELLS="$$(tr '\n' ' ' < $(DONT_USE_LIST))"
 results_of = $(LAYOUT_ROOT)/$(1)/results/asap7/$(1)/base
 reports_of = $(LAYOUT_ROOT)/$(1)/reports/asap7/$(1)/base
 
@@ -29,20 +29,15 @@ define layout_stage
 	fi
 endef
 
-# Keep the cells that the kit update bans out of every repair
-$(DONT_USE_LIST): scripts/banned_cells.py
-	@mkdir -p $(dir $@)
-	python3 scripts/banned_cells.py --build -o $@
-
 # Slice
 SLICE_LAYOUT = $(LAYOUT_ROOT)/rdc_slice
 SLICE_RESULTS = $(call results_of,rdc_slice)
-SLICE_SETTINGS = flow/rdc_slice/config.mk tools/laypnr.mk flow/flow.mk $(DONT_USE_LIST)
+SLICE_SETTINGS = flow/rdc_slice/config.mk tools/laypnr.mk $(DONT_USE_LIST)
 SLICE_FLOORPLAN_INPUTS = $(BUILD)/syn/rdc_slice/synth.v sdc/rdc_slice.sdc $(SLICE_SETTINGS) \
-  flow/common/derate.tcl flow/rdc_slice/macros.tcl flow/rdc_slice/pins.tcl \
+  flow/rdc_slice/macros.tcl flow/rdc_slice/pins.tcl \
   flow/rdc_slice/pdn.tcl flow/common/scan_swap.tcl
 SLICE_PLACE_INPUTS = $(SLICE_LAYOUT)/floorplan.sum $(SLICE_SETTINGS) flow/common/scan_stitch.tcl \
-  flow/common/placed_report.tcl flow/common/picture.tcl
+  flow/common/release_blockages.tcl flow/common/placed_report.tcl flow/common/picture.tcl
 SLICE_VIEWS_INPUTS = $(SLICE_LAYOUT)/place.sum flow/common/views.tcl
 
 .PHONY: floorplan-slice place-slice views-slice
@@ -66,3 +61,9 @@ views-slice: place-slice
 	    RUN_LOG_NAME_STEM=3_8_views_slow CORNERS=slow && \
 	  $(call layout_flow,rdc_slice) run RUN_SCRIPT=$(CURDIR)/flow/common/views.tcl \
 	    RUN_LOG_NAME_STEM=3_8_views_fast CORNERS=fast)
+
+# Hold the placed slice to the floorplan and scan targets
+.PHONY: check-floorplan-slice
+check-floorplan-slice: place-slice
+	$(call layout_flow,rdc_slice) run OPENROAD_EXE=$(PICTURE_EXE) \
+	  RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=3_9_check_floorplan

@@ -11,7 +11,7 @@ export SYNTH_NETLIST_FILES = $(BUILD_ROOT)/syn/rdc_slice/synth.v
 export SDC_FILE = $(PROJECT_ROOT)/sdc/rdc_slice.sdc
 
 # Libraries
-export ASAP7_USE_VT = LVT RVT SLVT
+export ASAP7_USE_VT = LVT SLVT
 export CORNER = WC
 export CORNERS = slow fast
 MEMORIES = fakeram_256x128 fakeregfile_128x64 fakeram7_64x256
@@ -21,9 +21,8 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
 # Floorplan
-export PRE_FLOORPLAN_TCL = $(COMMON_FLOW)/derate.tcl
 export CORE_UTILIZATION ?= 62
-export CORE_ASPECT_RATIO = 0.914
+export CORE_ASPECT_RATIO = 0.89
 export CORE_MARGIN = 1.08
 export MACRO_PLACEMENT_TCL = $(SLICE_FLOW)/macros.tcl
 export MACRO_PLACE_HALO = 2 2
@@ -40,6 +39,7 @@ export POST_GLOBAL_PLACE_TCL = $(COMMON_FLOW)/scan_stitch.tcl
 export SCAN_DOMAINS = clk 4 0
 export SCAN_SYNC_FIRST = *sync*first*
 export SCAN_CHAIN_FILE = $(RESULTS_DIR)/scan_chains.txt
+export PRE_DETAIL_PLACE_TCL = $(COMMON_FLOW)/release_blockages.tcl
 
 # Routing layers
 export MIN_ROUTING_LAYER = M2

@@ -64,29 +64,32 @@ proc place {inst x y orientation} {
 }
 
 # Size the logic columns
-# The outer columns hold only the interface registers of banks 0 and 3. They stay
-# wider than 14 um so that their rows get taps.
-set outer_column 16.0
+# The outer columns hold only the interface registers of banks 0 and 3, so they get
+# just that room. Every other cell belongs in the central column, which takes the
+# rest of the width, since logic behind a bank reaches the centre only round its ends.
+set outer_column 12.0
 set pair_width [expr {2 * $bank_width}]
 set west_pair_x [expr {$core_x0 + $outer_column}]
 set east_pair_x [expr {$core_x1 - $outer_column - $pair_width}]
 set central_column [expr {$east_pair_x - $west_pair_x - $pair_width}]
-if {$central_column < $buffer_width + 2 * 6.0} {
-  error [format "slice macros: central column of %.1f um can't hold the reorder buffer" $central_column]
+if {$central_column < $buffer_width + 2 * $outer_column} {
+  error [format "slice macros: central column of %.1f um is too narrow" $central_column]
 }
 
 # Put the queue-state and parking macros along the south edge, facing the centre
+# The outer two stand at the core's corners, so that the logic in front of their
+# pins has room below the banks.
 set row_y $core_y0
-place [lindex $queue_state 0] $west_pair_x $row_y MY
+place [lindex $queue_state 0] $core_x0 $row_y MY
 place [lindex $queue_state 1] [expr {$west_pair_x + $pair_width - $regfile_width}] $row_y MY
 place $parking [expr {$center_x - $regfile_width / 2.0}] $row_y R0
 place [lindex $queue_state 2] $east_pair_x $row_y R0
-place [lindex $queue_state 3] [expr {$east_pair_x + $pair_width - $regfile_width}] $row_y R0
+place [lindex $queue_state 3] [expr {$core_x1 - $regfile_width}] $row_y R0
 
 # Stand the banks above them, back to back in two pairs
 # Read data leaves at the bottom of each bank towards the response outputs, and the
 # band below the banks carries the outer banks' read data to the centre.
-set band 8.0
+set band 12.0
 set bank_y [expr {$row_y + $regfile_height + $band}]
 if {$bank_y + $bank_height > $core_y1} {
   error [format "slice macros: banks end at %.1f um, above the core's top at %.1f um" \
@@ -104,18 +107,21 @@ set buffer_x [expr {$center_x - $buffer_width / 2.0}]
 set buffer_y [expr {$core_y1 - $buffer_height - 0.27}]
 place $reorder_buffer $buffer_x $buffer_y R0
 
-# Keep logic out of the gaps beside the reorder buffer
-# The gaps carry the wires between the reorder buffer and the inner banks' pins, so
-# only repair buffers may stand there.
-set gap_bottom [expr {[[$reorder_buffer getBBox] yMin] / double($units) - 2.0}]
-set gap_top [expr {min($core_y1, $bank_y + $bank_height + 2.0)}]
-foreach {x_low x_high} [list \
-    [expr {$west_pair_x + $pair_width}] $buffer_x \
-    [expr {$buffer_x + $buffer_width}] $east_pair_x] {
-  set blockage [odb::dbBlockage_create $block \
-    [expr {round($x_low * $units)}] [expr {round($gap_bottom * $units)}] \
-    [expr {round($x_high * $units)}] [expr {round($gap_top * $units)}]]
-  $blockage setSoft
-  puts [format "soft blockage beside the reorder buffer (%.3f %.3f) (%.3f %.3f)" \
-    $x_low $gap_bottom $x_high $gap_top]
+# Thin out the cells in front of each macro's pins
+# The strip keeps tracks free for the pins' wires and room for the hold buffers
+# that the memories' inputs need. The reorder buffer's strip is wider, since its
+# read and write data take every M4 track along a quarter of its edge each.
+foreach inst [concat $banks $queue_state $parking $reorder_buffer] {
+  set depth [expr {$inst eq $reorder_buffer ? 10.0 : 6.0}]
+  set box [$inst getBBox]
+  set low [expr {[$box yMin] / double($units)}]
+  set high [expr {[$box yMax] / double($units)}]
+  if {[$inst getOrient] eq "MY"} {
+    set edge [expr {[$box xMax] / double($units)}]
+    set region [list $edge $low [expr {$edge + $depth}] $high]
+  } else {
+    set edge [expr {[$box xMin] / double($units)}]
+    set region [list [expr {$edge - $depth}] $low $edge $high]
+  }
+  create_blockage -region $region -max_density 50
 }

@@ -20,8 +20,8 @@ foreach inst [$block getInsts] {
     continue
   }
   set box [$inst getBBox]
-  set x0 [expr {[$box xMin] / double($units) - 2.0}]
-  set x1 [expr {[$box xMax] / double($units) + 2.0}]
+  set x0 [expr {max($die_x0, [$box xMin] / double($units) - 2.0)}]
+  set x1 [expr {min($die_x1, [$box xMax] / double($units) + 2.0)}]
   if {[$box yMin] - [$core yMin] < 2 * $units} {
     lappend closed bottom:[format %.2f $x0]-[format %.2f $x1]
   }
