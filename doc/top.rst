@@ -101,13 +101,21 @@ A slice sends a read request only when it holds a free reorder-buffer slot
 and a request credit. The top's buffer for each slice holds four read
 requests and returns a credit for each request that leaves it. The arbiter
 takes one request per cycle, in round robin over the slices, when a tag is
-free and the output has room. A request then passes four registers:
+free, the output has room and the core holds ``ENABLE`` = 1. A request then passes four registers:
 
 #. grant, which holds the request and its tag,
 #. offset, ``q * RING_SIZE + (i mod RING_SIZE)`` with ``q = local * SLICES +
    slice``, the queue number, and ``i`` the first index,
 #. address, the offset times 16 plus ``RING_BASE``,
 #. the ``fr`` output register.
+
+The offset and address registers take ``RING_LOG2`` and ``RING_BASE`` from a
+copy that follows the core's configuration only while the block is disabled
+and no grant is in those registers. A read request that waits in its buffer
+while the block is disabled is therefore sent after the next ``ENABLE`` = 1,
+at the ring's base and size of that time, also after an APB reset has set
+``RING_BASE`` to 0. A change of ``RING_BASE`` or ``RING_LOG2`` made while
+the block is enabled takes effect at the next disable.
 
 A four-entry queue between the address and output registers takes the
 requests that ``fr_ready`` holds back. The arbiter counts five places for
@@ -225,9 +233,11 @@ snapshot.
 APB registers
 -------------
 
-An access takes one wait state. ``apb_pready``, ``apb_prdata`` and
+An access takes one wait state. The ready register, ``apb_prdata`` and
 ``apb_pslverr`` are loaded at the first edge of the access phase, and a
 write takes effect at that edge. The access completes at the second edge.
+``apb_pready`` is the ready register masked by ``apb_presetn``, so that it
+is low whenever ``apb_presetn`` is low.
 The address must be word aligned, and an address whose bits 1:0 are not zero
 is answered as an address that is not listed.
 
@@ -334,9 +344,10 @@ two edges after the last slice raises ``init_done``.
 In the APB domain, counting from the first ``apb_pclk`` edge that samples
 ``apb_presetn`` low as edge 0, the APB registers are reset from edge 2, and
 run again from the second edge after the first edge that samples
-``apb_presetn`` high. An access that completes at edges 0 to 2 is served
-before the reset. From edge 2 on, ``apb_pready`` is low until the reset
-ends. Counting from the first edge that samples ``apb_presetn`` high as edge
+``apb_presetn`` high. ``apb_pready`` is low from the moment ``apb_presetn``
+falls, so no access completes during the reset. A write that was taken at
+edge 0 or 1 is undone by the reset, and the access is completed after it.
+Counting from the first edge that samples ``apb_presetn`` high as edge
 ``r``, an access whose setup phase was sampled at edge ``r`` or earlier
 completes at edge ``r + 3``, so it can take up to two more wait states than
 usual. An access that starts later takes its one wait state.

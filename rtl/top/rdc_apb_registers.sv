@@ -73,6 +73,7 @@ module rdc_apb_registers (
   logic         pending;
   logic         busy;
 
+  logic         ready;
   logic         access;
   logic [9:0]   word;
   logic         listed;
@@ -135,8 +136,13 @@ module rdc_apb_registers (
     end
   end
 
+  // The reset synchronizer holds the registers for two more edges after
+  // apb_presetn falls, so the raw reset masks the ready register and no
+  // access completes once apb_presetn is low.
+  assign apb_pready = ready & apb_presetn;
+
   // Decode the access in its first access cycle
-  assign access = apb_psel & apb_penable & !apb_pready;
+  assign access = apb_psel & apb_penable & !ready;
   assign word = apb_paddr[11:2];
   assign listed = (apb_paddr[1:0] == 2'b00) & ((word <= PARK_TIMEOUT) | ((word >= STAT_DESC) & (word <= TAGS_OUT)));
   assign refused = apb_pwrite & (((word == RING_LOG2) & ((apb_pwdata[4:0] < 5'd2) | (apb_pwdata[4:0] > 5'd16)))
@@ -169,11 +175,11 @@ module rdc_apb_registers (
   // Answer in the second access cycle
   always_ff @(posedge apb_pclk) begin
     if (!reset_n) begin
-      apb_pready <= 1'b0;
+      ready <= 1'b0;
       apb_pslverr <= 1'b0;
       apb_prdata <= 32'd0;
     end else begin
-      apb_pready <= access;
+      ready <= access;
       apb_pslverr <= access & error;
       apb_prdata <= (access && !apb_pwrite && !error) ? read_value : 32'd0;
     end

@@ -18,6 +18,7 @@ module rdc_core_control #(
   // configuration as the core holds it
   output logic [63:4]            ring_base,
   output logic [4:0]             ring_log2,
+  output logic                   enable,
   output logic [SLICES-1:0]      slice_enable,
   output logic [SLICES-1:0][1:0] slice_thresh_slow,
   output logic [SLICES-1:0][1:0] slice_thresh_fast,
@@ -132,6 +133,7 @@ module rdc_core_control #(
 
   assign ring_base = configuration[60:1];
   assign ring_log2 = configuration[65:61];
+  assign enable = configuration[0];
 
   // Drop doorbells from a core reset until ENABLE is taken at 1
   always_ff @(posedge clk) begin

@@ -5,6 +5,7 @@ module rdc_request_arbiter #(
 ) (
   input  logic                    clk,
   input  logic                    rst_n,
+  input  logic                    scan_en,
 
   // from the slices
   input  logic [SLICES-1:0]       slice_fr_valid,
@@ -14,6 +15,7 @@ module rdc_request_arbiter #(
   // configuration
   input  logic [63:4]             ring_base,
   input  logic [4:0]              ring_log2,
+  input  logic                    enable,
 
   // tag pool
   input  logic                    tag_available,
@@ -44,6 +46,10 @@ module rdc_request_arbiter #(
   logic [2:0]               places;
   logic                     can_grant;
   logic                     transfer;
+  logic                     grant_enable;
+  logic                     follow;
+  logic [63:4]              address_base;
+  logic [4:0]               address_log2;
 
   logic                     grant_valid;
   logic [2:0]               grant_slice;
@@ -92,8 +98,34 @@ module rdc_request_arbiter #(
     );
   end
 
+  // Grant only while the block is enabled, and let the ring's base and size
+  // reach the address stages only while they hold no grant. A read request
+  // that waits here over a disable and a new configuration then goes out with
+  // the configuration of its grant.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      grant_enable <= 1'b0;
+    end else begin
+      grant_enable <= enable;
+    end
+  end
+
+  assign follow = !grant_enable & !grant_valid & !offset_valid;
+
+  rdc_gated_register #(
+    .WIDTH       (65),
+    .RESET_VALUE ({5'd8, 60'd0})
+  ) ring_register (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .scan_en (scan_en),
+    .load    (follow),
+    .d       ({ring_log2, ring_base}),
+    .q       ({address_log2, address_base})
+  );
+
   // Grant one slice per cycle while a tag and an output place are free
-  assign can_grant = tag_available & (places != 3'd0);
+  assign can_grant = grant_enable & tag_available & (places != 3'd0);
   assign allocate = can_grant & (buffered_valid != '0);
 
   rdc_round_robin #(
@@ -153,8 +185,8 @@ module rdc_request_arbiter #(
     .queue_number (queue_number)
   );
 
-  assign index_mask = 16'((17'd1 << ring_log2) - 17'd1);
-  assign offset = (28'(queue_number) << ring_log2) | 28'(grant_index & index_mask);
+  assign index_mask = 16'((17'd1 << address_log2) - 17'd1);
+  assign offset = (28'(queue_number) << address_log2) | 28'(grant_index & index_mask);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -175,11 +207,11 @@ module rdc_request_arbiter #(
     if (!rst_n) begin
       base_upper_next <= 32'd0;
     end else begin
-      base_upper_next <= ring_base[63:32] + 32'd1;
+      base_upper_next <= address_base[63:32] + 32'd1;
     end
   end
 
-  assign lower_sum = {1'b0, ring_base[31:4]} + {1'b0, offset_value};
+  assign lower_sum = {1'b0, address_base[31:4]} + {1'b0, offset_value};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -187,7 +219,8 @@ module rdc_request_arbiter #(
       address_entry <= '0;
     end else begin
       address_valid <= offset_valid;
-      address_entry <= {offset_count, offset_tag, lower_sum[32] ? base_upper_next : ring_base[63:32], lower_sum[31:4]};
+      address_entry <= {offset_count, offset_tag, lower_sum[32] ? base_upper_next : address_base[63:32],
+                        lower_sum[31:4]};
     end
   end
 

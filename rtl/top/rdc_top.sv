@@ -77,6 +77,7 @@ module rdc_top #(
 
   logic [63:4]                   ring_base;
   logic [4:0]                    ring_log2;
+  logic                          enable;
   logic [SLICES-1:0]             slice_enable;
   logic [SLICES-1:0][1:0]        slice_thresh_slow;
   logic [SLICES-1:0][1:0]        slice_thresh_fast;
@@ -153,6 +154,7 @@ module rdc_top #(
     .discard            (discard),
     .ring_base          (ring_base),
     .ring_log2          (ring_log2),
+    .enable             (enable),
     .slice_enable       (slice_enable),
     .slice_thresh_slow  (slice_thresh_slow),
     .slice_thresh_fast  (slice_thresh_fast),
@@ -206,11 +208,13 @@ module rdc_top #(
   ) request_arbiter (
     .clk              (clk),
     .rst_n            (unit_reset_n[ARBITER]),
+    .scan_en          (scan_en),
     .slice_fr_valid   (slice_fr_valid),
     .slice_fr_data    (slice_fr_data),
     .slice_fr_credit  (slice_fr_credit),
     .ring_base        (ring_base),
     .ring_log2        (ring_log2),
+    .enable           (enable),
     .tag_available    (tag_available),
     .tag              (tag),
     .allocate         (allocate),
