@@ -261,14 +261,16 @@ changed. ``ENABLED`` is the ``ENABLE`` of the last transfer that the core
 acknowledged. ``CORE_READY`` is 1 while the APB side knows the core to be
 out of reset with its tables cleared.
 
-While the APB side knows the core to be in reset or clearing its tables,
-``ENABLE`` stays 0, and a write of 1 into it is ignored without an error.
-The other fields are written as usual and reach the core after its reset.
+While the APB side sees the core in reset, ``ENABLE`` stays 0, and a write
+of 1 into it is ignored without an error. The other fields are written as
+usual and reach the core after its reset. A write of ``ENABLE`` = 1 made
+once ``rst_n`` has been high for a few ``apb_pclk`` cycles is kept, and the
+core takes it when it has cleared its tables.
 
 Crossings
 ---------
 
-Three crossings join the two clock domains. Each is a handshake of levels
+Three crossings and a level join the two clock domains. Each is a handshake of levels
 through two-flop synchronizers (``rdc_sync``), and data crosses only on a
 bus that is held while its request is high.
 
@@ -281,6 +283,7 @@ Signal                        Domain        Meaning
 ``core_up``                   ``core_clk``  The core is out of reset and
                                             cleared, and knows that the APB
                                             side has seen its reset
+``core_running``              ``core_clk``  The core is out of reset
 ``reset_noticed``             ``apb_clk``   The APB side has seen the core
                                             down and not yet up again
 ``statistics_request``        ``core_clk``  A snapshot is on the bus

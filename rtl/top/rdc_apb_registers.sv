@@ -20,6 +20,7 @@ module rdc_apb_registers (
   output logic [85:0]  config_bus,
   input  logic         config_acknowledge,
   input  logic         core_up,
+  input  logic         core_running,
   output logic         reset_noticed,
   input  logic         statistics_request,
   input  logic [200:0] statistics_bus,
@@ -54,6 +55,8 @@ module rdc_apb_registers (
   logic         reset_n;
   logic         acknowledged;
   logic         up_seen;
+  logic         running_seen;
+  logic         core_held;
   logic         snapshot_requested;
   logic [1:0]   settle;
   logic         observing;
@@ -101,12 +104,12 @@ module rdc_apb_registers (
   );
 
   rdc_sync #(
-    .WIDTH (3)
+    .WIDTH (4)
   ) core_sync (
     .clk   (apb_pclk),
     .rst_n (reset_n),
-    .d     ({statistics_request, core_up, config_acknowledge}),
-    .q     ({snapshot_requested, up_seen, acknowledged})
+    .d     ({statistics_request, core_running, core_up, config_acknowledge}),
+    .q     ({snapshot_requested, running_seen, up_seen, acknowledged})
   );
 
   // Judge core_up only once the synchronizer holds values from the core,
@@ -121,6 +124,7 @@ module rdc_apb_registers (
 
   assign observing = settle[1];
   assign notice = observing & !up_seen & !reset_noticed;
+  assign core_held = observing & !running_seen;
 
   always_ff @(posedge apb_pclk) begin
     if (!reset_n) begin
@@ -197,10 +201,10 @@ module rdc_apb_registers (
       rate_gap <= 8'd16;
       park_timeout <= 8'd64;
     end else begin
-      if (notice) begin
+      if (notice || core_held) begin
         enable <= 1'b0;
       end else if (write && word == CTRL) begin
-        enable <= apb_pwdata[0] & !reset_noticed;
+        enable <= apb_pwdata[0];
       end
       if (write && word == RING_BASE_LO) begin
         base_low <= apb_pwdata[31:4];

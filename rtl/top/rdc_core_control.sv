@@ -30,7 +30,8 @@ module rdc_core_control #(
   input  logic [85:0]            config_bus,
   output logic                   config_acknowledge,
   input  logic                   reset_noticed,
-  output logic                   core_up
+  output logic                   core_up,
+  output logic                   core_running
 );
 
   // configuration bus fields
@@ -90,9 +91,11 @@ module rdc_core_control #(
 
   always_ff @(posedge clk) begin
     if (!control_reset_n) begin
+      core_running <= 1'b0;
       core_up <= 1'b0;
       armed <= 1'b0;
     end else begin
+      core_running <= 1'b1;
       if (ports_open && noticed) begin
         core_up <= 1'b1;
       end

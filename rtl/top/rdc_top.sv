@@ -88,6 +88,7 @@ module rdc_top #(
   logic [85:0]                   config_bus;
   logic                          config_acknowledge;
   logic                          core_up;
+  logic                          core_running;
   logic                          reset_noticed;
   logic                          statistics_request;
   logic [200:0]                  statistics_bus;
@@ -164,7 +165,8 @@ module rdc_top #(
     .config_bus         (config_bus),
     .config_acknowledge (config_acknowledge),
     .reset_noticed      (reset_noticed),
-    .core_up            (core_up)
+    .core_up            (core_up),
+    .core_running       (core_running)
   );
 
   // Packet requests toward the slices
@@ -340,6 +342,7 @@ module rdc_top #(
     .config_bus             (config_bus),
     .config_acknowledge     (config_acknowledge),
     .core_up                (core_up),
+    .core_running           (core_running),
     .reset_noticed          (reset_noticed),
     .statistics_request     (statistics_request),
     .statistics_bus         (statistics_bus),
