@@ -12,7 +12,8 @@ in the Interface document. This page gives what the top adds to them.
 
 Every port of ``rdc_top`` is registered. An input goes into a register with
 at most a few gates of decoding in front of it, and every output, ready
-signals included, comes straight from a register. Bits that are constant
+signals included, comes straight from a register. The one exception is
+``apb_pready``, which is also masked by ``apb_presetn``. Bits that are constant
 (``fr_data[95:75]``, ``fr_data[3:0]``, ``rsp0_data[175:174]``,
 ``rsp1_data[175:174]`` and ``scan_out`` outside the slices' chains) are tied
 low. Between the top and a slice, every signal is registered on the top's
