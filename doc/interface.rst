@@ -224,8 +224,9 @@ reset, software restarts every ring at index 0, sets ``ENABLE``, waits until
 Completions
 ~~~~~~~~~~~
 
-A beat on a tag that is outstanding goes to the read that the tag names. A
-tag is freed on the last beat of its read and may be issued again in the next
+A tag is outstanding from the edge at which its read transfers on ``fr``
+until its last beat. A beat on a tag that is outstanding goes to the read
+that the tag names. A tag is freed on the last beat of its read and may be issued again in the next
 cycle. A beat on a tag that is not outstanding is dropped and counted in
 ``STAT_BAD_TAG``. ``cpl_ready`` is high whenever the block is out of reset
 and its queue-state tables are cleared.
