@@ -8,7 +8,7 @@ include tools/tools.mk
 -include model/model.mk
 -include tb/tb.mk
 -include flow/flow.mk
--include scripts/scripts.mk
+-include $(sort $(wildcard scripts/*.mk))
 
 .PHONY: help
 help:
