@@ -1,0 +1,442 @@
+// Reference model and scoreboard
+
+class reference_model;
+
+  // Configuration that the core holds
+  logic [63:0] ring_base;
+  int unsigned ring_log2;
+  int unsigned thresh_slow;
+  int unsigned thresh_fast;
+  int unsigned park_timeout;
+  int unsigned timeout_bound;
+  int unsigned cycles_per_us;
+  bit strict_fetch_order;
+
+  // Enable state as software knows it
+  bit may_be_off;
+  longint off_from_cycle;
+  int unsigned off_epoch;
+  int unsigned enable_writes;
+  bit discard_doorbells;
+  int unsigned epoch;
+
+  // Rings as the driver and host see them
+  logic [15:0] producer [QUEUES];
+  logic [15:0] consumer [QUEUES];
+  logic [15:0] fetch_next [QUEUES];
+  longint doorbell_cycle [QUEUES];
+  int unsigned reads_open [QUEUES];
+  int unsigned slice_reads_open [SLICES];
+  int unsigned peak_slice_reads;
+
+  // Outstanding requests
+  typedef struct {
+    int unsigned queue;
+    bit port;
+    longint accept_cycle;
+    int unsigned position;
+    bit off_possible;
+    int unsigned off_epoch;
+    bit must_be_off;
+    int unsigned enable_writes;
+    bit resolved;
+    bit [1:0] status;
+    logic [15:0] index;
+  } request_record;
+  request_record requests [int unsigned];
+  int unsigned queue_order [QUEUES][$];
+  int unsigned next_sequence [QUEUES];
+  int unsigned last_desc_sequence [QUEUES][2];
+  int unsigned slice_outstanding [SLICES];
+  longint slice_full_cycle [SLICES];
+
+  // Counts since the last core reset, as the statistics registers hold them
+  int unsigned count_desc;
+  int unsigned count_no_desc;
+  int unsigned count_timeout;
+  int unsigned count_fetch;
+  int unsigned count_beat;
+  int unsigned count_bad_tag;
+
+  // Counts over the whole run
+  int unsigned total_status [4];
+  int unsigned total_requests;
+  int unsigned total_fetches;
+  int unsigned total_refetches;
+  int unsigned total_part_filled;
+  int unsigned total_beats;
+
+  function new(int unsigned cycles_per_us);
+    this.cycles_per_us = cycles_per_us;
+    ring_base = 64'h0;
+    ring_log2 = 8;
+    thresh_slow = 1;
+    thresh_fast = 2;
+    park_timeout = 64;
+    timeout_bound = 64 * 256;
+    strict_fetch_order = 1;
+    may_be_off = 1;
+    off_from_cycle = 0;
+    off_epoch = 0;
+    enable_writes = 0;
+    discard_doorbells = 1;
+    epoch = 0;
+    peak_slice_reads = 0;
+    for (int s = 0; s < 4; s++)
+      total_status[s] = 0;
+    total_requests = 0;
+    total_fetches = 0;
+    total_refetches = 0;
+    total_part_filled = 0;
+    total_beats = 0;
+    clear_rings();
+    clear_counts();
+  endfunction
+
+  function int unsigned ring_size();
+    return 1 << ring_log2;
+  endfunction
+
+  // Restart every ring at index 0
+  function void clear_rings();
+    for (int q = 0; q < QUEUES; q++) begin
+      producer[q] = 16'h0;
+      consumer[q] = 16'h0;
+      fetch_next[q] = 16'h0;
+      doorbell_cycle[q] = -1000000;
+      reads_open[q] = 0;
+      queue_order[q].delete();
+      next_sequence[q] = 0;
+      last_desc_sequence[q][0] = 0;
+      last_desc_sequence[q][1] = 0;
+    end
+    requests.delete();
+    for (int s = 0; s < SLICES; s++) begin
+      slice_outstanding[s] = 0;
+      slice_full_cycle[s] = -1;
+      slice_reads_open[s] = 0;
+    end
+  endfunction
+
+  function void clear_counts();
+    count_desc = 0;
+    count_no_desc = 0;
+    count_timeout = 0;
+    count_fetch = 0;
+    count_beat = 0;
+    count_bad_tag = 0;
+  endfunction
+
+  // Configuration writes
+  function void set_ring(logic [63:0] base, int unsigned log2);
+    ring_base = base;
+    ring_log2 = log2;
+  endfunction
+
+  function void set_predict(int unsigned slow, int unsigned fast);
+    thresh_slow = slow;
+    thresh_fast = fast;
+  endfunction
+
+  function void set_timeout(int unsigned units);
+    park_timeout = units;
+    if (units != 0 && (timeout_bound == 0 || units * 256 < timeout_bound))
+      timeout_bound = units * 256;
+  endfunction
+
+  // Forget older time-outs once no request is left
+  function void quiet_point();
+    if (requests.num() == 0)
+      timeout_bound = park_timeout * 256;
+  endfunction
+
+  // Enable changes
+  function void enable_write(longint cycle);
+    enable_writes++;
+    off_from_cycle = -1;
+    discard_doorbells = 0;
+  endfunction
+
+  function void enable_seen(longint cycle);
+    may_be_off = 0;
+  endfunction
+
+  function void disable_write(longint cycle);
+    if (!may_be_off)
+      off_epoch++;
+    may_be_off = 1;
+  endfunction
+
+  function void disable_done(longint cycle);
+    off_from_cycle = cycle + cycles_per_us;
+  endfunction
+
+  function bit surely_off(longint cycle);
+    return off_from_cycle >= 0 && cycle >= off_from_cycle;
+  endfunction
+
+  // Resets
+  function void core_reset(longint cycle);
+    epoch++;
+    clear_rings();
+    clear_counts();
+    if (!may_be_off)
+      off_epoch++;
+    may_be_off = 1;
+    off_from_cycle = cycle;
+    discard_doorbells = 1;
+    timeout_bound = park_timeout * 256;
+  endfunction
+
+  // An APB reset returns the configuration to reset values and disables the core
+  function void apb_reset(longint release_cycle);
+    if (!may_be_off)
+      off_epoch++;
+    may_be_off = 1;
+    off_from_cycle = release_cycle + cycles_per_us;
+    thresh_slow = 1;
+    thresh_fast = 2;
+    set_timeout(64);
+  endfunction
+
+  // Doorbell accepted at the port
+  function void doorbell(int unsigned queue, logic [15:0] value, longint cycle);
+    if (discard_doorbells || queue >= QUEUES)
+      return;
+    if (16'(value - consumer[queue]) > 16'(ring_size() - 1))
+      fail($sformatf("bench broke the driver rule: queue %0d producer %0d consumer %0d", queue, value,
+                     consumer[queue]));
+    producer[queue] = value;
+    doorbell_cycle[queue] = cycle;
+  endfunction
+
+  // Packet request accepted at the port
+  function void request(bit port, int unsigned id, int unsigned queue, longint cycle);
+    request_record record;
+    if (requests.exists(id))
+      fail($sformatf("bench reused request ID %08h", id));
+    record.queue = queue;
+    record.port = port;
+    record.accept_cycle = cycle;
+    next_sequence[queue]++;
+    record.position = next_sequence[queue];
+    record.off_possible = may_be_off;
+    record.off_epoch = off_epoch;
+    record.must_be_off = surely_off(cycle);
+    record.enable_writes = enable_writes;
+    record.resolved = 0;
+    record.status = 2'd0;
+    record.index = 16'h0;
+    requests[id] = record;
+    queue_order[queue].push_back(id);
+    slice_outstanding[queue % SLICES]++;
+    total_requests++;
+  endfunction
+
+  // Note each cycle in which a slice's parking table could be full
+  function void tick(longint cycle);
+    for (int s = 0; s < SLICES; s++)
+      if (slice_outstanding[s] > PARKING_ENTRIES)
+        slice_full_cycle[s] = cycle;
+  endfunction
+
+  // Response accepted at the port; returns the request's accept cycle, or -1
+  function longint response(bit port, logic [191:0] data, longint cycle);
+    logic [127:0] descriptor;
+    int unsigned id;
+    int unsigned queue;
+    bit [1:0] status;
+    logic [15:0] index;
+    request_record record;
+    descriptor = data[127:0];
+    id = data[159:128];
+    queue = data[171:160];
+    status = data[173:172];
+    index = data[191:176];
+    if (data[175:174] != 2'b00)
+      fail($sformatf("rsp%0d bits 175:174 are %b", port, data[175:174]));
+    if (!requests.exists(id)) begin
+      fail($sformatf("rsp%0d carries request ID %08h, which is not outstanding", port, id));
+      return -1;
+    end
+    record = requests[id];
+    if (record.resolved) begin
+      fail($sformatf("rsp%0d answers request ID %08h a second time", port, id));
+      return -1;
+    end
+    if (record.port != port)
+      fail($sformatf("request ID %08h arrived on pr%0d and is answered on rsp%0d", id, record.port, port));
+    if (record.queue != queue) begin
+      fail($sformatf("request ID %08h of queue %0d answered with queue %0d", id, record.queue, queue));
+      queue = record.queue;
+    end
+
+    // Descriptor responses
+    if (status == STATUS_DESC) begin
+      if (descriptor !== descriptor_value(epoch, queue, index))
+        fail($sformatf("queue %0d index %0d: descriptor %032h, host wrote %032h", queue, index, descriptor,
+                       descriptor_value(epoch, queue, index)));
+      if (16'(index - consumer[queue]) >= 16'(producer[queue] - consumer[queue]))
+        fail($sformatf("queue %0d index %0d handed out, posted are %0d to %0d", queue, index, consumer[queue],
+                       16'(producer[queue] - 1)));
+      if (record.position <= last_desc_sequence[queue][port])
+        fail($sformatf("queue %0d: rsp%0d descriptor responses leave out of acceptance order", queue, port));
+      last_desc_sequence[queue][port] = record.position;
+      if (record.must_be_off && record.enable_writes == enable_writes)
+        fail($sformatf("queue %0d request ID %08h got a descriptor while the block was disabled", queue, id));
+      count_desc++;
+    end
+
+    // NO_DESC responses
+    if (status != STATUS_DESC) begin
+      if (descriptor != 128'h0 || index != 16'h0)
+        fail($sformatf("rsp%0d NO_DESC for request ID %08h carries a descriptor or index", port, id));
+      if (status == STATUS_NO_DESC_FULL && slice_full_cycle[queue % SLICES] < record.accept_cycle)
+        fail($sformatf("queue %0d NO_DESC_FULL with at most %0d requests outstanding on slice %0d", queue,
+                       PARKING_ENTRIES, queue % SLICES));
+      if (status == STATUS_NO_DESC_TIME && (timeout_bound == 0 || cycle - record.accept_cycle <= timeout_bound))
+        fail($sformatf("queue %0d NO_DESC_TIME after %0d cycles, time-out %0d cycles", queue,
+                       cycle - record.accept_cycle, timeout_bound));
+      if (status == STATUS_NO_DESC_OFF && !(record.off_possible || may_be_off || record.off_epoch != off_epoch))
+        fail($sformatf("queue %0d NO_DESC_OFF while the block was enabled", queue));
+      if (status != STATUS_NO_DESC_OFF && record.must_be_off && record.enable_writes == enable_writes)
+        fail($sformatf("queue %0d status %0d while the block was disabled", queue, status));
+      count_no_desc++;
+      if (status == STATUS_NO_DESC_TIME)
+        count_timeout++;
+    end
+
+    total_status[status]++;
+    record.resolved = 1;
+    record.status = status;
+    record.index = index;
+    requests[id] = record;
+    slice_outstanding[queue % SLICES]--;
+    settle_queue(queue);
+    return record.accept_cycle;
+  endfunction
+
+  // Retire answered requests in acceptance order; descriptor indices must follow one another
+  function void settle_queue(int unsigned queue);
+    int unsigned id;
+    while (queue_order[queue].size() > 0) begin
+      id = queue_order[queue][0];
+      if (!requests[id].resolved)
+        break;
+      if (requests[id].status == STATUS_DESC) begin
+        if (requests[id].index != consumer[queue])
+          fail($sformatf("queue %0d: request ID %08h got index %0d, next in ring order is %0d", queue, id,
+                         requests[id].index, consumer[queue]));
+        consumer[queue] = requests[id].index + 16'd1;
+      end
+      requests.delete(id);
+      void'(queue_order[queue].pop_front());
+    end
+  endfunction
+
+  // Fetch request accepted at the port; gives the queue and first index that the host reads
+  function bit fetch(logic [63:0] address, int unsigned count, longint cycle, output int unsigned queue,
+                     output logic [15:0] first);
+    int unsigned size;
+    logic [63:0] offset;
+    int unsigned slot;
+    logic [15:0] posted;
+    logic [15:0] beyond;
+    int unsigned outstanding;
+    size = ring_size();
+    queue = 0;
+    first = 16'h0;
+    count_fetch++;
+    total_fetches++;
+    if (surely_off(cycle))
+      fail($sformatf("fetch at %016h while the block is disabled", address));
+    if (count != 1 && count != 2 && count != 4) begin
+      fail($sformatf("fetch of %0d descriptors", count));
+      return 0;
+    end
+    if (address < ring_base || address[3:0] != 4'h0) begin
+      fail($sformatf("fetch address %016h is not a descriptor of any ring (base %016h)", address, ring_base));
+      return 0;
+    end
+    offset = (address - ring_base) >> 4;
+    queue = int'(offset / size);
+    slot = int'(offset % size);
+    if (queue >= QUEUES) begin
+      fail($sformatf("fetch address %016h lies beyond the last ring", address));
+      queue = 0;
+      return 0;
+    end
+    if (slot + count > size)
+      fail($sformatf("queue %0d: fetch of %0d at slot %0d crosses the end of the ring", queue, count, slot));
+
+    // Place the read in the posted window
+    posted = producer[queue] - consumer[queue];
+    first = producer[queue] - 16'd1 - 16'((16'(producer[queue] - 16'd1) - 16'(slot)) % size);
+    if (posted == 0 || 16'(first - consumer[queue]) >= posted)
+      fail($sformatf("queue %0d: fetch at slot %0d, posted are %0d to %0d", queue, slot, consumer[queue],
+                     16'(producer[queue] - 1)));
+    else if (16'(first + count - 1 - consumer[queue]) >= posted)
+      fail($sformatf("queue %0d: fetch of %0d at index %0d reads past producer index %0d", queue, count, first,
+                     producer[queue]));
+    if (count == 2 && first[0])
+      fail($sformatf("queue %0d: two-descriptor read at odd index %0d", queue, first));
+    if (count == 4 && first[1:0] != 2'b00)
+      fail($sformatf("queue %0d: four-descriptor read at index %0d", queue, first));
+    if (reads_open[queue] != 0)
+      fail($sformatf("queue %0d: fetch at index %0d while its previous read is outstanding", queue, first));
+
+    // Continue where the last read ended, or restart from the consumer after an eviction
+    if (first != fetch_next[queue]) begin
+      if (strict_fetch_order)
+        fail($sformatf("queue %0d: fetch at index %0d, the last read ended at %0d", queue, first,
+                       fetch_next[queue]));
+      else if (16'(first - consumer[queue]) > 16'(fetch_next[queue] - consumer[queue]))
+        fail($sformatf("queue %0d: fetch at index %0d skips from %0d", queue, first, fetch_next[queue]));
+      total_refetches++;
+    end
+
+    // Read size rules
+    outstanding = queue_order[queue].size();
+    if (count == 4 && 16'(first - consumer[queue]) > outstanding)
+      fail($sformatf("queue %0d: four-descriptor read at %0d while descriptors from %0d may be cached", queue,
+                     first, consumer[queue]));
+    if (16'(first - consumer[queue]) > outstanding + 2)
+      fail($sformatf("queue %0d: read at %0d while at least %0d descriptors from %0d are cached", queue, first,
+                     16'(first - consumer[queue]) - outstanding, consumer[queue]));
+    beyond = producer[queue] - first;
+    if (cycle - doorbell_cycle[queue] > cycles_per_us) begin
+      if (count == 1 && !first[0] && beyond != 1)
+        fail($sformatf("queue %0d: one-descriptor read at even index %0d with %0d posted beyond it", queue,
+                       first, beyond));
+      if (count == 2 && first[1:0] == 2'b00 && beyond >= 4 && outstanding == 0 && first == consumer[queue])
+        fail($sformatf("queue %0d: two-descriptor read at %0d into an empty line with %0d posted", queue, first,
+                       beyond));
+    end
+
+    fetch_next[queue] = first + 16'(count);
+    reads_open[queue]++;
+    slice_reads_open[queue % SLICES]++;
+    if (slice_reads_open[queue % SLICES] > peak_slice_reads)
+      peak_slice_reads = slice_reads_open[queue % SLICES];
+    if (slice_reads_open[queue % SLICES] > REORDER_SLOTS)
+      fail($sformatf("slice %0d has %0d reads outstanding", queue % SLICES, slice_reads_open[queue % SLICES]));
+    return 1;
+  endfunction
+
+  // Last beat of a read delivered
+  function void read_done(int unsigned queue);
+    if (reads_open[queue] > 0)
+      reads_open[queue]--;
+    if (slice_reads_open[queue % SLICES] > 0)
+      slice_reads_open[queue % SLICES]--;
+  endfunction
+
+  function int unsigned outstanding_requests();
+    return requests.num();
+  endfunction
+
+  function int unsigned posted_unconsumed(int unsigned queue);
+    return 16'(producer[queue] - consumer[queue]);
+  endfunction
+
+endclass

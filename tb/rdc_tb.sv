@@ -1,0 +1,934 @@
+// Prefetch cache testbench
+
+module rdc_tb;
+  import rdc_tb_pkg::*;
+
+  // Clocks
+  real period_ns = 0.952;
+  real apb_period_ns = 10.0;
+  logic clk = 1'b0;
+  logic apb_pclk = 1'b0;
+
+  // Core ports
+  logic rst_n = 1'b0;
+  logic db_valid = 1'b0;
+  wire db_ready;
+  logic [47:0] db_data = 48'h0;
+  wire fr_valid;
+  logic fr_ready = 1'b0;
+  wire [95:0] fr_data;
+  logic cpl_valid = 1'b0;
+  wire cpl_ready;
+  logic [7:0] cpl_tag = 8'h0;
+  logic [255:0] cpl_data = 256'h0;
+  logic pr0_valid = 1'b0;
+  wire pr0_ready;
+  logic [63:0] pr0_data = 64'h0;
+  logic pr1_valid = 1'b0;
+  wire pr1_ready;
+  logic [63:0] pr1_data = 64'h0;
+  wire rsp0_valid;
+  logic rsp0_ready = 1'b0;
+  wire [191:0] rsp0_data;
+  wire rsp1_valid;
+  logic rsp1_ready = 1'b0;
+  wire [191:0] rsp1_data;
+
+  // APB and scan ports
+  wire apb_presetn;
+  wire apb_psel;
+  wire apb_penable;
+  wire apb_pwrite;
+  wire [11:0] apb_paddr;
+  wire [31:0] apb_pwdata;
+  wire [31:0] apb_prdata;
+  wire apb_pready;
+  wire apb_pslverr;
+  logic scan_en = 1'b0;
+  logic [40:0] scan_in = 41'h0;
+  wire [40:0] scan_out;
+
+  rdc_top dut (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .db_valid    (db_valid),
+    .db_ready    (db_ready),
+    .db_data     (db_data),
+    .fr_valid    (fr_valid),
+    .fr_ready    (fr_ready),
+    .fr_data     (fr_data),
+    .cpl_valid   (cpl_valid),
+    .cpl_ready   (cpl_ready),
+    .cpl_tag     (cpl_tag),
+    .cpl_data    (cpl_data),
+    .pr0_valid   (pr0_valid),
+    .pr0_ready   (pr0_ready),
+    .pr0_data    (pr0_data),
+    .pr1_valid   (pr1_valid),
+    .pr1_ready   (pr1_ready),
+    .pr1_data    (pr1_data),
+    .rsp0_valid  (rsp0_valid),
+    .rsp0_ready  (rsp0_ready),
+    .rsp0_data   (rsp0_data),
+    .rsp1_valid  (rsp1_valid),
+    .rsp1_ready  (rsp1_ready),
+    .rsp1_data   (rsp1_data),
+    .apb_pclk    (apb_pclk),
+    .apb_presetn (apb_presetn),
+    .apb_psel    (apb_psel),
+    .apb_penable (apb_penable),
+    .apb_pwrite  (apb_pwrite),
+    .apb_paddr   (apb_paddr),
+    .apb_pwdata  (apb_pwdata),
+    .apb_prdata  (apb_prdata),
+    .apb_pready  (apb_pready),
+    .apb_pslverr (apb_pslverr),
+    .scan_en     (scan_en),
+    .scan_in     (scan_in),
+    .scan_out    (scan_out)
+  );
+
+  rdc_apb_master apb (
+    .pclk    (apb_pclk),
+    .presetn (apb_presetn),
+    .psel    (apb_psel),
+    .penable (apb_penable),
+    .pwrite  (apb_pwrite),
+    .paddr   (apb_paddr),
+    .pwdata  (apb_pwdata),
+    .prdata  (apb_prdata),
+    .pready  (apb_pready),
+    .pslverr (apb_pslverr)
+  );
+
+  // Macro models on their own
+  logic cache_macro_enable = 1'b0;
+  logic cache_macro_write = 1'b0;
+  logic [7:0] cache_macro_address = 8'h0;
+  logic [127:0] cache_macro_write_data = 128'h0;
+  wire [127:0] cache_macro_read_data;
+  logic reorder_macro_enable = 1'b0;
+  logic reorder_macro_write = 1'b0;
+  logic [5:0] reorder_macro_address = 6'h0;
+  logic [255:0] reorder_macro_write_data = 256'h0;
+  wire [255:0] reorder_macro_read_data;
+  logic regfile_read_enable = 1'b0;
+  logic [6:0] regfile_read_address = 7'h0;
+  wire [63:0] regfile_read_data;
+  logic regfile_write_enable = 1'b0;
+  logic [6:0] regfile_write_address = 7'h0;
+  logic [63:0] regfile_write_data = 64'h0;
+  logic [63:0] regfile_write_mask = 64'h0;
+
+  fakeram_256x128 cache_macro (
+    .clk     (clk),
+    .ce_in   (cache_macro_enable),
+    .we_in   (cache_macro_write),
+    .addr_in (cache_macro_address),
+    .wd_in   (cache_macro_write_data),
+    .rd_out  (cache_macro_read_data)
+  );
+
+  fakeram7_64x256 reorder_macro (
+    .clk     (clk),
+    .ce_in   (reorder_macro_enable),
+    .we_in   (reorder_macro_write),
+    .addr_in (reorder_macro_address),
+    .wd_in   (reorder_macro_write_data),
+    .rd_out  (reorder_macro_read_data)
+  );
+
+  fakeregfile_128x64 regfile_macro (
+    .rclk      (clk),
+    .wclk      (clk),
+    .ren_in    (regfile_read_enable),
+    .raddr_in  (regfile_read_address),
+    .rdata_out (regfile_read_data),
+    .wen_in    (regfile_write_enable),
+    .waddr_in  (regfile_write_address),
+    .wdata_in  (regfile_write_data),
+    .wmask_in  (regfile_write_mask)
+  );
+
+  // Run state
+  string test_name = "";
+  int unsigned seed = 1;
+  int unsigned cycles_per_us = 1051;
+  longint cycle = 0;
+  random_source random;
+  reference_model model;
+  host_model host;
+  bit four_state = 1'b0;
+
+  // Request agents
+  localparam int GENERATE_NONE = 0;
+  localparam int GENERATE_WORKLOAD = 1;
+  localparam int GENERATE_RANDOM = 2;
+  localparam int GENERATE_LIST = 3;
+  typedef struct {
+    int unsigned queue;
+    int unsigned id;
+  } request_entry;
+  request_entry request_fifo [2][$];
+  bit request_valid [2];
+  bit request_taken [2];
+  logic [63:0] request_data [2];
+  int unsigned request_id_now [2];
+  int unsigned request_percent [2];
+  int request_mode = GENERATE_NONE;
+  int unsigned next_request_id = 32'h1000_0000;
+  int unsigned workload_sequence [2];
+  int unsigned workload_locals = 16;
+  int unsigned list_position [2];
+  int unsigned port_queues [2][$];
+  int unsigned active_queues [$];
+  int unsigned same_queue_percent = 0;
+  int unsigned last_random_queue = 0;
+  longint accepted_requests [2];
+
+  // Doorbell agent
+  localparam int DOORBELL_NONE = 0;
+  localparam int DOORBELL_TOPUP = 1;
+  localparam int DOORBELL_RANDOM = 2;
+  typedef struct {
+    int unsigned queue;
+    logic [15:0] producer;
+  } doorbell_entry;
+  doorbell_entry doorbell_fifo [$];
+  bit doorbell_valid = 1'b0;
+  bit doorbell_taken = 1'b0;
+  logic [47:0] doorbell_data = 48'h0;
+  int unsigned doorbell_percent = 100;
+  int doorbell_mode = DOORBELL_NONE;
+  bit pair_posting = 1'b0;
+  int unsigned topup_low = 8;
+  int unsigned topup_position = 0;
+  logic [15:0] driver_producer [QUEUES];
+
+  // Response ready
+  localparam int READY_ALWAYS = 0;
+  localparam int READY_RANDOM = 1;
+  localparam int READY_TOGGLE = 2;
+  int response_mode [2];
+  int unsigned response_percent [2];
+  bit response_ready [2];
+
+  // Answers seen, for directed cases
+  bit [1:0] answer_status [int unsigned];
+  longint answer_cycle [int unsigned];
+  longint accept_cycle_of [int unsigned];
+  int unsigned answer_index [int unsigned];
+
+  // Reset state
+  bit core_reset_asserted = 1'b1;
+  bit host_keeps_reads = 1'b0;
+  int unsigned reset_low_samples = 0;
+  bit clearing = 1'b1;
+  longint release_cycle = 0;
+  longint ready_cycle = 0;
+  bit slow_clear_reported = 1'b0;
+  bit core_ready = 1'b0;
+
+  // Output stability
+  bit previous_fr_valid = 1'b0;
+  bit previous_fr_ready = 1'b0;
+  logic [95:0] previous_fr_data = 96'h0;
+  bit previous_rsp_valid [2];
+  bit previous_rsp_ready [2];
+  logic [191:0] previous_rsp_data [2];
+
+  // Statistics history for reads in traffic
+  localparam int HISTORY = 64;
+  int unsigned history_desc [HISTORY];
+  int unsigned history_fetch [HISTORY];
+  int unsigned history_beat [HISTORY];
+  longint history_cycle [HISTORY];
+  int unsigned history_position = 0;
+
+  // Figures
+  longint largest_hit_latency = 0;
+  longint watched_fetch_queue = -1;
+  longint watched_fetch_cycle = -1;
+  logic [15:0] watched_fetch_first = 16'h0;
+
+  // Plusargs, seed and four-state detection
+  initial begin
+    logic probe;
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "random";
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 0.952;
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    cycles_per_us = int'($ceil(1000.0 / period_ns));
+    probe = 1'bx;
+    four_state = $isunknown(probe);
+    random = new(64'(seed) ^ 64'h0123_4567_89AB_CDEF ^ {32'h0, test_hash(test_name)});
+    model = new(cycles_per_us);
+    host = new(model, random);
+    for (int p = 0; p < 2; p++) begin
+      request_valid[p] = 1'b0;
+      request_taken[p] = 1'b0;
+      request_data[p] = 64'h0;
+      request_id_now[p] = 0;
+      request_percent[p] = 100;
+      workload_sequence[p] = 0;
+      list_position[p] = 0;
+      accepted_requests[p] = 0;
+      response_mode[p] = READY_ALWAYS;
+      response_percent[p] = 100;
+      response_ready[p] = 1'b0;
+      previous_rsp_valid[p] = 1'b0;
+      previous_rsp_ready[p] = 1'b0;
+      previous_rsp_data[p] = 192'h0;
+    end
+    for (int q = 0; q < QUEUES; q++)
+      driver_producer[q] = 16'h0;
+    for (int h = 0; h < HISTORY; h++) begin
+      history_desc[h] = 0;
+      history_fetch[h] = 0;
+      history_beat[h] = 0;
+      history_cycle[h] = -1;
+    end
+  end
+
+  function automatic int unsigned test_hash(string name);
+    int unsigned value;
+    value = 32'h811C_9DC5;
+    for (int i = 0; i < name.len(); i++)
+      value = (value ^ 32'(name[i])) * 32'h0100_0193;
+    return value;
+  endfunction
+
+  // Core clock from the first clock's period
+  initial begin
+    #(0.3);
+    forever #(period_ns / 2.0) clk = ~clk;
+  end
+
+  // APB clock at 100 MHz with a seed-dependent phase
+  initial begin
+    #(1.0 + 0.001 * real'(seed % 997));
+    forever #(apb_period_ns / 2.0) apb_pclk = ~apb_pclk;
+  end
+
+  // Drive at the falling edge, sample a quarter period later
+  initial begin
+    #(0.01);
+    forever begin
+      @(negedge clk);
+      drive_inputs();
+      #(period_ns / 4.0);
+      sample_outputs();
+    end
+  end
+
+  // Progress
+  function automatic void phase(string text);
+    $display("[%0d] %s: %s", cycle, test_name, text);
+  endfunction
+
+  // ------------------------------------------------------------------
+  // Drivers
+
+  function automatic void drive_inputs();
+    rst_n = !core_reset_asserted;
+
+    // Packet requests
+    for (int p = 0; p < 2; p++) begin
+      request_entry entry;
+      if (request_valid[p] && request_taken[p])
+        request_valid[p] = 1'b0;
+      request_taken[p] = 1'b0;
+      if (!request_valid[p]) begin
+        generate_request(p);
+        if (request_fifo[p].size() > 0 && random.chance(request_percent[p])) begin
+          entry = request_fifo[p].pop_front();
+          request_valid[p] = 1'b1;
+          request_id_now[p] = entry.id;
+          request_data[p] = {16'(random.next()), entry.id, 4'(random.next()), 12'(entry.queue)};
+        end
+      end
+    end
+    pr0_valid = request_valid[0];
+    pr0_data = request_data[0];
+    pr1_valid = request_valid[1];
+    pr1_data = request_data[1];
+
+    // Doorbells
+    if (doorbell_valid && doorbell_taken)
+      doorbell_valid = 1'b0;
+    doorbell_taken = 1'b0;
+    generate_doorbells();
+    if (!doorbell_valid && doorbell_fifo.size() > 0 && random.chance(doorbell_percent)) begin
+      doorbell_entry entry;
+      entry = doorbell_fifo.pop_front();
+      doorbell_valid = 1'b1;
+      doorbell_data = {16'(random.next()), entry.producer, 4'(random.next()), 12'(entry.queue)};
+    end
+    db_valid = doorbell_valid;
+    db_data = doorbell_data;
+
+    // Response readiness
+    for (int p = 0; p < 2; p++) begin
+      case (response_mode[p])
+        READY_RANDOM: response_ready[p] = random.chance(response_percent[p]);
+        READY_TOGGLE: response_ready[p] = ((cycle + p) % 2) == 0;
+        default: response_ready[p] = 1'b1;
+      endcase
+    end
+    rsp0_ready = response_ready[0];
+    rsp1_ready = response_ready[1];
+
+    // Host
+    host.drive(cycle);
+    fr_ready = host.fetch_ready;
+    cpl_valid = host.beat_valid;
+    cpl_tag = host.beat_tag;
+    cpl_data = host.beat_data;
+  endfunction
+
+  // Request generators
+  function automatic void generate_request(int p);
+    request_entry entry;
+    int unsigned slice;
+    if (request_fifo[p].size() > 0)
+      return;
+    case (request_mode)
+      GENERATE_WORKLOAD: begin
+        slice = (workload_sequence[p] + 4 * p) % SLICES;
+        entry.queue = queue_of(slice, p * workload_locals + (workload_sequence[p] / SLICES) % workload_locals);
+        workload_sequence[p]++;
+      end
+      GENERATE_RANDOM: begin
+        if (active_queues.size() == 0)
+          return;
+        if (p == 1 && random.chance(same_queue_percent))
+          entry.queue = last_random_queue;
+        else
+          entry.queue = active_queues[random.below(active_queues.size())];
+        if (p == 0)
+          last_random_queue = entry.queue;
+      end
+      GENERATE_LIST: begin
+        if (port_queues[p].size() == 0)
+          return;
+        entry.queue = port_queues[p][list_position[p] % port_queues[p].size()];
+        list_position[p]++;
+      end
+      default: return;
+    endcase
+    entry.id = next_request_id;
+    next_request_id++;
+    request_fifo[p].push_back(entry);
+  endfunction
+
+  // Producer index that keeps the driver's rule
+  function automatic logic [15:0] topup_value(int unsigned queue, bit random_amount);
+    logic [15:0] limit;
+    logic [15:0] room;
+    logic [15:0] value;
+    limit = model.consumer[queue] + 16'(model.ring_size() - 1);
+    room = limit - driver_producer[queue];
+    if (room == 0 || room > 16'(model.ring_size() - 1))
+      return driver_producer[queue];
+    value = random_amount ? driver_producer[queue] + 16'(random.range(1, room)) : limit;
+    if (pair_posting)
+      value = value & ~16'h1;
+    if (16'(value - driver_producer[queue]) > room)
+      return driver_producer[queue];
+    return value;
+  endfunction
+
+  function automatic void ring_doorbell(int unsigned queue, logic [15:0] producer);
+    doorbell_entry entry;
+    entry.queue = queue;
+    entry.producer = producer;
+    driver_producer[queue] = producer;
+    doorbell_fifo.push_back(entry);
+  endfunction
+
+  // Doorbell generators
+  function automatic void generate_doorbells();
+    int unsigned queue;
+    logic [15:0] value;
+    if (doorbell_mode == DOORBELL_NONE || active_queues.size() == 0 || doorbell_fifo.size() >= 4)
+      return;
+    for (int look = 0; look < 2; look++) begin
+      queue = active_queues[topup_position % active_queues.size()];
+      topup_position++;
+      if (doorbell_mode == DOORBELL_TOPUP) begin
+        if (16'(driver_producer[queue] - model.consumer[queue]) <= topup_low) begin
+          value = topup_value(queue, 1'b0);
+          if (value != driver_producer[queue])
+            ring_doorbell(queue, value);
+        end
+      end
+      else if (random.chance(10)) begin
+        value = topup_value(queue, 1'b1);
+        if (value != driver_producer[queue])
+          ring_doorbell(queue, value);
+      end
+    end
+  endfunction
+
+  // ------------------------------------------------------------------
+  // Monitors
+
+  function automatic void sample_outputs();
+    cycle++;
+    current_cycle = cycle;
+    check_reset_rules();
+
+    // Host side first, so that a fetch is judged against doorbells of earlier edges
+    if (fr_valid === 1'b1 && fr_ready) begin
+      host.fetch_accepted(fr_data, cycle);
+      if (watched_fetch_queue >= 0 && watched_fetch_cycle < 0 && host.reads.num() > 0) begin
+        int unsigned last;
+        last = host.next_serial - 1;
+        if (host.reads.exists(last) && host.reads[last].queue == watched_fetch_queue) begin
+          watched_fetch_cycle = cycle;
+          watched_fetch_first = host.reads[last].first;
+        end
+      end
+    end
+    if (cpl_valid && cpl_ready === 1'b1)
+      host.beat_accepted(cycle);
+
+    // Responses
+    if (rsp0_valid === 1'b1 && rsp0_ready)
+      take_response(0, rsp0_data);
+    if (rsp1_valid === 1'b1 && rsp1_ready)
+      take_response(1, rsp1_data);
+
+    // Requests
+    if (request_valid[0] && pr0_ready === 1'b1)
+      take_request(0);
+    if (request_valid[1] && pr1_ready === 1'b1)
+      take_request(1);
+
+    // Doorbells
+    if (doorbell_valid && db_ready === 1'b1) begin
+      doorbell_taken = 1'b1;
+      model.doorbell(doorbell_data[11:0], doorbell_data[31:16], cycle);
+    end
+
+    model.tick(cycle);
+    check_stability();
+    record_history();
+  endfunction
+
+  function automatic void take_request(int p);
+    request_taken[p] = 1'b1;
+    accepted_requests[p]++;
+    accept_cycle_of[request_id_now[p]] = cycle;
+    model.request(p[0], request_id_now[p], request_data[p][11:0], cycle);
+  endfunction
+
+  function automatic void take_response(int p, logic [191:0] data);
+    longint accepted;
+    int unsigned id;
+    id = data[159:128];
+    accepted = model.response(p[0], data, cycle);
+    answer_status[id] = data[173:172];
+    answer_cycle[id] = cycle;
+    answer_index[id] = data[191:176];
+  endfunction
+
+  // Reset and table clear as the ports show them
+  function automatic void check_reset_rules();
+    if (!rst_n) begin
+      reset_low_samples++;
+      if (reset_low_samples == 1)
+        model.disable_write(cycle);
+      if (reset_low_samples >= 16)
+        check_quiet("during core reset");
+      clearing = 1'b1;
+      core_ready = 1'b0;
+      return;
+    end
+    if (reset_low_samples > 0) begin
+      release_cycle = cycle;
+      slow_clear_reported = 1'b0;
+      model.core_reset(cycle);
+      host.core_reset(host_keeps_reads);
+      for (int q = 0; q < QUEUES; q++)
+        driver_producer[q] = 16'h0;
+    end
+    reset_low_samples = 0;
+    if (clearing) begin
+      if (cpl_ready === 1'b1) begin
+        clearing = 1'b0;
+        core_ready = 1'b1;
+        ready_cycle = cycle;
+        if (cycle - release_cycle > 161)
+          fail($sformatf("table clear took %0d cycles after rst_n rose", cycle - release_cycle));
+      end
+      else begin
+        check_quiet("while the queue-state tables clear");
+        if (cycle - release_cycle > 161 && !slow_clear_reported) begin
+          fail($sformatf("cpl_ready still low %0d cycles after rst_n rose", cycle - release_cycle));
+          slow_clear_reported = 1'b1;
+        end
+      end
+    end
+    else if (cpl_ready !== 1'b1)
+      fail("cpl_ready fell after the tables cleared");
+  endfunction
+
+  function automatic void check_quiet(string when);
+    if (db_ready !== 1'b0 || pr0_ready !== 1'b0 || pr1_ready !== 1'b0 || cpl_ready !== 1'b0)
+      fail($sformatf("ready high %s: db %b pr0 %b pr1 %b cpl %b", when, db_ready, pr0_ready, pr1_ready,
+                     cpl_ready));
+    if (fr_valid !== 1'b0 || rsp0_valid !== 1'b0 || rsp1_valid !== 1'b0)
+      fail($sformatf("valid high %s: fr %b rsp0 %b rsp1 %b", when, fr_valid, rsp0_valid, rsp1_valid));
+  endfunction
+
+  // Valid stays high with its data until the transfer
+  function automatic void check_stability();
+    bit rsp_valid_now [2];
+    logic [191:0] rsp_data_now [2];
+    rsp_valid_now[0] = rsp0_valid === 1'b1;
+    rsp_valid_now[1] = rsp1_valid === 1'b1;
+    rsp_data_now[0] = rsp0_data;
+    rsp_data_now[1] = rsp1_data;
+    if (rst_n && !clearing) begin
+      if (previous_fr_valid && !previous_fr_ready && (fr_valid !== 1'b1 || fr_data !== previous_fr_data))
+        fail("fr_valid fell or fr_data changed before the transfer");
+      for (int p = 0; p < 2; p++)
+        if (previous_rsp_valid[p] && !previous_rsp_ready[p] &&
+            (!rsp_valid_now[p] || rsp_data_now[p] !== previous_rsp_data[p]))
+          fail($sformatf("rsp%0d_valid fell or rsp%0d_data changed before the transfer", p, p));
+    end
+    previous_fr_valid = fr_valid === 1'b1 && rst_n;
+    previous_fr_ready = fr_ready;
+    previous_fr_data = fr_data;
+    for (int p = 0; p < 2; p++) begin
+      previous_rsp_valid[p] = rsp_valid_now[p] && rst_n;
+      previous_rsp_ready[p] = response_ready[p];
+      previous_rsp_data[p] = rsp_data_now[p];
+    end
+  endfunction
+
+  function automatic void record_history();
+    if (cycle % 64 != 0)
+      return;
+    history_desc[history_position] = model.count_desc;
+    history_fetch[history_position] = model.count_fetch;
+    history_beat[history_position] = model.count_beat;
+    history_cycle[history_position] = cycle;
+    history_position = (history_position + 1) % HISTORY;
+  endfunction
+
+  // ------------------------------------------------------------------
+  // Sequencing helpers
+
+  task automatic wait_cycles(int unsigned count);
+    repeat (count)
+      @(posedge clk);
+  endtask
+
+  function automatic int unsigned send_request(int p, int unsigned queue);
+    request_entry entry;
+    entry.queue = queue;
+    entry.id = next_request_id;
+    next_request_id++;
+    request_fifo[p].push_back(entry);
+    return entry.id;
+  endfunction
+
+  // Cycles from the accepting cycle to the response's first cycle, both counted, with the response port ready
+  function automatic longint hit_latency(int unsigned id);
+    return answer_cycle[id] - accept_cycle_of[id] + 1;
+  endfunction
+
+  // Wait for the answer to one request
+  task automatic wait_answer(int unsigned id, int unsigned limit, output bit [1:0] status, output longint latency);
+    int unsigned waited;
+    waited = 0;
+    status = 2'd0;
+    latency = -1;
+    while (!answer_cycle.exists(id) && waited < limit) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (!answer_cycle.exists(id)) begin
+      fail($sformatf("request ID %08h not answered within %0d cycles", id, limit));
+      return;
+    end
+    status = answer_status[id];
+    latency = hit_latency(id);
+  endtask
+
+  task automatic wait_core_ready(int unsigned limit);
+    int unsigned waited;
+    waited = 0;
+    while ((!rst_n || clearing) && waited < limit) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (!rst_n || clearing)
+      fail("core did not come out of reset");
+  endtask
+
+  // Both resets at their minimum lengths
+  task automatic power_up();
+    phase("both resets at their minimum lengths");
+    core_reset_asserted = 1'b1;
+    fork
+      apb.reset(4);
+      wait_cycles(16);
+    join
+    core_reset_asserted = 1'b0;
+    wait_core_ready(400);
+    phase($sformatf("tables cleared %0d cycles after rst_n rose", ready_cycle - release_cycle));
+  endtask
+
+  localparam logic [63:0] RING_BASE = 64'h0000_0012_ABC0_0000;
+
+  task automatic configure(int unsigned log2, int unsigned slow, int unsigned fast, int unsigned gap,
+                           int unsigned timeout);
+    apb.write(REGISTER_RING_BASE_LO, RING_BASE[31:0]);
+    apb.write(REGISTER_RING_BASE_HI, RING_BASE[63:32]);
+    apb.write(REGISTER_RING_LOG2, 32'(log2));
+    apb.write(REGISTER_PREDICT, {8'h0, 8'(gap), 6'h0, 2'(fast), 6'h0, 2'(slow)});
+    apb.write(REGISTER_PARK_TIMEOUT, 32'(timeout));
+    model.set_ring(RING_BASE, log2);
+    model.set_predict(slow, fast);
+    model.set_timeout(timeout);
+  endtask
+
+  task automatic enable_block();
+    logic [31:0] status;
+    longint write_cycle;
+    model.enable_write(cycle);
+    apb.write(REGISTER_CTRL, 32'h1);
+    write_cycle = cycle;
+    status = 32'h0;
+    while (!status[STATUS_ENABLED] && cycle - write_cycle < 2 * cycles_per_us)
+      apb.read(REGISTER_STATUS, status);
+    if (!status[STATUS_ENABLED])
+      fail("STATUS.ENABLED still 0 2 us after ENABLE was written");
+    model.enable_seen(cycle);
+    phase($sformatf("enabled, STATUS.ENABLED read 1 after %0d cycles", cycle - write_cycle));
+  endtask
+
+  task automatic disable_block();
+    logic [31:0] status;
+    longint write_cycle;
+    model.disable_write(cycle);
+    apb.write(REGISTER_CTRL, 32'h0);
+    model.disable_done(cycle);
+    write_cycle = cycle;
+    status = 32'h2;
+    while (status[STATUS_ENABLED] && cycle - write_cycle < 2 * cycles_per_us)
+      apb.read(REGISTER_STATUS, status);
+    if (status[STATUS_ENABLED])
+      fail("STATUS.ENABLED still 1 2 us after ENABLE was cleared");
+    phase("disabled");
+  endtask
+
+  task automatic start_block(int unsigned log2, int unsigned slow, int unsigned fast, int unsigned gap,
+                             int unsigned timeout);
+    power_up();
+    configure(log2, slow, fast, gap, timeout);
+    enable_block();
+  endtask
+
+  // Stop the generators and wait until every request is answered and every read returned
+  bit drain_kicks = 1'b0;
+
+  task automatic drain(int unsigned limit);
+    int unsigned waited;
+    int unsigned kicks;
+    kicks = 0;
+    request_mode = GENERATE_NONE;
+    doorbell_mode = DOORBELL_NONE;
+    host.hold_beats = 0;
+    host.bogus_percent = 0;
+    waited = 0;
+    while (waited < limit && (request_fifo[0].size() > 0 || request_fifo[1].size() > 0 || request_valid[0] ||
+                              request_valid[1] || doorbell_fifo.size() > 0 || doorbell_valid ||
+                              model.outstanding_requests() > 0 || host.open_reads > 0 || host.beat_valid)) begin
+      @(posedge clk);
+      waited++;
+
+      // Post descriptors for queues whose requests wait on an empty ring
+      if (waited % 512 == 0)
+        foreach (model.requests[id]) begin
+          int unsigned queue;
+          queue = model.requests[id].queue;
+          if (model.requests[id].resolved || cycle - model.requests[id].accept_cycle < 512 || doorbell_fifo.size() >= 64)
+            continue;
+          if (driver_producer[queue] == model.consumer[queue])
+            ring_doorbell(queue, topup_value(queue, 1'b0));
+
+          // After the block was disabled, nothing may look at a parked queue until its next event
+          else if (drain_kicks) begin
+            ring_doorbell(queue, driver_producer[queue]);
+            kicks++;
+          end
+        end
+    end
+    if (model.outstanding_requests() > 0 || host.open_reads > 0) begin
+      fail($sformatf("drain: %0d requests unanswered and %0d reads open after %0d cycles",
+                     model.outstanding_requests(), host.open_reads, waited));
+      foreach (model.requests[id])
+        if (!model.requests[id].resolved) begin
+          $display("  unanswered request ID %08h queue %0d port %0d accepted at %0d", id,
+                   model.requests[id].queue, model.requests[id].port, model.requests[id].accept_cycle);
+          break;
+        end
+    end
+    if (kicks > 0)
+      phase($sformatf("drain rang %0d doorbells again for parked queues", kicks));
+    model.quiet_point();
+  endtask
+
+  // Statistics once the copies have caught up
+  task automatic check_statistics();
+    logic [11:0] addresses [7];
+    int unsigned expected [7];
+    string names [7];
+    wait_cycles(2 * cycles_per_us + 100);
+    addresses = '{REGISTER_STAT_DESC, REGISTER_STAT_NO_DESC, REGISTER_STAT_FETCH, REGISTER_STAT_BEAT,
+                  REGISTER_STAT_BAD_TAG, REGISTER_STAT_TIMEOUT, REGISTER_TAGS_OUT};
+    expected = '{model.count_desc, model.count_no_desc, model.count_fetch, model.count_beat, model.count_bad_tag,
+                 model.count_timeout, host.open_reads - host.stale_reads};
+    names = '{"STAT_DESC", "STAT_NO_DESC", "STAT_FETCH", "STAT_BEAT", "STAT_BAD_TAG", "STAT_TIMEOUT", "TAGS_OUT"};
+    for (int i = 0; i < 7; i++)
+      apb.expect_value(addresses[i], expected[i], names[i]);
+    phase($sformatf("statistics: %0d descriptors, %0d NO_DESC, %0d fetches, %0d beats, %0d bad tags",
+                    model.count_desc, model.count_no_desc, model.count_fetch, model.count_beat,
+                    model.count_bad_tag));
+  endtask
+
+  // A statistics read in traffic lies between the count 2 us ago and the count now; a descriptor may be counted
+  // before its response leaves
+  task automatic check_statistic_in_traffic(logic [11:0] address, string name);
+    logic [31:0] value;
+    int unsigned now_count;
+    int unsigned old_count;
+    longint started;
+    longint newest;
+    bit found;
+    started = cycle;
+    apb.read(address, value);
+    case (address)
+      REGISTER_STAT_DESC: now_count = model.count_desc + model.outstanding_requests();
+      REGISTER_STAT_FETCH: now_count = model.count_fetch;
+      default: now_count = model.count_beat;
+    endcase
+    found = 1'b0;
+    old_count = 0;
+    newest = -1;
+    for (int h = 0; h < HISTORY; h++)
+      if (history_cycle[h] >= 0 && history_cycle[h] <= started - 2 * cycles_per_us - 64 &&
+          history_cycle[h] > newest) begin
+        newest = history_cycle[h];
+        found = 1'b1;
+        case (address)
+          REGISTER_STAT_DESC: old_count = history_desc[h];
+          REGISTER_STAT_FETCH: old_count = history_fetch[h];
+          default: old_count = history_beat[h];
+        endcase
+      end
+    if (value > now_count || (found && value < old_count))
+      fail($sformatf("%s reads %0d in traffic, count was %0d 2 us earlier and is %0d now", name, value,
+                     old_count, now_count));
+  endtask
+
+  // Register values after an APB reset
+  task automatic check_register_defaults(bit ring_too);
+    logic [31:0] status;
+    apb.expect_value(REGISTER_CTRL, 32'h0, "CTRL");
+    if (ring_too) begin
+      apb.expect_value(REGISTER_RING_BASE_LO, 32'h0, "RING_BASE_LO");
+      apb.expect_value(REGISTER_RING_BASE_HI, 32'h0, "RING_BASE_HI");
+      apb.expect_value(REGISTER_RING_LOG2, RESET_RING_LOG2, "RING_LOG2");
+    end
+    apb.expect_value(REGISTER_PARK_TIMEOUT, RESET_PARK_TIMEOUT, "PARK_TIMEOUT");
+  endtask
+
+  // Wait until STATUS.ENABLED reads 0
+  task automatic expect_disabled(string when);
+    logic [31:0] status;
+    longint started;
+    started = cycle;
+    status = 32'h2;
+    while (status[STATUS_ENABLED] && cycle - started < 2 * cycles_per_us)
+      apb.read(REGISTER_STATUS, status);
+    if (status[STATUS_ENABLED])
+      fail($sformatf("STATUS.ENABLED still 1 2 us %s", when));
+  endtask
+
+  // Wait until the reads of a set of queues have landed
+  task automatic wait_fetched(int unsigned queues [$], logic [15:0] last_index, int unsigned limit);
+    int unsigned waited;
+    bit done;
+    waited = 0;
+    done = 1'b0;
+    while (!done && waited < limit) begin
+      @(posedge clk);
+      waited++;
+      done = host.open_reads == 0 && doorbell_fifo.size() == 0 && !doorbell_valid;
+      foreach (queues[i])
+        if (model.fetch_next[queues[i]] != last_index)
+          done = 1'b0;
+    end
+    if (!done)
+      fail($sformatf("reads up to index %0d not all returned after %0d cycles", last_index, limit));
+    wait_cycles(64);
+  endtask
+
+  task automatic finish_run();
+    phase($sformatf("%0d requests, %0d fetches, %0d beats, responses DESC %0d FULL %0d TIME %0d OFF %0d",
+                    model.total_requests, model.total_fetches, model.total_beats, model.total_status[0],
+                    model.total_status[1], model.total_status[2], model.total_status[3]));
+    if (error_count == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL %0d errors", error_count);
+    $finish;
+  endtask
+
+  // Watchdog
+  longint watchdog_cycles = 200000;
+  always @(posedge clk)
+    if (cycle > watchdog_cycles) begin
+      fail($sformatf("watchdog: %s still running after %0d cycles", test_name, cycle));
+      $display("BENCH FAIL %0d errors", error_count);
+      $finish;
+    end
+
+  // ------------------------------------------------------------------
+  // Runs
+
+  `include "rdc_tb_runs.svh"
+
+  string simulator_kind = "";
+
+  initial begin
+    #(0.02);
+    simulator_kind = four_state ? "four-state" : "two-state";
+    phase($sformatf("seed %0d, clk period %0.3f ns, %0d cycles per us, %s simulator", seed, period_ns,
+                    cycles_per_us, simulator_kind));
+    case (test_name)
+      "workload": run_workload(2);
+      "workload_thresh1": run_workload(1);
+      "hit_latency": run_hit_latency();
+      "line_eviction": run_line_eviction();
+      "credits": run_credits();
+      "tag_pool": run_tag_pool();
+      "parking": run_parking();
+      "core_reset": run_core_reset();
+      "apb_reset": run_apb_reset();
+      "reset_sweep": run_reset_sweep();
+      "macro_models": run_macro_models();
+      "random": run_random();
+      default: fail($sformatf("no run named %s", test_name));
+    endcase
+    finish_run();
+  end
+
+endmodule

@@ -1,0 +1,61 @@
+# Testbench targets
+
+BENCH_DIR := $(BUILD)/tb
+BENCH_RTL = rtl/rdc_pkg.sv $(wildcard rtl/lib/*.sv) $(sort $(wildcard rtl/slice/*_pkg.sv)) \
+            $(filter-out %_pkg.sv,$(wildcard rtl/slice/*.sv)) $(wildcard rtl/top/*.sv) $(wildcard models/*.sv) \
+            $(wildcard models/*.v)
+BENCH_SOURCES := tb/rdc_tb_pkg.sv tb/rdc_apb_master.sv tb/rdc_tb.sv
+BENCH_INCLUDES := tb/rdc_reference_model.svh tb/rdc_host_model.svh tb/rdc_tb_runs.svh
+BENCH_RUNS := workload workload_thresh1 hit_latency line_eviction credits tag_pool parking core_reset apb_reset \
+              reset_sweep macro_models random
+BENCH_PERIOD := 0.952
+BENCH_JOBS ?= 2
+BENCH_BINARY := $(BENCH_DIR)/verilator/Vrdc_tb
+
+.PHONY: bench bench-build bench-poppy
+
+# Build the bench once
+$(BENCH_BINARY): $(BENCH_RTL) $(BENCH_SOURCES) $(BENCH_INCLUDES)
+	@mkdir -p $(BENCH_DIR)
+	@echo "bench: building in $(BENCH_DIR)/verilator"
+	verilator --binary --timing -j $(BENCH_JOBS) -Wno-fatal --timescale 1ns/1ps --top-module rdc_tb -Itb \
+	  -Mdir $(BENCH_DIR)/verilator $(BENCH_RTL) $(BENCH_SOURCES) > $(BENCH_DIR)/build.log 2>&1 \
+	  || (tail -30 $(BENCH_DIR)/build.log; exit 1)
+
+bench-build: $(BENCH_BINARY)
+
+# Run every run and count the results
+bench: $(BENCH_BINARY)
+	@passed=0; failed=0; \
+	for run in $(BENCH_RUNS); do \
+	  start=$$(date +%s.%N); \
+	  $(BENCH_BINARY) +test=$$run +period_ns=$(BENCH_PERIOD) > $(BENCH_DIR)/$$run.log 2>&1; \
+	  seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
+	  if [ "$$(grep -v "^- " $(BENCH_DIR)/$$run.log | tail -n 1)" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" $(BENCH_DIR)/$$run.log; then \
+	    passed=$$((passed + 1)); result=pass; \
+	  else \
+	    failed=$$((failed + 1)); result=FAIL; \
+	  fi; \
+	  grep -h "^FIGURE" $(BENCH_DIR)/$$run.log | sed 's/^/  /'; \
+	  printf "%-18s %s %6.1f s\n" $$run $$result $$seconds; \
+	done; \
+	echo "$$passed passed, $$failed failed"
+
+# The same runs in the four-state simulator that tools/ names
+bench-poppy: $(BENCH_RTL) $(BENCH_SOURCES) $(BENCH_INCLUDES)
+	@if [ -z "$(SIMULATOR)" ]; then echo "bench-poppy: SIMULATOR is not set in tools/tools.mk"; exit 1; fi
+	@mkdir -p $(BENCH_DIR)/four_state
+	@printf "%s\n" $(SIMULATOR_INCLUDE)tb $(BENCH_RTL) $(BENCH_SOURCES) > $(BENCH_DIR)/four_state/files.f
+	@passed=0; failed=0; \
+	for run in $(BENCH_RUNS); do \
+	  $(SIMULATOR) $(SIMULATOR_FLAGS) $(SIMULATOR_FILES) $(BENCH_DIR)/four_state/files.f $(SIMULATOR_TOP) rdc_tb \
+	    +test=$$run +period_ns=$(BENCH_PERIOD) > $(BENCH_DIR)/four_state/$$run.log 2>&1; \
+	  if [ "$$(grep -v "^- " $(BENCH_DIR)/four_state/$$run.log | tail -n 1)" = "BENCH PASS" ] && \
+	     ! grep -q "BENCH FAIL" $(BENCH_DIR)/four_state/$$run.log; then \
+	    passed=$$((passed + 1)); result=pass; \
+	  else \
+	    failed=$$((failed + 1)); result=FAIL; \
+	  fi; \
+	  printf "%-18s %s\n" $$run $$result; \
+	done; \
+	echo "$$passed passed, $$failed failed"
