@@ -10,6 +10,7 @@ module rdc_refill_request
   input  logic [1:0]   thresh_fast,
 
   // write stage of every event
+  input  logic         update_drop,
   input  logic         write_valid,
   input  logic [8:0]   write_queue,
   input  queue_state_t write_state,
@@ -43,6 +44,7 @@ module rdc_refill_request
 );
 
   logic [511:0] wanted;
+  logic         write_drop;
   logic         write_wanted;
   logic [15:0]  write_first;
   logic [2:0]   write_count;
@@ -76,11 +78,21 @@ module rdc_refill_request
     .count       (write_count)
   );
 
+  // A drop clears the bit instead, since a queue whose line was taken fetches again only on its own next event.
+  // Wanting a read at once would take another queue's line and start a chain of drops.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_drop <= 1'b0;
+    end else begin
+      write_drop <= update_drop;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       wanted <= '0;
     end else if (write_valid) begin
-      wanted[write_queue] <= write_wanted;
+      wanted[write_queue] <= write_wanted & ~write_drop;
     end
   end
 

@@ -406,6 +406,7 @@ module rdc_slice
     .enable            (enable),
     .thresh_slow       (thresh_slow),
     .thresh_fast       (thresh_fast),
+    .update_drop       (event_valid & (event_kind == EVENT_DROP)),
     .write_valid       (write_valid),
     .write_queue       (write_queue),
     .write_state       (write_state),
