@@ -80,6 +80,8 @@ module rdc_parking_table
   logic [127:0] eligible;
   logic         retry_found;
   logic [6:0]   retry_choice;
+  logic [2303:0] retry_fields;
+  logic [17:0]  retry_chosen;
   logic         retry_launch;
   logic         retry_tail;
   logic [6:0]   retry_link;
@@ -292,10 +294,18 @@ module rdc_parking_table
 
   assign eligible = valid & ready & effective_head & ~excluded;
 
-  rdc_find_first #(.INDEX_BITS(7)) retry_finder (
+  always_comb begin
+    for (int i = 0; i < 128; i++) begin
+      retry_fields[i*18 +: 18] = {queue[i], port[i], tail[i], next[i]};
+    end
+  end
+
+  rdc_select_first #(.INDEX_BITS(7), .DATA_BITS(18)) retry_finder (
     .request (eligible),
+    .data    (retry_fields),
     .found   (retry_found),
-    .index   (retry_choice)
+    .index   (retry_choice),
+    .chosen  (retry_chosen)
   );
 
   always_ff @(posedge clk) begin
@@ -309,10 +319,10 @@ module rdc_parking_table
     end else begin
       retry_valid <= retry_found;
       retry_entry <= retry_choice;
-      retry_queue <= queue[retry_choice];
-      retry_port <= port[retry_choice];
-      retry_tail <= tail[retry_choice];
-      retry_link <= next[retry_choice];
+      retry_queue <= retry_chosen[17:9];
+      retry_port <= retry_chosen[8];
+      retry_tail <= retry_chosen[7];
+      retry_link <= retry_chosen[6:0];
     end
   end
 
