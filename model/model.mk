@@ -5,7 +5,8 @@ MODEL_NAMES := queue_protocol queue_pipeline
 MODEL_THREADS := 4
 MODEL_CC := cc -std=c11 -O2 -mcx16
 
-.PHONY: model
+.PHONY: model MODEL_FORCE
+.PRECIOUS: $(MODEL_DIR)/%.c $(MODEL_DIR)/%.bin
 model: $(foreach name,$(MODEL_NAMES),$(MODEL_DIR)/$(name).pass)
 
 # Check that the model checker is installed
@@ -17,15 +18,15 @@ $(MODEL_DIR)/.rumur:
 # Generate each checker
 $(MODEL_DIR)/%.c: model/%.m $(MODEL_DIR)/.rumur
 	@echo "model: generating the $* checker"
-	@rumur --threads $(MODEL_THREADS) --deadlock-detection stuck --output $@ $<
+	@rumur --threads $(MODEL_THREADS) --pack-state off --deadlock-detection stuck --output $@ $<
 
 # Compile it
 $(MODEL_DIR)/%.bin: $(MODEL_DIR)/%.c
 	@echo "model: compiling the $* checker"
 	@$(MODEL_CC) -o $@ $< -lpthread
 
-# Run it and keep the log
-$(MODEL_DIR)/%.pass: $(MODEL_DIR)/%.bin
+# Run it and keep the log, on every make model
+$(MODEL_DIR)/%.pass: $(MODEL_DIR)/%.bin MODEL_FORCE
 	@echo "model: checking $*, log in $(MODEL_DIR)/$*.log"
 	@rm -f $@
 	@start=$$(date +%s); \
@@ -37,3 +38,43 @@ $(MODEL_DIR)/%.pass: $(MODEL_DIR)/%.bin
 	  echo "model: $* FAILED after $$elapsed s" >&2; exit 1; \
 	fi; \
 	echo "model: $* passed in $$elapsed s" | tee $@
+
+MODEL_FORCE:
+
+# Mutants: each drops one rule of the specification, and its checker must report an error
+MODEL_MUTANTS := no_room_limit no_protocol_owner_check no_owner_check no_second_forward no_link_forward \
+  timeout_ignores_engine no_busy_recheck hit_past_parked
+MUTANT_MODEL_no_room_limit := queue_protocol
+MUTANT_EDIT_no_room_limit := s/& queue_state\[q\].cached <= 2$$//
+MUTANT_MODEL_no_protocol_owner_check := queue_protocol
+MUTANT_EDIT_no_protocol_owner_check := s/if queue_state\[q\].line_valid & !holds_line(q) then/if false then/
+MUTANT_MODEL_no_owner_check := queue_pipeline
+MUTANT_EDIT_no_owner_check := s/if !(lines\[value.line\].owned & lines\[value.line\].owner = q) then/if false then/
+MUTANT_MODEL_no_second_forward := queue_pipeline
+MUTANT_EDIT_no_second_forward := s/elsif forward_2.valid & forward_2.queue = q then/elsif false then/
+MUTANT_MODEL_no_link_forward := queue_pipeline
+MUTANT_EDIT_no_link_forward := s/if appended & appended_behind = engine.next then/if false then/
+MUTANT_MODEL_timeout_ignores_engine := queue_pipeline
+MUTANT_EDIT_timeout_ignores_engine := s/& !(engine.active & engine.queue = q) then/then/
+MUTANT_MODEL_no_busy_recheck := queue_pipeline
+MUTANT_EDIT_no_busy_recheck := s/if !lines\[l\].busy then/if true then/
+MUTANT_MODEL_hit_past_parked := queue_pipeline
+MUTANT_EDIT_hit_past_parked := s/if parked | value.cached = 0 then/if value.cached = 0 then/
+
+.PHONY: model-mutants
+model-mutants: $(foreach name,$(MODEL_MUTANTS),$(MODEL_DIR)/mutants/$(name).fail)
+
+# Build the mutant, check that the edit applied, and expect an error within ten minutes
+$(MODEL_DIR)/mutants/%.fail: $(MODEL_DIR)/.rumur MODEL_FORCE
+	@mkdir -p $(MODEL_DIR)/mutants
+	@rm -f $@
+	@echo "model: mutant $* of $(MUTANT_MODEL_$*)"
+	@sed -e '$(MUTANT_EDIT_$*)' model/$(MUTANT_MODEL_$*).m > $(MODEL_DIR)/mutants/$*.m
+	@! cmp -s model/$(MUTANT_MODEL_$*).m $(MODEL_DIR)/mutants/$*.m || { echo "model: mutant $*: edit matched nothing" >&2; exit 1; }
+	@rumur --threads $(MODEL_THREADS) --pack-state off --deadlock-detection stuck --output $(MODEL_DIR)/mutants/$*.c $(MODEL_DIR)/mutants/$*.m
+	@$(MODEL_CC) -o $(MODEL_DIR)/mutants/$*.bin $(MODEL_DIR)/mutants/$*.c -lpthread
+	@timeout 600 $(MODEL_DIR)/mutants/$*.bin > $(MODEL_DIR)/mutants/$*.log 2>&1; status=$$?; \
+	if [ $$status -eq 124 ] || ! grep -q "error(s) found" $(MODEL_DIR)/mutants/$*.log; then \
+	  echo "model: mutant $* FAILED: no error found (exit $$status)" >&2; exit 1; \
+	fi; \
+	grep -A2 "error trace for the error" $(MODEL_DIR)/mutants/$*.log | tail -1 | sed "s/^[[:space:]]*/model: mutant $*: caught: /" | tee $@
