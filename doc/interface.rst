@@ -17,7 +17,8 @@ fall at any time. Bit 0 is the least significant bit of every field.
 
 Queue ``q`` (12 bits) belongs to slice ``q % SLICES`` as local queue
 ``q / SLICES``. ``SLICES`` is the parameter of ``rdc_top`` (5 to 8, default
-8), and the block serves queues ``0`` to ``512 * SLICES - 1``. A request or
+7), and the block serves queues ``0`` to ``512 * SLICES - 1`` (0 to 3,583 with
+seven slices). A request or
 doorbell for a queue outside that range is accepted and dropped, and a
 request gets no response.
 
@@ -63,11 +64,11 @@ Port               Dir    Width   Description
 ``apb_pready``     out    1       APB ready
 ``apb_pslverr``    out    1       APB error
 ``scan_en``        in     1       Scan shift enable, 0 in functional mode
-``scan_in``        in     41      Scan chain inputs
-``scan_out``       out    41      Scan chain outputs
+``scan_in``        in     37      Scan chain inputs
+``scan_out``       out    37      Scan chain outputs
 =================  =====  ======  ========================================
 
-With ``SLICES`` other than 8 the scan ports are ``4 * SLICES + 9`` wide.
+The scan ports are ``4 * SLICES + 9`` wide.
 Scan chains ``4s`` to ``4s+3`` run through slice ``s``, chains
 ``4 * SLICES`` to ``4 * SLICES + 7`` through the top's ``core_clk``
 registers, and the last chain through the ``apb_clk`` registers. In the RTL
