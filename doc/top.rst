@@ -12,8 +12,7 @@ in the Interface document. This page gives what the top adds to them.
 
 Every port of ``rdc_top`` is registered. An input goes into a register with
 at most a few gates of decoding in front of it, and every output, ready
-signals included, comes straight from a register. The one exception is
-``apb_pready``, which is also masked by ``apb_presetn``. Bits that are constant
+signals included, comes straight from a register. Bits that are constant
 (``fr_data[95:75]``, ``fr_data[3:0]``, ``rsp0_data[175:174]``,
 ``rsp1_data[175:174]`` and ``scan_out`` outside the slices' chains) are tied
 low. Between the top and a slice, every signal is registered on the top's
@@ -234,11 +233,9 @@ snapshot.
 APB registers
 -------------
 
-An access takes one wait state. The ready register, ``apb_prdata`` and
+An access takes one wait state. ``apb_pready``, ``apb_prdata`` and
 ``apb_pslverr`` are loaded at the first edge of the access phase, and a
 write takes effect at that edge. The access completes at the second edge.
-``apb_pready`` is the ready register masked by ``apb_presetn``, so that it
-is low whenever ``apb_presetn`` is low.
 The address must be word aligned, and an address whose bits 1:0 are not zero
 is answered as an address that is not listed.
 
@@ -348,9 +345,9 @@ two edges after the last slice raises ``init_done``.
 In the APB domain, counting from the first ``apb_pclk`` edge that samples
 ``apb_presetn`` low as edge 0, the APB registers are reset from edge 2, and
 run again from the second edge after the first edge that samples
-``apb_presetn`` high. ``apb_pready`` is low from the moment ``apb_presetn``
-falls, so no access completes during the reset. A write that was taken at
-edge 0 or 1 is undone by the reset, and the access is completed after it.
+``apb_presetn`` high. An access that completes at edges 0 to 2 is served
+before the reset takes effect, and from edge 3 on ``apb_pready`` is low
+until the reset ends. An access that is held then completes after it.
 Counting from the first edge that samples ``apb_presetn`` high as edge
 ``r``, an access whose setup phase was sampled at edge ``r`` or earlier
 completes at edge ``r + 3``, so it can take up to two more wait states than

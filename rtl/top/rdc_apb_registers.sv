@@ -140,10 +140,7 @@ module rdc_apb_registers (
     end
   end
 
-  // The reset synchronizer holds the registers for two more edges after
-  // apb_presetn falls, so the raw reset masks the ready register and no
-  // access completes once apb_presetn is low.
-  assign apb_pready = ready & apb_presetn;
+  assign apb_pready = ready;
 
   // Decode the access in its first access cycle
   assign access = apb_psel & apb_penable & !ready;
