@@ -129,8 +129,10 @@ reset the list holds every tag, in order from tag 0. A grant takes the tag
 at the head of the list, and a tag that is freed goes to its tail. The tag
 table holds, for each tag, the slice, the reorder-buffer slot, whether the
 read has two beats, whether its first beat has arrived, and an outstanding
-bit. The grant register writes the row of its tag and sets the outstanding
-bit.
+bit. The grant register writes the row of its tag, and the outstanding bit
+is set in the cycle after the read's transfer on ``fr``. A beat on a tag
+that has been granted and not yet sent is therefore a beat on a tag that is
+not outstanding.
 
 Completion distribution
 -----------------------
@@ -164,7 +166,7 @@ column. No net of the completion bus then crosses the die in one cycle.
 Response arbiters
 -----------------
 
-Each Ethernet port has an 8-to-1 tree of two levels. The first level is two
+Each Ethernet port has a ``SLICES``-to-1 tree of two levels. The first level is two
 4-to-1 nodes, for slices 0 to 3 and 4 to ``SLICES - 1``. Each input of a
 node is a four-entry buffer that takes the slice's response register
 straight from the pins and returns a credit for every response that leaves
@@ -221,7 +223,7 @@ Counter             Counts
 ``STAT_BAD_TAG``    Beats on a tag that is not outstanding
 ``STAT_TIMEOUT``    Transfers on ``rsp0`` and ``rsp1`` with status
                     NO_DESC_TIME
-``TAGS_OUT``        Tags granted and not yet freed
+``TAGS_OUT``        Tags sent on ``fr`` and not yet freed
 ==================  ==========================================================
 
 The core copies all seven into a snapshot register and sends the snapshot

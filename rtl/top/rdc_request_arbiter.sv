@@ -32,8 +32,9 @@ module rdc_request_arbiter #(
   input  logic                    fr_ready,
   output logic [95:0]             fr_data,
 
-  // statistics event
-  output logic                    fetch_event
+  // the read left on fr, with its tag
+  output logic                    fetch_event,
+  output logic [7:0]              fetch_tag
 );
 
   localparam int DEPTH = 4;
@@ -282,8 +283,10 @@ module rdc_request_arbiter #(
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       fetch_event <= 1'b0;
+      fetch_tag <= 8'd0;
     end else begin
       fetch_event <= transfer;
+      fetch_tag <= output_entry[67:60];
     end
   end
 

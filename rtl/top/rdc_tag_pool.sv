@@ -14,6 +14,8 @@ module rdc_tag_pool (
   input  logic [2:0] record_slice,
   input  logic [4:0] record_slot,
   input  logic       record_two_beats,
+  input  logic       sent_valid,
+  input  logic [7:0] sent_tag,
 
   // completion side
   input  logic       lookup_valid,
@@ -87,14 +89,16 @@ module rdc_tag_pool (
       .q       (fields[t])
     );
 
-    // Track the beats of the read
+    // Track the beats of the read, outstanding from its transfer on fr
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         outstanding[t] <= 1'b0;
         received[t] <= 1'b0;
       end else if (fields_write[t]) begin
-        outstanding[t] <= 1'b1;
+        outstanding[t] <= 1'b0;
         received[t] <= 1'b0;
+      end else if (sent_valid && sent_tag == 8'(t)) begin
+        outstanding[t] <= 1'b1;
       end else if (lookup_hit && lookup_tag == 8'(t)) begin
         outstanding[t] <= !last_beat;
         received[t] <= !last_beat;
@@ -160,9 +164,9 @@ module rdc_tag_pool (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       tags_out <= 9'd0;
-    end else if (allocate && !push) begin
+    end else if (sent_valid && !push) begin
       tags_out <= tags_out + 9'd1;
-    end else if (push && !allocate) begin
+    end else if (push && !sent_valid) begin
       tags_out <= tags_out - 9'd1;
     end
   end

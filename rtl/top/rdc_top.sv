@@ -1,7 +1,7 @@
 // RDC top
 
 module rdc_top #(
-  parameter int SLICES = 8
+  parameter int SLICES = 7
 ) (
   input  logic                    clk,
   input  logic                    rst_n,
@@ -136,6 +136,7 @@ module rdc_top #(
   logic                          response1_event;
   logic [1:0]                    response1_status;
   logic                          fetch_event;
+  logic [7:0]                    fetch_tag;
   logic                          beat_event;
   logic                          bad_tag_event;
   logic [8:0]                    top_scan_in_unused;
@@ -228,7 +229,8 @@ module rdc_top #(
     .fr_valid         (fr_valid),
     .fr_ready         (fr_ready),
     .fr_data          (fr_data),
-    .fetch_event      (fetch_event)
+    .fetch_event      (fetch_event),
+    .fetch_tag        (fetch_tag)
   );
 
   rdc_tag_pool tag_pool (
@@ -243,6 +245,8 @@ module rdc_top #(
     .record_slice     (record_slice),
     .record_slot      (record_slot),
     .record_two_beats (record_two_beats),
+    .sent_valid       (fetch_event),
+    .sent_tag         (fetch_tag),
     .lookup_valid     (lookup_valid),
     .lookup_tag       (lookup_tag),
     .lookup_hit       (lookup_hit),
