@@ -166,15 +166,15 @@ column. No net of the completion bus then crosses the die in one cycle.
 Response arbiters
 -----------------
 
-Each Ethernet port has a ``SLICES``-to-1 tree of two levels. The first level is two
-4-to-1 nodes, for slices 0 to 3 and 4 to ``SLICES - 1``. Each input of a
-node is a four-entry buffer that takes the slice's response register
-straight from the pins and returns a credit for every response that leaves
-it. In each cycle the root takes one response when it has room. It chooses
-between the two nodes in round robin, and the chosen node chooses among its
-buffers in round robin. The response is written into the root, which is the
-``rsp0`` or ``rsp1`` output register, with its local queue turned into the
-queue number.
+Each Ethernet port has a ``SLICES``-to-1 tree of two levels. The first level
+is two nodes, a 4-to-1 node for slices 0 to 3 and a node for slices 4 to
+``SLICES - 1`` (3-to-1 with seven slices). Each input of a node is a
+four-entry buffer that takes the slice's response register straight from the
+pins and returns a credit for every response that leaves it. In each cycle
+the root takes one response when it has room. It chooses between the two
+nodes in round robin, and the chosen node chooses among its buffers in round
+robin. The response is written into the root, which is the ``rsp0`` or
+``rsp1`` output register, with its local queue turned into the queue number.
 
 The root has a second register behind the output register, because
 ``rsp0_ready`` and ``rsp1_ready`` reach only the output register in the
