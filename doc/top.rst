@@ -101,7 +101,8 @@ A slice sends a read request only when it holds a free reorder-buffer slot
 and a request credit. The top's buffer for each slice holds four read
 requests and returns a credit for each request that leaves it. The arbiter
 takes one request per cycle, in round robin over the slices, when a tag is
-free, the output has room and the core holds ``ENABLE`` = 1. A request then passes four registers:
+free, the output has room and the core holds ``ENABLE`` = 1. A request then
+passes four registers:
 
 #. grant, which holds the request and its tag,
 #. offset, ``q * RING_SIZE + (i mod RING_SIZE)`` with ``q = local * SLICES +
@@ -270,9 +271,9 @@ core takes it when it has cleared its tables.
 Crossings
 ---------
 
-Three crossings and a level join the two clock domains. Each is a handshake of levels
-through two-flop synchronizers (``rdc_sync``), and data crosses only on a
-bus that is held while its request is high.
+Three crossings and a level join the two clock domains. Each is a handshake
+of levels through two-flop synchronizers (``rdc_sync``), and data crosses
+only on a bus that is held while its request is high.
 
 ============================  ============  ==================================
 Signal                        Domain        Meaning
