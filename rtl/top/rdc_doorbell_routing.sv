@@ -19,21 +19,19 @@ module rdc_doorbell_routing #(
   input  logic [SLICES-1:0] slice_db_credit
 );
 
-  logic [2:0]        incoming_slice;
-  logic [8:0]        incoming_local;
-  logic              incoming_in_range;
   logic              incoming_valid;
-  logic [SLICES-1:0] incoming_target;
-  logic [24:0]       incoming_data;
+  logic [27:0]       incoming_data;
 
   logic              held_valid;
-  logic [SLICES-1:0] held_target;
-  logic [24:0]       held_data;
+  logic [27:0]       held_data;
   logic              spare_valid;
-  logic [SLICES-1:0] spare_target;
-  logic [24:0]       spare_data;
+  logic [27:0]       spare_data;
   logic              held_free;
 
+  logic [2:0]        held_slice;
+  logic [8:0]        held_local;
+  logic              held_in_range;
+  logic [SLICES-1:0] held_target;
   logic [SLICES-1:0] can_send;
   logic [SLICES-1:0] send;
   logic [19:0]       reserved_unused;
@@ -41,27 +39,28 @@ module rdc_doorbell_routing #(
   // Ignore the reserved fields
   assign reserved_unused = {db_data[47:32], db_data[15:12]};
 
-  // Split the queue number at the pins
+  // Take the producer index and queue number from the pins
+  assign incoming_valid = db_valid & db_ready;
+  assign incoming_data = {db_data[31:16], db_data[11:0]};
+
+  // Split the queue number of the held doorbell
   rdc_queue_split #(
     .SLICES (SLICES)
   ) split (
-    .queue_number (db_data[11:0]),
-    .slice        (incoming_slice),
-    .local_queue  (incoming_local),
-    .in_range     (incoming_in_range)
+    .queue_number (held_data[11:0]),
+    .slice        (held_slice),
+    .local_queue  (held_local),
+    .in_range     (held_in_range)
   );
-
-  assign incoming_valid = db_valid & db_ready & incoming_in_range;
-  assign incoming_data = {db_data[31:16], incoming_local};
 
   always_comb begin
     for (int s = 0; s < SLICES; s++) begin
-      incoming_target[s] = incoming_slice == 3'(s);
+      held_target[s] = held_slice == 3'(s);
     end
   end
 
   // Send the held doorbell when its slice has a credit, or drop it in the
-  // discard window
+  // discard window or when its queue is out of range
   for (genvar s = 0; s < SLICES; s++) begin : slice
     rdc_credit_counter doorbell_credits (
       .clk       (clk),
@@ -72,8 +71,8 @@ module rdc_doorbell_routing #(
     );
   end
 
-  assign send = {SLICES{held_valid & !discard}} & held_target & can_send;
-  assign held_free = !held_valid | discard | (send != '0);
+  assign send = {SLICES{held_valid & !discard & held_in_range}} & held_target & can_send;
+  assign held_free = !held_valid | discard | !held_in_range | (send != '0);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -81,7 +80,7 @@ module rdc_doorbell_routing #(
       slice_db_data <= '0;
     end else begin
       slice_db_valid <= send;
-      slice_db_data <= held_data;
+      slice_db_data <= {held_data[27:12], held_local};
     end
   end
 
@@ -89,15 +88,12 @@ module rdc_doorbell_routing #(
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       held_valid <= 1'b0;
-      held_target <= '0;
       held_data <= '0;
     end else if (held_free && spare_valid) begin
       held_valid <= 1'b1;
-      held_target <= spare_target;
       held_data <= spare_data;
     end else if (held_free) begin
       held_valid <= incoming_valid;
-      held_target <= incoming_target;
       held_data <= incoming_data;
     end
   end
@@ -106,13 +102,11 @@ module rdc_doorbell_routing #(
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       spare_valid <= 1'b0;
-      spare_target <= '0;
       spare_data <= '0;
     end else if (held_free) begin
       spare_valid <= 1'b0;
     end else if (incoming_valid) begin
       spare_valid <= 1'b1;
-      spare_target <= incoming_target;
       spare_data <= incoming_data;
     end
   end

@@ -33,9 +33,8 @@ module rdc_response_arbiter #(
   logic [SLICES-1:0]        choice;
   logic                     take;
 
-  logic [186:0]             chosen_data;
-  logic [2:0]               chosen_slice;
-  logic [11:0]              queue_number;
+  logic [SLICES-1:0][11:0]  queue_number;
+  logic [SLICES-1:0][189:0] converted;
   logic [189:0]             incoming;
 
   logic [189:0]             output_entry;
@@ -96,27 +95,28 @@ module rdc_response_arbiter #(
   assign choice = {upper_grant & {UPPER{node_grant[1]}}, lower_grant & {4{node_grant[0]}}};
   assign pop = choice & {SLICES{take}};
 
+  // Turn each buffer's local queue into the queue number ahead of the choice
+  for (genvar s = 0; s < SLICES; s++) begin : convert
+    rdc_queue_join #(
+      .SLICES (SLICES)
+    ) join_queue (
+      .slice        (3'(s)),
+      .local_queue  (buffered_data[s][168:160]),
+      .queue_number (queue_number[s])
+    );
+
+    assign converted[s] = {buffered_data[s][186:171], buffered_data[s][170:169], queue_number[s],
+                           buffered_data[s][159:0]};
+  end
+
   always_comb begin
-    chosen_data = '0;
-    chosen_slice = 3'd0;
+    incoming = '0;
     for (int s = 0; s < SLICES; s++) begin
       if (choice[s]) begin
-        chosen_data = chosen_data | buffered_data[s];
-        chosen_slice = chosen_slice | 3'(s);
+        incoming = incoming | converted[s];
       end
     end
   end
-
-  // Turn the local queue into the queue number
-  rdc_queue_join #(
-    .SLICES (SLICES)
-  ) join_queue (
-    .slice        (chosen_slice),
-    .local_queue  (chosen_data[168:160]),
-    .queue_number (queue_number)
-  );
-
-  assign incoming = {chosen_data[186:171], chosen_data[170:169], queue_number, chosen_data[159:0]};
 
   // Load the root, or its spare while rsp_ready holds the root
   assign output_free = !rsp_valid | rsp_ready;
