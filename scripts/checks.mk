@@ -1,0 +1,162 @@
+# Scan, reset and netlist checks
+
+CHECKS_DIR := $(BUILD)/checks
+CHECK_THREADS := 4
+CHECK_LAYOUT_ROOT = $(if $(LAYOUT_ROOT),$(LAYOUT_ROOT),$(abspath $(BUILD))/pnr)
+CELL_MODELS_DIR := $(CHECKS_DIR)/cells
+KIT_CELL_MODELS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+MEMORY_MODELS := $(sort $(wildcard models/fakeram*.sv models/fakeregfile*.sv))
+CLOCK_GATE_MODELS := $(sort $(wildcard models/ICG*.v))
+
+# Read the tool fragments that no other file includes
+-include $(filter-out $(MAKEFILE_LIST),$(wildcard tools/*.mk))
+
+# Last netlist of each level
+# Stages are listed newest first, each as the stage's file, which the flow writes once the stage has finished, and
+# its database.
+LAYOUT_STAGES := final.sum:6_final.odb route.sum:5_route.odb cts.sum:4_cts.odb place.sum:3_place.odb
+
+# Write the netlist of level $(1) from its newest finished layout stage, else take the synthesized one
+# The files are written aside and then moved in, so that a check running beside never reads half a netlist.
+define last_netlist
+	@mkdir -p $(CHECKS_DIR)/netlist/$(1)
+	@set -e; \
+	folder=$(CHECKS_DIR)/netlist/$(1); \
+	layout=$(CHECK_LAYOUT_ROOT)/$(1); \
+	results=$$layout/results/asap7/$(1)/base; \
+	database=""; \
+	for stage in $(LAYOUT_STAGES); do \
+	  if [ -f $$layout/$${stage%%:*} ] && [ -f $$results/$${stage#*:} ]; then \
+	    database=$$results/$${stage#*:}; \
+	    break; \
+	  fi; \
+	done; \
+	scratch=$$(mktemp -d $$folder/write.XXXXXX); \
+	trap 'rm -rf $$scratch' EXIT; \
+	if [ -n "$$database" ]; then \
+	  test -n "$(LAYOUT_SCRIPT)" || { echo "netlist of $(1): no layout tool is set"; exit 1; }; \
+	  echo "netlist of $(1): writing it from $$database"; \
+	  NETLIST_DATABASE=$$database NETLIST_OUTPUT=$$scratch/last.v $(LAYOUT_SCRIPT) scripts/write_netlist.tcl \
+	    > $$folder/write.log 2>&1 || { tail -20 $$folder/write.log; echo "netlist of $(1): writing failed"; exit 1; }; \
+	  grep -h '^netlist:' $$folder/write.log; \
+	  if [ -f $$results/scan_chains.txt ]; then cp $$results/scan_chains.txt $$scratch/scan_chains.txt; fi; \
+	elif [ -s $(SYNTHESIS_DIR)/$(1)/synth.v ]; then \
+	  echo "netlist of $(1): no finished layout stage, so the synthesized netlist is the last"; \
+	  database=$(SYNTHESIS_DIR)/$(1)/synth.v; \
+	  cp $$database $$scratch/last.v; \
+	else \
+	  echo "netlist of $(1): no layout database and no synthesized netlist"; \
+	  exit 1; \
+	fi; \
+	test -s $$scratch/last.v; \
+	echo "$$database" > $$scratch/source.txt; \
+	rm -f $$folder/scan_chains.txt; \
+	mv -f $$scratch/* $$folder/
+endef
+
+.PHONY: last-netlist-slice last-netlist-top
+last-netlist-slice last-netlist-top: LAYOUT_THREADS = $(CHECK_THREADS)
+
+last-netlist-slice:
+	$(call last_netlist,rdc_slice)
+
+last-netlist-top:
+	$(call last_netlist,rdc_top)
+
+# Copy the kit's cell models for the Vt classes that synthesis reads
+$(CELL_MODELS_DIR)/cells.f: scripts/cell_models.py
+	$(PYTHON) scripts/cell_models.py --kit $(KIT_CELL_MODELS) --vt L --vt SL --out $(CELL_MODELS_DIR)
+
+# Scan shift simulation
+SCAN_SHIFT_DIR := $(CHECKS_DIR)/scan_shift
+SCAN_SHIFT = $(PYTHON) scripts/scan_shift/scan_shift.py --simulator "$(SIMULATOR) $(SIMULATOR_FLAGS)" \
+  --files-option=$(SIMULATOR_FILES) --top-option=$(SIMULATOR_TOP) --include-option=$(SIMULATOR_INCLUDE) \
+  --models $(CELL_MODELS_DIR)/cells.f $(foreach model,$(MEMORY_MODELS),--models $(model))
+
+# Shift through every chain of level $(1) as run $(2), with more words $(3)
+define scan_shift
+	@set -o pipefail; \
+	start=$$(date +%s); \
+	folder=$(CHECKS_DIR)/netlist/$(1); \
+	echo "scan shift of $(1): netlist from $$(cat $$folder/source.txt)"; \
+	if [ ! -s $$folder/scan_chains.txt ]; then \
+	  echo "scan shift of $(1): the netlist has no stitched chains, since the level is not placed"; \
+	  echo "scan shift: FAIL"; \
+	  exit 1; \
+	fi; \
+	$(SCAN_SHIFT) --top $(1) --netlist $$folder/last.v --chains $$folder/scan_chains.txt $(3) \
+	  --work $(SCAN_SHIFT_DIR)/$(2) 2>&1 | tee $(SCAN_SHIFT_DIR)/$(2).log; \
+	status=$$?; \
+	echo "scan shift of $(1): $$(( $$(date +%s) - start )) s"; \
+	exit $$status
+endef
+
+.PHONY: scan-shift-slice scan-shift-top scan-shift-slice-broken
+scan-shift-slice: last-netlist-slice $(CELL_MODELS_DIR)/cells.f
+	@mkdir -p $(SCAN_SHIFT_DIR)
+	$(call scan_shift,rdc_slice,rdc_slice,--clock clk)
+
+# The top's first chains run four to a slice, through the slice's netlist.
+scan-shift-top: last-netlist-top last-netlist-slice $(CELL_MODELS_DIR)/cells.f
+	@mkdir -p $(SCAN_SHIFT_DIR)
+	@test -s $(CHECKS_DIR)/netlist/rdc_slice/scan_chains.txt || { echo "scan shift of rdc_top: the slice has no chains"; \
+	  echo "scan shift: FAIL"; exit 1; }
+	$(call scan_shift,rdc_top,rdc_top,--clock clk --clock apb_pclk \
+	  --netlist $(CHECKS_DIR)/netlist/rdc_slice/last.v \
+	  --block-chains $(CHECKS_DIR)/netlist/rdc_slice/scan_chains.txt:rdc_slice:0)
+
+# Show that the check fails on a copy of the slice with chain 2 cut in the middle
+scan-shift-slice-broken: last-netlist-slice $(CELL_MODELS_DIR)/cells.f
+	@mkdir -p $(SCAN_SHIFT_DIR)
+	@echo "scan shift on a copy of the slice with chain 2 cut; the check must fail on chain 2 alone"
+	@folder=$(CHECKS_DIR)/netlist/rdc_slice; \
+	log=$(SCAN_SHIFT_DIR)/rdc_slice_cut.log; \
+	$(SCAN_SHIFT) --top rdc_slice --netlist $$folder/last.v --chains $$folder/scan_chains.txt --clock clk --cut 2 \
+	  --work $(SCAN_SHIFT_DIR)/rdc_slice_cut > $$log 2>&1; \
+	status=$$?; \
+	cat $$log; \
+	failed=$$(grep -cE '^ +[0-9]+ .* FAIL' $$log); \
+	if [ $$status -ne 0 ] && [ "$$failed" = 1 ] && grep -qE '^ +2 .* FAIL' $$log; then \
+	  echo "scan-shift-slice-broken: the check failed on chain 2 and passed the others: PASS"; \
+	else \
+	  echo "scan-shift-slice-broken: the check did not single out chain 2: FAIL"; \
+	  exit 1; \
+	fi
+
+# Four-state reset simulation
+RESET_X_DIR := $(CHECKS_DIR)/reset_x
+RESET_X = $(PYTHON) scripts/reset_x/reset_x.py --simulator "$(SIMULATOR) $(SIMULATOR_FLAGS)" \
+  --files-option=$(SIMULATOR_FILES) --top-option=$(SIMULATOR_TOP) --work $(RESET_X_DIR)
+RESET_X_RTL = $(TOP_SOURCES) $(MEMORY_MODELS) $(CLOCK_GATE_MODELS)
+RESET_X_NETLISTS = $(SYNTHESIS_DIR)/rdc_top/synth.v $(SYNTHESIS_DIR)/rdc_slice/synth.v
+
+# Run the RTL and the synthesized netlists of the top and the slice
+.PHONY: reset-x reset-x-broken
+reset-x: $(CELL_MODELS_DIR)/cells.f
+	@start=$$(date +%s); \
+	failed=0; \
+	$(RESET_X) --name rtl --files $(RESET_X_RTL) || failed=$$((failed + 1)); \
+	$(RESET_X) --name netlist --files $(CELL_MODELS_DIR)/cells.f $(MEMORY_MODELS) $(RESET_X_NETLISTS) \
+	  || failed=$$((failed + 1)); \
+	echo "reset x: $$(( $$(date +%s) - start )) s"; \
+	if [ $$failed -eq 0 ]; then \
+	  echo "reset-x: RTL and netlist: PASS"; \
+	else \
+	  echo "reset-x: $$failed of 2 runs failed: FAIL"; \
+	  exit 1; \
+	fi
+
+# Show that the check fails on a copy of the RTL whose response arbiter of port 0 is never reset
+reset-x-broken:
+	@mkdir -p $(RESET_X_DIR)
+	@echo "reset x on a copy of the top without the reset of the port 0 response arbiter; rsp0_valid must stay unknown"
+	@$(RESET_X) --name broken --files $(RESET_X_RTL) --tie-reset 'rtl/top/rdc_top.sv:unit_reset_n[RESPONSE0]' \
+	  > $(RESET_X_DIR)/broken.out 2>&1; \
+	status=$$?; \
+	cat $(RESET_X_DIR)/broken.out; \
+	if [ $$status -ne 0 ] && grep -q 'RESET_X rsp0_valid unknown in [1-9]' $(RESET_X_DIR)/broken.out; then \
+	  echo "reset-x-broken: the check failed on rsp0_valid: PASS"; \
+	else \
+	  echo "reset-x-broken: the check did not fail on rsp0_valid: FAIL"; \
+	  exit 1; \
+	fi
