@@ -12,9 +12,10 @@ CLOCK_GATE_MODELS := $(sort $(wildcard models/ICG*.v))
 -include $(filter-out $(MAKEFILE_LIST),$(wildcard tools/*.mk))
 
 # Last netlist of each level
-# Stages are listed newest first, each as the stage's file, which the flow writes once the stage has finished, and
-# its database.
-LAYOUT_STAGES := final.sum:6_final.odb route.sum:5_route.odb cts.sum:4_cts.odb place.sum:3_place.odb
+# Stages are listed in flow order, each as the stage's file, which the flow writes once the stage has finished, and
+# its database. A stage counts only while each stage before it counts and is no newer, so that a database left from
+# an older run is never taken.
+LAYOUT_STAGES := place.sum:3_place.odb cts.sum:4_cts.odb route.sum:5_route.odb final.sum:6_final.odb
 
 # Write the netlist of level $(1) from its newest finished layout stage, else take the synthesized one
 # The files are written aside and then moved in, so that a check running beside never reads half a netlist.
@@ -25,11 +26,13 @@ define last_netlist
 	layout=$(CHECK_LAYOUT_ROOT)/$(1); \
 	results=$$layout/results/asap7/$(1)/base; \
 	database=""; \
+	previous=""; \
 	for stage in $(LAYOUT_STAGES); do \
-	  if [ -f $$layout/$${stage%%:*} ] && [ -f $$results/$${stage#*:} ]; then \
-	    database=$$results/$${stage#*:}; \
-	    break; \
-	  fi; \
+	  finished=$$layout/$${stage%%:*}; \
+	  if [ ! -f $$finished ] || [ ! -f $$results/$${stage#*:} ]; then break; fi; \
+	  if [ -n "$$previous" ] && [ $$previous -nt $$finished ]; then break; fi; \
+	  database=$$results/$${stage#*:}; \
+	  previous=$$finished; \
 	done; \
 	scratch=$$(mktemp -d $$folder/write.XXXXXX); \
 	trap 'rm -rf $$scratch' EXIT; \
