@@ -227,8 +227,8 @@ Completions
 
 A tag is outstanding from the edge at which its read transfers on ``fr``
 until its last beat. A beat on a tag that is outstanding goes to the read
-that the tag names. A tag is freed on the last beat of its read and may be issued again in the next
-cycle. A beat on a tag that is not outstanding is dropped and counted in
+that the tag names. A tag is freed on the last beat of its read, and it
+can be issued again from the second cycle after that beat. A beat on a tag that is not outstanding is dropped and counted in
 ``STAT_BAD_TAG``. ``cpl_ready`` is high whenever the block is out of reset
 and its queue-state tables are cleared.
 
@@ -264,15 +264,19 @@ Cache bank: lookup and landing         The lookup goes first. A landing that
                                        Only the latency shows this
 Reorder buffer: beat and release       The beat goes first. ``cpl_ready``
                                        never falls for this reason
-Tag reuse                              A tag can be issued again in the
-                                       cycle after its last beat
+Tag reuse                              A tag can be issued again from the
+                                       second cycle after its last beat
 Beat on a freed tag                    Dropped and counted
-APB access during APB reset            ``apb_pready`` is low. A transfer
-                                       that is pending when the reset ends
-                                       completes normally
-APB access during core reset           Served. Configuration written then
-                                       reaches the core after its reset,
-                                       with ``ENABLE`` at 0
+APB access during APB reset            ``apb_pready`` is low from the
+                                       second ``apb_pclk`` edge after
+                                       ``apb_presetn`` falls. A transfer that
+                                       is pending when the reset ends
+                                       completes normally, with up to three
+                                       wait states
+APB access during core reset           Served. ``ENABLE`` stays 0 and a
+                                       write of it is ignored. Other
+                                       configuration written then reaches
+                                       the core after its reset
 =====================================  ======================================
 
 Registers
@@ -281,8 +285,10 @@ Registers
 Registers are 32 bits wide at word addresses, in the ``apb_clk`` domain.
 Reads of unused bits return 0. A read or write of an address that is not
 listed, or a write of an out-of-range value, is answered with
-``apb_pslverr`` and changes nothing. Every transfer takes one wait state
-(``apb_pready`` rises in the second cycle of the access phase).
+``apb_pslverr`` and changes nothing. A write to a read-only register is
+ignored without an error. Every transfer takes one wait state
+(``apb_pready`` rises in the second cycle of the access phase), except
+around the end of an APB reset as the table above says.
 
 =======  ==================  ====  =======  ================================
 Offset   Name                Type  Reset    Fields
@@ -303,11 +309,14 @@ Offset   Name                Type  Reset    Fields
 0x020    ``STAT_DESC``       RO    0        Responses with a descriptor
 0x024    ``STAT_NO_DESC``    RO    0        Responses with NO_DESC
 0x028    ``STAT_FETCH``      RO    0        Fetch requests sent
-0x02C    ``STAT_BEAT``       RO    0        Completion beats accepted
+0x02C    ``STAT_BEAT``       RO    0        Completion beats accepted,
+                                            dropped ones included
 0x030    ``STAT_BAD_TAG``    RO    0        Beats dropped on a tag that is
                                             not outstanding
 0x034    ``STAT_TIMEOUT``    RO    0        Responses with NO_DESC_TIME
-0x038    ``TAGS_OUT``        RO    0        [8:0] tags outstanding
+0x038    ``TAGS_OUT``        RO    0        [8:0] tags outstanding, from
+                                            the read's transfer on ``fr``
+                                            to its last beat
 =======  ==================  ====  =======  ================================
 
 ``ENABLED`` is the enable that the core has acknowledged. ``CORE_READY`` is
