@@ -163,12 +163,13 @@ module rdc_slice
   // Scan chains are stitched after placement.
   assign scan_out = 4'd0;
 
-  // Register the reset at the pin. Every other register of the slice takes its reset from here.
+  // Register the reset at the pin. Every other register of the slice takes its reset from here. The test is on
+  // rst_n high, so that an unknown rst_n in simulation holds the slice in reset rather than releasing it.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      reset_n <= 1'b0;
-    end else begin
+    if (rst_n) begin
       reset_n <= 1'b1;
+    end else begin
+      reset_n <= 1'b0;
     end
   end
 
