@@ -13,7 +13,6 @@ layout_flow = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   YOSYS_EXE=$$(command -v yosys) $(LAYOUT_FLOW_VARIABLES) \
   DONT_USE_CELLS="$$(tr '\n' ' ' < $(DONT_USE_LIST))"
 results_of = $(LAYOUT_ROOT)/$(1)/results/asap7/$(1)/base
-reports_of = $(LAYOUT_ROOT)/$(1)/reports/asap7/$(1)/base
 
 # Run a stage only when the content of its inputs has changed
 # $(1) is the stage's sum file, $(2) its inputs, $(3) its command. A stage's sum
@@ -29,31 +28,37 @@ define layout_stage
 	fi
 endef
 
+# Place level $(1), one placement at a time, then report it, write its DEF and draw it
+place_level = flock $(LAYOUT_ROOT)/placement.lock $(call layout_flow,$(1)) do-place && \
+  $(call layout_flow,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/common/placed_report.tcl \
+    RUN_LOG_NAME_STEM=3_6_placed_report && \
+  cp $(call results_of,$(1))/placed.def $(LAYOUT_ROOT)/$(1)/placed.def && \
+  QT_QPA_PLATFORM=offscreen $(call layout_flow,$(1)) run OPENROAD_EXE=$(PICTURE_EXE) \
+    RUN_SCRIPT=$(CURDIR)/flow/common/picture.tcl RUN_LOG_NAME_STEM=3_7_picture \
+    PICTURE=$(CURDIR)/runs/$(1)_placed.png
+
+# Hold placed level $(1) to the floorplan and scan targets
+check_level = $(call layout_flow,$(1)) run OPENROAD_EXE=$(PICTURE_EXE) \
+  RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=3_9_check_floorplan
+
+COMMON_PLACE_INPUTS = flow/common/scan_stitch.tcl flow/common/release_blockages.tcl \
+  flow/common/placed_report.tcl flow/common/picture.tcl
+
 # Slice
 SLICE_LAYOUT = $(LAYOUT_ROOT)/rdc_slice
-SLICE_RESULTS = $(call results_of,rdc_slice)
 SLICE_SETTINGS = flow/rdc_slice/config.mk tools/laypnr.mk $(DONT_USE_LIST)
 SLICE_FLOORPLAN_INPUTS = $(BUILD)/syn/rdc_slice/synth.v sdc/rdc_slice.sdc $(SLICE_SETTINGS) \
-  flow/rdc_slice/macros.tcl flow/rdc_slice/pins.tcl \
-  flow/rdc_slice/pdn.tcl flow/common/scan_swap.tcl
-SLICE_PLACE_INPUTS = $(SLICE_LAYOUT)/floorplan.sum $(SLICE_SETTINGS) flow/common/scan_stitch.tcl \
-  flow/common/release_blockages.tcl flow/common/placed_report.tcl flow/common/picture.tcl
+  flow/rdc_slice/macros.tcl flow/rdc_slice/pins.tcl flow/rdc_slice/pdn.tcl flow/common/scan_swap.tcl
+SLICE_PLACE_INPUTS = $(SLICE_LAYOUT)/floorplan.sum $(SLICE_SETTINGS) $(COMMON_PLACE_INPUTS)
 SLICE_VIEWS_INPUTS = $(SLICE_LAYOUT)/place.sum flow/common/views.tcl
 
-.PHONY: floorplan-slice place-slice views-slice
+.PHONY: floorplan-slice place-slice views-slice check-floorplan-slice
 floorplan-slice: $(DONT_USE_LIST)
 	$(call layout_stage,$(SLICE_LAYOUT)/floorplan.sum,$(SLICE_FLOORPLAN_INPUTS),\
 	  $(call layout_flow,rdc_slice) do-yosys do-1_synth do-floorplan)
 
 place-slice: floorplan-slice
-	$(call layout_stage,$(SLICE_LAYOUT)/place.sum,$(SLICE_PLACE_INPUTS),\
-	  flock $(LAYOUT_ROOT)/placement.lock $(call layout_flow,rdc_slice) do-place && \
-	  $(call layout_flow,rdc_slice) run RUN_SCRIPT=$(CURDIR)/flow/common/placed_report.tcl \
-	    RUN_LOG_NAME_STEM=3_6_placed_report && \
-	  cp $(SLICE_RESULTS)/placed.def $(SLICE_LAYOUT)/placed.def && \
-	  QT_QPA_PLATFORM=offscreen $(call layout_flow,rdc_slice) run OPENROAD_EXE=$(PICTURE_EXE) \
-	    RUN_SCRIPT=$(CURDIR)/flow/common/picture.tcl RUN_LOG_NAME_STEM=3_7_picture \
-	    PICTURE=$(CURDIR)/runs/rdc_slice_placed.png)
+	$(call layout_stage,$(SLICE_LAYOUT)/place.sum,$(SLICE_PLACE_INPUTS),$(call place_level,rdc_slice))
 
 views-slice: place-slice
 	$(call layout_stage,$(SLICE_LAYOUT)/views.sum,$(SLICE_VIEWS_INPUTS),\
@@ -62,8 +67,28 @@ views-slice: place-slice
 	  $(call layout_flow,rdc_slice) run RUN_SCRIPT=$(CURDIR)/flow/common/views.tcl \
 	    RUN_LOG_NAME_STEM=3_8_views_fast CORNERS=fast)
 
-# Hold the placed slice to the floorplan and scan targets
-.PHONY: check-floorplan-slice
 check-floorplan-slice: place-slice
-	$(call layout_flow,rdc_slice) run OPENROAD_EXE=$(PICTURE_EXE) \
-	  RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=3_9_check_floorplan
+	$(call check_level,rdc_slice)
+
+# Top
+TOP_LAYOUT = $(LAYOUT_ROOT)/rdc_top
+TOP_SETTINGS = flow/rdc_top/config.mk tools/laypnr.mk $(DONT_USE_LIST)
+TOP_FLOORPLAN_INPUTS = $(BUILD)/syn/rdc_top/synth.v sdc/rdc_top.sdc $(TOP_SETTINGS) \
+  $(SLICE_LAYOUT)/views.sum flow/rdc_top/slices.tcl flow/rdc_top/pins.tcl flow/rdc_top/pdn.tcl \
+  flow/common/scan_swap.tcl
+TOP_PLACE_INPUTS = $(TOP_LAYOUT)/floorplan.sum $(TOP_SETTINGS) $(COMMON_PLACE_INPUTS) \
+  flow/rdc_top/clear_channels.tcl
+
+.PHONY: floorplan-top place-top check-floorplan-top
+floorplan-top: views-slice
+	$(call layout_stage,$(TOP_LAYOUT)/floorplan.sum,$(TOP_FLOORPLAN_INPUTS),\
+	  $(call layout_flow,rdc_top) do-yosys do-1_synth do-floorplan)
+
+place-top: floorplan-top
+	$(call layout_stage,$(TOP_LAYOUT)/place.sum,$(TOP_PLACE_INPUTS),$(call place_level,rdc_top))
+
+check-floorplan-top: place-top
+	$(call check_level,rdc_top)
+
+.PHONY: check-floorplan
+check-floorplan: check-floorplan-slice check-floorplan-top

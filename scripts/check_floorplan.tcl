@@ -204,7 +204,34 @@ result [expr {[llength $unmatched] == 0}] pins/known \
 result [expr {$checked > 0 && [llength $misplaced] == 0}] pins/sides \
   "$checked ports checked, [llength $misplaced] off their edge [lrange $misplaced 0 3]"
 
-# Check that every macro faces open core with its pins
+# Find the edge of a master that holds all its signal pins, or none if they lie on several
+proc pin_edge {master} {
+  set edges {}
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        if {[$box xMin] <= 0} {
+          dict set edges west 1
+        } elseif {[$box xMax] >= [$master getWidth]} {
+          dict set edges east 1
+        } elseif {[$box yMin] <= 0} {
+          dict set edges south 1
+        } else {
+          dict set edges north 1
+        }
+      }
+    }
+  }
+  if {[dict size $edges] == 1} {
+    return [dict keys $edges]
+  }
+  return ""
+}
+
+# Check that every macro with its pins on one edge faces open core with them
 puts "check_floorplan: macros"
 set turned {}
 set blind {}
@@ -214,8 +241,15 @@ foreach inst $macros {
     lappend turned "[$inst getName] $orient"
     continue
   }
+  set edge [pin_edge [$inst getMaster]]
+  if {$edge ni {west east}} {
+    continue
+  }
+  if {$orient in {MY R180}} {
+    set edge [dict get {west east east west} $edge]
+  }
   set box [$inst getBBox]
-  if {$orient in {R0 MX}} {
+  if {$edge eq "west"} {
     set front [list [expr {[$box xMin] - $units}] [$box xMin]]
   } else {
     set front [list [$box xMax] [expr {[$box xMax] + $units}]]

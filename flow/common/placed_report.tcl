@@ -10,6 +10,10 @@ write_def $::env(RESULTS_DIR)/placed.def
 # Report the area and utilization
 report_design_area
 
+# Check that every supply pin reaches the grid
+check_power_grid -net VDD
+check_power_grid -net VSS
+
 # Time setup at the slow corner and hold at the fast one, on placed wires
 estimate_parasitics -placement
 puts "placed setup worst slack (ps)"

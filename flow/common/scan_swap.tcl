@@ -33,10 +33,12 @@ if {[llength $refused] > 0} {
 }
 
 # Replace each flop by its twin under the same name, with SE on the scan enable
-# The masters differ in their pins, so each instance is made anew.
+# The masters differ in their pins, so each instance is made anew and takes over
+# the old one's placement group.
 foreach pair $flops {
   lassign $pair inst twin
   set name [$inst getName]
+  set group [$inst getGroup]
   set nets {}
   foreach iterm [$inst getITerms] {
     if {[$iterm getNet] ne "NULL" && [$iterm getSigType] ni {POWER GROUND}} {
@@ -49,6 +51,9 @@ foreach pair $flops {
     [$scan findITerm $pin] connect $net
   }
   [$scan findITerm SE] connect $enable_net
+  if {$group ne "NULL"} {
+    $group addInst $scan
+  }
 }
 global_connect
 puts "scan swap: [llength $flops] flops replaced by scan flops"

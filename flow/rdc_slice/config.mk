@@ -22,7 +22,7 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
 # Floorplan
 export CORE_UTILIZATION ?= 62
-export CORE_ASPECT_RATIO = 0.89
+export CORE_ASPECT_RATIO = 0.80
 export CORE_MARGIN = 1.08
 export MACRO_PLACEMENT_TCL = $(SLICE_FLOW)/macros.tcl
 export MACRO_PLACE_HALO = 2 2
@@ -37,7 +37,7 @@ export SCAN_ENABLE_PORT = scan_en
 export PLACE_DENSITY = 0.60
 export POST_GLOBAL_PLACE_TCL = $(COMMON_FLOW)/scan_stitch.tcl
 export SCAN_DOMAINS = clk 4 0
-export SCAN_SYNC_FIRST = *sync*first*
+export SCAN_SYNC_FIRST = *sync.first*
 export SCAN_CHAIN_FILE = $(RESULTS_DIR)/scan_chains.txt
 export PRE_DETAIL_PLACE_TCL = $(COMMON_FLOW)/release_blockages.tcl
 

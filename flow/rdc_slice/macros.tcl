@@ -89,7 +89,7 @@ place [lindex $queue_state 3] [expr {$core_x1 - $regfile_width}] $row_y R0
 # Stand the banks above them, back to back in two pairs
 # Read data leaves at the bottom of each bank towards the response outputs, and the
 # band below the banks carries the outer banks' read data to the centre.
-set band 12.0
+set band 10.0
 set bank_y [expr {$row_y + $regfile_height + $band}]
 if {$bank_y + $bank_height > $core_y1} {
   error [format "slice macros: banks end at %.1f um, above the core's top at %.1f um" \
