@@ -1,0 +1,26 @@
+Runs
+====
+
+Each row is one layout run at the placement stage, timed at the slow corner with 5%
+on-chip variation and the specification's uncertainty, on wires estimated from the
+placement and with ideal clocks. Hold is read at the fast corner. Overflow is the share
+of the die that a trial global route finds over capacity. No run has been routed, so no
+DRC count exists yet. Area counts the cells, taps and macros. The record of each run
+that decided something is named in the last column.
+
+===  =========  ======  ========  =========  =================  =====================  =================  =======================
+Run  Level      Stage   WNS (ps)  TNS (ns)   Hold WNS/TNS (ps)  Overflow               Area (um2, util.)  Record
+===  =========  ======  ========  =========  =================  =====================  =================  =======================
+S1   rdc_slice  placed  -252.7    -56.84     -14.0/-3,003.4     25% (up to 600%)       16,336 (68%)       ``slice_floorplan.rst``
+S2   rdc_slice  placed  -11.3     -0.02      -14.9/-3,711.6     10% (up to 359%)       16,375 (68%)       ``slice_floorplan.rst``
+S3   rdc_slice  placed  -16.9     -0.02      -13.8/-3,236.8     6% (up to 182%)        16,326 (68%)       ``slice_floorplan.rst``
+T1   rdc_top    placed  -828.1    -1,262.11  -9.9/-52.7         11% (up to 202%)       216,240 (89%)      ``top_floorplan.rst``
+T2   rdc_top    placed  -2,785.0  -3,267.36  -7.9/not read      37% (up to 900%)       217,640 (89%)      ``top_floorplan.rst``
+T3   rdc_top    placed  -548.3    -150.34    -9.0/-15.6         none over real tracks  214,566 (79%)      ``top_floorplan.rst``
+T4   rdc_top    placed  -451.6    -293.37    +9.5/0.0           11% (up to 316%)       216,580 (80%)      ``top_floorplan.rst``
+===  =========  ======  ========  =========  =================  =====================  =================  =======================
+
+S3 and T3 are the layouts that the flow now builds. ``make place-slice`` and
+``make place-top`` write these figures to the logs under ``build/pnr``, and
+``rdc_slice_placed.png``, ``rdc_top_placed.png`` and ``rdc_top_placed_detail.png``
+here are drawn by ``flow/common/picture.tcl`` from the placed DEF of S3 and T3.

@@ -1,0 +1,69 @@
+Top floorplan
+=============
+
+The top holds the eight placed slices in two rows of four, all in the same orientation,
+with channels of 11.88 um (a whole number of rows and sites under the 12 um limit)
+that carry only repeaters and the clock trunk. The die is four slices and three
+channels wide inside a 2.16 um margin, and half as tall as it is wide. The height left
+over goes to the two strips, 60% of it to the south strip, since the response trees
+hold most of the top's registers.
+
+Strip height (T1, T3)
+---------------------
+
+With the slice at an aspect of 0.89 (166.4 by 148.3 um) the die was 705.5 by 352.8 um
+and the strips had 40 um between them. Placement filled them to 54% before any repair,
+and in T1 the slices' response buffers and lookup queues gathered round the response
+arbiters' pins, up to 520 um from their slices. The worst functional path ran from
+``slice[3]`` to ``response_arbiter0.slice[3].response_buffer.entries[1][158]`` with
+817 ps of buffers and 655 ps of wire.
+
+The slice's aspect went to 0.80 (175.4 by 140.7 um), which makes the die 741.5 by
+370.7 um and the strips 73 um. In T3 the trial global route found no gcell edge over
+its real tracks::
+
+    [INFO GRT-9010] 691 gcell edges exceed the adjusted capacity by 697 tracks;
+    all have free tracks.
+
+=================  ========  ======
+Figure             T1        T3
+=================  ========  ======
+Setup WNS (ps)     -828.1    -548.3
+Setup TNS (ns)     -1,262.1  -150.3
+Die over capacity  11%       none
+=================  ========  ======
+
+Fences for the slices' registers (T2, T4)
+-----------------------------------------
+
+Fences held each slice's response buffers, lookup queue, read request buffer and
+completion register in a band beside its column. The placer closes a fence to all other
+cells, and the multiplexers of those buffers, which synthesis names apart from their
+module, stayed outside. In T2 (40 um strips) this took the worst slack to -2,785 ps and
+37% of the die over capacity. In T4 (73 um strips) the worst slack was -451.6 ps but the
+total doubled to -293.4 ns and 11% of the die went over capacity, so the flow places
+without fences.
+
+Failing paths of T3
+-------------------
+
+============================================  =================================================  ==========  ======================================
+End                                           Start                                              Slack (ps)  Cause
+============================================  =================================================  ==========  ======================================
+``scan_out[28]`` and ``slice[3]/scan_in[2]``  ``slice[7]/scan_out``, ``scan_in[14]``             -548.3      wire from the west edge, timed in func
+``response_arbiter1.slice[4]`` buffer         ``slice[4]/rsp1_data``                             -364.1      wire (694 ps buffers, 412 ps wire)
+``response_arbiter0.slice[7]`` buffer         ``slice[7]/rsp0_data``                             -356.5      wire (750 ps buffers, 366 ps wire)
+``statistics.bad_tag_count``                  ``completion_distribution.bad_tag_event``          -324.9      logic, 632 ps in 25 gates
+``tag_pool.tags_out``                         ``request_arbiter.slice[0].request_buffer.count``  -288.8      logic 298 ps, wire 429 ps
+``slice[7]/req_valid``                        ``request_steering.slice[7].request_credits``      -192.1      wire
+``completion_distribution.bad_tag_event``     ``completion_distribution.lookup_tag``             -113.2      logic 327 ps, wire 326 ps
+``request_arbiter.base_upper_next``           ``core_control.configuration_register``            -103.7      logic, 518 ps in 20 gates
+``core_control.ports_open``                   ``slice[7]/init_done``                             -95.5       wire
+``request_arbiter.address_entry``             ``core_control.configuration_register``            -36.7       logic, 497 ps in 24 gates
+``tag_pool.tag``                              ``request_arbiter.slice[0].request_buffer.count``  -11.0       logic, 545 ps in 20 gates
+============================================  =================================================  ==========  ======================================
+
+The paths with 300 ps or more of logic need pipelining in the RTL. The wire-bound paths
+between the slices and the strips are placed before any timing repair, which the flow
+runs after the clock tree. The scan ports carry the catch-all port budget in the
+functional mode, where no scan data moves.
