@@ -65,7 +65,8 @@ views-slice: place-slice
 	  $(call layout_flow,rdc_slice) run RUN_SCRIPT=$(CURDIR)/flow/common/views.tcl \
 	    RUN_LOG_NAME_STEM=3_8_views_slow CORNERS=slow && \
 	  $(call layout_flow,rdc_slice) run RUN_SCRIPT=$(CURDIR)/flow/common/views.tcl \
-	    RUN_LOG_NAME_STEM=3_8_views_fast CORNERS=fast)
+	    RUN_LOG_NAME_STEM=3_8_views_fast CORNERS=fast && \
+	  cp $(addprefix $(call results_of,rdc_slice)/rdc_slice,.lef _slow.lib _fast.lib) $(SLICE_LAYOUT))
 
 check-floorplan-slice: place-slice
 	$(call check_level,rdc_slice)
