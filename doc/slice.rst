@@ -166,10 +166,14 @@ keeps every read inside the line's free banks. The read is
 - otherwise two descriptors at ``f``.
 
 The write stage recomputes the queue's refill-wanted bit (512 flops) from
-the new entry after every event but a drop, which clears it. A queue whose
-line was taken fetches again only on its own next event, because a read
-wanted at once would take yet another queue's line, and with more active
-queues than lines the drops would never end. The issue source takes the wanted queues in
+the new entry after every event. A drop clears it instead, unless the queue
+has parked packets. A queue whose line was taken fetches again only on its
+own next event, because a read wanted at once would take yet another
+queue's line, and with more active queues than lines the drops would never
+end. A queue with parked packets keeps its wanted read, because the one
+event between the take and the drop may have parked a packet, and that
+packet needs the read. Its read can't start such a chain, since only lines
+whose owners have no parked packets are taken. The issue source takes the wanted queues in
 round robin. The refill issue event checks the same conditions again on the
 entry that it reads, so a wanted bit that is out of date never sends a read.
 When the read goes out, ``fetching`` is set, the reorder buffer takes its

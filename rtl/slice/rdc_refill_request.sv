@@ -78,8 +78,10 @@ module rdc_refill_request
     .count       (write_count)
   );
 
-  // A drop clears the bit instead, since a queue whose line was taken fetches again only on its own next event.
-  // Wanting a read at once would take another queue's line and start a chain of drops.
+  // A drop clears the bit instead, unless the queue has parked packets, since a queue whose line was taken fetches
+  // again only on its own next event. Wanting a read at once would take another queue's line and start a chain of
+  // drops. A queue with parked packets is busy, so its read takes a line without starting such a chain, and it
+  // needs that read, because the event of the queue just before the drop may have parked a packet.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       write_drop <= 1'b0;
@@ -92,7 +94,7 @@ module rdc_refill_request
     if (!rst_n) begin
       wanted <= '0;
     end else if (write_valid) begin
-      wanted[write_queue] <= write_wanted & ~write_drop;
+      wanted[write_queue] <= write_wanted & (~write_drop | write_state.parked);
     end
   end
 
