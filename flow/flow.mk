@@ -78,7 +78,7 @@ TOP_FLOORPLAN_INPUTS = $(BUILD)/syn/rdc_top/synth.v sdc/rdc_top.sdc $(TOP_SETTIN
   $(SLICE_LAYOUT)/views.sum flow/rdc_top/slices.tcl flow/rdc_top/pins.tcl flow/rdc_top/pdn.tcl \
   flow/common/scan_swap.tcl
 TOP_PLACE_INPUTS = $(TOP_LAYOUT)/floorplan.sum $(TOP_SETTINGS) $(COMMON_PLACE_INPUTS) \
-  flow/rdc_top/clear_channels.tcl
+  flow/rdc_top/clear_channels.tcl flow/rdc_top/global_place.tcl flow/rdc_top/broadcast.tcl
 
 .PHONY: floorplan-top place-top check-floorplan-top
 floorplan-top: views-slice

@@ -18,9 +18,13 @@ T1   rdc_top    placed  -828.1    -1,262.11  -9.9/-52.7         11% (up to 202%)
 T2   rdc_top    placed  -2,785.0  -3,267.36  -7.9/not read      37% (up to 900%)       217,640 (89%)      ``top_floorplan.rst``
 T3   rdc_top    placed  -548.3    -150.34    -9.0/-15.6         none over real tracks  214,566 (79%)      ``top_floorplan.rst``
 T4   rdc_top    placed  -451.6    -293.37    +9.5/0.0           11% (up to 316%)       216,580 (80%)      ``top_floorplan.rst``
+S4   rdc_slice  placed  -135.9    -48.28     -14.1/-3,149.0     7% (up to 204%)        16,340 (68%)       ``slice_floorplan.rst``
+T5   rdc_top    placed  -243.2    -12.53     +9.8/0.0           none over real tracks  189,176 (70%)      ``top_floorplan.rst``
 ===  =========  ======  ========  =========  =================  =====================  =================  =======================
 
-S3 and T3 are the layouts that the flow now builds. ``make place-slice`` and
-``make place-top`` write these figures to the logs under ``build/pnr``, and
-``rdc_slice_placed.png``, ``rdc_top_placed.png`` and ``rdc_top_placed_detail.png``
-here are drawn by ``flow/common/picture.tcl`` from the placed DEF of S3 and T3.
+T1 to T4 hold eight slices and T5 the design's default of seven. S4 and T5 are the
+layouts that the flow now builds, on the netlists of the current RTL. ``make
+place-slice`` and ``make place-top`` write these figures to the logs under
+``build/pnr``, and ``rdc_slice_placed.png``, ``rdc_top_placed.png`` and
+``rdc_top_placed_detail.png`` here are drawn by ``flow/common/picture.tcl`` from the
+placed DEF of S4 and T5.

@@ -57,3 +57,20 @@ The 6% left over capacity lies where the inner register files meet the band belo
 banks, at (41, 44.5) um and its mirror, where the register files' and banks' pins
 escape into the centre. Whether the router closes it is not known until the slice is
 routed. Hold (-13.8 ps) is read with ideal clocks and is repaired after the clock tree.
+
+Current RTL (S4)
+----------------
+
+S4 places the netlist of the current slice RTL (37,887 cells, against 37,260 in S3)
+with the same floorplan. The worst path is new logic, not placement: the refill-wanted
+bit that a drop now keeps for a queue with parked packets lies behind the update
+stage's write state, with 641 ps of logic in 22 gates::
+
+    -135.9  refills.wanted[355]  from queue_state.write_state[16]  logic 641.2  buffers 125.4  wire 205.4
+    -85.4   queue_state.forward_previous  from enable  logic 510.3  buffers 224.6  wire 185.6
+    -45.5   parking.retry_link  from responses.answer_room[0]  logic 651.8  buffers 75.4  wire 161.2
+
+The write state fans out to all 512 wanted bits, which stand over 200 um of the die.
+Setup TNS went from -0.02 to -48.3 ns, nearly all of it on those bits and the 256 line
+owners' clock gate enables behind the same register. The gcells over capacity fell
+from 6% to 7% (up to 204%, at the west queue-state macro's pins).

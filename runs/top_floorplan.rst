@@ -1,7 +1,10 @@
 Top floorplan
 =============
 
-The top holds the eight placed slices in two rows of four, all in the same orientation,
+Runs T1 to T4 placed eight slices, slices 0 to 3 in the south row and 4 to 7 in the
+north row. Run T5 places the design's default of seven slices by column, as the
+section on seven slices below describes. Otherwise the array is unchanged: the top
+holds the placed slices in two rows of four, all in the same orientation,
 with channels of 11.88 um (a whole number of rows and sites under the 12 um limit)
 that carry only repeaters and the clock trunk. The die is four slices and three
 channels wide inside a 2.16 um margin, and half as tall as it is wide. The height left
@@ -67,3 +70,67 @@ The paths with 300 ps or more of logic need pipelining in the RTL. The wire-boun
 between the slices and the strips are placed before any timing repair, which the flow
 runs after the clock tree. The scan ports carry the catch-all port budget in the
 functional mode, where no scan data moves.
+
+Seven slices (T5)
+-----------------
+
+Column k holds slice 2k in the north row and slice 2k+1 in the south row, so that each
+completion pair {0,1}, {2,3}, {4,5} and {6} is one column, and slice 6 stands alone in
+the north slot of column 3. The die keeps four columns, so the outline, the strips and
+the channels are those of T3. Channels are kept out only where a slice stands on both
+sides of the gap, which leaves eight channels of 11.86 to 11.91 um.
+
+The free south slot of column 3 is left open to the south strip's logic. Slice 6's
+packet pins face it, and the placer puts slice 6's response buffers there with some of
+slices 3 to 5's, beside the rsp1 pins, and the repeaters that carry slice 6's lookups
+and responses down to the south edge::
+
+    slot repeater 801
+    slot response_arbiter1.slice[6] 243
+    slot response_arbiter1.slice[4] 65
+    slot response_arbiter1.slice[3] 62
+    slot response_arbiter1.slice[5] 55
+
+That is about 1,240 cells in 24,700 um2. Nothing in the data flow asks for more there:
+the response trees' roots belong by the south pins, and the strips are not crowded
+(the trial global route finds no gcell edge over its real tracks).
+
+The placer first drew 69 of the 1,048 completion broadcast registers over the next
+column to the east, towards the completion input register in the middle of the north
+edge, which the floorplan check reported::
+
+    FAIL slices/broadcast: 1048 completion broadcast registers, 69 not above their column
+
+``flow/rdc_top/broadcast.tcl`` now moves each pair's registers above its own column,
+2 um inside its edges, after global placement and before the scan chains are stitched
+by location. The check then passes, for 1.3 ps of worst slack.
+
+T5 was placed on the netlists that synthesis gives for the current RTL (slice 37,887
+cells, top 71,085). The top's failing paths are:
+
+============================================  =============================================  ==========  ======================================
+End                                           Start                                          Slack (ps)  Cause
+============================================  =============================================  ==========  ======================================
+``tag_pool.tags_out``                         ``tag_pool.push``                              -243.2      logic 429 ps, 574 um apart
+``scan_out``                                  ``slice[6]/clk``                               -224.1      wire from the east end, unrepaired
+``slice[6]/scan_in``                          ``scan_in[25]``                                -159.4      wire from the west edge, unrepaired
+``statistics.fetch_count``                    ``request_arbiter.fetch_event``                -77.4       logic, 564 ps
+``response_arbiter1.slice[0]`` buffer         ``slice[0]/clk``                               -67.2       wire, 598 um to the rsp1 root
+``statistics.bad_tag_count``                  ``completion_distribution.bad_tag_event``      -63.3       logic, 612 ps
+``request_arbiter.fetch_event``               ``fr_ready``                                   -63.2       wire, 410 um from the pin
+``request_steering.pair_target``              ``pr1_data[0]``                                -62.4       logic, 504 ps behind the pin
+``slice[0]/req_valid``                        ``request_steering.slice[0]`` credits          -62.2       wire
+============================================  =============================================  ==========  ======================================
+
+The paths with 400 ps or more of logic are RTL and are being pipelined. The scan and
+response paths are wire that timing repair after the clock tree buffers.
+
+=================  ========  ========
+Figure             T3        T5
+=================  ========  ========
+Slices             8         7
+Setup WNS (ps)     -548.3    -243.2
+Setup TNS (ns)     -150.3    -12.5
+Hold WNS (ps)      -9.0      +9.8
+Die over capacity  none      none
+=================  ========  ========

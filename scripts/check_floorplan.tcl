@@ -35,8 +35,8 @@ set targets {
       west {scan_en scan_in* scan_out*}
     }
     corner 100.0
-    chains {- 32 0 clk 8 32 apb_pclk 1 40}
-    slices {master rdc_slice count 8 rows 2 channel 12.0}
+    chains {- SLICE_CHAINS 0 clk 8 SLICE_CHAINS apb_pclk 1 TOP_CHAINS}
+    slices {master rdc_slice columns 4 channel 12.0}
   }
 }
 set design $::env(DESIGN_NAME)
@@ -63,6 +63,17 @@ proc um {value} {
 }
 set die [$block getDieArea]
 set core [$block getCoreArea]
+
+# Count the slices from the scan ports
+# Each slice carries four chains and the top nine more, so the port width gives the
+# slice count that the chain numbers follow.
+if {[dict exists $target slices]} {
+  set scan_ports [llength [lsearch -all -glob [lmap bterm [$block getBTerms] {$bterm getName}] {scan_in\[*}]]
+  set slice_count [expr {($scan_ports - 9) / 4}]
+  puts "check_floorplan: $scan_ports scan inputs, so $slice_count slices"
+  set chain_first [list SLICE_CHAINS [expr {4 * $slice_count}] TOP_CHAINS [expr {4 * $slice_count + 8}]]
+  dict set target chains [string map $chain_first [dict get $target chains]]
+}
 
 # Sort the instances
 set macros {}
@@ -294,37 +305,82 @@ if {$design eq "rdc_slice"} {
 }
 
 # Check the top's slice array
+# Column k holds slice 2k in the north row and slice 2k+1 in the south row, all in one
+# orientation, with channels of at most the limit between neighbours.
 if {[dict exists $target slices]} {
   set array [dict get $target slices]
   set slices {}
   foreach inst $macros {
     if {[[$inst getMaster] getName] eq [dict get $array master]} {
-      lappend slices $inst
+      if {![regexp {^slice\\?\[(\d+)\\?\]} [$inst getName] -> index]} {
+        error "no slice index in [$inst getName]"
+      }
+      dict set slices $index $inst
     }
   }
-  set orients {}
-  set columns {}
-  set rows {}
-  foreach inst $slices {
-    lappend orients [$inst getOrient]
-    lappend columns [[$inst getBBox] xMin]
-    lappend rows [[$inst getBBox] yMin]
+  set orients [lsort -unique [lmap inst [dict values $slices] {$inst getOrient}]]
+  result [expr {[dict size $slices] == $slice_count && [llength $orients] == 1}] slices/array \
+    "[dict size $slices] slices of $slice_count in orientations $orients"
+  set width [[[lindex [dict values $slices] 0] getMaster] getWidth]
+  set height [[[lindex [dict values $slices] 0] getMaster] getHeight]
+
+  # Find each column's edge and each row's foot from the slices that hold them
+  set column_x {}
+  set row_y {}
+  foreach {index inst} $slices {
+    set column [expr {$index / 2}]
+    set row [expr {$index % 2 == 0 ? "north" : "south"}]
+    dict lappend column_x $column [[$inst getBBox] xMin]
+    dict lappend row_y $row [[$inst getBBox] yMin]
   }
-  set columns [lsort -unique -integer $columns]
-  set rows [lsort -unique -integer $rows]
-  result [expr {[llength $slices] == [dict get $array count] && [llength [lsort -unique $orients]] == 1}] \
-    slices/array "[llength $slices] slices in orientations [lsort -unique $orients]"
-  result [expr {[llength $rows] == [dict get $array rows] &&
-                [llength $columns] * [llength $rows] == [llength $slices]}] slices/grid \
-    "[llength $rows] rows and [llength $columns] columns"
-  set width [um [[[lindex $slices 0] getMaster] getWidth]]
-  set height [um [[[lindex $slices 0] getMaster] getHeight]]
+  set misplaced {}
+  dict for {key values} [dict merge $column_x $row_y] {
+    if {[llength [lsort -unique $values]] != 1} {
+      lappend misplaced $key
+    }
+  }
+  set columns [dict get $array columns]
+  set ok [expr {[llength $misplaced] == 0 && [dict size $column_x] == $columns && [dict size $row_y] == 2}]
+  if {$ok} {
+    set north_y [lindex [dict get $row_y north] 0]
+    set south_y [lindex [dict get $row_y south] 0]
+    set ok [expr {$north_y > $south_y}]
+    for {set k 1} {$k < $columns} {incr k} {
+      if {[lindex [dict get $column_x $k] 0] <= [lindex [dict get $column_x [expr {$k - 1}]] 0]} {
+        set ok 0
+      }
+    }
+  }
+  result $ok slices/grid \
+    "[dict size $column_x] columns west to east, even slices north of odd ones, out of line: $misplaced"
+
+  # Measure the channels, the gaps with a slice on both sides
   set gaps {}
-  for {set i 1} {$i < [llength $columns]} {incr i} {
-    lappend gaps [expr {[um [lindex $columns $i]] - [um [lindex $columns $i-1]] - $width}]
-  }
-  for {set i 1} {$i < [llength $rows]} {incr i} {
-    lappend gaps [expr {[um [lindex $rows $i]] - [um [lindex $rows $i-1]] - $height}]
+  set channels {}
+  if {$ok} {
+    proc column_edge {k} {
+      lindex [dict get $::column_x $k] 0
+    }
+    for {set k 0} {$k < $columns} {incr k} {
+      set north [dict exists $slices [expr {2 * $k}]]
+      set south [dict exists $slices [expr {2 * $k + 1}]]
+      set x0 [column_edge $k]
+      if {$north && $south} {
+        set y0 [expr {$south_y + $height}]
+        lappend gaps [um [expr {$north_y - $y0}]]
+        lappend channels [list $x0 $y0 [expr {$x0 + $width}] $north_y]
+      }
+      if {$k == 0} {
+        continue
+      }
+      set xw [expr {[column_edge [expr {$k - 1}]] + $width}]
+      foreach {row y offset} [list north $north_y 0 south $south_y 1] {
+        if {[dict exists $slices [expr {2 * $k + $offset}]] && [dict exists $slices [expr {2 * ($k - 1) + $offset}]]} {
+          lappend gaps [um [expr {$x0 - $xw}]]
+          lappend channels [list $xw $y $x0 [expr {$y + $height}]]
+        }
+      }
+    }
   }
   set wide 0
   foreach gap $gaps {
@@ -332,9 +388,10 @@ if {[dict exists $target slices]} {
       incr wide
     }
   }
-  result [expr {$wide == 0}] slices/channels "channels of [lsort -real -unique $gaps] um"
+  result [expr {$ok && $wide == 0}] slices/channels \
+    "[llength $gaps] channels of [lsort -real -unique $gaps] um"
 
-  # Allow only repeaters in the channels
+  # Allow only repeaters and clock gates in the channels
   set strangers {}
   foreach inst $cells {
     if {[is_repeater $inst] || [is_physical $inst] || [string match ICG* [[$inst getMaster] getName]]} {
@@ -343,14 +400,41 @@ if {[dict exists $target slices]} {
     set box [$inst getBBox]
     set x [expr {([$box xMin] + [$box xMax]) / 2}]
     set y [expr {([$box yMin] + [$box yMax]) / 2}]
-    set span_x [expr {[lindex $columns 0] <= $x && $x <= [lindex $columns end] + $width * $units}]
-    set span_y [expr {[lindex $rows 0] <= $y && $y <= [lindex $rows end] + $height * $units}]
-    if {$span_x && $span_y} {
-      lappend strangers [$inst getName]
+    foreach channel $channels {
+      lassign $channel x0 y0 x1 y1
+      if {$x0 < $x && $x < $x1 && $y0 < $y && $y < $y1} {
+        lappend strangers [$inst getName]
+        break
+      }
     }
   }
-  result [expr {[llength $strangers] == 0}] keepout/channels \
-    "[llength $strangers] cells other than repeaters between the slices [lrange $strangers 0 3]"
+  result [expr {$ok && [llength $strangers] == 0}] keepout/channels \
+    "[llength $strangers] cells other than repeaters in the channels [lrange $strangers 0 3]"
+
+  # Check that each pair's completion broadcast register stands in the north strip above its column
+  set strays {}
+  set counted 0
+  if {$ok} {
+    set array_top [expr {$north_y + $height}]
+    foreach inst $cells {
+      set name [$inst getName]
+      if {![regexp {^completion_distribution\.pair_cpl_(data|slot|beat)\\?\[(\d+)\\?\]} $name -> field bit]} {
+        continue
+      }
+      if {![regexp {^(DFF|SDF)} [[$inst getMaster] getName]]} {
+        continue
+      }
+      set pair [expr {$bit / [dict get {data 256 slot 5 beat 1} $field]}]
+      set box [$inst getBBox]
+      set x0 [column_edge $pair]
+      incr counted
+      if {[$box yMin] < $array_top || [$box xMin] < $x0 || [$box xMax] > $x0 + $width} {
+        lappend strays "$name ([um [$box xMin]] [um [$box yMin]])"
+      }
+    }
+  }
+  result [expr {$counted > 0 && [llength $strays] == 0}] slices/broadcast \
+    "$counted completion broadcast registers, [llength $strays] not above their column [lrange $strays 0 2]"
 }
 
 # Check that no cell lies in a macro's halo

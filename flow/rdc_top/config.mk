@@ -40,11 +40,13 @@ export POST_PDN_TCL = $(COMMON_FLOW)/scan_swap.tcl
 export SCAN_ENABLE_PORT = scan_en
 
 # Placement and scan stitching
-# Chains 0 to 31 run through the slices, and the top's own registers take chains 32 to 40.
+# Each slice carries four chains, 0 to 4 * SLICES - 1, and the top's own registers take
+# the eight core chains and the APB chain after them. The slice count is read from the netlist.
+SLICES := $(shell grep -c '^ *rdc_slice ' $(SYNTH_NETLIST_FILES))
 export PLACE_DENSITY = 0.60
-export POST_GLOBAL_PLACE_TCL = $(COMMON_FLOW)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW)/global_place.tcl
 export POST_DETAIL_PLACE_TCL = $(TOP_FLOW)/clear_channels.tcl
-export SCAN_DOMAINS = clk 8 32 apb_pclk 1 40
+export SCAN_DOMAINS = clk 8 $(shell echo $$((4 * $(SLICES)))) apb_pclk 1 $(shell echo $$((4 * $(SLICES) + 8)))
 export SCAN_SYNC_FIRST = *sync.first*
 export SCAN_CHAIN_FILE = $(RESULTS_DIR)/scan_chains.txt
 
