@@ -17,7 +17,8 @@ CLOCK_GATE_MODELS := $(sort $(wildcard models/ICG*.v))
 # an older run is never taken.
 LAYOUT_STAGES := place.sum:3_place.odb cts.sum:4_cts.odb route.sum:5_route.odb final.sum:6_final.odb
 
-# Write the netlist of level $(1) from its newest finished layout stage, else take the synthesized one
+# Write the netlist of level $(1) from its newest finished layout stage, with the netlist that the layout read, else
+# take the synthesized one
 # The files are written aside and then moved in, so that a check running beside never reads half a netlist.
 define last_netlist
 	@mkdir -p $(CHECKS_DIR)/netlist/$(1)
@@ -43,6 +44,7 @@ define last_netlist
 	    > $$folder/write.log 2>&1 || { tail -20 $$folder/write.log; echo "netlist of $(1): writing failed"; exit 1; }; \
 	  grep -h '^netlist:' $$folder/write.log; \
 	  if [ -f $$results/scan_chains.txt ]; then cp $$results/scan_chains.txt $$scratch/scan_chains.txt; fi; \
+	  cp $$results/1_2_yosys.v $$scratch/layout_input.v; \
 	elif [ -s $(SYNTHESIS_DIR)/$(1)/synth.v ]; then \
 	  echo "netlist of $(1): no finished layout stage, so the synthesized netlist is the last"; \
 	  database=$(SYNTHESIS_DIR)/$(1)/synth.v; \
@@ -53,7 +55,7 @@ define last_netlist
 	fi; \
 	test -s $$scratch/last.v; \
 	echo "$$database" > $$scratch/source.txt; \
-	rm -f $$folder/scan_chains.txt; \
+	rm -f $$folder/scan_chains.txt $$folder/layout_input.v; \
 	mv -f $$scratch/* $$folder/
 endef
 
