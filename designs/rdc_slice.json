@@ -13,6 +13,7 @@
     "rtl/lib/rdc_sync.sv",
     "rtl/slice/rdc_descriptor_cache.sv",
     "rtl/slice/rdc_event_arbiter.sv",
+    "rtl/slice/rdc_find_first.sv",
     "rtl/slice/rdc_line_table.sv",
     "rtl/slice/rdc_parking_table.sv",
     "rtl/slice/rdc_queue_state_table.sv",

@@ -17,7 +17,8 @@ check:
 	for step in $(CHECK_STEPS); do \
 		start=$$(date +%s); \
 		echo "check: $$step"; \
-		if $(MAKE) --no-print-directory $$step > $(CHECK_DIR)/$$step.log 2>&1; then \
+		if $(MAKE) --no-print-directory $$step > $(CHECK_DIR)/$$step.log 2>&1 \
+			&& ! grep -q 'Nothing to be done' $(CHECK_DIR)/$$step.log; then \
 			passed=$$((passed + 1)); result=pass; \
 		else \
 			failed=$$((failed + 1)); result=FAIL; \
@@ -33,11 +34,11 @@ check-lock:
 	$(SIGNOFF) lock
 
 # Sign-off's sources, design and bench on each level
-check-bench-%:
+$(foreach level,$(LEVELS),check-bench-$(level)): check-bench-%:
 	$(SIGNOFF) run signoff/$*.toml --only lock,design,bench
 
 # Constraints of each level on its synthesized netlist
-check-early-%:
+$(foreach level,$(LEVELS),check-early-$(level)): check-early-%:
 	@test -s $(BUILD)/syn/$*/synth.v || { echo "no netlist $(BUILD)/syn/$*/synth.v"; exit 1; }
 	$(SIGNOFF) run signoff/$*.toml --early $(BUILD)/syn/$*/synth.v
 
