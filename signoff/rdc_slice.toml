@@ -4,8 +4,8 @@ design = "designs/rdc_slice.json"
 
 [files]
 synth = "build/syn/rdc_slice/synth.v"
-def = "build/flow/rdc_slice/final.def"
-gds = "build/flow/rdc_slice/final.gds"
+def = "build/pnr/rdc_slice/final.def"
+gds = "build/pnr/rdc_slice/final.gds"
 
 # Memories and their models
 [[macro]]

@@ -4,8 +4,8 @@ design = "designs/rdc_top.json"
 
 [files]
 synth = "build/syn/rdc_top/synth.v"
-def = "build/flow/rdc_top/final.def"
-gds = "build/flow/rdc_top/final.gds"
+def = "build/pnr/rdc_top/final.def"
+gds = "build/pnr/rdc_top/final.gds"
 
 # Memories and their models
 [[macro]]
@@ -23,9 +23,9 @@ model = ["models/fakeram7_64x256.sv"]
 # Hardened slice
 [[macro]]
 name = "rdc_slice"
-lef = "build/flow/rdc_slice/rdc_slice.lef"
-gds = "build/flow/rdc_slice/final.gds"
-lib = { slow = "build/flow/rdc_slice/rdc_slice_slow.lib", typical = "build/flow/rdc_slice/rdc_slice_typical.lib", fast = "build/flow/rdc_slice/rdc_slice_fast.lib" }
+lef = "build/pnr/rdc_slice/rdc_slice.lef"
+gds = "build/pnr/rdc_slice/final.gds"
+lib = { slow = "build/pnr/rdc_slice/rdc_slice_slow.lib", typical = "build/pnr/rdc_slice/rdc_slice_typical.lib", fast = "build/pnr/rdc_slice/rdc_slice_fast.lib" }
 
 # Modes
 [[mode]]
