@@ -26,10 +26,10 @@ Update        The entry arrives from its macro or from one of the two older
               table and the parking flops are computed and written in this
               one cycle
 Write         The new entry is written into its macro. The refill-wanted bit
-              of the queue is recomputed from the new entry, the parking
-              macro is written for a packet that parked, and a refill that
-              was issued goes to the reorder buffer and the read request
-              register
+              of the queue is recomputed from the new entry and registered,
+              the parking macro is written for a packet that parked, and a
+              refill that was issued goes to the reorder buffer and the read
+              request register
 ============  ================================================================
 
 Event kinds
@@ -114,11 +114,11 @@ Update stage and forwarding
 The update stage takes its entry from the newest of three places: the
 result of the previous event (still in the write register), the result of
 the event before that (being written into the macro at this edge), or the
-macro's read data. The arbiter compares the queue of the event that it
-starts with the queues of those two events and registers the two matches,
-so the update stage only selects. The macro is never relied on when it is
-read at the edge that writes the same row, since the second forwarding path
-covers exactly that case.
+macro's read data. The arbiter compares the queue of every source with the
+queues of those two events, ahead of its choice, and registers the two
+matches of the event that it starts, so the update stage only selects. The
+macro is never relied on when it is read at the edge that writes the same
+row, since the second forwarding path covers exactly that case.
 
 Within the cycle the update stage computes, from the selected entry:
 
@@ -165,22 +165,35 @@ keeps every read inside the line's free banks. The read is
   four and ``n`` is at least 4,
 - otherwise two descriptors at ``f``.
 
-The write stage recomputes the queue's refill-wanted bit (512 flops) from
-the new entry after every event. A drop clears it instead, unless the queue
-has parked packets. A queue whose line was taken fetches again only on its
-own next event, because a read wanted at once would take yet another
-queue's line, and with more active queues than lines the drops would never
-end. A queue with parked packets keeps its wanted read, because the one
-event between the take and the drop may have parked a packet, and that
-packet needs the read. Its read can't start such a chain, since only lines
-whose owners have no parked packets are taken. The issue source takes the wanted queues in
-round robin. The refill issue event checks the same conditions again on the
-entry that it reads, so a wanted bit that is out of date never sends a read.
+The write stage recomputes the queue's refill-wanted bit from the new entry
+after every event and registers it with the queue number. The bit is
+written into the 512 refill-wanted flops one cycle later. A drop clears it
+instead, unless the queue has parked packets. A queue whose line was taken
+fetches again only on its own next event, because a read wanted at once
+would take yet another queue's line, and with more active queues than lines
+the drops would never end. A queue with parked packets keeps its wanted
+read, because the one event between the take and the drop may have parked a
+packet, and that packet needs the read. Its read can't start such a chain,
+since only lines whose owners have no parked packets are taken.
+
+The issue source takes the wanted queues in round robin, in two registered
+steps. The first picks a group of sixteen queues from the stored bits, and
+the second picks the queue within the group from the stored bits, with the
+registered bit that is about to be written put in its place. A new bit thus
+reaches the candidate register at the end of the cycle after the write
+stage, and the group choice one cycle later. The registered bits are
+written in event order, so the last event of a queue always decides its bit
+and no wanted read is lost, also at a drop. The refill issue event checks
+the same conditions again on the entry that it reads, so a wanted bit that
+is out of date costs at most one refill issue event and never sends a
+read.
+
 When the read goes out, ``fetching`` is set, the reorder buffer takes its
 free slot for the queue, its line, the first bank ``f mod 4`` and the count,
 and the read request register is loaded with the queue, ``f``, the slot and
 the count. The refill-wanted bit stays set when the read can't go out for
-want of a line, and is cleared by the write stage once ``fetching`` is set.
+want of a line, and is cleared one cycle after the write stage that sets
+``fetching``.
 
 Line table
 ~~~~~~~~~~
@@ -242,12 +255,23 @@ finds no cached descriptor clears the ready bits of its queue and leaves the
 packet parked until the next landing.
 
 Retries of one queue run oldest first, one per cycle. The retry source
-treats the next entry of a retry that starts, or of a retry or time-out in
+treats the next entry of the registered retry, or of a retry or time-out in
 the update stage, as the head already, so the link written in one cycle
-serves the retry of the next. The link of a starting retry is read when the
-retry is chosen, one cycle earlier. A retry checks at its update stage that
-its entry is still valid and the head, and does nothing otherwise, so a
+serves the retry of the next. The link of the registered retry is read when
+the retry is chosen, one cycle earlier. A retry checks at its update stage
+that its entry is still valid and the head, and does nothing otherwise, so a
 retry started behind one that found no descriptor does nothing either.
+
+The retry source takes the registered retry as started when the response
+output of its port has answer room, without waiting for the arbiter, which
+keeps the arbiter's choice off the search. When the retry is held back all
+the same (by a drop or the cache's release request), the next entry of its
+queue may be chosen in the following cycle. Its retry
+finds that it isn't the head and does nothing, and the held retry is chosen
+again a cycle later. Such a retry answers nothing, and it clears the ready
+bits of its queue only when the queue holds no cached descriptor, as the
+head's own retry would. A retry of an entry whose time-out has just started
+likewise finds the entry removed.
 
 Parking time-out
 ~~~~~~~~~~~~~~~~

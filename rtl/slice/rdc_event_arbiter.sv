@@ -41,6 +41,10 @@ module rdc_event_arbiter
   output logic [8:0]        start_queue,
   output logic              start_park_read,
   output logic [6:0]        start_entry,
+  output logic              start_match_update,
+  output logic              start_match_write,
+  input  logic              write_valid,
+  input  logic [8:0]        write_queue,
 
   // update stage
   output logic              event_valid,
@@ -71,6 +75,9 @@ module rdc_event_arbiter
   logic        pick_lookup;
   logic        retry_start;
   event_kind_t start_kind;
+  logic [8:0]  source_queue [7];
+  logic [6:0]  update_match;
+  logic [6:0]  write_match;
 
   // A drop event goes first. It follows a line take by one cycle and always starts at once.
   assign open = init_done & ~drop_valid;
@@ -146,28 +153,59 @@ module rdc_event_arbiter
   assign start_park_read = retry_start | timeout_start;
   assign start_entry = retry_start ? retry_entry : timeout_entry;
 
+  // Compare every source's queue with the two older events ahead of the choice, which keeps the compare off the
+  // path from the source checks to the forwarding registers.
+  assign source_queue[0] = drop_queue;
+  assign source_queue[1] = retry_queue;
+  assign source_queue[2] = timeout_queue;
+  assign source_queue[3] = landing_queue;
+  assign source_queue[4] = issue_queue;
+  assign source_queue[5] = doorbell_data[8:0];
+  assign source_queue[6] = request_data[8:0];
+
+  always_comb begin
+    for (int k = 0; k < 7; k++) begin
+      update_match[k] = event_valid & (source_queue[k] == event_queue);
+      write_match[k] = write_valid & (source_queue[k] == write_queue);
+    end
+  end
+
   always_comb begin
     if (drop_valid) begin
       start_kind = EVENT_DROP;
-      start_queue = drop_queue;
+      start_queue = source_queue[0];
+      start_match_update = update_match[0];
+      start_match_write = write_match[0];
     end else if (retry_start) begin
       start_kind = EVENT_RETRY;
-      start_queue = retry_queue;
+      start_queue = source_queue[1];
+      start_match_update = update_match[1];
+      start_match_write = write_match[1];
     end else if (timeout_start) begin
       start_kind = EVENT_TIMEOUT;
-      start_queue = timeout_queue;
+      start_queue = source_queue[2];
+      start_match_update = update_match[2];
+      start_match_write = write_match[2];
     end else if (landing_ready) begin
       start_kind = EVENT_LANDING;
-      start_queue = landing_queue;
+      start_queue = source_queue[3];
+      start_match_update = update_match[3];
+      start_match_write = write_match[3];
     end else if (pick_issue) begin
       start_kind = EVENT_ISSUE;
-      start_queue = issue_queue;
+      start_queue = source_queue[4];
+      start_match_update = update_match[4];
+      start_match_write = write_match[4];
     end else if (pick_doorbell) begin
       start_kind = EVENT_DOORBELL;
-      start_queue = doorbell_data[8:0];
+      start_queue = source_queue[5];
+      start_match_update = update_match[5];
+      start_match_write = write_match[5];
     end else begin
       start_kind = EVENT_LOOKUP;
-      start_queue = request_data[8:0];
+      start_queue = source_queue[6];
+      start_match_update = update_match[6];
+      start_match_write = write_match[6];
     end
   end
 

@@ -7,6 +7,7 @@ module rdc_parking_table
   input  logic        rst_n,
   input  logic        scan_en,
   input  logic [7:0]  park_timeout,
+  input  logic [1:0]  answer_room,
 
   // sources toward the arbiter
   output logic        retry_valid,
@@ -82,8 +83,8 @@ module rdc_parking_table
   logic [6:0]   retry_choice;
   logic [2303:0] retry_fields;
   logic [17:0]  retry_chosen;
-  logic         retry_launch;
   logic         retry_tail;
+  logic         retry_guess;
   logic [6:0]   retry_link;
 
   logic         write_valid;
@@ -268,21 +269,24 @@ module rdc_parking_table
     assign next[i] = next_register;
   end
 
-  // Find the next retry. The next entry of a retry that starts now, or of a retry or time-out in the update stage,
-  // counts as its queue's head already, so that one queue's retries start one per cycle. The link of the starting
+  // Find the next retry. The next entry of the registered retry, or of a retry or time-out in the update stage,
+  // counts as its queue's head already, so that one queue's retries start one per cycle. The link of the registered
   // retry was registered with it. A packet that parks behind it meanwhile changes a tail bit of 1, which only
   // leaves that link unused.
   assign removing = event_valid & ((event_kind == EVENT_RETRY) | (event_kind == EVENT_TIMEOUT)) & entry_valid;
-  assign retry_launch = start_park_read & ~timeout_start;
+
+  // Take the registered retry as started when its port has answer room, without waiting for the arbiter. A wrong
+  // guess only lets the next entry start a retry that is not head at its update stage and does nothing.
+  assign retry_guess = retry_valid & answer_room[retry_port];
 
   always_comb begin
     effective_head = head;
     excluded = '0;
-    if (start_park_read) begin
-      excluded[start_entry] = 1'b1;
-    end
-    if (retry_launch && !retry_tail) begin
-      effective_head[retry_link] = 1'b1;
+    if (retry_guess) begin
+      excluded[retry_entry] = 1'b1;
+      if (!retry_tail) begin
+        effective_head[retry_link] = 1'b1;
+      end
     end
     if (removing) begin
       excluded[event_entry] = 1'b1;

@@ -11,6 +11,8 @@ module rdc_queue_state_table
   // arbitration stage
   input  logic         start_valid,
   input  logic [8:0]   start_queue,
+  input  logic         start_match_update,
+  input  logic         start_match_write,
 
   // update stage
   input  logic         update_valid,
@@ -84,8 +86,8 @@ module rdc_queue_state_table
       forward_previous <= 1'b0;
       read_macro <= 2'd0;
     end else begin
-      forward_write <= update_valid & (update_queue == start_queue);
-      forward_previous <= write_valid & (write_queue == start_queue);
+      forward_write <= start_match_update;
+      forward_previous <= start_match_write;
       read_macro <= start_queue[8:7];
     end
   end

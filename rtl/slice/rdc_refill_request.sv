@@ -46,6 +46,10 @@ module rdc_refill_request
   logic [511:0] wanted;
   logic         write_drop;
   logic         write_wanted;
+  logic         apply_valid;
+  logic [8:0]   apply_queue;
+  logic         apply_wanted;
+  logic [15:0]  group_current;
   logic [15:0]  write_first;
   logic [2:0]   write_count;
   logic [8:0]   pointer;
@@ -90,11 +94,25 @@ module rdc_refill_request
     end
   end
 
+  // Register the new bit and write it a cycle later, off the entry's path. Updates stay in event order, so the last
+  // event of a queue always decides its bit.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      apply_valid <= 1'b0;
+      apply_queue <= 9'd0;
+      apply_wanted <= 1'b0;
+    end else begin
+      apply_valid <= write_valid;
+      apply_queue <= write_queue;
+      apply_wanted <= write_wanted & (~write_drop | write_state.parked);
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       wanted <= '0;
-    end else if (write_valid) begin
-      wanted[write_queue] <= write_wanted & (~write_drop | write_state.parked);
+    end else if (apply_valid) begin
+      wanted[apply_queue] <= apply_wanted;
     end
   end
 
@@ -140,7 +158,15 @@ module rdc_refill_request
     end
   end
 
-  assign group_wanted = wanted[group*16 +: 16] & (group_masked ? group_low : 16'hffff);
+  // forward the bit being written into the chosen group
+  always_comb begin
+    group_current = wanted[group*16 +: 16];
+    if (apply_valid && apply_queue[8:4] == group) begin
+      group_current[apply_queue[3:0]] = apply_wanted;
+    end
+  end
+
+  assign group_wanted = group_current & (group_masked ? group_low : 16'hffff);
 
   rdc_find_first #(.INDEX_BITS(4)) queue_finder (
     .request (group_wanted),

@@ -64,6 +64,8 @@ module rdc_slice
   // arbitration stage
   logic        start_valid;
   logic [8:0]  start_queue;
+  logic        start_match_update;
+  logic        start_match_write;
   logic        start_park_read;
   logic [6:0]  start_entry;
   logic        retry_valid;
@@ -258,6 +260,10 @@ module rdc_slice
     .start_queue      (start_queue),
     .start_park_read  (start_park_read),
     .start_entry      (start_entry),
+    .start_match_update (start_match_update),
+    .start_match_write  (start_match_write),
+    .write_valid      (write_valid),
+    .write_queue      (write_queue),
     .event_valid      (event_valid),
     .event_kind       (event_kind),
     .event_queue      (event_queue),
@@ -277,6 +283,8 @@ module rdc_slice
     .init_done_port (init_done),
     .start_valid    (start_valid),
     .start_queue    (start_queue),
+    .start_match_update (start_match_update),
+    .start_match_write  (start_match_write),
     .update_valid   (event_valid),
     .update_queue   (event_queue),
     .update_state   (update_state),
@@ -370,6 +378,7 @@ module rdc_slice
     .rst_n           (reset_n),
     .scan_en         (scan_en),
     .park_timeout    (park_timeout),
+    .answer_room     (answer_room),
     .retry_valid     (retry_valid),
     .retry_entry     (retry_entry),
     .retry_queue     (retry_queue),
