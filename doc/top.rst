@@ -81,12 +81,20 @@ leaves its buffer.
 Doorbell routing
 ----------------
 
-The doorbell input register is followed by a send register whose data goes
-to every slice, with one valid per slice. A doorbell moves from the input
-register to the send register when its slice holds a doorbell credit, and
-otherwise waits there, with a second register behind it for the ready
-register's late fall. Doorbells therefore go out one per cycle, in
-acceptance order.
+The doorbell input register is followed by a routed register and a send
+register whose data goes to every slice, with one valid per slice. A doorbell
+moves from the input register to the routed register whenever the routed
+register frees, and its slice is found on the way. It leaves the routed
+register when its slice holds a doorbell credit, and otherwise waits there.
+The next doorbell then waits in the input register, and a second register
+behind it takes one more while the ready register falls a cycle late. The
+local queue is found between the routed and send registers. Doorbells
+therefore go out one per cycle, in acceptance order.
+
+The slice of a queue number is its residue modulo ``SLICES``, read from two
+tables of 64 entries for the two 6-bit halves of the queue number. The local
+queue is the queue number less its slice, divided exactly by ``SLICES``, which
+is a product with a constant modulo 512.
 
 A doorbell is accepted and dropped, and never reaches a slice, when its
 queue is at or above ``512 * SLICES`` or when the core is in its
@@ -102,38 +110,51 @@ and a request credit. The top's buffer for each slice holds four read
 requests and returns a credit for each request that leaves it. The arbiter
 takes one request per cycle, in round robin over the slices, when a tag is
 free, the output has room and the core holds ``ENABLE`` = 1. A request then
-passes four registers:
+passes six registers:
 
 #. grant, which holds the request and its tag,
-#. offset, ``q * RING_SIZE + (i mod RING_SIZE)`` with ``q = local * SLICES +
-   slice``, the queue number, and ``i`` the first index,
-#. address, the offset times 16 plus ``RING_BASE``,
+#. join, the queue number ``q = local * SLICES + slice`` and the index
+   ``i mod RING_SIZE``, with ``i`` the first index,
+#. offset, ``q * RING_SIZE + (i mod RING_SIZE)``,
+#. sum, bits 31:4 of ``RING_BASE`` plus the offset, in two 14-bit halves,
+   the upper half both with and without the carry of the lower half,
+#. address, the upper halves chosen by the carries, with bits 63:32 of
+   ``RING_BASE`` or that plus one,
 #. the ``fr`` output register.
 
-The offset and address registers take ``RING_LOG2`` and ``RING_BASE`` from a
-copy that follows the core's configuration only while the block is disabled
-and no grant is in those registers. A read request that waits in its buffer
-while the block is disabled is therefore sent after the next ``ENABLE`` = 1,
-at the ring's base and size of that time, also after an APB reset has set
-``RING_BASE`` to 0. A change of ``RING_BASE`` or ``RING_LOG2`` made while
-the block is enabled takes effect at the next disable.
+Bits 63:32 of ``RING_BASE`` plus one are kept in a register, added in two
+16-bit halves. They are exact two cycles after ``RING_BASE`` changes, and
+the first grant that uses a new base reaches the address register four
+cycles after the change.
 
-A four-entry queue between the address and output registers takes the
-requests that ``fr_ready`` holds back. The arbiter counts five places for
+The join, offset and sum registers take ``RING_LOG2`` and ``RING_BASE`` from
+a copy that follows the core's configuration only while the block is
+disabled and no grant is in those registers. A read request that waits in
+its buffer while the block is disabled is therefore sent after the next
+``ENABLE`` = 1, at the ring's base and size of that time, also after an APB
+reset has set ``RING_BASE`` to 0. A change of ``RING_BASE`` or
+``RING_LOG2`` made while the block is enabled takes effect at the next
+disable.
+
+A six-entry queue between the address and output registers takes the
+requests that ``fr_ready`` holds back. The arbiter counts seven places for
 the queue and the output register, takes one at each grant and gets one
-back at each transfer on ``fr``. Five places cover the five cycles from a
+back at each transfer on ``fr``. Seven places cover the seven cycles from a
 grant to the transfer that returns its place, so a steady ``fr_ready`` takes
 one request per cycle.
 
 The tag pool holds the free tags in a list of 256 entries in flops. After
-reset the list holds every tag, in order from tag 0. A grant takes the tag
-at the head of the list, and a tag that is freed goes to its tail. The tag
-table holds, for each tag, the slice, the reorder-buffer slot, whether the
-read has two beats, whether its first beat has arrived, and an outstanding
-bit. The grant register writes the row of its tag, and the outstanding bit
-is set in the cycle after the read's transfer on ``fr``. A beat on a tag
-that has been granted and not yet sent is therefore a beat on a tag that is
-not outstanding.
+reset the list holds every tag but tag 0, which waits in the register ahead
+of the list. A grant takes the tag in that register, which is then loaded
+from the head of the list, and a tag that is freed goes to the tail of the
+list. A freed tag always enters the list first, so that the list's write
+does not depend on the grant, and with an empty list it can be granted two
+cycles after it is freed. The tag table holds, for each tag, the slice, the
+reorder-buffer slot, whether the read has two beats, whether its first beat
+has arrived, and an outstanding bit. The grant register writes the row of its
+tag, and the outstanding bit is set in the cycle after the read's transfer on
+``fr``. A beat on a tag that has been granted and not yet sent is therefore a
+beat on a tag that is not outstanding.
 
 Completion distribution
 -----------------------
@@ -142,18 +163,20 @@ Completion distribution
 until the next core reset, so the block takes a beat in every such cycle. A
 beat passes three registers in the top:
 
-#. the input register,
+#. the input register, which also holds the tag as two one-hot halves of
+   16 bits,
 #. the look-up register, loaded with the beat, the slice's valid, the slot
    and the beat number that the tag table gives,
 #. the broadcast register of the beat's pair of slices.
 
 The tag table is read and written in the cycle between the input and look-up
-registers. A beat whose tag is outstanding goes to its slice. It is beat 0
-when the first-beat bit is clear, and beat 1 otherwise. On the read's last
-beat (the only beat of a one-beat read, or beat 1) the outstanding bit is
-cleared, and in the next cycle the tag goes to the tail of the free list. A
-beat whose tag is not outstanding goes to no slice and is counted in
-``STAT_BAD_TAG``.
+registers. A row is selected by one bit of each one-hot half, and each row
+updates its own beat state from its own bits. A beat whose tag is
+outstanding goes to its slice. It is beat 0 when the first-beat bit is clear,
+and beat 1 otherwise. On the read's last beat (the only beat of a one-beat
+read, or beat 1) the outstanding bit is cleared, and in the next cycle the
+tag goes to the tail of the free list. A beat whose tag is not outstanding
+goes to no slice and is counted in ``STAT_BAD_TAG``.
 
 The beat data reaches the slices in two hops of one cycle each, with no
 logic between registers. The look-up register sits at the north edge by
@@ -211,8 +234,11 @@ Statistics
 ----------
 
 The counters are in the ``core_clk`` domain and count events at the ports
-of the top, from registered copies of each event, so a count moves within
-three cycles of its event.
+of the top, from registered copies of each event. Each event is registered
+once more in the statistics unit, and each 32-bit counter adds it to its low
+16 bits and carries into its high 16 bits one cycle later, so a count moves
+within three cycles of its event. ``TAGS_OUT`` is counted there too, from
+the registered transfers on ``fr`` and the registered frees of the tag pool.
 
 ==================  ==========================================================
 Counter             Counts
@@ -228,7 +254,9 @@ Counter             Counts
 ==================  ==========================================================
 
 The core copies all seven into a snapshot register and sends the snapshot
-to the APB side by the handshake described under Crossings. A snapshot is
+to the APB side by the handshake described under Crossings. The snapshot is
+taken only in a cycle in which no counter has a carry on its way, so every
+copy holds exact counts. A snapshot is
 taken about every ten ``apb_pclk`` cycles, so the copy that a read returns
 is about 100 ns old. All seven registers of one read come from one
 snapshot.

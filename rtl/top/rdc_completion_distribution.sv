@@ -17,6 +17,8 @@ module rdc_completion_distribution #(
   // tag table
   output logic                    lookup_valid,
   output logic [7:0]              lookup_tag,
+  output logic [15:0]             lookup_high,
+  output logic [15:0]             lookup_low,
   input  logic                    lookup_hit,
   input  logic [2:0]              lookup_slice,
   input  logic [4:0]              lookup_slot,
@@ -48,14 +50,19 @@ module rdc_completion_distribution #(
     end
   end
 
+  // Register the beat, with its tag also as two one-hot halves for the table
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       lookup_valid <= 1'b0;
       lookup_tag <= 8'd0;
+      lookup_high <= 16'd0;
+      lookup_low <= 16'd0;
       input_data <= '0;
     end else begin
       lookup_valid <= cpl_valid & cpl_ready;
       lookup_tag <= cpl_tag;
+      lookup_high <= 16'd1 << cpl_tag[7:4];
+      lookup_low <= 16'd1 << cpl_tag[3:0];
       input_data <= cpl_data;
     end
   end

@@ -19,6 +19,26 @@ module rdc_doorbell_routing #(
   input  logic [SLICES-1:0] slice_db_credit
 );
 
+  // The routed queue number less its slice is an exact multiple of SLICES,
+  // so the local queue is its product with the inverse of the odd part
+  // modulo 512, after the even part is shifted out. That takes no divider.
+  localparam int SHIFT = (SLICES % 8 == 0) ? 3 : (SLICES % 4 == 0) ? 2 : (SLICES % 2 == 0) ? 1 : 0;
+  localparam int ODD = SLICES >> SHIFT;
+
+  // Find the inverse of the odd part modulo 512
+  function automatic logic [8:0] inverse();
+    logic [8:0] found;
+    found = 9'd1;
+    for (int x = 1; x < 512; x += 2) begin
+      if ((ODD * x) % 512 == 1) begin
+        found = 9'(x);
+      end
+    end
+    return found;
+  endfunction
+
+  localparam logic [8:0] INVERSE = inverse();
+
   logic              incoming_valid;
   logic [27:0]       incoming_data;
 
@@ -29,9 +49,19 @@ module rdc_doorbell_routing #(
   logic              held_free;
 
   logic [2:0]        held_slice;
-  logic [8:0]        held_local;
+  logic [8:0]        held_local_unused;
   logic              held_in_range;
   logic [SLICES-1:0] held_target;
+
+  logic              routed_valid;
+  logic [SLICES-1:0] routed_target;
+  logic [11:0]       routed_queue;
+  logic [2:0]        routed_slice;
+  logic [11:0]       routed_multiple;
+  logic [8:0]        routed_local;
+  logic [15:0]       routed_producer;
+  logic              routed_in_range;
+  logic              routed_free;
   logic [SLICES-1:0] can_send;
   logic [SLICES-1:0] send;
   logic [19:0]       reserved_unused;
@@ -43,15 +73,19 @@ module rdc_doorbell_routing #(
   assign incoming_valid = db_valid & db_ready;
   assign incoming_data = {db_data[31:16], db_data[11:0]};
 
-  // Split the queue number of the held doorbell
+  // Find the slice of the held doorbell on its way to the routed register
   rdc_queue_split #(
     .SLICES (SLICES)
   ) split (
     .queue_number (held_data[11:0]),
     .slice        (held_slice),
-    .local_queue  (held_local),
+    .local_queue  (held_local_unused),
     .in_range     (held_in_range)
   );
+
+  // Divide the routed queue number on its way to the slices
+  assign routed_multiple = routed_queue - 12'(routed_slice);
+  assign routed_local = 9'(9'(routed_multiple >> SHIFT) * INVERSE);
 
   always_comb begin
     for (int s = 0; s < SLICES; s++) begin
@@ -59,7 +93,7 @@ module rdc_doorbell_routing #(
     end
   end
 
-  // Send the held doorbell when its slice has a credit, or drop it in the
+  // Send the routed doorbell when its slice has a credit, or drop it in the
   // discard window or when its queue is out of range
   for (genvar s = 0; s < SLICES; s++) begin : slice
     rdc_credit_counter doorbell_credits (
@@ -71,8 +105,8 @@ module rdc_doorbell_routing #(
     );
   end
 
-  assign send = {SLICES{held_valid & !discard & held_in_range}} & held_target & can_send;
-  assign held_free = !held_valid | discard | !held_in_range | (send != '0);
+  assign send = {SLICES{routed_valid & !discard & routed_in_range}} & routed_target & can_send;
+  assign routed_free = !routed_valid | discard | !routed_in_range | (send != '0);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -80,7 +114,28 @@ module rdc_doorbell_routing #(
       slice_db_data <= '0;
     end else begin
       slice_db_valid <= send;
-      slice_db_data <= {held_data[27:12], held_local};
+      slice_db_data <= {routed_producer, routed_local};
+    end
+  end
+
+  // Move the held doorbell on, split, whenever the routed register frees
+  assign held_free = !held_valid | routed_free;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      routed_valid <= 1'b0;
+      routed_target <= '0;
+      routed_queue <= 12'd0;
+      routed_slice <= 3'd0;
+      routed_producer <= 16'd0;
+      routed_in_range <= 1'b0;
+    end else if (routed_free) begin
+      routed_valid <= held_valid;
+      routed_target <= held_target;
+      routed_queue <= held_data[11:0];
+      routed_slice <= held_slice;
+      routed_producer <= held_data[27:12];
+      routed_in_range <= held_in_range;
     end
   end
 

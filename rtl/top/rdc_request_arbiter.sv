@@ -37,7 +37,7 @@ module rdc_request_arbiter #(
   output logic [7:0]              fetch_tag
 );
 
-  localparam int DEPTH = 4;
+  localparam int DEPTH = 6;
 
   logic [SLICES-1:0]        buffered_valid;
   logic [SLICES-1:0][32:0]  buffered_data;
@@ -62,20 +62,33 @@ module rdc_request_arbiter #(
 
   logic [11:0]              queue_number;
   logic [15:0]              index_mask;
-  logic [27:0]              offset;
+  logic                     join_valid;
+  logic [11:0]              join_queue;
+  logic [15:0]              join_index;
+  logic [2:0]               join_count;
+  logic [7:0]               join_tag;
+
   logic                     offset_valid;
   logic [27:0]              offset_value;
   logic [2:0]               offset_count;
   logic [7:0]               offset_tag;
 
+  logic                     sum_valid;
+  logic [14:0]              sum_low;
+  logic [14:0]              sum_high;
+  logic [14:0]              sum_high_carried;
+  logic [2:0]               sum_count;
+  logic [7:0]               sum_tag;
+
+  logic [16:0]              upper_low_next;
   logic [63:32]             base_upper_next;
-  logic [32:4]              lower_sum;
+  logic [14:0]              high_sum;
   logic                     address_valid;
   logic [70:0]              address_entry;
 
   logic [DEPTH-1:0][70:0]   queue_entries;
-  logic [1:0]               queue_head;
-  logic [1:0]               queue_tail;
+  logic [2:0]               queue_head;
+  logic [2:0]               queue_tail;
   logic [2:0]               queue_count;
   logic                     output_free;
   logic                     bypass;
@@ -111,7 +124,7 @@ module rdc_request_arbiter #(
     end
   end
 
-  assign follow = !grant_enable & !grant_valid & !offset_valid;
+  assign follow = !grant_enable & !grant_valid & !join_valid & !offset_valid & !sum_valid;
 
   rdc_gated_register #(
     .WIDTH       (65),
@@ -177,18 +190,34 @@ module rdc_request_arbiter #(
   assign record_slot = grant_slot;
   assign record_two_beats = grant_count == 3'd4;
 
-  // Place the descriptor within the queue's ring
+  // Join the queue number and mask the index within the ring
   rdc_queue_join #(
     .SLICES (SLICES)
-  ) join_queue (
+  ) join_queue_number (
     .slice        (grant_slice),
     .local_queue  (grant_local),
     .queue_number (queue_number)
   );
 
   assign index_mask = 16'((17'd1 << address_log2) - 17'd1);
-  assign offset = (28'(queue_number) << address_log2) | 28'(grant_index & index_mask);
 
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      join_valid <= 1'b0;
+      join_queue <= 12'd0;
+      join_index <= 16'd0;
+      join_count <= 3'd0;
+      join_tag <= 8'd0;
+    end else begin
+      join_valid <= grant_valid;
+      join_queue <= queue_number;
+      join_index <= grant_index & index_mask;
+      join_count <= grant_count;
+      join_tag <= grant_tag;
+    end
+  end
+
+  // Place the descriptor within the queue's ring
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       offset_valid <= 1'b0;
@@ -196,32 +225,57 @@ module rdc_request_arbiter #(
       offset_count <= 3'd0;
       offset_tag <= 8'd0;
     end else begin
-      offset_valid <= grant_valid;
-      offset_value <= offset;
-      offset_count <= grant_count;
-      offset_tag <= grant_tag;
+      offset_valid <= join_valid;
+      offset_value <= (28'(join_queue) << address_log2) | 28'(join_index);
+      offset_count <= join_count;
+      offset_tag <= join_tag;
     end
   end
 
-  // Add the ring base, choosing its upper half by the carry of the lower
+  // Add the offset to bits 31:4 of the ring base in two halves, the upper
+  // half with and without the lower half's carry
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      base_upper_next <= 32'd0;
+      sum_valid <= 1'b0;
+      sum_low <= 15'd0;
+      sum_high <= 15'd0;
+      sum_high_carried <= 15'd0;
+      sum_count <= 3'd0;
+      sum_tag <= 8'd0;
     end else begin
-      base_upper_next <= address_base[63:32] + 32'd1;
+      sum_valid <= offset_valid;
+      sum_low <= {1'b0, address_base[17:4]} + {1'b0, offset_value[13:0]};
+      sum_high <= {1'b0, address_base[31:18]} + {1'b0, offset_value[27:14]};
+      sum_high_carried <= {1'b0, address_base[31:18]} + {1'b0, offset_value[27:14]} + 15'd1;
+      sum_count <= offset_count;
+      sum_tag <= offset_tag;
     end
   end
 
-  assign lower_sum = {1'b0, address_base[31:4]} + {1'b0, offset_value};
+  // Add one to bits 63:32 of the ring base in two halves. The result is
+  // exact two cycles after the base loads, and the first grant that uses the
+  // base reaches the address stage four cycles after that load.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      upper_low_next <= 17'd0;
+      base_upper_next <= 32'd0;
+    end else begin
+      upper_low_next <= {1'b0, address_base[47:32]} + 17'd1;
+      base_upper_next <= {address_base[63:48] + {15'd0, upper_low_next[16]}, upper_low_next[15:0]};
+    end
+  end
+
+  // Choose the upper half of the address by the carries
+  assign high_sum = sum_low[14] ? sum_high_carried : sum_high;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       address_valid <= 1'b0;
       address_entry <= '0;
     end else begin
-      address_valid <= offset_valid;
-      address_entry <= {offset_count, offset_tag, lower_sum[32] ? base_upper_next : address_base[63:32],
-                        lower_sum[31:4]};
+      address_valid <= sum_valid;
+      address_entry <= {sum_count, sum_tag, high_sum[14] ? base_upper_next : address_base[63:32], high_sum[13:0],
+                        sum_low[13:0]};
     end
   end
 
@@ -237,7 +291,7 @@ module rdc_request_arbiter #(
       queue_entries <= '0;
     end else begin
       for (int i = 0; i < DEPTH; i++) begin
-        if (push && queue_tail == 2'(i)) begin
+        if (push && queue_tail == 3'(i)) begin
           queue_entries[i] <= address_entry;
         end
       end
@@ -246,12 +300,16 @@ module rdc_request_arbiter #(
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      queue_head <= 2'd0;
-      queue_tail <= 2'd0;
+      queue_head <= 3'd0;
+      queue_tail <= 3'd0;
       queue_count <= 3'd0;
     end else begin
-      queue_head <= queue_head + {1'b0, pop};
-      queue_tail <= queue_tail + {1'b0, push};
+      if (pop) begin
+        queue_head <= (queue_head == 3'(DEPTH - 1)) ? 3'd0 : queue_head + 3'd1;
+      end
+      if (push) begin
+        queue_tail <= (queue_tail == 3'(DEPTH - 1)) ? 3'd0 : queue_tail + 3'd1;
+      end
       queue_count <= queue_count + {2'd0, push} - {2'd0, pop};
     end
   end

@@ -1,82 +1,94 @@
 // Fetch-tag pool
 
 module rdc_tag_pool (
-  input  logic       clk,
-  input  logic       rst_n,
-  input  logic       scan_en,
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        scan_en,
 
   // grant side
-  output logic       tag_available,
-  output logic [7:0] tag,
-  input  logic       allocate,
-  input  logic       record_valid,
-  input  logic [7:0] record_tag,
-  input  logic [2:0] record_slice,
-  input  logic [4:0] record_slot,
-  input  logic       record_two_beats,
-  input  logic       sent_valid,
-  input  logic [7:0] sent_tag,
+  output logic        tag_available,
+  output logic [7:0]  tag,
+  input  logic        allocate,
+  input  logic        record_valid,
+  input  logic [7:0]  record_tag,
+  input  logic [2:0]  record_slice,
+  input  logic [4:0]  record_slot,
+  input  logic        record_two_beats,
+  input  logic        sent_valid,
+  input  logic [7:0]  sent_tag,
 
-  // completion side
-  input  logic       lookup_valid,
-  input  logic [7:0] lookup_tag,
-  output logic       lookup_hit,
-  output logic [2:0] lookup_slice,
-  output logic [4:0] lookup_slot,
-  output logic       lookup_beat,
+  // completion side, the tag also as two one-hot halves
+  input  logic        lookup_valid,
+  input  logic [7:0]  lookup_tag,
+  input  logic [15:0] lookup_high,
+  input  logic [15:0] lookup_low,
+  output logic        lookup_hit,
+  output logic [2:0]  lookup_slice,
+  output logic [4:0]  lookup_slot,
+  output logic        lookup_beat,
 
-  output logic [8:0] tags_out
+  output logic        tag_freed
 );
 
   logic [255:0][7:0] free_list;
-  logic [255:0][7:0] free_list_data;
   logic [255:0]      free_list_write;
   logic [7:0]        head;
   logic [7:0]        tail;
   logic [8:0]        stored;
   logic              refill;
-  logic              take_stored;
-  logic              last_hit;
-  logic              push;
-  logic [7:0]        push_tag;
-  logic              push_stored;
+  logic              take;
+  logic [7:0]        freed_tag;
 
   logic [255:0][8:0] fields;
   logic [255:0]      fields_write;
+  logic [255:0]      sent_write;
+  logic [255:0]      row_select;
   logic [255:0]      outstanding;
   logic [255:0]      received;
+  logic [255:0]      row_last;
   logic [8:0]        row_fields;
-  logic              row_two_beats;
+  logic              row_outstanding;
   logic              row_received;
   logic              last_beat;
 
+  // Select the row of the arriving beat from the two halves
+  for (genvar t = 0; t < 256; t++) begin : select
+    assign row_select[t] = lookup_high[t / 16] & lookup_low[t % 16];
+  end
+
   // Read the row of the arriving beat
-  assign row_fields = fields[lookup_tag];
-  assign row_two_beats = row_fields[0];
-  assign row_received = received[lookup_tag];
-
-  assign lookup_hit = lookup_valid & outstanding[lookup_tag];
-  assign lookup_slice = row_fields[8:6];
-  assign lookup_slot = row_fields[5:1];
-  assign lookup_beat = row_received;
-  assign last_beat = !row_two_beats | row_received;
-
-  // Free the tag on its last beat, into the list one cycle later
-  assign last_hit = lookup_hit & last_beat;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      push <= 1'b0;
-      push_tag <= 8'd0;
-    end else begin
-      push <= last_hit;
-      push_tag <= lookup_tag;
+  always_comb begin
+    row_fields = '0;
+    row_outstanding = 1'b0;
+    row_received = 1'b0;
+    for (int t = 0; t < 256; t++) begin
+      row_fields = row_fields | (fields[t] & {9{row_select[t]}});
+      row_outstanding = row_outstanding | (outstanding[t] & row_select[t]);
+      row_received = row_received | (received[t] & row_select[t]);
     end
   end
 
-  // Write the row of a granted tag
+  assign lookup_hit = lookup_valid & row_outstanding;
+  assign lookup_slice = row_fields[8:6];
+  assign lookup_slot = row_fields[5:1];
+  assign lookup_beat = row_received;
+  assign last_beat = !row_fields[0] | row_received;
+
+  // Free the tag on its last beat, into the list one cycle later
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      tag_freed <= 1'b0;
+      freed_tag <= 8'd0;
+    end else begin
+      tag_freed <= lookup_hit & last_beat;
+      freed_tag <= lookup_tag;
+    end
+  end
+
   for (genvar t = 0; t < 256; t++) begin : row
+    // Write the row of a granted tag
     assign fields_write[t] = record_valid & (record_tag == 8'(t));
+    assign sent_write[t] = sent_valid & (sent_tag == 8'(t));
 
     rdc_gated_register #(
       .WIDTH (9)
@@ -89,7 +101,11 @@ module rdc_tag_pool (
       .q       (fields[t])
     );
 
-    // Track the beats of the read, outstanding from its transfer on fr
+    // Track the beats of the read, outstanding from its transfer on fr. A
+    // beat needs only its own row here, since received is never set without
+    // outstanding.
+    assign row_last[t] = !fields[t][0] | received[t];
+
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         outstanding[t] <= 1'b0;
@@ -97,16 +113,16 @@ module rdc_tag_pool (
       end else if (fields_write[t]) begin
         outstanding[t] <= 1'b0;
         received[t] <= 1'b0;
-      end else if (sent_valid && sent_tag == 8'(t)) begin
+      end else if (sent_write[t]) begin
         outstanding[t] <= 1'b1;
-      end else if (lookup_hit && lookup_tag == 8'(t)) begin
-        outstanding[t] <= !last_beat;
-        received[t] <= !last_beat;
+      end else if (lookup_valid && row_select[t]) begin
+        outstanding[t] <= outstanding[t] & !row_last[t];
+        received[t] <= outstanding[t] & !row_last[t];
       end
     end
 
-    assign free_list_write[t] = push_stored & (tail == 8'(t));
-    assign free_list_data[t] = push_tag;
+    // Keep the free tags in a list
+    assign free_list_write[t] = tag_freed & (tail == 8'(t));
 
     rdc_gated_register #(
       .WIDTH       (8),
@@ -116,26 +132,26 @@ module rdc_tag_pool (
       .rst_n   (rst_n),
       .scan_en (scan_en),
       .load    (free_list_write[t]),
-      .d       (free_list_data[t]),
+      .d       (freed_tag),
       .q       (free_list[t])
     );
   end
 
-  // Keep the next free tag in a register ahead of the list
+  // Keep the next free tag in a register ahead of the list. A freed tag
+  // always enters the list first, so that the list's write does not wait for
+  // the grant.
   assign refill = !tag_available | allocate;
-  assign take_stored = refill & (stored != 9'd0);
-  assign push_stored = push & !(refill & (stored == 9'd0));
+  assign take = refill & (stored != 9'd0);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       tag_available <= 1'b1;
       tag <= 8'd0;
-    end else if (take_stored) begin
+    end else if (take) begin
       tag_available <= 1'b1;
       tag <= free_list[head];
     end else if (refill) begin
-      tag_available <= push;
-      tag <= push_tag;
+      tag_available <= 1'b0;
     end
   end
 
@@ -145,29 +161,18 @@ module rdc_tag_pool (
       head <= 8'd0;
       tail <= 8'd255;
     end else begin
-      head <= head + {7'd0, take_stored};
-      tail <= tail + {7'd0, push_stored};
+      head <= head + {7'd0, take};
+      tail <= tail + {7'd0, tag_freed};
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       stored <= 9'd255;
-    end else if (push_stored && !take_stored) begin
+    end else if (tag_freed && !take) begin
       stored <= stored + 9'd1;
-    end else if (take_stored && !push_stored) begin
+    end else if (take && !tag_freed) begin
       stored <= stored - 9'd1;
-    end
-  end
-
-  // Count the tags out
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      tags_out <= 9'd0;
-    end else if (sent_valid && !push) begin
-      tags_out <= tags_out + 9'd1;
-    end else if (push && !sent_valid) begin
-      tags_out <= tags_out - 9'd1;
     end
   end
 

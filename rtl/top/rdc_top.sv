@@ -125,11 +125,13 @@ module rdc_top #(
   logic                          record_two_beats;
   logic                          lookup_valid;
   logic [7:0]                    lookup_tag;
+  logic [15:0]                   lookup_high;
+  logic [15:0]                   lookup_low;
   logic                          lookup_hit;
   logic [2:0]                    lookup_slice;
   logic [4:0]                    lookup_slot;
   logic                          lookup_beat;
-  logic [8:0]                    tags_out;
+  logic                          tag_freed;
 
   logic                          response0_event;
   logic [1:0]                    response0_status;
@@ -249,11 +251,13 @@ module rdc_top #(
     .sent_tag         (fetch_tag),
     .lookup_valid     (lookup_valid),
     .lookup_tag       (lookup_tag),
+    .lookup_high      (lookup_high),
+    .lookup_low       (lookup_low),
     .lookup_hit       (lookup_hit),
     .lookup_slice     (lookup_slice),
     .lookup_slot      (lookup_slot),
     .lookup_beat      (lookup_beat),
-    .tags_out         (tags_out)
+    .tag_freed        (tag_freed)
   );
 
   // Completion beats toward the slices
@@ -269,6 +273,8 @@ module rdc_top #(
     .cpl_data        (cpl_data),
     .lookup_valid    (lookup_valid),
     .lookup_tag      (lookup_tag),
+    .lookup_high     (lookup_high),
+    .lookup_low      (lookup_low),
     .lookup_hit      (lookup_hit),
     .lookup_slice    (lookup_slice),
     .lookup_slot     (lookup_slot),
@@ -324,7 +330,7 @@ module rdc_top #(
     .fetch_event            (fetch_event),
     .beat_event             (beat_event),
     .bad_tag_event          (bad_tag_event),
-    .tags_out               (tags_out),
+    .tag_freed              (tag_freed),
     .statistics_request     (statistics_request),
     .statistics_bus         (statistics_bus),
     .statistics_acknowledge (statistics_acknowledge)
