@@ -177,16 +177,16 @@ packet, and that packet needs the read. Its read can't start such a chain,
 since only lines whose owners have no parked packets are taken.
 
 The issue source takes the wanted queues in round robin, in two registered
-steps. The first picks a group of sixteen queues from the stored bits, and
-the second picks the queue within the group from the stored bits, with the
-registered bit that is about to be written put in its place. A new bit thus
-reaches the candidate register at the end of the cycle after the write
-stage, and the group choice one cycle later. The registered bits are
-written in event order, so the last event of a queue always decides its bit
-and no wanted read is lost, also at a drop. The refill issue event checks
-the same conditions again on the entry that it reads, so a wanted bit that
-is out of date costs at most one refill issue event and never sends a
-read.
+steps. The first picks a group of sixteen queues, and the second the queue
+within the group. A new bit reaches the candidate register at the end of
+the second cycle after the write stage. The registered bits are written in
+event order, so the last event of a queue always decides its bit and no
+wanted read is lost, also at a drop. The refill issue event checks the same
+conditions again on the entry that it reads, so a wanted bit that is out of
+date never sends a read. A queue whose read has just gone out can thus be
+the candidate of the next refill issue four cycles later, when no queue
+after it in the round robin is wanted. That event finds ``fetching`` set
+and sends nothing.
 
 When the read goes out, ``fetching`` is set, the reorder buffer takes its
 free slot for the queue, its line, the first bank ``f mod 4`` and the count,

@@ -49,7 +49,6 @@ module rdc_refill_request
   logic         apply_valid;
   logic [8:0]   apply_queue;
   logic         apply_wanted;
-  logic [15:0]  group_current;
   logic [15:0]  write_first;
   logic [2:0]   write_count;
   logic [8:0]   pointer;
@@ -95,7 +94,8 @@ module rdc_refill_request
   end
 
   // Register the new bit and write it a cycle later, off the entry's path. Updates stay in event order, so the last
-  // event of a queue always decides its bit.
+  // event of a queue always decides its bit. A bit cleared a cycle late can start one more refill issue event, which
+  // finds the read already out and sends nothing.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       apply_valid <= 1'b0;
@@ -158,15 +158,7 @@ module rdc_refill_request
     end
   end
 
-  // forward the bit being written into the chosen group
-  always_comb begin
-    group_current = wanted[group*16 +: 16];
-    if (apply_valid && apply_queue[8:4] == group) begin
-      group_current[apply_queue[3:0]] = apply_wanted;
-    end
-  end
-
-  assign group_wanted = group_current & (group_masked ? group_low : 16'hffff);
+  assign group_wanted = wanted[group*16 +: 16] & (group_masked ? group_low : 16'hffff);
 
   rdc_find_first #(.INDEX_BITS(4)) queue_finder (
     .request (group_wanted),
