@@ -183,10 +183,10 @@ the second cycle after the write stage. The registered bits are written in
 event order, so the last event of a queue always decides its bit and no
 wanted read is lost, also at a drop. The refill issue event checks the same
 conditions again on the entry that it reads, so a wanted bit that is out of
-date never sends a read. A queue whose read has just gone out can thus be
-the candidate of the next refill issue four cycles later, when no queue
-after it in the round robin is wanted. That event finds ``fetching`` set
-and sends nothing.
+date never sends a read. Since the bit is written late, a queue whose read
+has just gone out can be the candidate of the next refill issue four cycles
+later, when no queue after it in the round robin is wanted. That event
+finds ``fetching`` set and sends nothing.
 
 When the read goes out, ``fetching`` is set, the reorder buffer takes its
 free slot for the queue, its line, the first bank ``f mod 4`` and the count,
@@ -266,9 +266,9 @@ The retry source takes the registered retry as started when the response
 output of its port has answer room, without waiting for the arbiter, which
 keeps the arbiter's choice off the search. When the retry is held back all
 the same (by a drop or the cache's release request), the next entry of its
-queue may be chosen in the following cycle. Its retry
-finds that it isn't the head and does nothing, and the held retry is chosen
-again a cycle later. Such a retry answers nothing, and it clears the ready
+queue may be chosen in the following cycle. Its retry finds that it isn't
+the head and does nothing, and the held retry is chosen again a cycle
+later. Such a retry answers nothing, and it clears the ready
 bits of its queue only when the queue holds no cached descriptor, as the
 head's own retry would. A retry of an entry whose time-out has just started
 likewise finds the entry removed.
