@@ -24,6 +24,9 @@ module rdc_apb_master
   transfer_request pending [$];
   logic [31:0] result_data [int unsigned];
   bit result_error [int unsigned];
+  realtime result_time [int unsigned];
+  realtime last_completion = 0;
+  realtime reset_release = 0;
   int unsigned issued = 0;
   int unsigned completed = 0;
   int unsigned reset_edges = 0;
@@ -45,6 +48,7 @@ module rdc_apb_master
   initial begin
     transfer_request request;
     int unsigned wait_states;
+    int unsigned waits_after_reset;
     bit reset_seen;
     forever begin
       @(negedge pclk);
@@ -59,22 +63,30 @@ module rdc_apb_master
       pwrite = request.write;
       paddr = request.address;
       pwdata = request.write ? request.data : 32'h0;
-      reset_seen = !presetn;
+      @(posedge pclk);
+      reset_seen = !presetn || reset_edges != 0;
 
       // Access phase, with one wait state unless a reset intervenes
       @(negedge pclk);
-      #0.1;
       penable = 1'b1;
-      #0.9;
       wait_states = 0;
-      reset_seen |= !presetn;
-      while (!pready || !presetn) begin
+      waits_after_reset = 0;
+      forever begin
+        @(posedge pclk);
+        reset_seen |= !presetn;
         if (!presetn && reset_edges >= 3 && pready)
           fail($sformatf("apb_pready high during APB reset, address %03h", request.address));
-        @(negedge pclk);
-        #1.0;
+        if (pready)
+          break;
         wait_states++;
-        reset_seen |= !presetn;
+
+        // A transfer pending at the end of a reset completes with up to three wait states
+        if (reset_seen && presetn) begin
+          waits_after_reset++;
+          if (waits_after_reset == 4)
+            fail($sformatf("APB transfer to %03h pending at the end of the reset waits more than 3 cycles",
+                           request.address));
+        end
         if (wait_states > 2000) begin
           fail($sformatf("APB transfer to %03h never completes", request.address));
           break;
@@ -82,12 +94,12 @@ module rdc_apb_master
       end
       result_data[completed] = prdata;
       result_error[completed] = pslverr;
+      result_time[completed] = $realtime;
       if (!reset_seen && wait_states != 1)
         fail($sformatf("APB transfer to %03h took %0d wait states", request.address, wait_states));
 
       // Idle after the completing edge
       @(negedge pclk);
-      #0.1;
       psel = 1'b0;
       penable = 1'b0;
       pwrite = 1'b0;
@@ -102,6 +114,7 @@ module rdc_apb_master
     repeat (cycles)
       @(negedge pclk);
     presetn = 1'b1;
+    reset_release = $realtime;
   endtask
 
   // Queue one transfer and wait for it
@@ -119,8 +132,10 @@ module rdc_apb_master
       @(posedge pclk);
     read_data = result_data[ticket];
     error = result_error[ticket];
+    last_completion = result_time[ticket];
     result_data.delete(ticket);
     result_error.delete(ticket);
+    result_time.delete(ticket);
   endtask
 
   task automatic write(input logic [11:0] address, input logic [31:0] data, input bit expect_error = 0);

@@ -112,8 +112,8 @@ class host_model;
     oldest_ready = cycle;
     if (!beat_valid && !hold_beats && random.chance(beat_valid_percent)) begin
 
-      // Beat on a tag that is not outstanding, only while no tag can be granted
-      if (bogus_percent != 0 && model.surely_off(cycle) && random.chance(bogus_percent)) begin
+      // Beat on a tag that is not outstanding; no read transfers while it waits
+      if (bogus_percent != 0 && random.chance(bogus_percent)) begin
         for (int attempt = 0; attempt < 8 && !beat_valid; attempt++) begin
           tag = random.below(TAGS);
           if (!tag_open[tag]) begin
@@ -168,6 +168,9 @@ class host_model;
       fail($sformatf("fetch request bits 95:75 are %06h", data[95:75]));
     if (tag_open[read.tag])
       fail($sformatf("tag %0d issued while its read is outstanding", read.tag));
+    else if (tag_closed_cycle[read.tag] >= 0 && cycle - tag_closed_cycle[read.tag] < 2)
+      fail($sformatf("tag %0d issued again %0d cycle after its last beat", read.tag,
+                     cycle - tag_closed_cycle[read.tag]));
     void'(model.fetch(data[63:0], count, cycle, queue, first));
     read.queue = queue;
     read.first = first;

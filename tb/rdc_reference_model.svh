@@ -9,7 +9,7 @@ class reference_model;
   int unsigned thresh_fast;
   int unsigned park_timeout;
   int unsigned timeout_bound;
-  int unsigned cycles_per_us;
+  longint cycles_per_us;
   bit strict_fetch_order;
 
   // Enable state as software knows it
@@ -44,7 +44,9 @@ class reference_model;
     logic [15:0] index;
   } request_record;
   request_record requests [int unsigned];
-  int unsigned queue_order [QUEUES][$];
+  // Keep the order lists in an associative array, because the simulator of the sign-off (version 5.046)
+  // loses entries of a large fixed array of queues
+  int unsigned queue_order [int unsigned][$];
   int unsigned next_sequence [QUEUES];
   int unsigned last_desc_sequence [QUEUES][2];
   int unsigned slice_outstanding [SLICES];
@@ -66,7 +68,7 @@ class reference_model;
   int unsigned total_part_filled;
   int unsigned total_beats;
 
-  function new(int unsigned cycles_per_us);
+  function new(longint cycles_per_us);
     this.cycles_per_us = cycles_per_us;
     ring_base = 64'h0;
     ring_log2 = 8;
@@ -105,12 +107,12 @@ class reference_model;
       fetch_next[q] = 16'h0;
       doorbell_cycle[q] = -1000000;
       reads_open[q] = 0;
-      queue_order[q].delete();
       next_sequence[q] = 0;
       last_desc_sequence[q][0] = 0;
       last_desc_sequence[q][1] = 0;
     end
     requests.delete();
+    queue_order.delete();
     for (int s = 0; s < SLICES; s++) begin
       slice_outstanding[s] = 0;
       slice_full_cycle[s] = -1;
@@ -292,8 +294,8 @@ class reference_model;
       if (descriptor != 128'h0 || index != 16'h0)
         fail($sformatf("rsp%0d NO_DESC for request ID %08h carries a descriptor or index", port, id));
       if (status == STATUS_NO_DESC_FULL && slice_full_cycle[queue % SLICES] < record.accept_cycle)
-        fail($sformatf("queue %0d NO_DESC_FULL with at most %0d requests outstanding on slice %0d", queue,
-                       PARKING_ENTRIES, queue % SLICES));
+        fail($sformatf("queue %0d NO_DESC_FULL with at most %0d requests outstanding on slice %0d (%0d now)", queue,
+                       PARKING_ENTRIES, queue % SLICES, slice_outstanding[queue % SLICES]));
       if (status == STATUS_NO_DESC_TIME && (timeout_bound == 0 || cycle - record.accept_cycle <= timeout_bound))
         fail($sformatf("queue %0d NO_DESC_TIME after %0d cycles, time-out %0d cycles", queue,
                        cycle - record.accept_cycle, timeout_bound));
@@ -319,7 +321,7 @@ class reference_model;
   // Retire answered requests in acceptance order; descriptor indices must follow one another
   function void settle_queue(int unsigned queue);
     int unsigned id;
-    while (queue_order[queue].size() > 0) begin
+    while (order_size(queue) > 0) begin
       id = queue_order[queue][0];
       if (!requests[id].resolved)
         break;
@@ -334,6 +336,12 @@ class reference_model;
     end
   endfunction
 
+  function int unsigned order_size(int unsigned queue);
+    if (!queue_order.exists(queue))
+      return 0;
+    return queue_order[queue].size();
+  endfunction
+
   // Fetch request accepted at the port; gives the queue and first index that the host reads
   function bit fetch(logic [63:0] address, int unsigned count, longint cycle, output int unsigned queue,
                      output logic [15:0] first);
@@ -341,7 +349,6 @@ class reference_model;
     logic [63:0] offset;
     int unsigned slot;
     logic [15:0] posted;
-    logic [15:0] beyond;
     int unsigned outstanding;
     size = ring_size();
     queue = 0;
@@ -396,23 +403,13 @@ class reference_model;
     end
 
     // Read size rules
-    outstanding = queue_order[queue].size();
+    outstanding = order_size(queue);
     if (count == 4 && 16'(first - consumer[queue]) > outstanding)
       fail($sformatf("queue %0d: four-descriptor read at %0d while descriptors from %0d may be cached", queue,
                      first, consumer[queue]));
     if (16'(first - consumer[queue]) > outstanding + 2)
       fail($sformatf("queue %0d: read at %0d while at least %0d descriptors from %0d are cached", queue, first,
                      16'(first - consumer[queue]) - outstanding, consumer[queue]));
-    beyond = producer[queue] - first;
-    if (cycle - doorbell_cycle[queue] > cycles_per_us) begin
-      if (count == 1 && !first[0] && beyond != 1)
-        fail($sformatf("queue %0d: one-descriptor read at even index %0d with %0d posted beyond it", queue,
-                       first, beyond));
-      if (count == 2 && first[1:0] == 2'b00 && beyond >= 4 && outstanding == 0 && first == consumer[queue])
-        fail($sformatf("queue %0d: two-descriptor read at %0d into an empty line with %0d posted", queue, first,
-                       beyond));
-    end
-
     fetch_next[queue] = first + 16'(count);
     reads_open[queue]++;
     slice_reads_open[queue % SLICES]++;

@@ -45,8 +45,8 @@ module rdc_tb;
   wire apb_pready;
   wire apb_pslverr;
   logic scan_en = 1'b0;
-  logic [40:0] scan_in = 41'h0;
-  wire [40:0] scan_out;
+  logic [SCAN_CHAINS-1:0] scan_in = '0;
+  wire [SCAN_CHAINS-1:0] scan_out;
 
   rdc_top dut (
     .clk         (clk),
@@ -153,7 +153,8 @@ module rdc_tb;
   // Run state
   string test_name = "";
   int unsigned seed = 1;
-  int unsigned cycles_per_us = 1051;
+  longint cycles_per_us = 1051;
+  bit trace = 1'b0;
   longint cycle = 0;
   random_source random;
   reference_model model;
@@ -247,6 +248,7 @@ module rdc_tb;
 
   // Figures
   longint largest_hit_latency = 0;
+  longint last_fetch_cycle = 0;
   longint watched_fetch_queue = -1;
   longint watched_fetch_cycle = -1;
   logic [15:0] watched_fetch_first = 16'h0;
@@ -260,7 +262,8 @@ module rdc_tb;
       period_ns = 0.952;
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
-    cycles_per_us = int'($ceil(1000.0 / period_ns));
+    cycles_per_us = longint'($ceil(1000.0 / period_ns));
+    trace = $test$plusargs("trace");
     probe = 1'bx;
     four_state = $isunknown(probe);
     random = new(64'(seed) ^ 64'h0123_4567_89AB_CDEF ^ {32'h0, test_hash(test_name)});
@@ -312,14 +315,13 @@ module rdc_tb;
     forever #(apb_period_ns / 2.0) apb_pclk = ~apb_pclk;
   end
 
-  // Drive at the falling edge, sample a quarter period later
+  // Sample at the rising edge, before any register takes its new value, and drive at the falling edge
   initial begin
-    #(0.01);
     forever begin
+      @(posedge clk);
+      sample_outputs();
       @(negedge clk);
       drive_inputs();
-      #(period_ns / 4.0);
-      sample_outputs();
     end
   end
 
@@ -444,7 +446,8 @@ module rdc_tb;
     doorbell_entry entry;
     entry.queue = queue;
     entry.producer = producer;
-    driver_producer[queue] = producer;
+    if (queue < QUEUES)
+      driver_producer[queue] = producer;
     doorbell_fifo.push_back(entry);
   endfunction
 
@@ -482,7 +485,13 @@ module rdc_tb;
 
     // Host side first, so that a fetch is judged against doorbells of earlier edges
     if (fr_valid === 1'b1 && fr_ready) begin
+      last_fetch_cycle = cycle;
       host.fetch_accepted(fr_data, cycle);
+      if (trace)
+        $display("[%0d] fr tag %0d count %0d queue %0d index %0d, %0d open on slice %0d", cycle, fr_data[71:64],
+                 fr_data[74:72], host.reads[host.next_serial - 1].queue, host.reads[host.next_serial - 1].first,
+                 model.slice_reads_open[host.reads[host.next_serial - 1].queue % SLICES],
+                 host.reads[host.next_serial - 1].queue % SLICES);
       if (watched_fetch_queue >= 0 && watched_fetch_cycle < 0 && host.reads.num() > 0) begin
         int unsigned last;
         last = host.next_serial - 1;
@@ -492,8 +501,11 @@ module rdc_tb;
         end
       end
     end
-    if (cpl_valid && cpl_ready === 1'b1)
+    if (cpl_valid && cpl_ready === 1'b1) begin
+      if (trace)
+        $display("[%0d] cpl tag %0d%s", cycle, cpl_tag, host.beat_bogus ? " on a free tag" : "");
       host.beat_accepted(cycle);
+    end
 
     // Responses
     if (rsp0_valid === 1'b1 && rsp0_ready)
@@ -510,7 +522,12 @@ module rdc_tb;
     // Doorbells
     if (doorbell_valid && db_ready === 1'b1) begin
       doorbell_taken = 1'b1;
-      model.doorbell(doorbell_data[11:0], doorbell_data[31:16], cycle);
+      if (trace)
+        $display("[%0d] db queue %0d producer %0d", cycle, doorbell_data[11:0], doorbell_data[31:16]);
+
+      // A doorbell taken while rst_n is low is lost with the ring positions
+      if (rst_n)
+        model.doorbell(doorbell_data[11:0], doorbell_data[31:16], cycle);
     end
 
     model.tick(cycle);
@@ -519,16 +536,24 @@ module rdc_tb;
   endfunction
 
   function automatic void take_request(int p);
+    if (trace)
+      $display("[%0d] pr%0d queue %0d ID %08h", cycle, p, request_data[p][11:0], request_id_now[p]);
     request_taken[p] = 1'b1;
     accepted_requests[p]++;
     accept_cycle_of[request_id_now[p]] = cycle;
-    model.request(p[0], request_id_now[p], request_data[p][11:0], cycle);
+
+    // A request beyond the last queue is dropped and never answered
+    if (request_data[p][11:0] < QUEUES)
+      model.request(p[0], request_id_now[p], request_data[p][11:0], cycle);
   endfunction
 
   function automatic void take_response(int p, logic [191:0] data);
     longint accepted;
     int unsigned id;
     id = data[159:128];
+    if (trace)
+      $display("[%0d] rsp%0d queue %0d ID %08h status %0d index %0d", cycle, p, data[171:160], id, data[173:172],
+               data[191:176]);
     accepted = model.response(p[0], data, cycle);
     answer_status[id] = data[173:172];
     answer_cycle[id] = cycle;
@@ -749,7 +774,8 @@ module rdc_tb;
     waited = 0;
     while (waited < limit && (request_fifo[0].size() > 0 || request_fifo[1].size() > 0 || request_valid[0] ||
                               request_valid[1] || doorbell_fifo.size() > 0 || doorbell_valid ||
-                              model.outstanding_requests() > 0 || host.open_reads > 0 || host.beat_valid)) begin
+                              model.outstanding_requests() > 0 || host.open_reads > 0 || host.beat_valid ||
+                              cycle - last_fetch_cycle < 200)) begin
       @(posedge clk);
       waited++;
 
@@ -785,22 +811,51 @@ module rdc_tb;
     model.quiet_point();
   endtask
 
-  // Statistics once the copies have caught up
+  // Statistics once the copies have caught up: every register must reach its count within 2 us of the last event
   task automatic check_statistics();
     logic [11:0] addresses [7];
-    int unsigned expected [7];
+    int unsigned current [7];
     string names [7];
-    wait_cycles(2 * cycles_per_us + 100);
+    logic [31:0] value [7];
+    longint started;
+    bit matched;
     addresses = '{REGISTER_STAT_DESC, REGISTER_STAT_NO_DESC, REGISTER_STAT_FETCH, REGISTER_STAT_BEAT,
                   REGISTER_STAT_BAD_TAG, REGISTER_STAT_TIMEOUT, REGISTER_TAGS_OUT};
-    expected = '{model.count_desc, model.count_no_desc, model.count_fetch, model.count_beat, model.count_bad_tag,
-                 model.count_timeout, host.open_reads - host.stale_reads};
     names = '{"STAT_DESC", "STAT_NO_DESC", "STAT_FETCH", "STAT_BEAT", "STAT_BAD_TAG", "STAT_TIMEOUT", "TAGS_OUT"};
+    started = cycle;
+    matched = 1'b0;
+    while (!matched && cycle - started < 2 * cycles_per_us + 200) begin
+      matched = 1'b1;
+      for (int i = 0; i < 7; i++) begin
+        apb.read(addresses[i], value[i]);
+        current = '{model.count_desc, model.count_no_desc, model.count_fetch, model.count_beat, model.count_bad_tag,
+                    model.count_timeout, host.open_reads - host.stale_reads};
+        if (value[i] > current[i] && i < 6)
+          fail($sformatf("%s reads %0d after traffic stopped, the bench counted %0d", names[i], value[i],
+                         current[i]));
+        if (value[i] != current[i])
+          matched = 1'b0;
+      end
+    end
     for (int i = 0; i < 7; i++)
-      apb.expect_value(addresses[i], expected[i], names[i]);
+      if (value[i] != current[i])
+        fail($sformatf("%s reads %0d 2 us after traffic stopped, the bench counted %0d", names[i], value[i],
+                       current[i]));
     phase($sformatf("statistics: %0d descriptors, %0d NO_DESC, %0d fetches, %0d beats, %0d bad tags",
                     model.count_desc, model.count_no_desc, model.count_fetch, model.count_beat,
                     model.count_bad_tag));
+  endtask
+
+  // Read a register until it shows a value, for at most 2 us
+  task automatic expect_within(logic [11:0] address, logic [31:0] expected, string name);
+    logic [31:0] value;
+    longint started;
+    started = cycle;
+    value = ~expected;
+    while (value != expected && cycle - started < 2 * cycles_per_us + 200)
+      apb.read(address, value);
+    if (value != expected)
+      fail($sformatf("%s reads %08h after 2 us, expected %08h", name, value, expected));
   endtask
 
   // A statistics read in traffic lies between the count 2 us ago and the count now; a descriptor may be counted

@@ -2,13 +2,14 @@
 
 package rdc_tb_pkg;
 
-  // Block size
-  localparam int SLICES = 8;
+  // Block size at the default slice count
+  localparam int SLICES = 7;
   localparam int QUEUES = 512 * SLICES;
   localparam int LINES = 256;
   localparam int TAGS = 256;
   localparam int REORDER_SLOTS = 32;
   localparam int PARKING_ENTRIES = 128;
+  localparam int SCAN_CHAINS = 4 * SLICES + 9;
 
   // Response status
   localparam bit [1:0] STATUS_DESC = 2'd0;

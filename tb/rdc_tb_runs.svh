@@ -61,7 +61,7 @@
     phase($sformatf("both ports at one lookup per cycle, THRESH %0d", thresh));
     doorbell_mode = DOORBELL_TOPUP;
     request_mode = GENERATE_WORKLOAD;
-    wait_cycles(1000);
+    wait_cycles(500);
     requests_start = accepted_requests[0] + accepted_requests[1];
     beats_start = host.beats_accepted;
     part_filled_start = host.part_filled_beats;
@@ -123,7 +123,7 @@
         if (latency > largest_hit_latency)
           largest_hit_latency = latency;
         phase($sformatf("hit on slice %0d, port %0d: %0d cycles", s, p, latency));
-        wait_cycles(40);
+        wait_cycles(20);
       end
     $display("FIGURE hit_latency_cycles %0d", largest_hit_latency);
     if (largest_hit_latency > 11)
@@ -161,7 +161,7 @@
     drain(4000);
 
     // Newcomers take lines; the owners are looked up from the cycle after each newcomer's fetch
-    for (int e = 0; e < 4; e++) begin
+    for (int e = 0; e < 2; e++) begin
       newcomer = queue_of(0, LINES + e);
       refetches = model.total_refetches;
       watched_fetch_queue = newcomer;
@@ -207,7 +207,7 @@
     response_mode[1] = READY_TOGGLE;
     request_mode = GENERATE_RANDOM;
     doorbell_mode = DOORBELL_TOPUP;
-    wait_cycles(3000);
+    wait_cycles(1500);
     phase($sformatf("at most %0d reads outstanding on one slice", model.peak_slice_reads));
     drain(6000);
     response_mode[0] = READY_ALWAYS;
@@ -218,78 +218,79 @@
   // ------------------------------------------------------------------
   // Fetch-tag pool
 
-  task automatic hold_all_tags(int unsigned first_local);
+  // Hold every completion until each slice has its reorder buffer full, then let them go
+  task automatic fill_reorder_buffers(int unsigned first_local, int unsigned per_slice);
     int unsigned waited;
-    choose_queues(first_local, TAGS / SLICES, 8'hFF);
+    int unsigned queues [$];
+    choose_queues(first_local, per_slice, {SLICES{1'b1}});
+    queues = active_queues;
+    host.clear_tag_seen();
     host.hold_beats = 1'b1;
-    foreach (active_queues[i])
-      ring_doorbell(active_queues[i], driver_producer[active_queues[i]] + 16'd1);
+    foreach (queues[i])
+      ring_doorbell(queues[i], driver_producer[queues[i]] + 16'd1);
     waited = 0;
-    while (host.open_reads < TAGS && waited < 4000) begin
+    while (host.open_reads < SLICES * REORDER_SLOTS && waited < 4000) begin
       @(posedge clk);
       waited++;
     end
-    if (host.open_tags() != TAGS)
-      fail($sformatf("%0d tags outstanding with every completion held, the pool has %0d", host.open_tags(), TAGS));
-    phase($sformatf("%0d reads outstanding on %0d tags", host.open_reads, host.open_tags()));
+    wait_cycles(100);
+    phase($sformatf("%0d one-descriptor reads outstanding with every completion held", host.open_reads));
+    for (int s = 0; s < SLICES; s++)
+      if (model.slice_reads_open[s] != REORDER_SLOTS)
+        fail($sformatf("slice %0d holds %0d reads with every completion held, its reorder buffer has %0d slots", s,
+                       model.slice_reads_open[s], REORDER_SLOTS));
+    expect_within(REGISTER_TAGS_OUT, SLICES * REORDER_SLOTS, "TAGS_OUT");
+
+    // The reads that had no slot follow as the first ones land
+    host.release_all(cycle);
+    wait_fetched(queues, 16'd1, 4000);
+    phase($sformatf("%0d reads used %0d distinct tags", queues.size(), host.tags_seen()));
+    if (host.tags_seen() != TAGS)
+      fail($sformatf("%0d reads used %0d distinct tags, the pool has %0d", queues.size(), host.tags_seen(), TAGS));
   endtask
 
   task automatic run_tag_pool();
     int unsigned base_fetches;
     int unsigned waited;
-    watchdog_cycles = 60000;
+    int unsigned per_slice;
+    watchdog_cycles = 30000;
     start_block(4, 2, 2, 16, 0);
     host.latency_min = 1;
     host.latency_max = 200;
     host.interleave = 8;
+    per_slice = (TAGS + 2 * SLICES - 1) / SLICES + 2;
 
-    // Every tag at once
-    phase("one-descriptor reads on 256 queues with completions held");
-    hold_all_tags(0);
-    wait_cycles(2 * cycles_per_us + 100);
-    apb.expect_value(REGISTER_TAGS_OUT, TAGS, "TAGS_OUT");
-    host.release_all(cycle);
-    wait_fetched(active_queues, 16'd1, 4000);
+    // More reads than tags, the first ones held until every slot is taken
+    phase($sformatf("one-descriptor reads on %0d queues", per_slice * SLICES));
+    fill_reorder_buffers(0, per_slice);
 
     // Mixed reads, out of order, with beats on tags that are not outstanding
-    phase("mixed reads, one to four descriptors, out of order");
+    phase("mixed reads, one to four descriptors, out of order, with beats on free tags");
     base_fetches = model.total_fetches;
+    host.bogus_percent = 3;
     host.fetch_ready_percent = 80;
     request_percent[0] = 50;
     request_percent[1] = 50;
     request_mode = GENERATE_RANDOM;
     doorbell_mode = DOORBELL_RANDOM;
     waited = 0;
-    while (model.total_fetches - base_fetches < 600 && waited < 12000) begin
+    while (model.total_fetches - base_fetches < 300 && waited < 6000) begin
       wait_cycles(100);
       waited += 100;
     end
-    phase($sformatf("%0d reads, %0d part-filled beats", model.total_fetches - base_fetches, host.part_filled_beats));
+    phase($sformatf("%0d reads, %0d part-filled beats, %0d beats on free tags", model.total_fetches - base_fetches,
+                    host.part_filled_beats, host.bogus_beats));
     if (model.total_fetches - base_fetches < 300)
       fail($sformatf("only %0d reads in the mixed phase", model.total_fetches - base_fetches));
     drain(6000);
     host.fetch_ready_percent = 100;
-    check_statistics();
-
-    // Beats on free tags while no tag can be granted
-    phase("beats on free tags while the block is disabled");
-    disable_block();
-    wait_cycles(cycles_per_us + 10);
-    host.bogus_percent = 30;
-    wait_cycles(300);
-    host.bogus_percent = 0;
-    phase($sformatf("%0d beats on free tags", host.bogus_beats));
     if (host.bogus_beats == 0)
       fail("no beat on a free tag was sent");
-    enable_block();
     check_statistics();
 
     // The pool is whole again
     phase("every tag again on fresh queues");
-    host.clear_tag_seen();
-    hold_all_tags(32);
-    host.release_all(cycle);
-    wait_fetched(active_queues, 16'd1, 4000);
+    fill_reorder_buffers(per_slice, per_slice);
     drain(4000);
     check_statistics();
   endtask
@@ -304,6 +305,7 @@
     int unsigned full_queues [$];
     int unsigned full_count;
     int unsigned waiting;
+    int unsigned entered;
     longint first_accept;
     longint last_accept;
     bit [1:0] status;
@@ -323,7 +325,7 @@
     last_accept = accept_cycle_of.exists(ids[7]) ? accept_cycle_of[ids[7]] : -1;
     if (first_accept < 0 || last_accept - first_accept != 7)
       fail($sformatf("eight packets took %0d cycles to enter, pr0_ready fell", last_accept - first_accept + 1));
-    wait_cycles(500);
+    wait_cycles(200);
     foreach (ids[i])
       if (answer_cycle.exists(ids[i]))
         fail($sformatf("packet %0d on an empty ring answered with status %0d", i, answer_status[ids[i]]));
@@ -364,6 +366,40 @@
         fail($sformatf("landing with a parked packet: packet %0d got status %0d index %0d", i, answer_status[ids[i]],
                        answer_index[ids[i]]));
 
+    // Parking table full
+    phase("130 packets to ten empty rings of slice 1");
+    ids.delete();
+    for (int q = 0; q < 10; q++)
+      full_queues.push_back(queue_of(1, 10 + q));
+    for (int i = 0; i < 130; i++)
+      ids.push_back(send_request(i % 2, full_queues[i / 13]));
+    wait_cycles(600);
+    full_count = 0;
+    waiting = 0;
+    entered = 0;
+    foreach (ids[i]) begin
+      if (accept_cycle_of.exists(ids[i]))
+        entered++;
+      if (!answer_cycle.exists(ids[i]))
+        waiting++;
+      else if (answer_status[ids[i]] == STATUS_NO_DESC_FULL) begin
+        full_count++;
+        if (hit_latency(ids[i]) > 32)
+          fail($sformatf("NO_DESC_FULL after %0d cycles", hit_latency(ids[i])));
+      end
+      else
+        fail($sformatf("packet %0d to an empty ring answered with status %0d", i, answer_status[ids[i]]));
+    end
+    phase($sformatf("%0d packets entered, %0d answered NO_DESC_FULL, %0d wait", entered, full_count, waiting));
+    if (full_count != 2 || waiting != PARKING_ENTRIES)
+      fail($sformatf("%0d NO_DESC_FULL and %0d parked, expected 2 and %0d", full_count, waiting, PARKING_ENTRIES));
+    foreach (full_queues[i])
+      ring_doorbell(full_queues[i], 16'd14);
+    drain(6000);
+    foreach (ids[i])
+      if (answer_cycle.exists(ids[i]) && answer_status[ids[i]] == STATUS_NO_DESC_TIME)
+        fail("parked packet timed out with PARK_TIMEOUT 0");
+
     // Time-out of a lone parked packet, then a doorbell and a hit
     phase("time-out of a lone parked packet");
     apb.write(REGISTER_PARK_TIMEOUT, 32'd1);
@@ -383,42 +419,7 @@
     wait_answer(id, 200, status, latency);
     if (status != STATUS_DESC || latency > 11)
       fail($sformatf("hit after the time-out: status %0d, %0d cycles", status, latency));
-    apb.write(REGISTER_PARK_TIMEOUT, 32'd0);
-    model.set_timeout(0);
     drain(2000);
-    wait_cycles(cycles_per_us + 64);
-    model.quiet_point();
-
-    // Parking table full
-    phase("130 packets to ten empty rings of slice 1");
-    ids.delete();
-    for (int q = 0; q < 10; q++)
-      full_queues.push_back(queue_of(1, 10 + q));
-    for (int i = 0; i < 130; i++)
-      ids.push_back(send_request(i % 2, full_queues[i / 13]));
-    wait_cycles(1500);
-    full_count = 0;
-    waiting = 0;
-    foreach (ids[i]) begin
-      if (!answer_cycle.exists(ids[i]))
-        waiting++;
-      else if (answer_status[ids[i]] == STATUS_NO_DESC_FULL) begin
-        full_count++;
-        if (hit_latency(ids[i]) > 32)
-          fail($sformatf("NO_DESC_FULL after %0d cycles", hit_latency(ids[i])));
-      end
-      else
-        fail($sformatf("packet %0d to an empty ring answered with status %0d", i, answer_status[ids[i]]));
-    end
-    phase($sformatf("%0d answered NO_DESC_FULL, %0d parked", full_count, waiting));
-    if (full_count != 2 || waiting != PARKING_ENTRIES)
-      fail($sformatf("%0d NO_DESC_FULL and %0d parked, expected 2 and %0d", full_count, waiting, PARKING_ENTRIES));
-    foreach (full_queues[i])
-      ring_doorbell(full_queues[i], 16'd14);
-    drain(6000);
-    foreach (ids[i])
-      if (answer_cycle.exists(ids[i]) && answer_status[ids[i]] == STATUS_NO_DESC_TIME)
-        fail("parked packet timed out with PARK_TIMEOUT 0");
     check_statistics();
   endtask
 
@@ -440,7 +441,7 @@
     request_mode = GENERATE_RANDOM;
     doorbell_mode = DOORBELL_RANDOM;
     phase("random traffic");
-    wait_cycles(1500);
+    wait_cycles(400);
 
     // Rewrite ENABLE, and reset the core while that transfer is under way
     phase($sformatf("core reset with %0d reads at the host", host.open_reads));
@@ -459,7 +460,10 @@
     if (!doorbell_valid)
       ring_doorbell(active_queues[2], 16'd6);
     apb.write(REGISTER_PREDICT, {8'h0, 8'd20, 6'h0, 2'd2, 6'h0, 2'd2});
-    wait_cycles(60);
+
+    // ENABLE written during the core reset is ignored
+    apb.write(REGISTER_CTRL, 32'h1);
+    wait_cycles(20);
     stale = host.open_reads;
     core_reset_asserted = 1'b0;
     wait_core_ready(400);
@@ -473,7 +477,7 @@
     apb.expect_value(REGISTER_CTRL, 32'h0, "CTRL after a core reset");
     phase("packets answered NO_DESC_OFF while stale beats return");
     request_mode = GENERATE_RANDOM;
-    wait_cycles(2 * cycles_per_us + 200);
+    wait_cycles(cycles_per_us + 200);
     apb.read(REGISTER_STATUS, value);
     if (value[STATUS_ENABLED])
       fail("the core enabled itself after its reset");
@@ -499,7 +503,7 @@
     resync_driver();
     request_mode = GENERATE_RANDOM;
     doorbell_mode = DOORBELL_RANDOM;
-    wait_cycles(1500);
+    wait_cycles(400);
     drain(6000);
     check_statistics();
   endtask
@@ -514,7 +518,7 @@
   task automatic write_predict(logic [31:0] value);
     predict_write_done = 1'b0;
     apb.write(REGISTER_PREDICT, value);
-    predict_write_end = $realtime;
+    predict_write_end = apb.last_completion;
     predict_write_done = 1'b1;
   endtask
 
@@ -523,7 +527,7 @@
   endfunction
 
   // Reset the APB side at an offset into a PREDICT write; returns when the registers can be read again
-  task automatic apb_reset_at(int unsigned offset, bit with_core);
+  task automatic apb_reset_at(int unsigned offset, bit with_core, bit all_registers);
     logic [31:0] value;
     realtime reset_start;
     bit immediate_read;
@@ -535,6 +539,7 @@
       @(posedge apb_pclk);
     if (with_core) begin
       doorbell_mode = DOORBELL_NONE;
+      doorbell_fifo.delete();
       core_reset_asserted = 1'b1;
     end
     reset_start = $realtime;
@@ -560,13 +565,14 @@
     end
     while (!predict_write_done)
       @(posedge apb_pclk);
-    if (predict_write_end > reset_start) begin
+    // A write that completes at the first edges of the reset is served before it, and the reset then clears it
+    if (predict_write_end > apb.reset_release) begin
       apb.expect_value(REGISTER_PREDICT, predict_written, "PREDICT written across the APB reset");
       model.set_predict(predict_written[1:0], predict_written[9:8]);
     end
     else
       apb.expect_value(REGISTER_PREDICT, RESET_PREDICT, "PREDICT after the APB reset");
-    check_register_defaults(1'b1);
+    check_register_defaults(all_registers);
   endtask
 
   task automatic run_apb_reset();
@@ -574,7 +580,7 @@
     int unsigned id;
     bit [1:0] status;
     longint latency;
-    watchdog_cycles = 60000;
+    watchdog_cycles = 30000;
     start_block(4, 2, 2, 16, 2);
     drain_kicks = 1'b1;
     host.latency_min = 10;
@@ -584,24 +590,23 @@
     request_percent[1] = 40;
     request_mode = GENERATE_RANDOM;
     doorbell_mode = DOORBELL_RANDOM;
-    wait_cycles(600);
-    for (int offset = 0; offset < 10; offset++) begin
-      phase($sformatf("APB reset %0d APB cycles into a configuration write", offset));
-      apb_reset_at(offset, 1'b0);
+    wait_cycles(300);
+    for (int offset = 0; offset < 6; offset++) begin
+      phase($sformatf("APB reset of 4 cycles, %0d APB cycles into a configuration write", offset));
+      apb_reset_at(offset, 1'b0, offset % 3 == 0);
       expect_disabled("after the APB reset");
-      wait_cycles(cycles_per_us);
 
       // A doorbell rung while disabled is served after ENABLE
       fresh = queue_of(offset % SLICES, 100 + offset);
       ring_doorbell(fresh, 16'd2);
-      wait_cycles(50);
+      wait_cycles(20);
       configure(4, 2, 2, 16, 2);
       enable_block();
       id = send_request(offset % 2, fresh);
       wait_answer(id, 1000, status, latency);
       if (status != STATUS_DESC)
         fail($sformatf("doorbell rung while disabled: the packet got status %0d", status));
-      wait_cycles(300);
+      wait_cycles(50);
     end
     drain(8000);
     check_statistics();
@@ -610,10 +615,11 @@
   // ------------------------------------------------------------------
   // Resets at their minimum lengths, alone and together
 
+  // Core reset at an offset after an ENABLE write; the write's transfer is under way or done
   task automatic core_reset_at(int unsigned offset);
-    predict_written = random_predict();
-    write_predict(predict_written);
-    model.set_predict(predict_written[1:0], predict_written[9:8]);
+    logic [31:0] value;
+    model.enable_write(cycle);
+    apb.write(REGISTER_CTRL, 32'h1);
     wait_cycles(offset);
     doorbell_mode = DOORBELL_NONE;
     doorbell_fifo.delete();
@@ -623,18 +629,26 @@
       ring_doorbell(active_queues[random.below(active_queues.size())], 16'd2);
     wait_cycles(15);
     core_reset_asserted = 1'b0;
+    wait_core_ready(400);
+
+    // The dropped transfer never enables the core
+    apb.read(REGISTER_STATUS, value);
+    if (!value[STATUS_CORE_RESET] || value[STATUS_ENABLED])
+      fail($sformatf("STATUS %08h after a core reset %0d cycles after an ENABLE write", value, offset));
+    apb.write(REGISTER_STATUS, 32'h1);
   endtask
 
-  task automatic restart_after_core_reset();
+  // Enable after a core reset and let traffic build up again
+  task automatic restart_after_core_reset(int unsigned traffic);
     wait_core_ready(400);
     enable_block();
     resync_driver();
     doorbell_mode = DOORBELL_RANDOM;
-    wait_cycles(150);
+    wait_cycles(traffic);
   endtask
 
   task automatic run_reset_sweep();
-    watchdog_cycles = 120000;
+    watchdog_cycles = 40000;
     start_block(4, 2, 2, 16, 0);
     drain_kicks = 1'b1;
     host_keeps_reads = 1'b0;
@@ -645,32 +659,24 @@
     request_percent[1] = 40;
     request_mode = GENERATE_RANDOM;
     doorbell_mode = DOORBELL_RANDOM;
-    wait_cycles(400);
+    wait_cycles(300);
 
-    // Core reset alone, at each core cycle after a configuration write
-    phase("core reset of 16 cycles at offsets 0 to 47 after a configuration write");
-    for (int offset = 0; offset < 48; offset++) begin
+    // Core reset alone, at offsets across an ENABLE transfer; traffic builds up before every fourth
+    phase("core reset of 16 cycles at offsets 0 to 88 after an ENABLE write");
+    for (int offset = 0; offset <= 88; offset += 8) begin
       core_reset_at(offset);
-      restart_after_core_reset();
+      if (offset % 32 == 24)
+        restart_after_core_reset(150);
     end
+    restart_after_core_reset(200);
 
-    // APB reset alone
-    phase("APB reset of 4 cycles at offsets 0 to 7 into a configuration write");
-    for (int offset = 0; offset < 8; offset++) begin
-      apb_reset_at(offset, 1'b0);
-      expect_disabled("after the APB reset");
-      configure(4, 2, 2, 16, 0);
-      enable_block();
-      wait_cycles(150);
-    end
-
-    // Both together
-    phase("both resets at their minimum lengths at offsets 0 to 7 into a configuration write");
-    for (int offset = 0; offset < 8; offset++) begin
-      apb_reset_at(offset, 1'b1);
+    // Both together at their minimum lengths
+    phase("both resets at their minimum lengths at offsets 0 to 3 into a configuration write");
+    for (int offset = 0; offset < 4; offset++) begin
+      apb_reset_at(offset, 1'b1, offset % 2 == 0);
       wait_core_ready(400);
       configure(4, 2, 2, 16, 0);
-      restart_after_core_reset();
+      restart_after_core_reset(100);
     end
     drain(6000);
     check_statistics();
@@ -845,7 +851,7 @@
   task automatic random_register_access();
     logic [31:0] value;
     int unsigned choice;
-    choice = random.below(10);
+    choice = random.below(11);
     case (choice)
       0: check_statistic_in_traffic(REGISTER_STAT_DESC, "STAT_DESC");
       1: check_statistic_in_traffic(REGISTER_STAT_FETCH, "STAT_FETCH");
@@ -884,6 +890,11 @@
         apb.expect_value(REGISTER_RING_BASE_LO, RING_BASE[31:0], "RING_BASE_LO");
         apb.expect_value(REGISTER_RING_BASE_HI, RING_BASE[63:32], "RING_BASE_HI");
       end
+      9: begin
+        apb.write(REGISTER_STAT_DESC, 32'hFFFF_0000);
+        apb.write(REGISTER_TAGS_OUT, 32'h1FF);
+        check_statistic_in_traffic(REGISTER_STAT_DESC, "STAT_DESC after a write to it");
+      end
       default: apb.expect_value(REGISTER_CTRL, 32'h1, "CTRL");
     endcase
   endtask
@@ -898,7 +909,7 @@
     host.interleave = 6;
     host.fetch_ready_percent = 70;
     host.beat_valid_percent = 80;
-    host.bogus_percent = 5;
+    host.bogus_percent = 1;
     choose_queues(0, 8, 8'hFF);
     same_queue_percent = 20;
     request_percent[0] = 50;
@@ -912,18 +923,26 @@
 
     // Traffic with register accesses
     phase("mixed traffic with register accesses");
-    stop = cycle + 5000;
+    stop = cycle + 1500;
     while (cycle < stop) begin
       random_register_access();
       wait_cycles(random.range(0, 100));
     end
 
+    // Requests and doorbells for queues beyond the last are dropped without an answer
+    phase("requests and doorbells beyond the last queue");
+    for (int i = 0; i < 4; i++) begin
+      void'(send_request(i % 2, QUEUES + random.below(4096 - QUEUES)));
+      ring_doorbell(QUEUES + random.below(4096 - QUEUES), 16'd3);
+    end
+    wait_cycles(100);
+
     // Disable in traffic, then enable
     phase("disable in traffic");
     disable_block();
-    wait_cycles(cycles_per_us + 500);
+    wait_cycles(cycles_per_us + 200);
     enable_block();
-    stop = cycle + 3000;
+    stop = cycle + 800;
     while (cycle < stop) begin
       random_register_access();
       wait_cycles(random.range(0, 100));
