@@ -98,7 +98,7 @@ is a product with a constant modulo 512.
 
 A doorbell is accepted and dropped, and never reaches a slice, when its
 queue is at or above ``512 * SLICES`` or when the core is in its
-discard window. The window opens at a core reset and closes at the edge at
+discard window as the doorbell enters the routed register. The window opens at a core reset and closes at the edge at
 which the core takes a configuration with ``ENABLE`` = 1. A doorbell
 accepted in the window is counted nowhere.
 

@@ -60,7 +60,7 @@ module rdc_doorbell_routing #(
   logic [11:0]       routed_multiple;
   logic [8:0]        routed_local;
   logic [15:0]       routed_producer;
-  logic              routed_in_range;
+  logic              routed_drop;
   logic              routed_free;
   logic [SLICES-1:0] can_send;
   logic [SLICES-1:0] send;
@@ -93,8 +93,8 @@ module rdc_doorbell_routing #(
     end
   end
 
-  // Send the routed doorbell when its slice has a credit, or drop it in the
-  // discard window or when its queue is out of range
+  // Send the routed doorbell when its slice has a credit, or drop it when it
+  // was taken in the discard window or its queue is out of range
   for (genvar s = 0; s < SLICES; s++) begin : slice
     rdc_credit_counter doorbell_credits (
       .clk       (clk),
@@ -105,8 +105,8 @@ module rdc_doorbell_routing #(
     );
   end
 
-  assign send = {SLICES{routed_valid & !discard & routed_in_range}} & routed_target & can_send;
-  assign routed_free = !routed_valid | discard | !routed_in_range | (send != '0);
+  assign send = {SLICES{routed_valid & !routed_drop}} & routed_target & can_send;
+  assign routed_free = !routed_valid | routed_drop | (send != '0);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -128,14 +128,14 @@ module rdc_doorbell_routing #(
       routed_queue <= 12'd0;
       routed_slice <= 3'd0;
       routed_producer <= 16'd0;
-      routed_in_range <= 1'b0;
+      routed_drop <= 1'b0;
     end else if (routed_free) begin
       routed_valid <= held_valid;
       routed_target <= held_target;
       routed_queue <= held_data[11:0];
       routed_slice <= held_slice;
       routed_producer <= held_data[27:12];
-      routed_in_range <= held_in_range;
+      routed_drop <= discard | !held_in_range;
     end
   end
 
