@@ -143,13 +143,14 @@ back at each transfer on ``fr``. Seven places cover the seven cycles from a
 grant to the transfer that returns its place, so a steady ``fr_ready`` takes
 one request per cycle.
 
-The tag pool holds the free tags in a list of 256 entries in flops. After
-reset the list holds every tag but tag 0, which waits in the register ahead
-of the list. A grant takes the tag in that register, which is then loaded
-from the head of the list, and a tag that is freed goes to the tail of the
-list. A freed tag always enters the list first, so that the list's write
-does not depend on the grant, and with an empty list it can be granted two
-cycles after it is freed. The tag table holds, for each tag, the slice, the
+The tag pool holds the free tags in a list of 256 entries in flops, which
+holds every tag after reset, in order from tag 0. Two slots ahead of the list
+offer the tags, one at a time in turn, and a grant takes the offered tag. A
+slot that was empty at the start of a cycle is loaded from the head of the
+list, so that a grant changes only a slot's full bit and which slot is
+offered, and the two slots still give one tag per cycle. A tag that is
+freed goes to the tail of the list, and with an empty list it can be granted
+two cycles after it is freed. The tag table holds, for each tag, the slice, the
 reorder-buffer slot, whether the read has two beats, whether its first beat
 has arrived, and an outstanding bit. The grant register writes the row of its
 tag, and the outstanding bit is set in the cycle after the read's transfer on

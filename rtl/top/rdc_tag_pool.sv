@@ -35,7 +35,10 @@ module rdc_tag_pool (
   logic [7:0]        head;
   logic [7:0]        tail;
   logic [8:0]        stored;
-  logic              refill;
+  logic [1:0][7:0]   slot_tag;
+  logic [1:0]        slot_full;
+  logic              offer;
+  logic              refill_slot;
   logic              take;
   logic [7:0]        freed_tag;
 
@@ -126,7 +129,7 @@ module rdc_tag_pool (
 
     rdc_gated_register #(
       .WIDTH       (8),
-      .RESET_VALUE (8'(t + 1))
+      .RESET_VALUE (8'(t))
     ) free_entry (
       .clk     (clk),
       .rst_n   (rst_n),
@@ -137,21 +140,35 @@ module rdc_tag_pool (
     );
   end
 
-  // Keep the next free tag in a register ahead of the list. A freed tag
-  // always enters the list first, so that the list's write does not wait for
-  // the grant.
-  assign refill = !tag_available | allocate;
-  assign take = refill & (stored != 9'd0);
+  // Offer tags from two slots ahead of the list. A slot is refilled only
+  // when it was empty at the start of the cycle, so the grant reaches no
+  // more than the slot's full bit and the offer, and the two slots still
+  // give one tag per cycle.
+  assign tag_available = slot_full[offer];
+  assign tag = slot_tag[offer];
+
+  assign refill_slot = slot_full[offer] ? !offer : offer;
+  assign take = !slot_full[refill_slot] & (stored != 9'd0);
+
+  for (genvar i = 0; i < 2; i++) begin : slot
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        slot_full[i] <= 1'b0;
+        slot_tag[i] <= 8'd0;
+      end else if (take && refill_slot == 1'(i)) begin
+        slot_full[i] <= 1'b1;
+        slot_tag[i] <= free_list[head];
+      end else if (allocate && offer == 1'(i)) begin
+        slot_full[i] <= 1'b0;
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      tag_available <= 1'b1;
-      tag <= 8'd0;
-    end else if (take) begin
-      tag_available <= 1'b1;
-      tag <= free_list[head];
-    end else if (refill) begin
-      tag_available <= 1'b0;
+      offer <= 1'b0;
+    end else if (allocate) begin
+      offer <= !offer;
     end
   end
 
@@ -159,7 +176,7 @@ module rdc_tag_pool (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       head <= 8'd0;
-      tail <= 8'd255;
+      tail <= 8'd0;
     end else begin
       head <= head + {7'd0, take};
       tail <= tail + {7'd0, tag_freed};
@@ -168,7 +185,7 @@ module rdc_tag_pool (
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      stored <= 9'd255;
+      stored <= 9'd256;
     end else if (tag_freed && !take) begin
       stored <= stored + 9'd1;
     end else if (take && !tag_freed) begin
