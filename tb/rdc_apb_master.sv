@@ -44,7 +44,8 @@ module rdc_apb_master
   always @(posedge pclk)
     reset_edges <= presetn ? 0 : reset_edges + 1;
 
-  // Run queued transfers; a transfer queued at a falling edge has its setup phase at the next rising edge
+  // Run queued transfers back to back; a transfer queued by a falling edge has its setup phase at the next
+  // rising edge
   initial begin
     transfer_request request;
     int unsigned wait_states;
@@ -53,8 +54,12 @@ module rdc_apb_master
     forever begin
       @(negedge pclk);
       #0.1;
-      if (pending.size() == 0)
+      if (pending.size() == 0) begin
+        psel = 1'b0;
+        penable = 1'b0;
+        pwrite = 1'b0;
         continue;
+      end
       request = pending.pop_front();
 
       // Setup phase
@@ -97,12 +102,6 @@ module rdc_apb_master
       result_time[completed] = $realtime;
       if (!reset_seen && wait_states != 1)
         fail($sformatf("APB transfer to %03h took %0d wait states", request.address, wait_states));
-
-      // Idle after the completing edge
-      @(negedge pclk);
-      psel = 1'b0;
-      penable = 1'b0;
-      pwrite = 1'b0;
       completed++;
     end
   end
@@ -128,8 +127,10 @@ module rdc_apb_master
     ticket = issued;
     issued++;
     pending.push_back(request);
-    while (completed <= ticket)
-      @(posedge pclk);
+    while (completed <= ticket) begin
+      @(negedge pclk);
+      #0.05;
+    end
     read_data = result_data[ticket];
     error = result_error[ticket];
     last_completion = result_time[ticket];

@@ -45,11 +45,11 @@ bench: $(BENCH_BINARY)
 bench-poppy: $(BENCH_RTL) $(BENCH_SOURCES) $(BENCH_INCLUDES)
 	@if [ -z "$(SIMULATOR)" ]; then echo "bench-poppy: SIMULATOR is not set in tools/tools.mk"; exit 1; fi
 	@mkdir -p $(BENCH_DIR)/four_state
-	@printf "%s\n" +incdir+tb $(BENCH_RTL) $(BENCH_SOURCES) > $(BENCH_DIR)/four_state/files.f
+	@printf "%s\n" $(SIMULATOR_INCLUDE)tb $(BENCH_RTL) $(BENCH_SOURCES) > $(BENCH_DIR)/four_state/files.f
 	@passed=0; failed=0; \
 	for run in $(BENCH_RUNS); do \
 	  start=$$(date +%s.%N); \
-	  $(SIMULATOR) $(SIMULATOR_FILE_LIST) $(BENCH_DIR)/four_state/files.f $(SIMULATOR_TOP) rdc_tb \
+	  $(SIMULATOR) $(SIMULATOR_FLAGS) $(SIMULATOR_FILES) $(BENCH_DIR)/four_state/files.f $(SIMULATOR_TOP) rdc_tb \
 	    +test=$$run +period_ns=$(BENCH_PERIOD) > $(BENCH_DIR)/four_state/$$run.log 2>&1; \
 	  seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
 	  if [ "$$(grep -v "^- " $(BENCH_DIR)/four_state/$$run.log | tail -n 1)" = "BENCH PASS" ] && \
