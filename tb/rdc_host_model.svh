@@ -210,7 +210,6 @@ class host_model;
     end
     if (read.count == 1) begin
       part_filled_beats++;
-      model.total_part_filled++;
     end
     if (read.beats_sent < read.beats) begin
       reads[beat_serial] = read;

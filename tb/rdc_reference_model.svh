@@ -5,8 +5,6 @@ class reference_model;
   // Configuration that the core holds
   logic [63:0] ring_base;
   int unsigned ring_log2;
-  int unsigned thresh_slow;
-  int unsigned thresh_fast;
   int unsigned park_timeout;
   int unsigned timeout_bound;
   longint cycles_per_us;
@@ -24,7 +22,6 @@ class reference_model;
   logic [15:0] producer [QUEUES];
   logic [15:0] consumer [QUEUES];
   logic [15:0] fetch_next [QUEUES];
-  longint doorbell_cycle [QUEUES];
   int unsigned reads_open [QUEUES];
   int unsigned slice_reads_open [SLICES];
   int unsigned peak_slice_reads;
@@ -65,15 +62,12 @@ class reference_model;
   int unsigned total_requests;
   int unsigned total_fetches;
   int unsigned total_refetches;
-  int unsigned total_part_filled;
   int unsigned total_beats;
 
   function new(longint cycles_per_us);
     this.cycles_per_us = cycles_per_us;
     ring_base = 64'h0;
     ring_log2 = 8;
-    thresh_slow = 1;
-    thresh_fast = 2;
     park_timeout = 64;
     timeout_bound = 64 * 256;
     strict_fetch_order = 1;
@@ -89,7 +83,6 @@ class reference_model;
     total_requests = 0;
     total_fetches = 0;
     total_refetches = 0;
-    total_part_filled = 0;
     total_beats = 0;
     clear_rings();
     clear_counts();
@@ -105,7 +98,6 @@ class reference_model;
       producer[q] = 16'h0;
       consumer[q] = 16'h0;
       fetch_next[q] = 16'h0;
-      doorbell_cycle[q] = -1000000;
       reads_open[q] = 0;
       next_sequence[q] = 0;
       last_desc_sequence[q][0] = 0;
@@ -133,11 +125,6 @@ class reference_model;
   function void set_ring(logic [63:0] base, int unsigned log2);
     ring_base = base;
     ring_log2 = log2;
-  endfunction
-
-  function void set_predict(int unsigned slow, int unsigned fast);
-    thresh_slow = slow;
-    thresh_fast = fast;
   endfunction
 
   function void set_timeout(int unsigned units);
@@ -196,8 +183,6 @@ class reference_model;
       off_epoch++;
     may_be_off = 1;
     off_from_cycle = release_cycle + cycles_per_us;
-    thresh_slow = 1;
-    thresh_fast = 2;
     set_timeout(64);
   endfunction
 
@@ -209,7 +194,6 @@ class reference_model;
       fail($sformatf("bench broke the driver rule: queue %0d producer %0d consumer %0d", queue, value,
                      consumer[queue]));
     producer[queue] = value;
-    doorbell_cycle[queue] = cycle;
   endfunction
 
   // Packet request accepted at the port

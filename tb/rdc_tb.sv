@@ -249,9 +249,9 @@ module rdc_tb;
   // Figures
   longint largest_hit_latency = 0;
   longint last_fetch_cycle = 0;
+  longint last_beat_cycle = 0;
   longint watched_fetch_queue = -1;
   longint watched_fetch_cycle = -1;
-  logic [15:0] watched_fetch_first = 16'h0;
 
   // Plusargs, seed and four-state detection
   initial begin
@@ -495,13 +495,12 @@ module rdc_tb;
       if (watched_fetch_queue >= 0 && watched_fetch_cycle < 0 && host.reads.num() > 0) begin
         int unsigned last;
         last = host.next_serial - 1;
-        if (host.reads.exists(last) && host.reads[last].queue == watched_fetch_queue) begin
+        if (host.reads.exists(last) && host.reads[last].queue == watched_fetch_queue)
           watched_fetch_cycle = cycle;
-          watched_fetch_first = host.reads[last].first;
-        end
       end
     end
     if (cpl_valid && cpl_ready === 1'b1) begin
+      last_beat_cycle = cycle;
       if (trace)
         $display("[%0d] cpl tag %0d%s", cycle, cpl_tag, host.beat_bogus ? " on a free tag" : "");
       host.beat_accepted(cycle);
@@ -548,13 +547,12 @@ module rdc_tb;
   endfunction
 
   function automatic void take_response(int p, logic [191:0] data);
-    longint accepted;
     int unsigned id;
     id = data[159:128];
     if (trace)
       $display("[%0d] rsp%0d queue %0d ID %08h status %0d index %0d", cycle, p, data[171:160], id, data[173:172],
                data[191:176]);
-    accepted = model.response(p[0], data, cycle);
+    void'(model.response(p[0], data, cycle));
     answer_status[id] = data[173:172];
     answer_cycle[id] = cycle;
     answer_index[id] = data[191:176];
@@ -719,7 +717,6 @@ module rdc_tb;
     apb.write(REGISTER_PREDICT, {8'h0, 8'(gap), 6'h0, 2'(fast), 6'h0, 2'(slow)});
     apb.write(REGISTER_PARK_TIMEOUT, 32'(timeout));
     model.set_ring(RING_BASE, log2);
-    model.set_predict(slow, fast);
     model.set_timeout(timeout);
   endtask
 
@@ -775,22 +772,22 @@ module rdc_tb;
     while (waited < limit && (request_fifo[0].size() > 0 || request_fifo[1].size() > 0 || request_valid[0] ||
                               request_valid[1] || doorbell_fifo.size() > 0 || doorbell_valid ||
                               model.outstanding_requests() > 0 || host.open_reads > 0 || host.beat_valid ||
-                              cycle - last_fetch_cycle < 200)) begin
+                              cycle - last_fetch_cycle < 64 || cycle - last_beat_cycle < 64)) begin
       @(posedge clk);
       waited++;
 
       // Post descriptors for queues whose requests wait on an empty ring
-      if (waited % 512 == 0)
+      if (waited % 256 == 64)
         foreach (model.requests[id]) begin
           int unsigned queue;
           queue = model.requests[id].queue;
-          if (model.requests[id].resolved || cycle - model.requests[id].accept_cycle < 512 || doorbell_fifo.size() >= 64)
+          if (model.requests[id].resolved || doorbell_fifo.size() >= 64)
             continue;
           if (driver_producer[queue] == model.consumer[queue])
             ring_doorbell(queue, topup_value(queue, 1'b0));
 
           // After the block was disabled, nothing may look at a parked queue until its next event
-          else if (drain_kicks) begin
+          else if (drain_kicks && cycle - model.requests[id].accept_cycle >= 256) begin
             ring_doorbell(queue, driver_producer[queue]);
             kicks++;
           end
@@ -895,7 +892,6 @@ module rdc_tb;
 
   // Register values after an APB reset
   task automatic check_register_defaults(bit ring_too);
-    logic [31:0] status;
     apb.expect_value(REGISTER_CTRL, 32'h0, "CTRL");
     if (ring_too) begin
       apb.expect_value(REGISTER_RING_BASE_LO, 32'h0, "RING_BASE_LO");

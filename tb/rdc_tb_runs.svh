@@ -497,7 +497,6 @@
 
     // Restart every ring at index 0
     phase("enable again and restart the rings");
-    model.set_predict(2, 2);
     enable_block();
     resync_driver();
     request_mode = GENERATE_RANDOM;
@@ -565,10 +564,8 @@
     while (!predict_write_done)
       @(posedge apb_pclk);
     // A write that completes at the first edges of the reset is served before it, and the reset then clears it
-    if (predict_write_end > apb.reset_release) begin
+    if (predict_write_end > apb.reset_release)
       apb.expect_value(REGISTER_PREDICT, predict_written, "PREDICT written across the APB reset");
-      model.set_predict(predict_written[1:0], predict_written[9:8]);
-    end
     else
       apb.expect_value(REGISTER_PREDICT, RESET_PREDICT, "PREDICT after the APB reset");
     check_register_defaults(all_registers);
@@ -858,7 +855,6 @@
       3: begin
         value = random_predict();
         apb.write(REGISTER_PREDICT, value);
-        model.set_predict(value[1:0], value[9:8]);
         apb.expect_value(REGISTER_PREDICT, value, "PREDICT");
       end
       4: begin

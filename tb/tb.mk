@@ -30,8 +30,10 @@ bench: $(BENCH_BINARY)
 	for run in $(BENCH_RUNS); do \
 	  start=$$(date +%s.%N); \
 	  $(BENCH_BINARY) +test=$$run +period_ns=$(BENCH_PERIOD) > $(BENCH_DIR)/$$run.log 2>&1; \
+	  status=$$?; \
 	  seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
-	  if [ "$$(grep -v "^- " $(BENCH_DIR)/$$run.log | tail -n 1)" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" $(BENCH_DIR)/$$run.log; then \
+	  if [ $$status -eq 0 ] && [ "$$(grep -v "^- " $(BENCH_DIR)/$$run.log | tail -n 1)" = "BENCH PASS" ] && \
+	     ! grep -q "BENCH FAIL" $(BENCH_DIR)/$$run.log; then \
 	    passed=$$((passed + 1)); result=pass; \
 	  else \
 	    failed=$$((failed + 1)); result=FAIL; \
@@ -51,8 +53,9 @@ bench-poppy: $(BENCH_RTL) $(BENCH_SOURCES) $(BENCH_INCLUDES)
 	  start=$$(date +%s.%N); \
 	  $(SIMULATOR) $(SIMULATOR_FLAGS) $(SIMULATOR_FILES) $(BENCH_DIR)/four_state/files.f $(SIMULATOR_TOP) rdc_tb \
 	    +test=$$run +period_ns=$(BENCH_PERIOD) > $(BENCH_DIR)/four_state/$$run.log 2>&1; \
+	  status=$$?; \
 	  seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
-	  if [ "$$(grep -v "^- " $(BENCH_DIR)/four_state/$$run.log | tail -n 1)" = "BENCH PASS" ] && \
+	  if [ $$status -eq 0 ] && [ "$$(grep -v "^- " $(BENCH_DIR)/four_state/$$run.log | tail -n 1)" = "BENCH PASS" ] && \
 	     ! grep -q "BENCH FAIL" $(BENCH_DIR)/four_state/$$run.log; then \
 	    passed=$$((passed + 1)); result=pass; \
 	  else \
