@@ -838,6 +838,11 @@ module rdc_tb;
       if (value[i] != current[i])
         fail($sformatf("%s reads %0d 2 us after traffic stopped, the bench counted %0d", names[i], value[i],
                        current[i]));
+
+    // No configuration transfer is under way and the core is ready
+    apb.read(REGISTER_STATUS, value[0]);
+    if (value[0][STATUS_BUSY] || !value[0][STATUS_CORE_READY] || value[0][31:4] != 0)
+      fail($sformatf("STATUS %08h with the block idle", value[0]));
     phase($sformatf("statistics: %0d descriptors, %0d NO_DESC, %0d fetches, %0d beats, %0d bad tags",
                     model.count_desc, model.count_no_desc, model.count_fetch, model.count_beat,
                     model.count_bad_tag));

@@ -460,8 +460,11 @@
       ring_doorbell(active_queues[2], 16'd6);
     apb.write(REGISTER_PREDICT, {8'h0, 8'd20, 6'h0, 2'd2, 6'h0, 2'd2});
 
-    // ENABLE written during the core reset is ignored
+    // ENABLE written during the core reset is ignored, and the core is not ready
     apb.write(REGISTER_CTRL, 32'h1);
+    apb.read(REGISTER_STATUS, value);
+    if (value[STATUS_CORE_READY] || value[STATUS_ENABLED])
+      fail($sformatf("STATUS %08h during a core reset", value));
     wait_cycles(20);
     stale = host.open_reads;
     core_reset_asserted = 1'b0;
