@@ -7,10 +7,13 @@ const
   SLOT_COUNT: 2;
   RING_SIZE: 4;
   LAST_INDEX: 8;
-  REQUEST_LIMIT: 3;
+  REQUEST_LIMIT: 2;
   THRESH: 2;
-  POST_LIMIT: 4;
+  POST_LIMIT: 3;
+  PRE_POSTED: 2;
   ASKING_COUNT: 2;
+  ISSUE_GAP: 3;
+  TIMEOUT_LIMIT: 1;
 
 type
   queue_t: 0..QUEUE_COUNT-1;
@@ -22,8 +25,10 @@ type
   bank_t: 0..3;
   sequence_t: 0..REQUEST_LIMIT-1;
   budget_t: 0..REQUEST_LIMIT;
-  input_t: 0..ASKING_COUNT + 3 * QUEUE_COUNT + SLOT_COUNT;
+  input_t: 0..ASKING_COUNT + 2 * QUEUE_COUNT + SLOT_COUNT + ENTRY_COUNT + 1;
+  shared_pick_t: 0..QUEUE_COUNT + 1;
   post_budget_t: 0..POST_LIMIT;
+  gap_t: 0..ISSUE_GAP;
 
   descriptor_t: record
     queue: queue_t;
@@ -37,10 +42,13 @@ type
     fetching: boolean;
     line_valid: boolean;
     line: line_t;
+    parked: boolean;
   end;
 
-  event_kind_t: enum { EVENT_LOOKUP, EVENT_RETRY, EVENT_DOORBELL, EVENT_LANDING, EVENT_ISSUE, EVENT_TIMEOUT };
+  event_kind_t: enum { EVENT_LOOKUP, EVENT_RETRY, EVENT_DOORBELL, EVENT_LANDING, EVENT_ISSUE, EVENT_TIMEOUT,
+                       EVENT_DROP };
 
+  -- Event in the update stage, with the parking flops read as it started
   event_t: record
     valid: boolean;
     kind: event_kind_t;
@@ -49,11 +57,17 @@ type
     entry: entry_t;
     producer: index_t;
     slot: slot_t;
+    entry_valid: boolean;
+    entry_head: boolean;
+    entry_tail: boolean;
+    entry_next: entry_t;
+    raised: sequence_t;
   end;
 
   forward_t: record
     valid: boolean;
     queue: queue_t;
+    drop: boolean;
     value: queue_entry_t;
   end;
 
@@ -63,7 +77,7 @@ type
     sequence: sequence_t;
     head: boolean;
     tail: boolean;
-    link_valid: boolean;
+    ready: boolean;
     link: entry_t;
   end;
 
@@ -76,22 +90,42 @@ type
   candidate_t: record
     valid: boolean;
     line: line_t;
+    owned: boolean;
+    owner: queue_t;
   end;
 
-  read_state_t: enum { READ_FREE, READ_ISSUED, READ_RELEASED };
+  free_t: record
+    valid: boolean;
+    entry: entry_t;
+  end;
+
+  retry_source_t: record
+    valid: boolean;
+    entry: entry_t;
+    queue: queue_t;
+    tail: boolean;
+    link: entry_t;
+  end;
+
+  timeout_source_t: record
+    valid: boolean;
+    entry: entry_t;
+    queue: queue_t;
+    sequence: sequence_t;
+  end;
+
+  drop_t: record
+    valid: boolean;
+    queue: queue_t;
+  end;
+
+  read_state_t: enum { READ_FREE, READ_ISSUED, READ_RELEASED, READ_LANDING };
 
   read_entry_t: record
     state: read_state_t;
     queue: queue_t;
     line: line_t;
     first: index_t;
-    count: count_t;
-  end;
-
-  engine_t: record
-    active: boolean;
-    queue: queue_t;
-    next: entry_t;
     count: count_t;
   end;
 
@@ -116,14 +150,26 @@ var
   forward_1: forward_t;
   forward_2: forward_t;
 
-  -- Flops beside the pipeline
+  -- Arbiter state
+  drop: drop_t;
+  issue_wait: gap_t;
+
+  -- Refill-wanted bits and line table
   wanted: array [queue_t] of boolean;
-  wanted_line: array [queue_t] of boolean;
   lines: array [line_t] of line_entry_t;
   candidate: candidate_t;
-  hand: line_t;
+  scan: line_t;
+
+  -- Parking table
   parking: array [entry_t] of parking_entry_t;
-  engine: engine_t;
+  free_low: free_t;
+  free_high: free_t;
+  park_last: free_t;
+  retry: retry_source_t;
+  timeout: timeout_source_t;
+  park_read_last: boolean;
+
+  -- Reorder buffer and cache
   reads: array [slot_t] of read_entry_t;
   cache: array [line_t] of array [bank_t] of descriptor_t;
 
@@ -138,6 +184,7 @@ var
   waiting: array [queue_t] of array [sequence_t] of boolean;
   budget: budget_t;
   post_budget: post_budget_t;
+  timeout_budget: 0..TIMEOUT_LIMIT;
   quiet: boolean;
 
 -- Queues start at different ring positions, queue 0 one before the end of the ring
@@ -146,49 +193,18 @@ begin
   return (3 * q + 3) % RING_SIZE;
 end;
 
--- Parking table searches, on the flops as they stand
+-- Queue 0 starts with two descriptors posted
+function start_producer(q: queue_t): index_t;
+begin
+  if q = 0 then
+    return start_index(q) + PRE_POSTED;
+  end;
+  return start_index(q);
+end;
 
 function has_parked(q: queue_t): boolean;
 begin
   return exists e: entry_t do parking[e].valid & parking[e].queue = q end;
-end;
-
-function head_of(q: queue_t): entry_t;
-begin
-  for e: entry_t do
-    if parking[e].valid & parking[e].queue = q & parking[e].head then
-      return e;
-    end;
-  end;
-  error "no head for a parked queue";
-  return 0;
-end;
-
-function tail_of(q: queue_t): entry_t;
-begin
-  for e: entry_t do
-    if parking[e].valid & parking[e].queue = q & parking[e].tail then
-      return e;
-    end;
-  end;
-  error "no tail for a parked queue";
-  return 0;
-end;
-
-function free_entry_exists(): boolean;
-begin
-  return exists e: entry_t do !parking[e].valid end;
-end;
-
-function free_entry(): entry_t;
-begin
-  for e: entry_t do
-    if !parking[e].valid then
-      return e;
-    end;
-  end;
-  error "no free parking entry";
-  return 0;
 end;
 
 procedure clear_entry(e: entry_t);
@@ -198,18 +214,8 @@ begin
   undefine parking[e].sequence;
   parking[e].head := false;
   parking[e].tail := false;
-  parking[e].link_valid := false;
+  parking[e].ready := false;
   undefine parking[e].link;
-end;
-
--- Remove a head entry and pass the head to its link
-procedure remove_head(e: entry_t);
-begin
-  assert parking[e].valid & parking[e].head "removal of an entry that is not a head";
-  if parking[e].link_valid then
-    parking[parking[e].link].head := true;
-  end;
-  clear_entry(e);
 end;
 
 -- Truth of a line's busy bit, from the reorder buffer and the parking table
@@ -280,6 +286,13 @@ begin
   return value.producer - value.consumer - value.cached;
 end;
 
+-- Refill rule, with the room limit
+function read_wanted(value: queue_entry_t): boolean;
+begin
+  return !value.fetching & posted_beyond(value) > 0 & value.cached <= 2
+       & (value.cached <= THRESH | value.parked);
+end;
+
 function read_size(value: queue_entry_t): count_t;
 var
   first: index_t;
@@ -333,47 +346,179 @@ begin
   reads[s].state := READ_RELEASED;
 end;
 
-function timeout_allowed(e: entry_t): boolean;
+-- Line candidate for the next cycle, from the flops of this one
+function next_candidate(): candidate_t;
+var
+  result: candidate_t;
 begin
-  return parking[e].valid & parking[e].head
-       & !(engine.active & engine.queue = parking[e].queue);
+  undefine result;
+  result.valid := false;
+  for l: line_t do
+    if !result.valid & !lines[l].owned then
+      result.valid := true;
+      result.line := l;
+      result.owned := false;
+    end;
+  end;
+  if !result.valid & !lines[scan].busy then
+    result.valid := true;
+    result.line := scan;
+    result.owned := true;
+    result.owner := lines[scan].owner;
+  end;
+  return result;
+end;
+
+function lowest_free(): free_t;
+var
+  result: free_t;
+begin
+  undefine result;
+  result.valid := false;
+  for e: entry_t do
+    if !result.valid & !parking[e].valid then
+      result.valid := true;
+      result.entry := e;
+    end;
+  end;
+  return result;
+end;
+
+function highest_free(): free_t;
+var
+  result: free_t;
+begin
+  undefine result;
+  result.valid := false;
+  for e: entry_t do
+    if !parking[e].valid then
+      result.valid := true;
+      result.entry := e;
+    end;
+  end;
+  return result;
+end;
+
+function free_usable(candidate: free_t): boolean;
+begin
+  return candidate.valid & !(park_last.valid & park_last.entry = candidate.entry);
+end;
+
+-- One input a cycle: none, a packet, a doorbell of one or two descriptors, a read's last beat, the time-out
+-- scan raising an entry, or the cache's release stall
+const
+  FIRST_DOORBELL: ASKING_COUNT + 1;
+  FIRST_BEAT: ASKING_COUNT + 2 * QUEUE_COUNT + 1;
+  FIRST_RAISE: ASKING_COUNT + 2 * QUEUE_COUNT + SLOT_COUNT + 1;
+  CACHE_STALL: ASKING_COUNT + 2 * QUEUE_COUNT + SLOT_COUNT + ENTRY_COUNT + 1;
+
+function input_allowed(input: input_t): boolean;
+var
+  q: queue_t;
+  step: 1..2;
+  e: entry_t;
+begin
+  if input = 0 then
+    return true;
+  elsif input < FIRST_DOORBELL then
+    q := input - 1;
+    return !quiet & !request_input.valid & budget > 0 & next_sequence[q] < REQUEST_LIMIT;
+  elsif input < FIRST_BEAT then
+    q := (input - FIRST_DOORBELL) / 2;
+    step := (input - FIRST_DOORBELL) % 2 + 1;
+    return !quiet & !doorbell_input.valid
+         & posted[q] + step <= handed[q] + RING_SIZE - 1
+         & step <= post_budget;
+  elsif input < FIRST_RAISE then
+    return reads[input - FIRST_BEAT].state = READ_ISSUED;
+  elsif input < CACHE_STALL then
+    e := input - FIRST_RAISE;
+    return !quiet & timeout_budget > 0 & !timeout.valid & !park_read_last & parking[e].valid & parking[e].head;
+  else
+    return !drop.valid & (request_input.valid | retry.valid);
+  end;
+end;
+
+function any_wanted(): boolean;
+begin
+  return exists q: queue_t do wanted[q] end;
+end;
+
+function issue_possible(): boolean;
+begin
+  return any_wanted() & slot_free() & candidate.valid & issue_wait = 0;
+end;
+
+-- Issue, doorbell and lookup share the cycles that the other sources leave, in any order
+function shared_open(): boolean;
+begin
+  return !drop.valid & !retry.valid & !timeout.valid
+       & !(exists s: slot_t do reads[s].state = READ_RELEASED end);
+end;
+
+function shared_allowed(shared: shared_pick_t): boolean;
+var
+  issue: boolean;
+  doorbell: boolean;
+  lookup: boolean;
+begin
+  if !shared_open() then
+    return shared = QUEUE_COUNT + 1;
+  end;
+  issue := issue_possible();
+  doorbell := doorbell_input.valid;
+  lookup := request_input.valid;
+  if !issue & !doorbell & !lookup then
+    return shared = QUEUE_COUNT + 1;
+  end;
+  if shared < QUEUE_COUNT then
+    return issue & wanted[shared];
+  elsif shared = QUEUE_COUNT then
+    return doorbell;
+  else
+    return lookup;
+  end;
 end;
 
 -- Nothing left that a clock edge could move, once the driver has stopped
 function idle(): boolean;
+var
+  next: candidate_t;
 begin
+  next := next_candidate();
   return !update.valid & !forward_1.valid & !forward_2.valid
-       & !request_input.valid & !doorbell_input.valid & !engine.active
+       & !request_input.valid & !doorbell_input.valid & !drop.valid
+       & !timeout.valid & !retry.valid & issue_wait = 0 & !park_last.valid & !park_read_last
+       & !(exists e: entry_t do parking[e].valid & parking[e].ready & parking[e].head end)
        & (forall s: slot_t do reads[s].state = READ_FREE end)
-       & !(slot_free() & exists q: queue_t do wanted[q] & (!wanted_line[q] | candidate.valid) end);
+       & !issue_possible()
+       & (candidate.valid | forall l: line_t do lines[l].owned & lines[l].busy end)
+       & candidate = next
+       & free_low = lowest_free() & free_high = highest_free();
 end;
 
 function settled(): boolean;
 begin
-  return !update.valid & !forward_1.valid & !forward_2.valid
-       & !request_input.valid & !doorbell_input.valid & !engine.active
-       & (forall s: slot_t do reads[s].state = READ_FREE end)
-       & (forall q: queue_t do
+  return (forall q: queue_t do
             !has_parked(q)
             | (table[q].cached = 0 & posted_beyond(table[q]) = 0)
-            | ((!table[q].line_valid | !lines[table[q].line].owned | lines[table[q].line].owner != q)
-               & forall l: line_t do owner_busy(l) end)
+            | (wanted[q] & forall l: line_t do owner_busy(l) end)
           end);
 end;
 
 startstate
 begin
   for q: queue_t do
-    table[q].producer := start_index(q);
+    table[q].producer := start_producer(q);
     table[q].consumer := start_index(q);
     table[q].cached := 0;
     table[q].fetching := false;
     table[q].line_valid := false;
     undefine table[q].line;
+    table[q].parked := false;
     wanted[q] := false;
-    wanted_line[q] := false;
     handed[q] := start_index(q);
-    posted[q] := start_index(q);
+    posted[q] := start_producer(q);
     next_sequence[q] := 0;
     for s: sequence_t do
       waiting[q][s] := false;
@@ -387,19 +532,31 @@ begin
   forward_1.valid := false;
   undefine forward_2;
   forward_2.valid := false;
+  undefine drop;
+  drop.valid := false;
+  issue_wait := 0;
   for l: line_t do
     lines[l].owned := false;
     undefine lines[l].owner;
     lines[l].busy := false;
   end;
-  candidate.valid := true;
-  candidate.line := 0;
-  hand := 0;
+  undefine candidate;
+  candidate.valid := false;
+  scan := 0;
   for e: entry_t do
     clear_entry(e);
   end;
-  undefine engine;
-  engine.active := false;
+  undefine free_low;
+  free_low.valid := false;
+  undefine free_high;
+  free_high.valid := false;
+  undefine park_last;
+  park_last.valid := false;
+  undefine retry;
+  retry.valid := false;
+  undefine timeout;
+  timeout.valid := false;
+  park_read_last := false;
   for s: slot_t do
     undefine reads[s];
     reads[s].state := READ_FREE;
@@ -411,6 +568,7 @@ begin
   doorbell_input.valid := false;
   budget := REQUEST_LIMIT;
   post_budget := POST_LIMIT;
+  timeout_budget := TIMEOUT_LIMIT;
   quiet := false;
 end;
 
@@ -421,67 +579,60 @@ begin
   quiet := true;
 end;
 
--- One input a cycle: none, a request, a doorbell or a read's last beat
-function request_input_of(input: input_t): boolean;
-begin
-  return input >= 1 & input <= ASKING_COUNT;
-end;
-
-function doorbell_input_of(input: input_t): boolean;
-begin
-  return input > ASKING_COUNT & input <= ASKING_COUNT + 3 * QUEUE_COUNT;
-end;
-
-function input_allowed(input: input_t): boolean;
-var
-  q: queue_t;
-  step: 1..3;
-begin
-  if input = 0 then
-    return true;
-  elsif request_input_of(input) then
-    q := input - 1;
-    return !quiet & !request_input.valid & budget > 0 & next_sequence[q] < REQUEST_LIMIT;
-  elsif doorbell_input_of(input) then
-    q := (input - ASKING_COUNT - 1) / 3;
-    step := (input - ASKING_COUNT - 1) % 3 + 1;
-    return !quiet & !doorbell_input.valid
-         & posted[q] + step <= handed[q] + RING_SIZE - 1
-         & step <= post_budget;
-  else
-    return reads[input - ASKING_COUNT - 3 * QUEUE_COUNT - 1].state = READ_ISSUED;
-  end;
-end;
-
 -- One core clock cycle
-ruleset input: input_t; expire: 0..ENTRY_COUNT do
+ruleset input: input_t; shared: shared_pick_t do
   rule "clock"
     input_allowed(input)
-    & (expire = ENTRY_COUNT | !quiet & expire < ENTRY_COUNT & timeout_allowed(expire))
+    & shared_allowed(shared)
     & (!quiet | !idle())
   ==>
   var
-    pick: event_t;
-    value: queue_entry_t;
+    urgent: boolean;
+    raise: 0..ENTRY_COUNT;
     q: queue_t;
+    step: 1..2;
+    pick: event_t;
+    open: boolean;
+    landing_found: boolean;
+    landing_slot: slot_t;
+    retry_eligible: boolean;
+    timeout_eligible: boolean;
+    lookup_eligible: boolean;
+    doorbell_eligible: boolean;
+    issue_eligible: boolean;
+    shared_busy: boolean;
+    pick_issue: boolean;
+    pick_doorbell: boolean;
+    pick_lookup: boolean;
+    start_park_read: boolean;
+    retry_launch: boolean;
+    before: array [entry_t] of parking_entry_t;
+    before_lines: array [line_t] of line_entry_t;
+    value: queue_entry_t;
     e: entry_t;
     s: slot_t;
     l: line_t;
-    parked: boolean;
-    appended: boolean;
-    appended_behind: entry_t;
-    appended_entry: entry_t;
-    load_engine: boolean;
-    retry_picked: boolean;
-    link_valid: boolean;
-    link: entry_t;
-    first: index_t;
-    found: boolean;
-    scan: candidate_t;
-    step: 1..3;
+    park: boolean;
+    park_entry: entry_t;
+    tail_found: boolean;
+    tail_entry: entry_t;
+    remove: boolean;
+    removing: boolean;
+    line_allocate: boolean;
+    usable: boolean;
+    hit: boolean;
+    effective_head: array [entry_t] of boolean;
+    excluded: array [entry_t] of boolean;
+    next_retry: retry_source_t;
   begin
+    urgent := input = CACHE_STALL;
+    raise := ENTRY_COUNT;
+    if input >= FIRST_RAISE & input < CACHE_STALL then
+      raise := input - FIRST_RAISE;
+    end;
+
     -- Input of this cycle
-    if request_input_of(input) then
+    if input > 0 & input < FIRST_DOORBELL then
       q := input - 1;
       request_input.valid := true;
       request_input.queue := q;
@@ -489,83 +640,87 @@ ruleset input: input_t; expire: 0..ENTRY_COUNT do
       waiting[q][next_sequence[q]] := true;
       next_sequence[q] := next_sequence[q] + 1;
       budget := budget - 1;
-    elsif doorbell_input_of(input) then
-      q := (input - ASKING_COUNT - 1) / 3;
-      step := (input - ASKING_COUNT - 1) % 3 + 1;
+    elsif input >= FIRST_DOORBELL & input < FIRST_BEAT then
+      q := (input - FIRST_DOORBELL) / 2;
+      step := (input - FIRST_DOORBELL) % 2 + 1;
       post_budget := post_budget - step;
       posted[q] := posted[q] + step;
       doorbell_input.valid := true;
       doorbell_input.queue := q;
       doorbell_input.producer := posted[q];
-    elsif input > 0 then
-      release(input - ASKING_COUNT - 3 * QUEUE_COUNT - 1);
+    elsif input >= FIRST_BEAT & input < FIRST_RAISE then
+      release(input - FIRST_BEAT);
     end;
 
+    -- Keep the flops as they stand at the start of the cycle
+    before := parking;
+    before_lines := lines;
+
+    -- Arbiter: drop, retry, time-out, landing, then issue, doorbell and lookup in turn
     undefine pick;
     pick.valid := false;
-    appended := false;
-    undefine appended_behind;
-    undefine appended_entry;
-    load_engine := false;
-    retry_picked := false;
-    link_valid := false;
-    undefine link;
-
-    -- Clock scan for the next victim
-    scan.valid := false;
-    undefine scan.line;
-    for k: line_t do
-      l := (hand + 1 + k) % LINE_COUNT;
-      if !scan.valid & (!lines[l].owned | !lines[l].busy) then
-        scan.valid := true;
-        scan.line := l;
+    open := !drop.valid;
+    landing_found := false;
+    undefine landing_slot;
+    for r: slot_t do
+      if !landing_found & reads[r].state = READ_RELEASED then
+        landing_found := true;
+        landing_slot := r;
       end;
     end;
-
-    -- Pick the next event, retries first
-    if engine.active then
+    retry_eligible := open & retry.valid & !urgent;
+    timeout_eligible := open & timeout.valid;
+    lookup_eligible := open & request_input.valid & !urgent;
+    doorbell_eligible := open & doorbell_input.valid;
+    issue_eligible := open & issue_possible();
+    shared_busy := retry_eligible | timeout_eligible | (open & landing_found);
+    pick_issue := false;
+    pick_doorbell := false;
+    pick_lookup := false;
+    if !shared_busy then
+      if shared < QUEUE_COUNT then
+        pick_issue := issue_eligible;
+      elsif shared = QUEUE_COUNT then
+        pick_doorbell := doorbell_eligible;
+      else
+        pick_lookup := lookup_eligible;
+      end;
+    end;
+    start_park_read := false;
+    retry_launch := false;
+    if drop.valid then
+      pick.valid := true;
+      pick.kind := EVENT_DROP;
+      pick.queue := drop.queue;
+    elsif retry_eligible then
       pick.valid := true;
       pick.kind := EVENT_RETRY;
-      pick.queue := engine.queue;
-      pick.entry := engine.next;
-      retry_picked := true;
-      link_valid := parking[engine.next].link_valid;
-      if link_valid then
-        link := parking[engine.next].link;
-      end;
-    end;
-    if !pick.valid & !engine.active & !(update.valid & update.kind = EVENT_LANDING) then
-      for r: slot_t do
-        if !pick.valid & reads[r].state = READ_RELEASED then
-          pick.valid := true;
-          pick.kind := EVENT_LANDING;
-          pick.queue := reads[r].queue;
-          pick.slot := r;
-        end;
-      end;
-    end;
-    if !pick.valid & expire < ENTRY_COUNT then
+      pick.queue := retry.queue;
+      pick.entry := retry.entry;
+      start_park_read := true;
+      retry_launch := true;
+    elsif timeout_eligible then
       pick.valid := true;
       pick.kind := EVENT_TIMEOUT;
-      pick.queue := parking[expire].queue;
-      pick.entry := expire;
-    end;
-    if !pick.valid & slot_free() then
-      for k: queue_t do
-        if !pick.valid & wanted[k] & (!wanted_line[k] | candidate.valid) then
-          pick.valid := true;
-          pick.kind := EVENT_ISSUE;
-          pick.queue := k;
-        end;
-      end;
-    end;
-    if !pick.valid & doorbell_input.valid then
+      pick.queue := timeout.queue;
+      pick.entry := timeout.entry;
+      pick.raised := timeout.sequence;
+      start_park_read := true;
+    elsif open & landing_found then
+      pick.valid := true;
+      pick.kind := EVENT_LANDING;
+      pick.queue := reads[landing_slot].queue;
+      pick.slot := landing_slot;
+    elsif pick_issue then
+      pick.valid := true;
+      pick.kind := EVENT_ISSUE;
+      pick.queue := shared;
+    elsif pick_doorbell then
       pick.valid := true;
       pick.kind := EVENT_DOORBELL;
       pick.queue := doorbell_input.queue;
       pick.producer := doorbell_input.producer;
-    end;
-    if !pick.valid & request_input.valid then
+    elsif pick_lookup then
       pick.valid := true;
       pick.kind := EVENT_LOOKUP;
       pick.queue := request_input.queue;
@@ -573,6 +728,12 @@ ruleset input: input_t; expire: 0..ENTRY_COUNT do
     end;
 
     -- Update stage: youngest forwarded value first, then the macro
+    park := false;
+    undefine park_entry;
+    remove := false;
+    removing := false;
+    line_allocate := false;
+    undefine value;
     if update.valid then
       q := update.queue;
       if forward_1.valid & forward_1.queue = q then
@@ -584,40 +745,53 @@ ruleset input: input_t; expire: 0..ENTRY_COUNT do
         value := read_data;
       end;
 
-      -- Owner check on every event
-      if value.line_valid then
-        if !(lines[value.line].owned & lines[value.line].owner = q) then
-          value.line_valid := false;
-          undefine value.line;
-          value.cached := 0;
-        end;
+      -- Owner check: the drop event, and the one event between the take and the drop
+      if update.kind = EVENT_DROP | drop.valid & drop.queue = q then
+        value.cached := 0;
+        value.line_valid := false;
+        undefine value.line;
       end;
 
-      parked := has_parked(q);
+      -- A stale line pointer must never reach the cache
+      if value.line_valid then
+        assert lines[value.line].owned & lines[value.line].owner = q "queue holds a line that it does not own";
+      end;
+
+      removing := (update.kind = EVENT_RETRY | update.kind = EVENT_TIMEOUT) & update.entry_valid;
       switch update.kind
       case EVENT_LOOKUP:
-        if parked | value.cached = 0 then
-          if free_entry_exists() then
-            e := free_entry();
-            if parked then
-              appended_behind := tail_of(q);
-            end;
-            parking[e].valid := true;
-            parking[e].queue := q;
-            parking[e].sequence := update.sequence;
-            parking[e].tail := true;
-            parking[e].link_valid := false;
-            if parked then
-              parking[appended_behind].tail := false;
-              parking[appended_behind].link_valid := true;
-              parking[appended_behind].link := e;
-              parking[e].head := false;
-              appended := true;
-              appended_entry := e;
+        if value.cached = 0 | value.parked then
+          if free_usable(free_low) | free_usable(free_high) then
+            park := true;
+            if free_usable(free_low) then
+              park_entry := free_low.entry;
             else
-              parking[e].head := true;
+              park_entry := free_high.entry;
             end;
+            assert !parking[park_entry].valid "park into an entry in use";
+            tail_found := false;
+            undefine tail_entry;
+            for k: entry_t do
+              if parking[k].valid & parking[k].queue = q & parking[k].tail then
+                assert !tail_found "two tails for one queue";
+                tail_found := true;
+                tail_entry := k;
+              end;
+            end;
+            assert tail_found = value.parked "parked flag and parking table disagree";
+            if tail_found then
+              parking[tail_entry].tail := false;
+              parking[tail_entry].link := park_entry;
+            end;
+            parking[park_entry].valid := true;
+            parking[park_entry].queue := q;
+            parking[park_entry].sequence := update.sequence;
+            parking[park_entry].head := !value.parked;
+            parking[park_entry].tail := true;
+            parking[park_entry].ready := value.cached != 0;
+            value.parked := true;
           else
+            assert !(exists k: entry_t do !parking[k].valid end) "NO_DESC_FULL with a free parking entry";
             answer_none(q, update.sequence);
           end;
         else
@@ -626,17 +800,27 @@ ruleset input: input_t; expire: 0..ENTRY_COUNT do
 
       case EVENT_RETRY:
         e := update.entry;
-        assert parking[e].valid & parking[e].queue = q & parking[e].head "retry of an entry that is not the queue's head";
-        assert value.cached > 0 "retry without a cached descriptor";
-        answer_descriptor(q, parking[e].sequence, value);
-        remove_head(e);
+        hit := update.entry_valid & update.entry_head & value.cached != 0;
+        if hit then
+          assert parking[e].valid & parking[e].queue = q "retry answers another queue's packet";
+          answer_descriptor(q, parking[e].sequence, value);
+          remove := true;
+        end;
+        if value.cached = 0 then
+          for k: entry_t do
+            if parking[k].valid & parking[k].queue = q then
+              parking[k].ready := false;
+            end;
+          end;
+        end;
 
       case EVENT_TIMEOUT:
         e := update.entry;
-        if parking[e].valid & parking[e].queue = q & parking[e].head
-           & !(engine.active & engine.queue = q) then
+        if update.entry_valid & update.entry_head then
+          assert parking[e].valid & parking[e].queue = q "time-out answers another queue's packet";
+          assert parking[e].sequence = update.raised "time-out answers a packet that did not expire";
           answer_none(q, parking[e].sequence);
-          remove_head(e);
+          remove := true;
         end;
 
       case EVENT_DOORBELL:
@@ -644,7 +828,7 @@ ruleset input: input_t; expire: 0..ENTRY_COUNT do
 
       case EVENT_LANDING:
         s := update.slot;
-        assert reads[s].state = READ_RELEASED & reads[s].queue = q "landing that no read expects";
+        assert reads[s].state = READ_LANDING & reads[s].queue = q "landing that no read expects";
         assert value.fetching "landing for a queue without a read";
         assert value.line_valid & value.line = reads[s].line "landing for a line that the queue lost";
         assert value.consumer + value.cached = reads[s].first "landing out of ring order";
@@ -653,88 +837,193 @@ ruleset input: input_t; expire: 0..ENTRY_COUNT do
         value.fetching := false;
         undefine reads[s];
         reads[s].state := READ_FREE;
-        assert !engine.active "landing while retries are under way";
-        if parked & value.cached > 0 then
-          load_engine := true;
+        if value.parked then
+          for k: entry_t do
+            if parking[k].valid & parking[k].queue = q then
+              parking[k].ready := true;
+            end;
+          end;
         end;
 
       case EVENT_ISSUE:
-        wanted[q] := false;
-        wanted_line[q] := false;
-        if !value.fetching & posted_beyond(value) > 0 & value.cached <= 2 & slot_free() then
-          found := value.line_valid;
-          if !found & candidate.valid then
+        usable := candidate.valid & !lines[candidate.line].busy & lines[candidate.line].owned = candidate.owned;
+        if read_wanted(value) & (value.line_valid | usable) then
+          assert slot_free() "issue without a free reorder-buffer slot";
+          if !value.line_valid then
             l := candidate.line;
-            if !lines[l].busy then
+            if candidate.owned then
               assert !owner_busy(l) "clock scan took a busy line";
-              undefine cache[l];
-              lines[l].owned := true;
-              lines[l].owner := q;
-              hand := l;
-              value.line_valid := true;
-              value.line := l;
-              found := true;
+              assert candidate.owner != q "queue takes its own line";
+              drop.valid := true;
+              drop.queue := candidate.owner;
             end;
+            undefine cache[l];
+            lines[l].owned := true;
+            lines[l].owner := q;
+            value.line_valid := true;
+            value.line := l;
+            line_allocate := true;
           end;
-          if found then
-            first := value.consumer + value.cached;
-            s := free_slot();
-            reads[s].state := READ_ISSUED;
-            reads[s].queue := q;
-            reads[s].line := value.line;
-            reads[s].first := first;
-            reads[s].count := read_size(value);
-            assert first + reads[s].count <= value.producer "read of a descriptor that is not posted";
-            assert first % RING_SIZE + reads[s].count <= RING_SIZE "read crosses the end of the ring";
-            value.fetching := true;
-          else
-            wanted[q] := true;
-            wanted_line[q] := true;
-          end;
+          s := free_slot();
+          reads[s].state := READ_ISSUED;
+          reads[s].queue := q;
+          reads[s].line := value.line;
+          reads[s].first := value.consumer + value.cached;
+          reads[s].count := read_size(value);
+          assert reads[s].first + reads[s].count <= value.producer "read of a descriptor that is not posted";
+          assert reads[s].first % RING_SIZE + reads[s].count <= RING_SIZE "read crosses the end of the ring";
+          value.fetching := true;
+        end;
+
+      case EVENT_DROP:
+      end;
+
+      -- Remove an answered packet and pass the head on
+      if remove then
+        e := update.entry;
+        if !update.entry_tail then
+          parking[update.entry_next].head := true;
+        end;
+        value.parked := !update.entry_tail;
+        clear_entry(e);
+      end;
+
+      -- Give back a line that holds nothing and waits for nothing, else write its busy bit
+      if value.line_valid then
+        if value.cached = 0 & !value.fetching & !value.parked then
+          lines[value.line].owned := false;
+          undefine lines[value.line].owner;
+          lines[value.line].busy := false;
+          value.line_valid := false;
+          undefine value.line;
+        else
+          lines[value.line].busy := value.fetching | value.parked;
         end;
       end;
-
-      -- Refill wanted, busy bit
-      parked := has_parked(q);
-      if !value.fetching & posted_beyond(value) > 0 & value.cached <= 2
-         & (value.cached <= THRESH | parked) then
-        wanted[q] := true;
-        wanted_line[q] := !value.line_valid;
-      end;
-      if value.line_valid then
-        lines[value.line].busy := value.fetching | parked;
-      end;
     end;
 
-    -- Retry engine, with the link written this cycle forwarded
-    if retry_picked then
-      engine.count := engine.count - 1;
-      if appended & appended_behind = engine.next then
-        engine.next := appended_entry;
-      elsif link_valid then
-        engine.next := link;
+    -- Drop register: set by a take, cleared as the drop starts
+    if pick.valid & pick.kind = EVENT_DROP & !line_allocate then
+      undefine drop;
+      drop.valid := false;
+    end;
+
+    -- Parking flops of a retry or time-out as it starts, with the update stage's change forwarded
+    if start_park_read then
+      e := pick.entry;
+      if park & before[e].valid & before[e].queue = q & before[e].tail then
+        pick.entry_tail := false;
+        pick.entry_next := park_entry;
       else
-        engine.active := false;
+        pick.entry_tail := before[e].tail;
+        if !before[e].tail & before[e].valid then
+          pick.entry_next := before[e].link;
+        end;
       end;
-      if engine.count = 0 then
-        engine.active := false;
-      end;
-      if !engine.active then
-        undefine engine;
-        engine.active := false;
-      end;
-    end;
-    if load_engine then
-      engine.active := true;
-      engine.queue := q;
-      engine.next := head_of(q);
-      engine.count := value.cached;
+      pick.entry_valid := before[e].valid & !(remove & update.entry = e);
+      pick.entry_head := before[e].head
+                       | (remove & !update.entry_tail & update.entry_next = e);
     end;
 
-    -- Clock scan result for the next cycle
-    candidate := scan;
+    -- Next retry source, from the flops at the start of the cycle
+    for k: entry_t do
+      effective_head[k] := before[k].head;
+      excluded[k] := false;
+    end;
+    if start_park_read then
+      excluded[pick.entry] := true;
+    end;
+    if retry_launch & !retry.tail then
+      effective_head[retry.link] := true;
+    end;
+    if removing then
+      excluded[update.entry] := true;
+      if !update.entry_tail then
+        effective_head[update.entry_next] := true;
+      end;
+    end;
+    undefine next_retry;
+    next_retry.valid := false;
+    for k: entry_t do
+      if !next_retry.valid & before[k].valid & before[k].ready & effective_head[k] & !excluded[k] then
+        next_retry.valid := true;
+        next_retry.entry := k;
+        next_retry.queue := before[k].queue;
+        next_retry.tail := before[k].tail;
+        if !before[k].tail then
+          next_retry.link := before[k].link;
+        end;
+      end;
+    end;
+    retry := next_retry;
 
-    -- Macro read for the picked event, at the edge that writes forward_1
+    -- Time-out source: held until it starts or its packet leaves
+    if raise < ENTRY_COUNT then
+      timeout_budget := timeout_budget - 1;
+      timeout.valid := true;
+      timeout.entry := raise;
+      timeout.queue := before[raise].queue;
+      timeout.sequence := before[raise].sequence;
+    elsif pick.valid & pick.kind = EVENT_TIMEOUT | remove & timeout.valid & update.entry = timeout.entry then
+      undefine timeout;
+      timeout.valid := false;
+    end;
+
+    -- Free entry candidates, and the entry that this update took
+    free_low.valid := false;
+    undefine free_low.entry;
+    for k: entry_t do
+      if !free_low.valid & !before[k].valid then
+        free_low.valid := true;
+        free_low.entry := k;
+      end;
+    end;
+    free_high.valid := false;
+    undefine free_high.entry;
+    for k: entry_t do
+      if !before[k].valid then
+        free_high.valid := true;
+        free_high.entry := k;
+      end;
+    end;
+    if park then
+      park_last.valid := true;
+      park_last.entry := park_entry;
+    else
+      undefine park_last;
+      park_last.valid := false;
+    end;
+
+    -- Line candidate, from the flops at the start of the cycle
+    if line_allocate then
+      if candidate.owned then
+        scan := (scan + 1) % LINE_COUNT;
+      end;
+      undefine candidate;
+      candidate.valid := false;
+    else
+      undefine candidate;
+      candidate.valid := false;
+      for k: line_t do
+        if !candidate.valid & !before_lines[k].owned then
+          candidate.valid := true;
+          candidate.line := k;
+          candidate.owned := false;
+        end;
+      end;
+      if !candidate.valid then
+        if !before_lines[scan].busy then
+          candidate.valid := true;
+          candidate.line := scan;
+          candidate.owned := true;
+          candidate.owner := before_lines[scan].owner;
+        else
+          scan := (scan + 1) % LINE_COUNT;
+        end;
+      end;
+    end;
+
+    -- Write stage: the macro write and the refill-wanted bit
     read_poisoned := false;
     undefine read_data;
     if pick.valid then
@@ -748,20 +1037,28 @@ ruleset input: input_t; expire: 0..ENTRY_COUNT do
     end;
     if forward_1.valid then
       table[forward_1.queue] := forward_1.value;
+      wanted[forward_1.queue] := (!forward_1.drop | forward_1.value.parked) & read_wanted(forward_1.value);
     end;
-
-    -- Shift the write registers
     forward_2 := forward_1;
     if update.valid then
       forward_1.valid := true;
       forward_1.queue := q;
+      forward_1.drop := update.kind = EVENT_DROP;
       forward_1.value := value;
     else
       undefine forward_1;
       forward_1.valid := false;
     end;
 
-    -- Consume the picked source
+    -- Arbiter registers and the consumed input
+    if pick.valid & pick.kind = EVENT_ISSUE then
+      issue_wait := ISSUE_GAP;
+    elsif issue_wait > 0 then
+      issue_wait := issue_wait - 1;
+    end;
+    if pick.valid & pick.kind = EVENT_LANDING then
+      reads[pick.slot].state := READ_LANDING;
+    end;
     if pick.valid & pick.kind = EVENT_LOOKUP then
       undefine request_input;
       request_input.valid := false;
@@ -770,6 +1067,7 @@ ruleset input: input_t; expire: 0..ENTRY_COUNT do
       undefine doorbell_input;
       doorbell_input.valid := false;
     end;
+    park_read_last := start_park_read;
     update := pick;
   end;
 end;
