@@ -114,6 +114,12 @@ type
     sequence: sequence_t;
   end;
 
+  wanted_write_t: record
+    valid: boolean;
+    queue: queue_t;
+    value: boolean;
+  end;
+
   drop_t: record
     valid: boolean;
     queue: queue_t;
@@ -156,6 +162,7 @@ var
 
   -- Refill-wanted bits and line table
   wanted: array [queue_t] of boolean;
+  wanted_write: wanted_write_t;
   lines: array [line_t] of line_entry_t;
   candidate: candidate_t;
   scan: line_t;
@@ -487,7 +494,7 @@ var
 begin
   next := next_candidate();
   return !update.valid & !forward_1.valid & !forward_2.valid
-       & !request_input.valid & !doorbell_input.valid & !drop.valid
+       & !request_input.valid & !doorbell_input.valid & !drop.valid & !wanted_write.valid
        & !timeout.valid & !retry.valid & issue_wait = 0 & !park_last.valid & !park_read_last
        & !(exists e: entry_t do parking[e].valid & parking[e].ready & parking[e].head end)
        & (forall s: slot_t do reads[s].state = READ_FREE end)
@@ -535,6 +542,8 @@ begin
   undefine drop;
   drop.valid := false;
   issue_wait := 0;
+  undefine wanted_write;
+  wanted_write.valid := false;
   for l: line_t do
     lines[l].owned := false;
     undefine lines[l].owner;
@@ -605,7 +614,6 @@ ruleset input: input_t; shared: shared_pick_t do
     pick_doorbell: boolean;
     pick_lookup: boolean;
     start_park_read: boolean;
-    retry_launch: boolean;
     before: array [entry_t] of parking_entry_t;
     before_lines: array [line_t] of line_entry_t;
     value: queue_entry_t;
@@ -687,7 +695,6 @@ ruleset input: input_t; shared: shared_pick_t do
       end;
     end;
     start_park_read := false;
-    retry_launch := false;
     if drop.valid then
       pick.valid := true;
       pick.kind := EVENT_DROP;
@@ -698,7 +705,6 @@ ruleset input: input_t; shared: shared_pick_t do
       pick.queue := retry.queue;
       pick.entry := retry.entry;
       start_park_read := true;
-      retry_launch := true;
     elsif timeout_eligible then
       pick.valid := true;
       pick.kind := EVENT_TIMEOUT;
@@ -925,16 +931,17 @@ ruleset input: input_t; shared: shared_pick_t do
                        | (remove & !update.entry_tail & update.entry_next = e);
     end;
 
-    -- Next retry source, from the flops at the start of the cycle
+    -- Next retry source, from the flops at the start of the cycle; the registered retry counts as started even
+    -- when the arbiter holds it back, so the entry behind it may start a retry that finds it isn't the head
     for k: entry_t do
       effective_head[k] := before[k].head;
       excluded[k] := false;
     end;
-    if start_park_read then
-      excluded[pick.entry] := true;
-    end;
-    if retry_launch & !retry.tail then
-      effective_head[retry.link] := true;
+    if retry.valid then
+      excluded[retry.entry] := true;
+      if !retry.tail then
+        effective_head[retry.link] := true;
+      end;
     end;
     if removing then
       excluded[update.entry] := true;
@@ -1035,9 +1042,17 @@ ruleset input: input_t; shared: shared_pick_t do
         read_data := table[pick.queue];
       end;
     end;
+    if wanted_write.valid then
+      wanted[wanted_write.queue] := wanted_write.value;
+    end;
     if forward_1.valid then
       table[forward_1.queue] := forward_1.value;
-      wanted[forward_1.queue] := (!forward_1.drop | forward_1.value.parked) & read_wanted(forward_1.value);
+      wanted_write.valid := true;
+      wanted_write.queue := forward_1.queue;
+      wanted_write.value := (!forward_1.drop | forward_1.value.parked) & read_wanted(forward_1.value);
+    else
+      undefine wanted_write;
+      wanted_write.valid := false;
     end;
     forward_2 := forward_1;
     if update.valid then
