@@ -10,7 +10,7 @@ DONT_USE_LIST = $(SYNTHESIS_DIR)/dont_use.txt
 layout_flow = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk WORK_HOME=$(LAYOUT_ROOT)/$(1) \
   PROJECT_ROOT=$(CURDIR) BUILD_ROOT=$(abspath $(BUILD)) NUM_CORES=$(LAYOUT_THREADS) \
-  YOSYS_EXE=$$(command -v yosys) $(LAYOUT_FLOW_VARIABLES) \
+  YOSYS_EXE=$$(command -v yosys) $(LAYOUT_FLOW_VARIABLES) $(LAYOUT_FLOW_VARIABLES_$(1)) \
   DONT_USE_CELLS="$$(tr '\n' ' ' < $(DONT_USE_LIST))"
 results_of = $(LAYOUT_ROOT)/$(1)/results/asap7/$(1)/base
 
@@ -43,6 +43,33 @@ check_level = $(call layout_flow,$(1)) run OPENROAD_EXE=$(PICTURE_EXE) \
 
 COMMON_PLACE_INPUTS = flow/common/scan_stitch.tcl flow/common/release_blockages.tcl \
   flow/common/placed_report.tcl flow/common/picture.tcl
+COMMON_CTS_INPUTS = flow/common/clock_prepare.tcl flow/common/clock_finish.tcl flow/common/clock_report.tcl \
+  flow/common/stage_report.tcl
+COMMON_ROUTE_INPUTS = flow/common/stage_report.tcl
+
+# Report a stage's database $(2) of level $(1): timing at both corners, the clock and a DEF and picture
+stage_report = $(call layout_flow,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/common/stage_report.tcl \
+    RUN_LOG_NAME_STEM=$(2)_report STAGE_DB=$(2).odb && \
+  QT_QPA_PLATFORM=offscreen $(call layout_flow,$(1)) run OPENROAD_EXE=$(PICTURE_EXE) \
+    RUN_SCRIPT=$(CURDIR)/flow/common/picture.tcl RUN_LOG_NAME_STEM=$(2)_picture \
+    PICTURE_DEF=$(call results_of,$(1))/$(2).def PICTURE=$(CURDIR)/runs/$(1)_$(3).png
+
+# Build, repair and report the clock tree of level $(1)
+cts_level = flock $(LAYOUT_ROOT)/placement.lock $(call layout_flow,$(1)) do-cts && \
+  $(call stage_report,$(1),4_cts,cts)
+
+# Route level $(1) globally, with repair on its wires, and report it
+grt_level = flock $(LAYOUT_ROOT)/placement.lock $(call layout_flow,$(1)) do-grt && \
+  $(call stage_report,$(1),5_1_grt,grt)
+
+# Route level $(1) in detail and fill its rows
+route_level = flock $(LAYOUT_ROOT)/placement.lock $(call layout_flow,$(1)) do-5_2_route do-5_3_fillcell \
+    do-5_route do-5_route.sdc && \
+  $(call stage_report,$(1),5_route,routed)
+
+# Fill level $(1)'s metal, write its final reports, DEF and GDS
+final_level = flock $(LAYOUT_ROOT)/placement.lock $(call layout_flow,$(1)) do-finish do-gds && \
+  $(call stage_report,$(1),6_final,final)
 
 # Slice
 SLICE_LAYOUT = $(LAYOUT_ROOT)/rdc_slice
@@ -67,6 +94,25 @@ views-slice: place-slice
 	  $(call layout_flow,rdc_slice) run RUN_SCRIPT=$(CURDIR)/flow/common/views.tcl \
 	    RUN_LOG_NAME_STEM=3_8_views_fast CORNERS=fast && \
 	  cp $(addprefix $(call results_of,rdc_slice)/rdc_slice,.lef _slow.lib _fast.lib) $(SLICE_LAYOUT))
+
+# Build the slice's clock tree, repair it at both corners, and report it
+SLICE_CTS_INPUTS = $(SLICE_LAYOUT)/place.sum $(SLICE_SETTINGS) flow/rdc_slice/cts.mk $(COMMON_CTS_INPUTS)
+SLICE_ROUTE_INPUTS = $(SLICE_SETTINGS) flow/rdc_slice/cts.mk flow/rdc_slice/route.mk $(COMMON_ROUTE_INPUTS)
+
+.PHONY: cts-slice grt-slice route-slice final-slice
+cts-slice: place-slice
+	$(call layout_stage,$(SLICE_LAYOUT)/cts.sum,$(SLICE_CTS_INPUTS),$(call cts_level,rdc_slice))
+
+# Route the slice globally, then in detail, then fill it and write its GDS
+grt-slice: cts-slice
+	$(call layout_stage,$(SLICE_LAYOUT)/grt.sum,$(SLICE_LAYOUT)/cts.sum $(SLICE_ROUTE_INPUTS),\
+	  $(call grt_level,rdc_slice))
+
+route-slice: grt-slice
+	$(call layout_stage,$(SLICE_LAYOUT)/route.sum,$(SLICE_LAYOUT)/grt.sum $(SLICE_ROUTE_INPUTS),$(call route_level,rdc_slice))
+
+final-slice: route-slice
+	$(call layout_stage,$(SLICE_LAYOUT)/final.sum,$(SLICE_LAYOUT)/route.sum $(SLICE_ROUTE_INPUTS),$(call final_level,rdc_slice))
 
 check-floorplan-slice: place-slice
 	$(call check_level,rdc_slice)

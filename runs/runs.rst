@@ -1,10 +1,12 @@
 Runs
 ====
 
-Each row is one layout run at the placement stage, timed at the slow corner with 5%
-on-chip variation and the specification's uncertainty, on wires estimated from the
-placement and with ideal clocks. Hold is read at the fast corner. Overflow is the share
-of the die that a trial global route finds over capacity. No run has been routed, so no
+Each row is one layout run, timed at the slow corner with 5% on-chip variation and the
+specification's uncertainty, on wires estimated from the placement. Placed runs have
+ideal clocks, and runs from the clock tree on have the built tree. Hold is read at the
+fast corner. Overflow is the share of the die that global routing (at placement, a
+trial global route) finds over capacity. A global route that fails stops before its
+timing repair, so its slack is not read. No run has reached detailed routing, so no
 DRC count exists yet. Area counts the cells, taps and macros. The record of each run
 that decided something is named in the last column.
 
@@ -20,11 +22,17 @@ T3   rdc_top    placed  -548.3    -150.34    -9.0/-15.6         none over real t
 T4   rdc_top    placed  -451.6    -293.37    +9.5/0.0           11% (up to 316%)       216,580 (80%)      ``top_floorplan.rst``
 S4   rdc_slice  placed  -135.9    -48.28     -14.1/-3,149.0     7% (up to 204%)        16,340 (68%)       ``slice_floorplan.rst``
 T5   rdc_top    placed  -243.2    -12.53     +9.8/0.0           none over real tracks  189,176 (70%)      ``top_floorplan.rst``
+C1   rdc_slice  cts     not read  not read   not read           not routed             not read           ``slice_clock.rst``
+C2   rdc_slice  cts     +27.1     0.00       +6.0/0.0           not routed             17,320 (72%)       ``slice_clock.rst``
+G1   rdc_slice  grt     failed    failed     failed             10% (up to 207%)       17,320 (72%)       ``slice_route.rst``
+G2   rdc_slice  grt     failed    failed     failed             10% (up to 160%)       not read           ``slice_route.rst``
+G3   rdc_slice  grt     failed    failed     failed             16% (up to 263%)       not read           ``slice_route.rst``
 ===  =========  ======  ========  =========  =================  =====================  =================  =======================
 
-T1 to T4 hold eight slices and T5 the design's default of seven. S4 and T5 are the
-layouts that the flow now builds, on the netlists of the current RTL. ``make
-place-slice`` and ``make place-top`` write these figures to the logs under
-``build/pnr``, and ``rdc_slice_placed.png``, ``rdc_top_placed.png`` and
-``rdc_top_placed_detail.png`` here are drawn by ``flow/common/picture.tcl`` from the
-placed DEF of S4 and T5.
+T1 to T4 hold eight slices and T5 the design's default of seven. S4, C2 and T5 are the
+layouts that the flow now builds, on the netlists of the current RTL, and G1 is where
+``make grt-slice`` stops. ``make place-slice``, ``make cts-slice`` and ``make
+place-top`` write these figures to the logs under ``build/pnr``. The pictures here
+are drawn by ``flow/common/picture.tcl``: ``rdc_slice_placed.png`` from S4,
+``rdc_slice_cts.png`` from C2, and ``rdc_top_placed.png`` and
+``rdc_top_placed_detail.png`` from T5.

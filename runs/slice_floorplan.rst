@@ -72,5 +72,5 @@ stage's write state, with 641 ps of logic in 22 gates::
 
 The write state fans out to all 512 wanted bits, which stand over 200 um of the die.
 Setup TNS went from -0.02 to -48.3 ns, nearly all of it on those bits and the 256 line
-owners' clock gate enables behind the same register. The gcells over capacity fell
-from 6% to 7% (up to 204%, at the west queue-state macro's pins).
+owners' clock gate enables behind the same register. The share of gcells over capacity
+rose from 6% to 7% (up to 204%, at the west queue-state macro's pins).

@@ -1,12 +1,16 @@
 # Layout picture
 
-# Read the placed design
+# Read the design
 read_lef $::env(TECH_LEF)
 read_lef $::env(SC_LEF)
 foreach lef $::env(ADDITIONAL_LEFS) {
   read_lef $lef
 }
-read_def $::env(RESULTS_DIR)/placed.def
+set layout $::env(RESULTS_DIR)/placed.def
+if {[info exists ::env(PICTURE_DEF)]} {
+  set layout $::env(PICTURE_DEF)
+}
+read_def $layout
 
 # Draw it without the supply nets, which hide the cells at this scale
 set block [ord::get_db_block]

@@ -45,3 +45,8 @@ export PRE_DETAIL_PLACE_TCL = $(COMMON_FLOW)/release_blockages.tcl
 export MIN_ROUTING_LAYER = M2
 export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER = M5
+
+
+# Later stages
+include $(SLICE_FLOW)/cts.mk
+include $(SLICE_FLOW)/route.mk
