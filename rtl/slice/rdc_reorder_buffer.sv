@@ -401,8 +401,10 @@ module rdc_reorder_buffer (
   assign landing_line = held_line[held_read];
   assign landing_count = held_count[held_read];
 
-  // check the pipeline's side
-  allocate_needs_slot: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) allocate |-> slot_available);
-  beat_needs_read: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) beat_valid |-> !free_vector[beat_slot]);
+  // Check the pipeline's side, judging only state that a reset has already set
+  allocate_needs_slot: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+                                        rst_n === 1'b1 && allocate |-> slot_available);
+  beat_needs_read: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+                                    rst_n === 1'b1 && beat_valid |-> !free_vector[beat_slot]);
 
 endmodule

@@ -220,8 +220,10 @@ module rdc_response_output
       end
     end
 
-    // check that the pipeline kept to answer_room
-    queue_never_overflows: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) count_next <= 4'd8);
+    // Check that the pipeline kept to answer_room. The sampled reset is tested as well, because the registers take
+    // their reset values at the edge at which a one-cycle reset ends, and the state sampled there is from before it.
+    queue_never_overflows: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+                                            rst_n === 1'b1 |-> count_next <= 4'd8);
   end
 
   assign port_credit = {rsp1_credit, rsp0_credit};
