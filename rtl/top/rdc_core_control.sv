@@ -10,6 +10,7 @@ module rdc_core_control #(
 
   // resets
   output logic [UNITS-1:0]       unit_reset_n,
+  output logic [15:0]            tag_row_reset_n,
   output logic [SLICES-1:0]      slice_reset_n,
   input  logic [SLICES-1:0]      init_done,
   output logic                   ports_open,
@@ -49,7 +50,8 @@ module rdc_core_control #(
   logic [20:0]       slice_configuration;
   logic [SLICES-1:0][20:0] slice_copy;
 
-  // Synchronize rst_n and carry it to each unit and slice in a register
+  // Synchronize rst_n and carry it to each unit and slice in a register. The tag pool's rows take sixteen copies
+  // of the register, one for each sixteen rows, because one copy would fan out to every row of the table.
   rdc_reset_sync core_reset_sync (
     .clk         (clk),
     .reset_in_n  (rst_n),
@@ -59,10 +61,12 @@ module rdc_core_control #(
   always_ff @(posedge clk) begin
     if (!core_reset_n) begin
       unit_reset_n <= '0;
+      tag_row_reset_n <= '0;
       slice_reset_n <= '0;
       control_reset_n <= 1'b0;
     end else begin
       unit_reset_n <= '1;
+      tag_row_reset_n <= '1;
       slice_reset_n <= '1;
       control_reset_n <= 1'b1;
     end

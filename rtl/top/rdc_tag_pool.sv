@@ -3,6 +3,7 @@
 module rdc_tag_pool (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic [15:0] row_reset_n,
   input  logic        scan_en,
 
   // grant side
@@ -97,7 +98,7 @@ module rdc_tag_pool (
       .WIDTH (9)
     ) row_fields_register (
       .clk     (clk),
-      .rst_n   (rst_n),
+      .rst_n   (row_reset_n[t / 16]),
       .scan_en (scan_en),
       .load    (fields_write[t]),
       .d       ({record_slice, record_slot, record_two_beats}),
@@ -110,7 +111,7 @@ module rdc_tag_pool (
     assign row_last[t] = !fields[t][0] | received[t];
 
     always_ff @(posedge clk) begin
-      if (!rst_n) begin
+      if (!row_reset_n[t / 16]) begin
         outstanding[t] <= 1'b0;
         received[t] <= 1'b0;
       end else if (fields_write[t]) begin
@@ -132,7 +133,7 @@ module rdc_tag_pool (
       .RESET_VALUE (8'(t))
     ) free_entry (
       .clk     (clk),
-      .rst_n   (rst_n),
+      .rst_n   (row_reset_n[t / 16]),
       .scan_en (scan_en),
       .load    (free_list_write[t]),
       .d       (freed_tag),

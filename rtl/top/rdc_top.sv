@@ -70,6 +70,7 @@ module rdc_top #(
   localparam int STATISTICS = 7;
 
   logic [UNITS-1:0]              unit_reset_n;
+  logic [15:0]                   tag_row_reset_n;
   logic [SLICES-1:0]             slice_reset_n;
   logic [SLICES-1:0]             init_done;
   logic                          ports_open;
@@ -152,6 +153,7 @@ module rdc_top #(
     .rst_n              (rst_n),
     .scan_en            (scan_en),
     .unit_reset_n       (unit_reset_n),
+    .tag_row_reset_n    (tag_row_reset_n),
     .slice_reset_n      (slice_reset_n),
     .init_done          (init_done),
     .ports_open         (ports_open),
@@ -238,6 +240,7 @@ module rdc_top #(
   rdc_tag_pool tag_pool (
     .clk              (clk),
     .rst_n            (unit_reset_n[TAG_POOL]),
+    .row_reset_n      (tag_row_reset_n),
     .scan_en          (scan_en),
     .tag_available    (tag_available),
     .tag              (tag),
