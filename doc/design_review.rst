@@ -114,7 +114,8 @@ Findings of the review
      - medium
      - The steering queue falls through when empty and the tree has two
        levels, whose root is the output register. Plan, Hit path, lists the
-       eight registers and the nine cycles.
+       registers and the cycles, nine and ten since timing closure added the
+       steering register.
      - ``+test=hit_latency`` on every slice and both ports, against the
        plan's register list
    * - 10

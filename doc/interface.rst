@@ -176,7 +176,7 @@ comes first. A request answered with NO_DESC consumes no index.
 A lookup that hits, with no other traffic, is answered within 11 cycles.
 Latency counts cycles inclusively: the cycle in which the request transfers
 is the first, and the first cycle in which ``rsp_valid`` is high with its
-response is the last. The design takes nine.
+response is the last. The design takes ten.
 
 Refills
 ~~~~~~~

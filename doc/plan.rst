@@ -68,32 +68,37 @@ four slices.
 Hit path
 --------
 
-A hit without contention passes eight registers. The hit latency is counted
+A hit without contention passes nine registers. The hit latency is counted
 in cycles from the cycle in which the request is accepted (cycle 1) to the
 first cycle in which ``rsp0_valid`` or ``rsp1_valid`` is high with its
 response, both included. With the accepting edge as edge 0, a response that
 is first seen at edge ``N`` has a latency of ``N + 1`` cycles. The
-specification's limit is 11 cycles, and the plan takes 9.
+specification's limit is 11 cycles, and the plan takes 10.
 
 =====  ==================================================  ====================
 Edge   Register                                            Specified in
 =====  ==================================================  ====================
 0      Top input register of ``pr0`` or ``pr1``            Top
-1      Slice input register, the request buffer entry.     Slice
-       The top's steering queue falls through when empty
-2      Queue-state macro's address                         Slice
-3      Cache macro's address, loaded at the end of the     Slice (update stage)
+1      Steering register, loaded with the slice and local  Top
+       queue that the queue number splits into
+2      Slice input register. The top's steering queue      Slice
+       falls through when empty, and so does the slice's
+       request buffer
+3      Queue-state macro's address                         Slice
+4      Cache macro's address, loaded at the end of the     Slice (update stage)
        update stage                                        into Slice Datapath
-4      Cache data register                                 Slice Datapath
-5      Slice output register of the response output        Slice Datapath
-6      First level of the response tree (two 4-to-1        Top
+5      Cache data register                                 Slice Datapath
+6      Slice output register of the response output        Slice Datapath
+7      First level of the response tree (two 4-to-1        Top
        nodes, a four-entry buffer for each slice)
-7      Tree root, which is the ``rsp0`` or ``rsp1``        Top
+8      Tree root, which is the ``rsp0`` or ``rsp1``        Top
        output register
 =====  ==================================================  ====================
 
-``rsp_valid`` is seen at edge 8, which is a latency of 9 cycles. Two
-registers may be added during timing closure, none of them in the update
+``rsp_valid`` is seen at edge 9, which is a latency of 10 cycles. The
+steering register was added during timing closure, because the split of the
+queue number by the slice count does not fit behind the packet ports' input
+delay. One more register may be added, not in the update
 stage, whose read, update and forwarding of a queue's entry stay in one
 cycle. A register that is added goes into this table and into its chapter.
 The bench's isolated-hit run (``+test=hit_latency``) prints ``FIGURE
@@ -557,7 +562,7 @@ Cell power                        11.2 mW a slice,        workload power on the
 Trunk insertion                   about 260 ps            top clock tree run and the
                                                           flat clock script
 Setup reserve for the update      not yet known           raised-capacitance trial
-Hit latency                       9 cycles                ``+test=hit_latency``
+Hit latency                       10 cycles               ``+test=hit_latency``
 Throughput                        2,000 lookups and       ``+test=workload``
                                   1,000 beats per
                                   1,000 cycles

@@ -178,7 +178,7 @@ U + 2   Slice output register           The queue head and the cache data
 ======  ==============================  ======================================
 
 ``rsp_valid`` leaves the slice in cycle ``U + 3``. The edges ``U`` to
-``U + 2`` are edges 3 to 5 of the Plan, section Hit path.
+``U + 2`` are edges 4 to 6 of the Plan, section Hit path.
 
 Waits
 -----

@@ -52,15 +52,28 @@ Module                             Job
 Request steering
 ----------------
 
-Each packet port has an input register. ``pr0_ready`` and ``pr1_ready``
-come from one register and are always equal, so the two input registers
-load at the same edge and hold a pair of requests of the same age. The
-steering stage takes the pair apart in the next cycle. A request leaves the
-pair into the steering queue of its slice, or straight to the slice when
-that queue is empty and the slice has a credit. The pair's input registers
-are free again once both requests have left, and a second pair of registers
-behind them takes one more pair while they wait, so that the ready register
-can fall a cycle late without losing a request.
+Each packet port has an input register, which holds the request ID and
+the queue number as two one-hot halves of six bits. ``pr0_ready`` and
+``pr1_ready`` come from one register and are always equal, so the two input
+registers load at the same edge and hold a pair of requests of the same
+age. In the next cycle ``rdc_queue_split`` turns each queue number into its
+slice and local queue, and the pair moves into the steering register. A
+request leaves the steering register into the steering queue of its slice,
+or straight to the slice when that queue is empty and the slice has a
+credit. The steering register is free again once both requests have left.
+
+While the steering register waits, a spare register takes the next pair, and
+the input registers hold the pair after that. The ready register falls as
+soon as the input registers and the spare register may both be full in the
+next cycle, so no request is lost although ready is a cycle late, and the
+ports still take one pair in every cycle in which the steering register
+empties.
+
+The split looks up the quotient and the residue by ``SLICES`` of each half
+of the queue number in constant tables. The two residues give the slice and
+a carry, and the carry selects between two sums of the quotients that are
+formed without it, so that the split fits in one cycle between the input
+register and the steering register.
 
 The steering queue of a slice holds four requests and takes up to two in
 one cycle, one from each port. In each cycle it sends one request to the
@@ -71,8 +84,8 @@ leaves ahead of the ``pr0`` request, which keeps the order of two requests
 of one queue accepted at the same edge. A pair waits as long as the queue of
 one of its slices is full, and holds the next pair of both ports behind it.
 
-A request for a queue at or above ``512 * SLICES`` is dropped in the input
-register and gets no response.
+A request for a queue at or above ``512 * SLICES`` is dropped as it leaves
+the input register and gets no response.
 
 The credits toward each slice's four-entry request buffer are counted by
 ``rdc_credit_counter``. The slice returns a credit for every request that
@@ -157,6 +170,11 @@ tag, and the outstanding bit is set in the cycle after the read's transfer on
 ``fr``. A beat on a tag that has been granted and not yet sent is therefore a
 beat on a tag that is not outstanding.
 
+The list entries and the table rows take their reset from sixteen copies of
+the tag pool's reset register in ``rdc_core_control``, one for each sixteen
+rows. All copies load at the same edge as the other unit reset registers,
+so the copies change only the fan-out of each, not when the pool is reset.
+
 Completion distribution
 -----------------------
 
@@ -211,7 +229,7 @@ order.
 Hit path
 --------
 
-A packet request that hits passes eight registers, three of them in the
+A packet request that hits passes nine registers, four of them in the
 top. The slice's registers are listed in the Slice document, section Hit
 path registers.
 
@@ -219,16 +237,17 @@ path registers.
 Register                Module                                  Edge
 ======================  ======================================  ============
 Input register          ``rdc_request_steering``                0
-Slice input register    in the slice. The steering queue falls  1
+Steering register       ``rdc_request_steering``                1
+Slice input register    in the slice. The steering queue falls  2
                         through when empty
-(slice registers)       ``rdc_slice``                           2 to 5
-First tree level        buffer of ``rdc_response_arbiter``      6
-Root                    ``rsp0`` or ``rsp1`` output register    7
+(slice registers)       ``rdc_slice``                           3 to 6
+First tree level        buffer of ``rdc_response_arbiter``      7
+Root                    ``rsp0`` or ``rsp1`` output register    8
 ======================  ======================================  ============
 
 Edge 0 is the edge that accepts the request, and ``rsp_valid`` is first
-sampled high at edge 8. Counting the cycle that accepts the request as the
-first, the hit takes nine cycles, against a limit of eleven. No stage of
+sampled high at edge 9. Counting the cycle that accepts the request as the
+first, the hit takes ten cycles, against a limit of eleven. No stage of
 the top may be added to this path without adding it to this table.
 
 Statistics

@@ -77,7 +77,8 @@ module rdc_doorbell_routing #(
   rdc_queue_split #(
     .SLICES (SLICES)
   ) split (
-    .queue_number (held_data[11:0]),
+    .high_select  (64'd1 << held_data[11:6]),
+    .low_select   (64'd1 << held_data[5:0]),
     .slice        (held_slice),
     .local_queue  (held_local_unused),
     .in_range     (held_in_range)

@@ -23,11 +23,18 @@ module rdc_request_steering #(
 );
 
   logic                         ready;
-  logic [1:0][63:0]             port_data;
+  logic [1:0][159:0]            port_request;
   logic [1:0]                   port_valid;
-  logic [1:0][2:0]              port_slice;
-  logic [1:0][8:0]              port_local;
-  logic [1:0]                   port_in_range;
+  logic [1:0][19:0]             reserved_unused;
+
+  logic [1:0]                   held_valid;
+  logic [1:0][159:0]            held_request;
+  logic                         held_moves;
+  logic                         held_next;
+
+  logic [1:0][2:0]              held_slice;
+  logic [1:0][8:0]              held_local;
+  logic [1:0]                   held_in_range;
   logic [1:0]                   incoming_valid;
   logic [1:0][SLICES-1:0]       incoming_target;
   logic [1:0][41:0]             incoming_data;
@@ -40,35 +47,53 @@ module rdc_request_steering #(
   logic [1:0][SLICES-1:0]       spare_target;
   logic [1:0][41:0]             spare_data;
   logic                         spare_held;
+  logic                         spare_next;
   logic                         pair_free;
 
   logic [SLICES-1:0]            can_send;
   logic [SLICES-1:0]            first_taken;
   logic [SLICES-1:0]            second_taken;
   logic [1:0]                   taken;
-  logic [1:0][19:0]             reserved_unused;
 
+  // Keep the request ID of each port and its queue number as two one-hot halves
   assign port_valid = {pr1_valid, pr0_valid};
-  assign port_data = {pr1_data, pr0_data};
+  assign port_request[0] = {pr0_data[47:16], 64'd1 << pr0_data[11:6], 64'd1 << pr0_data[5:0]};
+  assign port_request[1] = {pr1_data[47:16], 64'd1 << pr1_data[11:6], 64'd1 << pr1_data[5:0]};
+  assign reserved_unused[0] = {pr0_data[63:48], pr0_data[15:12]};
+  assign reserved_unused[1] = {pr1_data[63:48], pr1_data[15:12]};
 
-  // Split each queue number at the pins
+  // Register the packet ports. While ready is high the held pair is empty or leaves in this cycle, so the
+  // registers load from the pins without looking further.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      held_valid <= 2'b00;
+      held_request <= '0;
+    end else if (ready) begin
+      held_valid <= port_valid;
+      held_request <= port_request;
+    end else if (held_moves) begin
+      held_valid <= 2'b00;
+    end
+  end
+
+  // Split each held queue number
   for (genvar p = 0; p < 2; p++) begin : port
     rdc_queue_split #(
       .SLICES (SLICES)
     ) split (
-      .queue_number (port_data[p][11:0]),
-      .slice        (port_slice[p]),
-      .local_queue  (port_local[p]),
-      .in_range     (port_in_range[p])
+      .high_select  (held_request[p][127:64]),
+      .low_select   (held_request[p][63:0]),
+      .slice        (held_slice[p]),
+      .local_queue  (held_local[p]),
+      .in_range     (held_in_range[p])
     );
 
-    assign reserved_unused[p] = {port_data[p][63:48], port_data[p][15:12]};
-    assign incoming_valid[p] = port_valid[p] & ready & port_in_range[p];
-    assign incoming_data[p] = {1'(p), port_data[p][47:16], port_local[p]};
+    assign incoming_valid[p] = held_valid[p] & held_in_range[p];
+    assign incoming_data[p] = {1'(p), held_request[p][159:128], held_local[p]};
 
     always_comb begin
       for (int s = 0; s < SLICES; s++) begin
-        incoming_target[p][s] = port_slice[p] == 3'(s);
+        incoming_target[p][s] = held_slice[p] == 3'(s);
       end
     end
   end
@@ -107,7 +132,7 @@ module rdc_request_steering #(
   assign taken[1] = second_taken != '0;
   assign pair_free = (pair_valid & ~taken) == 2'b00;
 
-  // Refill the pair from the spare pair or the pins
+  // Refill the pair from the spare pair or the held pair
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       pair_valid <= 2'b00;
@@ -126,29 +151,35 @@ module rdc_request_steering #(
     end
   end
 
-  // Hold a pair that arrives while the pair waits
+  // Hold the held pair as the spare while the pair waits, also as the spare moves up
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       spare_valid <= 2'b00;
       spare_target <= '0;
       spare_data <= '0;
-    end else if (pair_free) begin
-      spare_valid <= 2'b00;
-    end else if (arrive) begin
+    end else if (pair_free == spare_held) begin
       spare_valid <= incoming_valid;
       spare_target <= incoming_target;
       spare_data <= incoming_data;
+    end else if (pair_free) begin
+      spare_valid <= 2'b00;
     end
   end
 
   assign spare_held = spare_valid != 2'b00;
+  assign spare_next = spare_held ? (!pair_free | arrive) : (!pair_free & arrive);
 
-  // Accept a pair only while the spare pair is sure to be empty
+  // The held pair leaves into the pair or the spare pair unless both stay full
+  assign held_moves = pair_free | !spare_held;
+  assign held_next = ready ? port_valid != 2'b00 : (held_valid != 2'b00) & !held_moves;
+
+  // Accept a pair only while the held pair is sure to leave in the next cycle. With the held pair, the spare pair
+  // and the pair, the ports keep one pair per cycle although ready is a cycle late.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       ready <= 1'b0;
     end else begin
-      ready <= ports_open & (pair_free | !(spare_held | arrive));
+      ready <= ports_open & !(held_next & spare_next);
     end
   end
 
