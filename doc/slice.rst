@@ -319,12 +319,26 @@ flight land, retries still serve parked packets from what lands, and
 time-outs still run. Doorbells that arrive between a core reset and the
 first ``ENABLE`` are dropped by the top and never reach the slice.
 
+Input registers
+~~~~~~~~~~~~~~~
+
+``req_valid``, ``req_data``, ``db_valid`` and ``db_data`` go straight into
+the slice input registers, and from there into the request buffer and the
+doorbell buffer. Each buffer has four entries, one for each credit that
+the top holds, so it can't overflow. An entry from the input register is
+always written. While the buffer is empty it is also offered to the
+arbiter in the same cycle, and if the arbiter takes it, it leaves with the
+read pointer at once. The buffer returns a credit in the cycle after an
+entry leaves.
+
 Hit path registers
 ~~~~~~~~~~~~~~~~~~
 
-The slice core holds edges 1 to 3 of the Plan, section Hit path: the
-request buffer entry (the slice input register), the queue-state macro's
-address, and the cache macro's address, which the update stage drives
-straight through the bank multiplexer. The answer enters the response
+The slice core holds edges 2 to 4 of the Plan, section Hit path: the
+slice input register, the queue-state macro's address, and the cache
+macro's address, which the update stage drives straight through the bank
+multiplexer. The request buffer offers the input register's request to the
+arbiter in the cycle after it arrives while the buffer is empty, so the
+buffer adds no edge. The answer enters the response
 output in the same update stage, and the Slice Datapath document gives the
 registers that follow.

@@ -1,7 +1,8 @@
 // Credit receive buffer
 
 module rdc_credit_buffer #(
-  parameter int WIDTH = 8
+  parameter int WIDTH = 8,
+  parameter bit FALL_THROUGH = 1'b0
 ) (
   input  logic             clk,
   input  logic             rst_n,
@@ -49,8 +50,15 @@ module rdc_credit_buffer #(
     end
   end
 
-  assign out_valid = count != 3'd0;
-  assign out_data = entries[read_pointer];
+  // Offer an arriving entry at once while the buffer is empty, when the input comes from a register. The entry is
+  // still written, and leaves with the read pointer if it is taken.
+  if (FALL_THROUGH) begin : through
+    assign out_valid = (count != 3'd0) | in_valid;
+    assign out_data = (count != 3'd0) ? entries[read_pointer] : in_data;
+  end else begin : stored
+    assign out_valid = count != 3'd0;
+    assign out_data = entries[read_pointer];
+  end
 
   // return one credit per entry that leaves
   always_ff @(posedge clk) begin

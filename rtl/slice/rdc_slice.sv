@@ -53,7 +53,11 @@ module rdc_slice
   logic [7:0]  park_timeout;
   logic [15:0] cycle;
 
-  // input buffers
+  // input registers and buffers
+  logic        request_in_valid;
+  logic [41:0] request_in_data;
+  logic        doorbell_in_valid;
+  logic [24:0] doorbell_in_data;
   logic        request_valid;
   logic [41:0] request_data;
   logic        request_ready;
@@ -201,23 +205,38 @@ module rdc_slice
     end
   end
 
-  // input buffers
-  rdc_credit_buffer #(.WIDTH(42)) request_buffer (
+  // Register the lookup and doorbell ports ahead of their buffers, which fall through while empty, so that a
+  // port's only load is its register and the hit path keeps its length.
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      request_in_valid <= 1'b0;
+      request_in_data <= 42'd0;
+      doorbell_in_valid <= 1'b0;
+      doorbell_in_data <= 25'd0;
+    end else begin
+      request_in_valid <= req_valid;
+      request_in_data <= req_data;
+      doorbell_in_valid <= db_valid;
+      doorbell_in_data <= db_data;
+    end
+  end
+
+  rdc_credit_buffer #(.WIDTH(42), .FALL_THROUGH(1'b1)) request_buffer (
     .clk       (clk),
     .rst_n     (reset_n),
-    .in_valid  (req_valid),
-    .in_data   (req_data),
+    .in_valid  (request_in_valid),
+    .in_data   (request_in_data),
     .out_valid (request_valid),
     .out_data  (request_data),
     .out_ready (request_ready),
     .credit    (req_credit)
   );
 
-  rdc_credit_buffer #(.WIDTH(25)) doorbell_buffer (
+  rdc_credit_buffer #(.WIDTH(25), .FALL_THROUGH(1'b1)) doorbell_buffer (
     .clk       (clk),
     .rst_n     (reset_n),
-    .in_valid  (db_valid),
-    .in_data   (db_data),
+    .in_valid  (doorbell_in_valid),
+    .in_data   (doorbell_in_data),
     .out_valid (doorbell_valid),
     .out_data  (doorbell_data),
     .out_ready (doorbell_ready),
