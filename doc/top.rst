@@ -12,7 +12,10 @@ in the Interface document. This page gives what the top adds to them.
 
 Every port of ``rdc_top`` is registered. An input goes into a register with
 at most a few gates of decoding in front of it, and every output, ready
-signals included, comes straight from a register. Bits that are constant
+signals included, comes straight from a register. ``fr`` is the exception on
+both counts: ``fr_ready`` goes into a register with no logic but its reset,
+and ``fr_valid`` and ``fr_data`` are chosen between two registers by that
+register (see Read requests and the tag pool). Bits that are constant
 (``fr_data[95:75]``, ``fr_data[3:0]``, ``rsp0_data[175:174]``,
 ``rsp1_data[175:174]`` and ``scan_out`` outside the slices' chains) are tied
 low. Between the top and a slice, every signal is registered on the top's
@@ -133,7 +136,7 @@ passes six registers:
    the upper half both with and without the carry of the lower half,
 #. address, the upper halves chosen by the carries, with bits 63:32 of
    ``RING_BASE`` or that plus one,
-#. the ``fr`` output register.
+#. the ``fr`` output register and its spare.
 
 Bits 63:32 of ``RING_BASE`` plus one are kept in a register, added in two
 16-bit halves. They are exact two cycles after ``RING_BASE`` changes, and
@@ -149,12 +152,37 @@ reset has set ``RING_BASE`` to 0. A change of ``RING_BASE`` or
 ``RING_LOG2`` made while the block is enabled takes effect at the next
 disable.
 
-A six-entry queue between the address and output registers takes the
-requests that ``fr_ready`` holds back. The arbiter counts seven places for
-the queue and the output register, takes one at each grant and gets one
-back at each transfer on ``fr``. Seven places cover the seven cycles from a
-grant to the transfer that returns its place, so a steady ``fr_ready`` takes
-one request per cycle.
+``fr_ready`` is loaded into a ready register at the pin, and the valid that
+the port offered is registered beside it. The arbiter learns of a transfer
+from these two registers in the cycle after it, so ``fr_ready`` has no other
+load. The output register holds the request that the port offered in the
+last cycle, and the spare register holds the request after it. In the cycle
+after a transfer the request that left is still in the output register, so
+the port offers the spare. At the next edge the offered request moves into
+the output register and the request after it into the spare. A request that
+is offered is therefore held until it transfers, and a steady ``fr_ready``
+takes one request in every cycle.
+
+The ready register alone selects what the port offers. After a cycle in
+which the port offered nothing, the spare is loaded with a copy of the
+output register, so the port offers the same request whatever the ready
+register holds.
+
+=====================  =====================================================
+Port                   Source
+=====================  =====================================================
+``fr_ready``           Ready register, with no logic but its reset
+``fr_valid``           Valid of the spare while the ready register is 1,
+                       else valid of the output register
+``fr_data``            The spare while the ready register is 1, else the
+                       output register
+=====================  =====================================================
+
+A six-entry queue behind the spare takes the requests that ``fr_ready``
+holds back. The arbiter counts eight places for the queue, the spare and the
+output register, takes one at each grant and gets one back in the cycle after
+each transfer on ``fr``, when the request leaves the output register. Eight
+places cover the eight cycles from a grant to the return of its place.
 
 The tag pool holds the free tags in a list of 256 entries in flops, which
 holds every tag after reset, in order from tag 0. Two slots ahead of the list

@@ -44,9 +44,8 @@ module rdc_request_arbiter #(
   logic [SLICES-1:0]        grant;
   logic [32:0]              granted_data;
   logic [2:0]               granted_slice;
-  logic [2:0]               places;
+  logic [3:0]               places;
   logic                     can_grant;
-  logic                     transfer;
   logic                     grant_enable;
   logic                     follow;
   logic [63:4]              address_base;
@@ -90,11 +89,19 @@ module rdc_request_arbiter #(
   logic [2:0]               queue_head;
   logic [2:0]               queue_tail;
   logic [2:0]               queue_count;
-  logic                     output_free;
-  logic                     bypass;
+  logic                     queue_empty;
   logic                     push;
   logic                     pop;
+  logic                     ready_sampled;
+  logic                     valid_sampled;
+  logic                     taken;
+  logic                     output_valid;
   logic [70:0]              output_entry;
+  logic                     spare_valid;
+  logic [70:0]              spare_entry;
+  logic                     spare_free;
+  logic                     spare_fill;
+  logic [70:0]              offered_entry;
 
   // Buffer each slice's requests
   for (genvar s = 0; s < SLICES; s++) begin : slice
@@ -139,7 +146,7 @@ module rdc_request_arbiter #(
   );
 
   // Grant one slice per cycle while a tag and an output place are free
-  assign can_grant = grant_enable & tag_available & (places != 3'd0);
+  assign can_grant = grant_enable & tag_available & (places != 4'd0);
   assign allocate = can_grant & (buffered_valid != '0);
 
   rdc_round_robin #(
@@ -279,12 +286,62 @@ module rdc_request_arbiter #(
     end
   end
 
-  // Queue what fr_ready holds back, and fill the output register
-  assign transfer = fr_valid & fr_ready;
-  assign output_free = !fr_valid | fr_ready;
-  assign bypass = output_free & (queue_count == 3'd0);
-  assign pop = output_free & (queue_count != 3'd0);
-  assign push = address_valid & !bypass;
+  // Sample fr_ready and the offered valid
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ready_sampled <= 1'b0;
+      valid_sampled <= 1'b0;
+    end else begin
+      ready_sampled <= fr_ready;
+      valid_sampled <= fr_valid;
+    end
+  end
+
+  // Offer the spare in the cycle after a transfer, while the read that left
+  // still sits in the output register. fr_ready then loads only its register,
+  // and the queue and places learn of the transfer a cycle late. After a cycle
+  // with nothing offered the spare holds a copy of the output register, so the
+  // ready register alone selects the port's source.
+  assign taken = ready_sampled & valid_sampled;
+
+  assign fr_valid = ready_sampled ? spare_valid : output_valid;
+  assign offered_entry = ready_sampled ? spare_entry : output_entry;
+  assign fr_data = {21'd0, offered_entry, 4'd0};
+
+  // Keep the offered read in the output register, else take a new one
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      output_valid <= 1'b0;
+      output_entry <= '0;
+    end else begin
+      output_valid <= fr_valid | address_valid;
+      if (taken && spare_valid) begin
+        output_entry <= spare_entry;
+      end else if (!fr_valid) begin
+        output_entry <= address_entry;
+      end
+    end
+  end
+
+  // Fill the spare with the read after the offered one, from the queue first,
+  // or copy the new read of the output register
+  assign queue_empty = queue_count == 3'd0;
+  assign spare_free = taken | !(spare_valid & valid_sampled);
+  assign spare_fill = spare_free | !fr_valid;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      spare_valid <= 1'b0;
+      spare_entry <= '0;
+    end else if (spare_fill) begin
+      spare_valid <= !queue_empty | address_valid;
+      spare_entry <= queue_empty ? address_entry : queue_entries[queue_head];
+    end
+  end
+
+  // Queue the reads behind the spare
+  assign pop = taken & !queue_empty;
+  assign push = address_valid & fr_valid & !(spare_free & queue_empty);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -314,38 +371,19 @@ module rdc_request_arbiter #(
     end
   end
 
+  // Count the places of the queue, the spare and the output register. A
+  // place comes back a cycle after its transfer, so the eight places cover
+  // the eight cycles from a grant to that return.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      fr_valid <= 1'b0;
-      output_entry <= '0;
-    end else if (pop) begin
-      fr_valid <= 1'b1;
-      output_entry <= queue_entries[queue_head];
-    end else if (bypass) begin
-      fr_valid <= address_valid;
-      output_entry <= address_entry;
-    end
-  end
-
-  assign fr_data = {21'd0, output_entry, 4'd0};
-
-  // Count the places of the queue and the output register
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      places <= 3'(DEPTH + 1);
+      places <= 4'(DEPTH + 2);
     end else begin
-      places <= places - {2'd0, allocate} + {2'd0, transfer};
+      places <= places - {3'd0, allocate} + {3'd0, taken};
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      fetch_event <= 1'b0;
-      fetch_tag <= 8'd0;
-    end else begin
-      fetch_event <= transfer;
-      fetch_tag <= output_entry[67:60];
-    end
-  end
+  // Report the transfer with its tag, which the output register still holds
+  assign fetch_event = taken;
+  assign fetch_tag = output_entry[67:60];
 
 endmodule
