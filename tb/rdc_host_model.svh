@@ -34,6 +34,7 @@ class host_model;
   int unsigned interleave;
   int unsigned bogus_percent;
   bit hold_beats;
+  bit hold_second_beats;
   bit stream;
   int unsigned stream_fill;
   int unsigned stream_patience;
@@ -72,6 +73,7 @@ class host_model;
     interleave = 4;
     bogus_percent = 0;
     hold_beats = 0;
+    hold_second_beats = 0;
     stream = 0;
     stream_fill = 0;
     stream_patience = 32;
@@ -129,7 +131,7 @@ class host_model;
       if (!beat_valid) begin
         ready_beats = 0;
         foreach (reads[key]) begin
-          if (reads[key].ready_cycle <= cycle) begin
+          if (reads[key].ready_cycle <= cycle && !(hold_second_beats && reads[key].beats_sent == 1)) begin
             ready_beats += reads[key].beats - reads[key].beats_sent;
             if (reads[key].ready_cycle < oldest_ready)
               oldest_ready = reads[key].ready_cycle;
@@ -251,6 +253,16 @@ class host_model;
     foreach (reads[key])
       if (reads[key].ready_cycle > cycle)
         reads[key].ready_cycle = cycle + longint'(random.below(8));
+  endfunction
+
+  // Reads whose first beat has not been sent
+  function int unsigned reads_without_beat();
+    int unsigned total;
+    total = 0;
+    foreach (reads[key])
+      if (reads[key].beats_sent == 0)
+        total++;
+    return total;
   endfunction
 
   function void clear_tag_seen();

@@ -269,6 +269,7 @@ module rdc_tb;
     random = new(64'(seed) ^ 64'h0123_4567_89AB_CDEF ^ {32'h0, test_hash(test_name)});
     model = new(cycles_per_us);
     host = new(model, random);
+    ring_base = choose_ring_base();
     for (int p = 0; p < 2; p++) begin
       request_valid[p] = 1'b0;
       request_taken[p] = 1'b0;
@@ -707,16 +708,35 @@ module rdc_tb;
     phase($sformatf("tables cleared %0d cycles after rst_n rose", ready_cycle - release_cycle));
   endtask
 
-  localparam logic [63:0] RING_BASE = 64'h0000_0012_ABC0_0000;
+  // Ring base from the run's name. About half of the runs put the rings across a 4 GB boundary, so that the
+  // fetch address carries into its upper half.
+  logic [63:0] ring_base = 64'h0;
+
+  function automatic logic [63:0] choose_ring_base();
+    random_source base_random;
+    logic [63:0] key;
+    logic [31:0] high;
+    logic [31:0] low;
+
+    // Form the key first: the simulator of the sign-off drops a string function call inside new()'s argument
+    key = 64'(seed) ^ 64'h5851_F42D_4C95_7F2D ^ {32'h0, test_hash(test_name)};
+    base_random = new(key);
+    high = base_random.next() & 32'h7FFF_FFFF;
+    if (base_random.chance(50))
+      low = 32'hFFF0_0000 | (base_random.next() & 32'h000F_FFF0);
+    else
+      low = base_random.next() & 32'hFFFF_FFF0;
+    return {high, low};
+  endfunction
 
   task automatic configure(int unsigned log2, int unsigned slow, int unsigned fast, int unsigned gap,
                            int unsigned timeout);
-    apb.write(REGISTER_RING_BASE_LO, RING_BASE[31:0]);
-    apb.write(REGISTER_RING_BASE_HI, RING_BASE[63:32]);
+    apb.write(REGISTER_RING_BASE_LO, ring_base[31:0]);
+    apb.write(REGISTER_RING_BASE_HI, ring_base[63:32]);
     apb.write(REGISTER_RING_LOG2, 32'(log2));
     apb.write(REGISTER_PREDICT, {8'h0, 8'(gap), 6'h0, 2'(fast), 6'h0, 2'(slow)});
     apb.write(REGISTER_PARK_TIMEOUT, 32'(timeout));
-    model.set_ring(RING_BASE, log2);
+    model.set_ring(ring_base, log2);
     model.set_timeout(timeout);
   endtask
 
@@ -967,8 +987,8 @@ module rdc_tb;
   initial begin
     #(0.02);
     simulator_kind = four_state ? "four-state" : "two-state";
-    phase($sformatf("seed %0d, clk period %0.3f ns, %0d cycles per us, %s simulator", seed, period_ns,
-                    cycles_per_us, simulator_kind));
+    phase($sformatf("seed %0d, clk period %0.3f ns, %0d cycles per us, %s simulator, ring base %016h", seed,
+                    period_ns, cycles_per_us, simulator_kind, ring_base));
     case (test_name)
       "workload": run_workload(2);
       "workload_thresh1": run_workload(1);

@@ -9,6 +9,14 @@
           active_queues.push_back(queue_of(s, first_local + l));
   endfunction
 
+  // Queues of every slice, spread evenly over the local numbers and so over every queue-state macro
+  function automatic void choose_spread_queues(int unsigned offset, int unsigned per_slice);
+    active_queues.delete();
+    for (int l = 0; l < per_slice; l++)
+      for (int s = 0; s < SLICES; s++)
+        active_queues.push_back(queue_of(s, (offset + l * (512 / per_slice)) % 512));
+  endfunction
+
   function automatic void clear_agents();
     request_fifo[0].delete();
     request_fifo[1].delete();
@@ -105,7 +113,7 @@
     bit [1:0] status;
     longint latency;
     watchdog_cycles = 20000;
-    start_block(4, 2, 2, 16, 0);
+    start_block(4, 1, 2, 16, 0);
     host.latency_min = 20;
     host.latency_max = 60;
     for (int p = 0; p < 2; p++)
@@ -129,8 +137,56 @@
     $display("FIGURE hit_latency_cycles %0d", largest_hit_latency);
     if (largest_hit_latency > 11)
       fail($sformatf("hit latency %0d cycles, the specification allows 11", largest_hit_latency));
+    check_thresholds();
     drain(2000);
     check_statistics();
+  endtask
+
+  // Lookups answered, then time for a refill that they start to reach fr
+  task automatic lookup_all(int unsigned queues [$], int unsigned rounds, int unsigned settle);
+    int unsigned ids [$];
+    bit [1:0] status;
+    longint latency;
+    for (int r = 0; r < rounds; r++)
+      foreach (queues[i])
+        ids.push_back(send_request(i % 2, queues[i]));
+    foreach (ids[i]) begin
+      wait_answer(ids[i], 400, status, latency);
+      if (status != STATUS_DESC)
+        fail($sformatf("threshold case: request %0d answered with status %0d", i, status));
+    end
+    wait_cycles(settle);
+  endtask
+
+  task automatic expect_fetched(int unsigned queues [$], logic [15:0] next_index, string when);
+    foreach (queues[i])
+      if (model.fetch_next[queues[i]] != next_index)
+        fail($sformatf("queue %0d %s: fetched up to index %0d, expected %0d", queues[i], when,
+                       model.fetch_next[queues[i]], next_index));
+  endtask
+
+  // Refills at THRESH_SLOW 1 and THRESH_FAST 2 on a ring of every slice, with eight descriptors posted
+  task automatic check_thresholds();
+    int unsigned queues [$];
+    phase("refill thresholds: slow 1, fast 2, on a fresh ring of every slice");
+    for (int s = 0; s < SLICES; s++)
+      queues.push_back(queue_of(s, 9));
+    foreach (queues[i])
+      ring_doorbell(queues[i], 16'd8);
+    wait_fetched(queues, 16'd4, 2000);
+
+    // Two lookups within RATE_GAP leave two cached, at the fast threshold
+    lookup_all(queues, 2, 40);
+    expect_fetched(queues, 16'd6, "after two close lookups left two cached");
+    wait_fetched(queues, 16'd6, 2000);
+
+    // Lookups further apart refill only at one cached
+    lookup_all(queues, 1, 40);
+    lookup_all(queues, 1, 40);
+    expect_fetched(queues, 16'd6, "after slow lookups left two cached");
+    lookup_all(queues, 1, 40);
+    expect_fetched(queues, 16'd8, "after slow lookups left one cached");
+    wait_fetched(queues, 16'd8, 2000);
   endtask
 
   // ------------------------------------------------------------------
@@ -138,6 +194,7 @@
 
   task automatic run_line_eviction();
     int unsigned owners [$];
+    int unsigned others [$];
     int unsigned newcomer;
     int unsigned refetches;
     int unsigned offset;
@@ -146,37 +203,51 @@
     model.strict_fetch_order = 1'b0;
     host.latency_min = 10;
     host.latency_max = 80;
-    for (int l = 0; l < LINES; l++)
+    for (int l = 0; l < LINES; l++) begin
       owners.push_back(queue_of(0, l));
+      for (int s = 1; s < SLICES; s++)
+        others.push_back(queue_of(s, l));
+    end
 
-    // Own all 256 lines of slice 0
-    phase("own every line of slice 0");
-    foreach (owners[i])
+    // Own all 256 lines of every slice, with reads of four on slice 0 and of two elsewhere
+    phase("own every line of every slice");
+    foreach (owners[i]) begin
       ring_doorbell(owners[i], 16'd8);
+      for (int s = 1; s < SLICES; s++)
+        ring_doorbell(others[(SLICES - 1) * i + s - 1], 16'd2);
+    end
     wait_fetched(owners, 16'd4, 8000);
+    wait_fetched(others, 16'd2, 4000);
 
-    // One lookup each leaves every owner at index 1 with three cached
+    // One lookup each leaves every owner at index 1, with three cached on slice 0 and one elsewhere
     phase("leave every owner at an odd index");
     foreach (owners[i])
       void'(send_request(i % 2, owners[i]));
+    foreach (others[i])
+      void'(send_request(i % 2, others[i]));
     drain(4000);
 
-    // A newcomer takes a line; every owner is looked up from the cycle after the newcomer's fetch
+    // A newcomer on every slice takes a line; every owner of slice 0 is looked up from the cycle after its
+    // newcomer's fetch, and the owners of the other slices after them
     newcomer = queue_of(0, LINES);
     refetches = model.total_refetches;
     watched_fetch_queue = newcomer;
     watched_fetch_cycle = -1;
-    ring_doorbell(newcomer, 16'd8);
+    for (int s = 0; s < SLICES; s++)
+      ring_doorbell(queue_of(s, LINES), 16'd8);
     while (watched_fetch_cycle < 0)
       @(posedge clk);
     phase($sformatf("queue %0d took a line; looking up all owners", newcomer));
     offset = random.below(LINES);
     for (int i = 0; i < LINES; i++)
       void'(send_request(i % 2, owners[(offset + i) % LINES]));
+    foreach (others[i])
+      void'(send_request(i % 2, others[i]));
     drain(6000);
     phase($sformatf("%0d owners fetched again from their consumer index", model.total_refetches - refetches));
-    if (model.total_refetches == refetches)
-      fail("no owner lost its line to the newcomer");
+    if (model.total_refetches - refetches < SLICES)
+      fail($sformatf("%0d owners fetched again, one on each of %0d slices lost its line to a newcomer",
+                     model.total_refetches - refetches, SLICES));
     watched_fetch_queue = -1;
     check_statistics();
   endtask
@@ -212,37 +283,79 @@
     response_mode[0] = READY_ALWAYS;
     response_mode[1] = READY_ALWAYS;
     check_statistics();
+
+    // Every slice on both ports, with the response ports ready one cycle in six
+    choose_spread_queues(50, 4);
+    phase("fill 4 rings of every slice");
+    foreach (active_queues[i])
+      ring_doorbell(active_queues[i], 16'd62);
+    wait_fetched(active_queues, 16'd4, 6000);
+    phase("every slice on both ports, responses ready one cycle in six");
+    response_mode[0] = READY_RANDOM;
+    response_mode[1] = READY_RANDOM;
+    response_percent[0] = 16;
+    response_percent[1] = 16;
+    request_percent[0] = 60;
+    request_percent[1] = 60;
+    request_mode = GENERATE_RANDOM;
+    doorbell_mode = DOORBELL_TOPUP;
+    wait_cycles(700);
+    request_mode = GENERATE_NONE;
+    response_mode[0] = READY_ALWAYS;
+    response_mode[1] = READY_ALWAYS;
+    drain(6000);
+    check_statistics();
   endtask
 
   // ------------------------------------------------------------------
   // Fetch-tag pool
 
-  // Hold every completion until each slice has its reorder buffer full, then let them go
-  task automatic fill_reorder_buffers(int unsigned first_local, int unsigned per_slice);
+  // Hold every completion until each slice has its reorder buffer full, then let them go. Reads of four
+  // descriptors first return their first beats only, and TAGS_OUT must still count them.
+  task automatic fill_reorder_buffers(int unsigned first_local, int unsigned per_slice, int unsigned count);
     int unsigned waited;
     int unsigned queues [$];
+    logic [31:0] value;
     choose_queues(first_local, per_slice, {SLICES{1'b1}});
     queues = active_queues;
     host.clear_tag_seen();
     host.hold_beats = 1'b1;
     foreach (queues[i])
-      ring_doorbell(queues[i], driver_producer[queues[i]] + 16'd1);
+      ring_doorbell(queues[i], driver_producer[queues[i]] + 16'(count));
     waited = 0;
     while (host.open_reads < SLICES * REORDER_SLOTS && waited < 4000) begin
       @(posedge clk);
       waited++;
     end
     wait_cycles(100);
-    phase($sformatf("%0d one-descriptor reads outstanding with every completion held", host.open_reads));
+    phase($sformatf("%0d reads of %0d outstanding with every completion held", host.open_reads, count));
     for (int s = 0; s < SLICES; s++)
       if (model.slice_reads_open[s] != REORDER_SLOTS)
         fail($sformatf("slice %0d holds %0d reads with every completion held, its reorder buffer has %0d slots", s,
                        model.slice_reads_open[s], REORDER_SLOTS));
     expect_within(REGISTER_TAGS_OUT, SLICES * REORDER_SLOTS, "TAGS_OUT");
 
+    // First beats only, then wait for a statistics copy taken after the last of them
+    if (count == 4) begin
+      host.hold_second_beats = 1'b1;
+      host.release_all(cycle);
+      waited = 0;
+      while (host.reads_without_beat() > 0 && waited < 4000) begin
+        @(posedge clk);
+        waited++;
+      end
+      expect_within(REGISTER_STAT_BEAT, model.count_beat, "STAT_BEAT with second beats held");
+      wait_cycles(300);
+      apb.read(REGISTER_TAGS_OUT, value);
+      phase($sformatf("first beats of %0d reads returned, TAGS_OUT reads %0d", host.open_reads, value));
+      if (value != host.open_reads - host.stale_reads)
+        fail($sformatf("TAGS_OUT reads %0d with %0d reads waiting for their second beat", value, host.open_reads));
+      host.hold_second_beats = 1'b0;
+    end
+
     // The reads that had no slot follow as the first ones land
     host.release_all(cycle);
-    wait_fetched(queues, 16'd1, 4000);
+    wait_fetched(queues, 16'(count), 4000);
     phase($sformatf("%0d reads used %0d distinct tags", queues.size(), host.tags_seen()));
     if (host.tags_seen() != TAGS)
       fail($sformatf("%0d reads used %0d distinct tags, the pool has %0d", queues.size(), host.tags_seen(), TAGS));
@@ -261,7 +374,7 @@
 
     // More reads than tags, the first ones held until every slot is taken
     phase($sformatf("one-descriptor reads on %0d queues", per_slice * SLICES));
-    fill_reorder_buffers(0, per_slice);
+    fill_reorder_buffers(0, per_slice, 1);
 
     // Mixed reads, out of order, with beats on tags that are not outstanding
     phase("mixed reads, one to four descriptors, out of order, with beats on free tags");
@@ -287,9 +400,9 @@
       fail("no beat on a free tag was sent");
     check_statistics();
 
-    // The pool is whole again
-    phase("every tag again on fresh queues");
-    fill_reorder_buffers(per_slice, per_slice);
+    // The pool is whole again, with two-beat reads in every slot
+    phase("every tag again on fresh queues, four descriptors each");
+    fill_reorder_buffers(per_slice, per_slice, 4);
     drain(4000);
     check_statistics();
   endtask
@@ -297,14 +410,51 @@
   // ------------------------------------------------------------------
   // Parking
 
+  // 130 packets to ten empty rings of every slice: 128 park and 2 are answered NO_DESC_FULL on each
+  task automatic fill_parking(int unsigned full_queues [$], ref int unsigned ids [$]);
+    int unsigned full_count;
+    int unsigned waiting;
+    int unsigned entered;
+    phase("130 packets to ten empty rings of every slice");
+    ids.delete();
+    for (int i = 0; i < 130; i++)
+      for (int s = 0; s < SLICES; s++)
+        ids.push_back(send_request((i + s) % 2, full_queues[10 * s + i / 13]));
+    while (!accept_cycle_of.exists(ids[ids.size() - 1]) && cycle < watchdog_cycles)
+      @(posedge clk);
+    wait_cycles(100);
+    for (int s = 0; s < SLICES; s++) begin
+      full_count = 0;
+      waiting = 0;
+      entered = 0;
+      foreach (ids[i]) begin
+        if (i % SLICES != s)
+          continue;
+        if (accept_cycle_of.exists(ids[i]))
+          entered++;
+        if (!answer_cycle.exists(ids[i]))
+          waiting++;
+        else if (answer_status[ids[i]] == STATUS_NO_DESC_FULL) begin
+          full_count++;
+          if (hit_latency(ids[i]) > 32)
+            fail($sformatf("NO_DESC_FULL after %0d cycles", hit_latency(ids[i])));
+        end
+        else
+          fail($sformatf("packet %0d to an empty ring answered with status %0d", i, answer_status[ids[i]]));
+      end
+      phase($sformatf("slice %0d: %0d packets entered, %0d answered NO_DESC_FULL, %0d wait", s, entered, full_count,
+                      waiting));
+      if (full_count != 2 || waiting != PARKING_ENTRIES)
+        fail($sformatf("slice %0d: %0d NO_DESC_FULL and %0d parked, expected 2 and %0d", s, full_count, waiting,
+                       PARKING_ENTRIES));
+    end
+  endtask
+
   task automatic run_parking();
     int unsigned queue;
     int unsigned ids [$];
     int unsigned id;
     int unsigned full_queues [$];
-    int unsigned full_count;
-    int unsigned waiting;
-    int unsigned entered;
     longint first_accept;
     longint last_accept;
     bit [1:0] status;
@@ -365,36 +515,22 @@
         fail($sformatf("landing with a parked packet: packet %0d got status %0d index %0d", i, answer_status[ids[i]],
                        answer_index[ids[i]]));
 
-    // Parking table full
-    phase("130 packets to ten empty rings of slice 1");
-    ids.delete();
-    for (int q = 0; q < 10; q++)
-      full_queues.push_back(queue_of(1, 10 + q));
-    for (int i = 0; i < 130; i++)
-      ids.push_back(send_request(i % 2, full_queues[i / 13]));
-    wait_cycles(300);
-    full_count = 0;
-    waiting = 0;
-    entered = 0;
-    foreach (ids[i]) begin
-      if (accept_cycle_of.exists(ids[i]))
-        entered++;
-      if (!answer_cycle.exists(ids[i]))
-        waiting++;
-      else if (answer_status[ids[i]] == STATUS_NO_DESC_FULL) begin
-        full_count++;
-        if (hit_latency(ids[i]) > 32)
-          fail($sformatf("NO_DESC_FULL after %0d cycles", hit_latency(ids[i])));
-      end
-      else
-        fail($sformatf("packet %0d to an empty ring answered with status %0d", i, answer_status[ids[i]]));
-    end
-    phase($sformatf("%0d packets entered, %0d answered NO_DESC_FULL, %0d wait", entered, full_count, waiting));
-    if (full_count != 2 || waiting != PARKING_ENTRIES)
-      fail($sformatf("%0d NO_DESC_FULL and %0d parked, expected 2 and %0d", full_count, waiting, PARKING_ENTRIES));
+    // Parking table full on every slice, then a core reset with every entry taken, and full again
+    for (int s = 0; s < SLICES; s++)
+      for (int q = 0; q < 10; q++)
+        full_queues.push_back(queue_of(s, 40 + q));
+    fill_parking(full_queues, ids);
+    phase("core reset with every parking entry taken");
+    core_reset_asserted = 1'b1;
+    wait_cycles(16);
+    core_reset_asserted = 1'b0;
+    wait_core_ready(400);
+    apb.write(REGISTER_STATUS, 32'h1);
+    enable_block();
+    fill_parking(full_queues, ids);
     foreach (full_queues[i])
       ring_doorbell(full_queues[i], 16'd14);
-    drain(6000);
+    drain(8000);
     foreach (ids[i])
       if (answer_cycle.exists(ids[i]) && answer_status[ids[i]] == STATUS_NO_DESC_TIME)
         fail("parked packet timed out with PARK_TIMEOUT 0");
@@ -434,7 +570,7 @@
     host_keeps_reads = 1'b1;
     host.latency_min = 100;
     host.latency_max = 300;
-    choose_queues(0, 8, 8'hFF);
+    choose_spread_queues(5, 8);
     request_percent[0] = 60;
     request_percent[1] = 60;
     request_mode = GENERATE_RANDOM;
@@ -885,8 +1021,8 @@
         apb.read(REGISTER_STATUS, value);
         if (!value[STATUS_ENABLED] || !value[STATUS_CORE_READY] || value[31:4] != 0)
           fail($sformatf("STATUS %08h while enabled", value));
-        apb.expect_value(REGISTER_RING_BASE_LO, RING_BASE[31:0], "RING_BASE_LO");
-        apb.expect_value(REGISTER_RING_BASE_HI, RING_BASE[63:32], "RING_BASE_HI");
+        apb.expect_value(REGISTER_RING_BASE_LO, ring_base[31:0], "RING_BASE_LO");
+        apb.expect_value(REGISTER_RING_BASE_HI, ring_base[63:32], "RING_BASE_HI");
       end
       9: begin
         apb.write(REGISTER_STAT_DESC, 32'hFFFF_0000);
@@ -908,7 +1044,7 @@
     host.fetch_ready_percent = 70;
     host.beat_valid_percent = 80;
     host.bogus_percent = 1;
-    choose_queues(0, 8, 8'hFF);
+    choose_spread_queues(3, 8);
     same_queue_percent = 20;
     request_percent[0] = 50;
     request_percent[1] = 50;

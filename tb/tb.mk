@@ -64,3 +64,16 @@ bench-poppy: $(BENCH_RTL) $(BENCH_SOURCES) $(BENCH_INCLUDES)
 	  printf "%-18s %s %6.1f s\n" $$run $$result $$seconds; \
 	done; \
 	echo "$$passed passed, $$failed failed"
+
+# Coverage and mutants of each level for CI, four cores each
+SIGNOFF ?= signoff
+SIGNOFF_CORES ?= 4
+BENCH_LEVELS := rdc_slice rdc_top
+
+.PHONY: $(foreach level,$(BENCH_LEVELS),check-coverage-$(level) check-mutants-$(level))
+
+$(foreach level,$(BENCH_LEVELS),check-coverage-$(level)): check-coverage-%:
+	$(SIGNOFF) run signoff/$*.toml -j $(SIGNOFF_CORES) --only lock,design,bench,coverage --out $(BUILD)/check/$@
+
+$(foreach level,$(BENCH_LEVELS),check-mutants-$(level)): check-mutants-%:
+	$(SIGNOFF) run signoff/$*.toml -j $(SIGNOFF_CORES) --only lock,design,bench,mutants --out $(BUILD)/check/$@
