@@ -14,6 +14,7 @@
     "rtl/slice/rdc_descriptor_cache.sv",
     "rtl/slice/rdc_event_arbiter.sv",
     "rtl/slice/rdc_find_first.sv",
+    "rtl/slice/rdc_select_first.sv",
     "rtl/slice/rdc_line_table.sv",
     "rtl/slice/rdc_parking_table.sv",
     "rtl/slice/rdc_queue_state_table.sv",
