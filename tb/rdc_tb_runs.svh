@@ -195,9 +195,11 @@
   task automatic run_line_eviction();
     int unsigned owners [$];
     int unsigned others [$];
+    int unsigned newcomers [$];
     int unsigned newcomer;
     int unsigned refetches;
     int unsigned offset;
+    int unsigned position;
     watchdog_cycles = 40000;
     start_block(4, 2, 2, 16, 0);
     model.strict_fetch_order = 1'b0;
@@ -209,13 +211,25 @@
         others.push_back(queue_of(s, l));
     end
 
-    // Own all 256 lines of every slice, with reads of four on slice 0 and of two elsewhere
-    phase("own every line of every slice");
+    // Own all 256 lines of every slice, with reads of four on slice 0 and of two elsewhere. On slice 0, 222
+    // newcomers take lines first, so that the owners take most lines from them and the scan pointer passes line
+    // 221. Slice 0 is rung every fourth doorbell, about as fast as it issues reads.
+    phase("own every line of every slice, 222 of slice 0 taken from newcomers");
+    for (int l = LINES + 1; l <= LINES + 222; l++)
+      newcomers.push_back(queue_of(0, l));
+    position = 0;
+    foreach (newcomers[i]) begin
+      ring_doorbell(newcomers[i], 16'd4);
+      for (int k = 0; k < 3; k++)
+        ring_doorbell(others[position++], 16'd2);
+    end
     foreach (owners[i]) begin
       ring_doorbell(owners[i], 16'd8);
-      for (int s = 1; s < SLICES; s++)
-        ring_doorbell(others[(SLICES - 1) * i + s - 1], 16'd2);
+      for (int k = 0; k < 3 && position < others.size(); k++)
+        ring_doorbell(others[position++], 16'd2);
     end
+    while (position < others.size())
+      ring_doorbell(others[position++], 16'd2);
     wait_fetched(owners, 16'd4, 8000);
     wait_fetched(others, 16'd2, 4000);
 
@@ -226,6 +240,13 @@
     foreach (others[i])
       void'(send_request(i % 2, others[i]));
     drain(4000);
+
+    // The newcomers that held lines 206 to 221 have lost them. One whose line was taken without a drop event
+    // answers with an owner's descriptor.
+    phase("case scan_past_line_221: look up the newcomers that held lines 206 to 221");
+    for (int i = 206; i < 222; i++)
+      void'(send_request(i % 2, newcomers[i]));
+    drain(2000);
 
     // A newcomer on every slice takes a line; every owner of slice 0 is looked up from the cycle after its
     // newcomer's fetch, and the owners of the other slices after them
@@ -256,6 +277,7 @@
   // Credit loops at the slice boundary
 
   task automatic run_credits();
+    int unsigned burst_queues [$];
     watchdog_cycles = 30000;
     start_block(6, 2, 2, 16, 0);
     host.latency_min = 10;
@@ -305,6 +327,34 @@
     response_mode[1] = READY_ALWAYS;
     drain(6000);
     check_statistics();
+
+    // Ring twelve fresh queues of one slice at once while both ports look up that slice, so that doorbells wait in
+    // its doorbell buffer, and do so on every slice in turn. Every rung ring must be fetched.
+    phase("case doorbell_burst_on_busy_slice: twelve doorbells into each slice with both ports on it");
+    burst_queues.delete();
+    request_percent[0] = 100;
+    request_percent[1] = 100;
+    for (int s = 0; s < SLICES; s++) begin
+      port_queues[0].delete();
+      port_queues[1].delete();
+      for (int l = 0; l < 4; l++) begin
+        port_queues[0].push_back(queue_of(s, (50 + l * 128) % 512));
+        port_queues[1].push_back(queue_of(s, (50 + (l ^ 1) * 128) % 512));
+      end
+      request_mode = GENERATE_LIST;
+      wait_cycles(6);
+      for (int l = 0; l < 12; l++) begin
+        burst_queues.push_back(queue_of(s, 200 + l));
+        ring_doorbell(queue_of(s, 200 + l), 16'd4);
+      end
+      wait_cycles(30);
+      request_mode = GENERATE_NONE;
+    end
+    drain(4000);
+    foreach (burst_queues[i])
+      if (model.fetch_next[burst_queues[i]] != 16'd4)
+        fail($sformatf("queue %0d rung in a burst fetched up to index %0d, expected 4", burst_queues[i],
+                       model.fetch_next[burst_queues[i]]));
   endtask
 
   // ------------------------------------------------------------------
