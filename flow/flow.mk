@@ -3,6 +3,7 @@
 -include tools/laypnr.mk
 
 LAYOUT_ROOT = $(abspath $(BUILD))/pnr
+PICTURE_DIR ?= $(CURDIR)/runs
 DONT_USE_LIST = $(SYNTHESIS_DIR)/dont_use.txt
 
 # Run a step of the stock flow with our settings
@@ -35,7 +36,7 @@ place_level = flock $(LAYOUT_ROOT)/placement.lock $(call layout_flow,$(1)) do-pl
   cp $(call results_of,$(1))/placed.def $(LAYOUT_ROOT)/$(1)/placed.def && \
   QT_QPA_PLATFORM=offscreen $(call layout_flow,$(1)) run OPENROAD_EXE=$(PICTURE_EXE) \
     RUN_SCRIPT=$(CURDIR)/flow/common/picture.tcl RUN_LOG_NAME_STEM=3_7_picture \
-    PICTURE=$(CURDIR)/runs/$(1)_placed.png
+    PICTURE=$(PICTURE_DIR)/$(1)_placed.png
 
 # Hold placed level $(1) to the floorplan and scan targets
 check_level = $(call layout_flow,$(1)) run OPENROAD_EXE=$(PICTURE_EXE) \
@@ -45,14 +46,17 @@ COMMON_PLACE_INPUTS = flow/common/scan_stitch.tcl flow/common/release_blockages.
   flow/common/placed_report.tcl flow/common/picture.tcl
 COMMON_CTS_INPUTS = flow/common/clock_prepare.tcl flow/common/clock_finish.tcl flow/common/clock_report.tcl \
   flow/common/stage_report.tcl
-COMMON_ROUTE_INPUTS = flow/common/stage_report.tcl
+COMMON_ROUTE_INPUTS = flow/common/stage_report.tcl flow/common/route_repair.tcl flow/common/route_eco.tcl
+
+# Rounds of the ECO that routes the nets beside the router's last faults again
+ROUTE_ECO_ROUNDS = 8
 
 # Report a stage's database $(2) of level $(1): timing at both corners, the clock and a DEF and picture
 stage_report = $(call layout_flow,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/common/stage_report.tcl \
     RUN_LOG_NAME_STEM=$(2)_report STAGE_DB=$(2).odb && \
   QT_QPA_PLATFORM=offscreen $(call layout_flow,$(1)) run OPENROAD_EXE=$(PICTURE_EXE) \
     RUN_SCRIPT=$(CURDIR)/flow/common/picture.tcl RUN_LOG_NAME_STEM=$(2)_picture \
-    PICTURE_DEF=$(call results_of,$(1))/$(2).def PICTURE=$(CURDIR)/runs/$(1)_$(3).png
+    PICTURE_DEF=$(call results_of,$(1))/$(2).def PICTURE=$(PICTURE_DIR)/$(1)_$(3).png
 
 # Build, repair and report the clock tree of level $(1)
 cts_level = flock $(LAYOUT_ROOT)/placement.lock $(call layout_flow,$(1)) do-cts && \
@@ -63,13 +67,17 @@ grt_level = flock $(LAYOUT_ROOT)/placement.lock $(call layout_flow,$(1)) do-grt 
   $(call stage_report,$(1),5_1_grt,grt)
 
 # Route level $(1) in detail and fill its rows
-route_level = flock $(LAYOUT_ROOT)/placement.lock $(call layout_flow,$(1)) do-5_2_route do-5_3_fillcell \
-    do-5_route do-5_route.sdc && \
+route_level = flock $(LAYOUT_ROOT)/placement.lock $(call layout_flow,$(1)) do-5_2_route && \
+  $(call layout_flow,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/common/route_eco.tcl RUN_LOG_NAME_STEM=5_2_route_eco \
+    ROUTE_REPAIR_ROUNDS=$(ROUTE_ECO_ROUNDS) && \
+  $(call layout_flow,$(1)) do-5_3_fillcell do-5_route do-5_route.sdc && \
   $(call stage_report,$(1),5_route,routed)
 
 # Fill level $(1)'s metal, write its final reports, DEF and GDS
 final_level = flock $(LAYOUT_ROOT)/placement.lock $(call layout_flow,$(1)) do-finish do-gds && \
-  $(call stage_report,$(1),6_final,final)
+  $(call stage_report,$(1),6_final,final) && \
+  cp $(call results_of,$(1))/6_final.def $(LAYOUT_ROOT)/$(1)/final.def && \
+  cp $(call results_of,$(1))/6_final.gds $(LAYOUT_ROOT)/$(1)/final.gds
 
 # Slice
 SLICE_LAYOUT = $(LAYOUT_ROOT)/rdc_slice
@@ -77,7 +85,15 @@ SLICE_SETTINGS = flow/rdc_slice/config.mk tools/laypnr.mk $(DONT_USE_LIST)
 SLICE_FLOORPLAN_INPUTS = $(BUILD)/syn/rdc_slice/synth.v sdc/rdc_slice.sdc $(SLICE_SETTINGS) \
   flow/rdc_slice/macros.tcl flow/rdc_slice/pins.tcl flow/rdc_slice/pdn.tcl flow/common/scan_swap.tcl
 SLICE_PLACE_INPUTS = $(SLICE_LAYOUT)/floorplan.sum $(SLICE_SETTINGS) $(COMMON_PLACE_INPUTS)
-SLICE_VIEWS_INPUTS = $(SLICE_LAYOUT)/place.sum flow/common/views.tcl
+# The slice's views come from its routed database once it has one, else from its placement
+SLICE_VIEW_STAGE = $(if $(wildcard $(SLICE_LAYOUT)/final.sum),6_final,3_place)
+SLICE_VIEWS_INPUTS = $(SLICE_LAYOUT)/place.sum $(wildcard $(SLICE_LAYOUT)/final.sum) flow/common/views.tcl
+
+# Write the slice's views from stage $(1), one corner a session
+slice_views = $(foreach corner,slow typical fast,$(call layout_flow,rdc_slice) run \
+    RUN_SCRIPT=$(CURDIR)/flow/common/views.tcl RUN_LOG_NAME_STEM=views_$(corner) CORNERS=$(corner) \
+    VIEW_STAGE=$(1) && ) \
+  cp $(addprefix $(call results_of,rdc_slice)/rdc_slice,.lef _slow.lib _typical.lib _fast.lib) $(SLICE_LAYOUT)
 
 .PHONY: floorplan-slice place-slice views-slice check-floorplan-slice
 floorplan-slice: $(DONT_USE_LIST)
@@ -88,12 +104,7 @@ place-slice: floorplan-slice
 	$(call layout_stage,$(SLICE_LAYOUT)/place.sum,$(SLICE_PLACE_INPUTS),$(call place_level,rdc_slice))
 
 views-slice: place-slice
-	$(call layout_stage,$(SLICE_LAYOUT)/views.sum,$(SLICE_VIEWS_INPUTS),\
-	  $(call layout_flow,rdc_slice) run RUN_SCRIPT=$(CURDIR)/flow/common/views.tcl \
-	    RUN_LOG_NAME_STEM=3_8_views_slow CORNERS=slow && \
-	  $(call layout_flow,rdc_slice) run RUN_SCRIPT=$(CURDIR)/flow/common/views.tcl \
-	    RUN_LOG_NAME_STEM=3_8_views_fast CORNERS=fast && \
-	  cp $(addprefix $(call results_of,rdc_slice)/rdc_slice,.lef _slow.lib _fast.lib) $(SLICE_LAYOUT))
+	$(call layout_stage,$(SLICE_LAYOUT)/views.sum,$(SLICE_VIEWS_INPUTS),$(call slice_views,$(SLICE_VIEW_STAGE)))
 
 # Build the slice's clock tree, repair it at both corners, and report it
 SLICE_CTS_INPUTS = $(SLICE_LAYOUT)/place.sum $(SLICE_SETTINGS) flow/rdc_slice/cts.mk $(COMMON_CTS_INPUTS)
@@ -136,6 +147,24 @@ place-top: floorplan-top
 
 check-floorplan-top: place-top
 	$(call check_level,rdc_top)
+
+# Build the top's clock tree, route it and write its GDS
+TOP_CTS_INPUTS = $(TOP_LAYOUT)/place.sum $(TOP_SETTINGS) flow/rdc_top/cts.mk $(COMMON_CTS_INPUTS)
+TOP_ROUTE_INPUTS = $(TOP_SETTINGS) flow/rdc_top/cts.mk flow/rdc_top/route.mk flow/rdc_top/final_layers.tcl \
+  $(COMMON_ROUTE_INPUTS)
+
+.PHONY: cts-top grt-top route-top final-top
+cts-top: place-top
+	$(call layout_stage,$(TOP_LAYOUT)/cts.sum,$(TOP_CTS_INPUTS),$(call cts_level,rdc_top))
+
+grt-top: cts-top
+	$(call layout_stage,$(TOP_LAYOUT)/grt.sum,$(TOP_LAYOUT)/cts.sum $(TOP_ROUTE_INPUTS),$(call grt_level,rdc_top))
+
+route-top: grt-top
+	$(call layout_stage,$(TOP_LAYOUT)/route.sum,$(TOP_LAYOUT)/grt.sum $(TOP_ROUTE_INPUTS),$(call route_level,rdc_top))
+
+final-top: route-top
+	$(call layout_stage,$(TOP_LAYOUT)/final.sum,$(TOP_LAYOUT)/route.sum $(TOP_ROUTE_INPUTS),$(call final_level,rdc_top))
 
 .PHONY: check-floorplan
 check-floorplan: check-floorplan-slice check-floorplan-top

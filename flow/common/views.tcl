@@ -2,9 +2,10 @@
 
 source $::env(SCRIPTS_DIR)/load.tcl
 
-# Drop the driving cells from the placed SDC
+# Drop the driving cells from the stage's SDC
 # A driving cell on the clock port would count into every arc of the timing model.
-set source [open $::env(RESULTS_DIR)/3_place.sdc]
+set stage $::env(VIEW_STAGE)
+set source [open $::env(RESULTS_DIR)/$stage.sdc]
 set target [open $::env(RESULTS_DIR)/views.sdc w]
 foreach line [split [read $source] \n] {
   if {![string match set_driving_cell* [string trim $line]]} {
@@ -14,9 +15,16 @@ foreach line [split [read $source] \n] {
 close $source
 close $target
 
-# Load the placed design with the one corner of this session
-load_design 3_place.odb views.sdc
-estimate_parasitics -placement
+# Load the stage with the one corner of this session
+# A routed stage is extracted and timed on its built tree, so the model's arcs carry
+# the slice's own clock insertion. A placed one has ideal clocks and estimated wires.
+load_design $stage.odb views.sdc
+if {[string match 6_* $stage]} {
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  set_propagated_clock [all_clocks]
+} else {
+  estimate_parasitics -placement
+}
 set_clock_latency -source 0 [all_clocks]
 
 # Write the corner's timing model, and the abstract once
@@ -25,3 +33,4 @@ write_timing_model -scene $corner $::env(RESULTS_DIR)/$::env(DESIGN_NAME)_$corne
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $::env(RESULTS_DIR)/$::env(DESIGN_NAME).lef
 }
+puts "views: $corner view of $stage written"

@@ -8,6 +8,8 @@ set core_y0 [expr {[$core yMin] / double($units)}]
 set core_x1 [expr {[$core xMax] / double($units)}]
 set core_y1 [expr {[$core yMax] / double($units)}]
 set center_x [expr {($core_x0 + $core_x1) / 2.0}]
+set ::grid_x0 $core_x0
+set ::grid_x1 $core_x1
 
 # Find the memories by master, and tell the parking table from the queue state by name
 set banks {}
@@ -52,8 +54,16 @@ set regfile_height [height_of [lindex $queue_state 0]]
 set buffer_width [width_of $reorder_buffer]
 set buffer_height [height_of $reorder_buffer]
 
-# Place each macro and report where it went
+# Place each macro on a common grid and report where it went
+# The grid of 0.432 um is a whole number of sites and of M3 and M5 pitches, so that
+# every macro of one orientation meets the tracks alike. Off it, a register file's pins
+# were met by hundreds of spacing faults that the same macro in the corner didn't get.
 proc place {inst x y orientation} {
+  set grid 0.432
+  set x [expr {$::grid_x0 + ceil(($x - $::grid_x0) / $grid - 1e-6) * $grid}]
+  if {$x + [width_of $inst] > $::grid_x1} {
+    set x [expr {$x - $grid}]
+  }
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation
   $inst setPlacementStatus FIRM
   set box [$inst getBBox]
@@ -64,41 +74,47 @@ proc place {inst x y orientation} {
 }
 
 # Size the logic columns
-# The outer columns hold only the interface registers of banks 0 and 3, so they get
-# just that room. Every other cell belongs in the central column, which takes the
-# rest of the width, since logic behind a bank reaches the centre only round its ends.
+# The outer columns hold only the interface registers of banks 0 and 3. Every other
+# cell belongs in the central column, which takes the rest of the width.
 set outer_column 12.0
 set pair_width [expr {2 * $bank_width}]
 set west_pair_x [expr {$core_x0 + $outer_column}]
 set east_pair_x [expr {$core_x1 - $outer_column - $pair_width}]
-set central_column [expr {$east_pair_x - $west_pair_x - $pair_width}]
-if {$central_column < $buffer_width + 2 * $outer_column} {
-  error [format "slice macros: central column of %.1f um is too narrow" $central_column]
+set central_x0 [expr {$west_pair_x + $pair_width}]
+set central_x1 $east_pair_x
+if {$central_x1 - $central_x0 < $buffer_width + 2 * $outer_column} {
+  error [format "slice macros: central column of %.1f um is too narrow" [expr {$central_x1 - $central_x0}]]
 }
 
-# Put the queue-state and parking macros along the south edge, facing the centre
-# The outer two stand at the core's corners, so that the logic in front of their
-# pins has room below the banks.
-set row_y $core_y0
-place [lindex $queue_state 0] $core_x0 $row_y MY
-place [lindex $queue_state 1] [expr {$west_pair_x + $pair_width - $regfile_width}] $row_y MY
-place $parking [expr {$center_x - $regfile_width / 2.0}] $row_y R0
-place [lindex $queue_state 2] $east_pair_x $row_y R0
-place [lindex $queue_state 3] [expr {$core_x1 - $regfile_width}] $row_y R0
-
-# Stand the banks above them, back to back in two pairs
-# Read data leaves at the bottom of each bank towards the response outputs, and the
-# band below the banks carries the outer banks' read data to the centre.
-set band 10.0
-set bank_y [expr {$row_y + $regfile_height + $band}]
-if {$bank_y + $bank_height > $core_y1} {
-  error [format "slice macros: banks end at %.1f um, above the core's top at %.1f um" \
-    [expr {$bank_y + $bank_height}] $core_y1]
+# Stand the banks under the north edge, back to back in two pairs
+# The outer banks' wires reach the centre round the pairs' south ends, so the whole
+# band below the pairs is left free of macros. The 3 um above them keeps the north
+# edge open for pins.
+set bank_y [expr {$core_y1 - $bank_height - 3.0}]
+# Lift the register files 2.16 um off the south edge
+# The channel under them carries the south pins' wires past their ends.
+set row_y [expr {$core_y0 + 2.16}]
+if {$bank_y - $row_y < $regfile_height + 10.0} {
+  error [format "slice macros: band below the banks is %.1f um, less than the register files and 10 um" \
+    [expr {$bank_y - $row_y}]]
 }
 place [lindex $banks 0] $west_pair_x $bank_y R0
 place [lindex $banks 1] [expr {$west_pair_x + $bank_width}] $bank_y MY
 place [lindex $banks 2] $east_pair_x $bank_y R0
 place [lindex $banks 3] [expr {$east_pair_x + $bank_width}] $bank_y MY
+
+# Put the outer queue-state macros in the south corners, facing the centre
+place [lindex $queue_state 0] $core_x0 $row_y MY
+place [lindex $queue_state 3] [expr {$core_x1 - $regfile_width}] $row_y R0
+
+# Put the inner queue-state macros under the inner banks, facing the centre
+# Their pins then open onto the whole south of the central column, which they share
+# with the parking table alone.
+place [lindex $queue_state 1] [expr {$central_x0 - 1.0 - $regfile_width}] $row_y MY
+place [lindex $queue_state 2] [expr {$central_x1 + 1.0}] $row_y R0
+
+# Put the parking table in the middle of the south edge
+place $parking [expr {$center_x - $regfile_width / 2.0}] $row_y R0
 
 # Put the reorder buffer at the north edge in the central column
 # Its pins face west, where the completion data enters.

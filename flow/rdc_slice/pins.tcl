@@ -9,7 +9,7 @@ set die_x1 [expr {[$die xMax] / double($units)}]
 set die_y1 [expr {[$die yMax] / double($units)}]
 
 # Find the edge stretches that macros close
-# A macro that touches the core's north or south edge leaves no room to route a pin
+# A macro on the core's north edge, or within 4 um of its south edge, leaves no room to route a pin
 # above or below it.
 set core [$block getCoreArea]
 set closed {}
@@ -22,7 +22,7 @@ foreach inst [$block getInsts] {
   set box [$inst getBBox]
   set x0 [expr {max($die_x0, [$box xMin] / double($units) - 2.0)}]
   set x1 [expr {min($die_x1, [$box xMax] / double($units) + 2.0)}]
-  if {[$box yMin] - [$core yMin] < 2 * $units} {
+  if {[$box yMin] - [$core yMin] < 4 * $units} {
     lappend closed bottom:[format %.2f $x0]-[format %.2f $x1]
   }
   if {[$core yMax] - [$box yMax] < 2 * $units} {
@@ -34,6 +34,18 @@ foreach inst [$block getInsts] {
 set exclusions {}
 foreach stretch $closed {
   lappend exclusions -exclude $stretch
+}
+
+# Keep pins off the M5 supply straps
+# The power grid comes later, so the pin placer can't see the straps. Each pair is a
+# 0.216 um strap, a 0.096 um gap and another strap, from 2.16 um into the core at a
+# pitch of 10.8 um, as the grid script lays them.
+set strap_x [expr {[$core xMin] / double($units) + 2.16}]
+while {$strap_x < $die_x1} {
+  set low [format %.3f [expr {max($die_x0, $strap_x - 0.1)}]]
+  set high [format %.3f [expr {min($die_x1, $strap_x + 0.628)}]]
+  lappend exclusions -exclude top:$low-$high -exclude bottom:$low-$high
+  set strap_x [expr {$strap_x + 10.8}]
 }
 
 # Put completions west of the reorder buffer, which faces west

@@ -54,3 +54,8 @@ export SCAN_CHAIN_FILE = $(RESULTS_DIR)/scan_chains.txt
 export MIN_ROUTING_LAYER = M2
 export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER = M7
+
+
+# Later stages
+include $(TOP_FLOW)/cts.mk
+include $(TOP_FLOW)/route.mk
