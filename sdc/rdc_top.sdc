@@ -109,6 +109,16 @@ set_input_delay {*}$apb_outside -min 0.0 [get_ports "scan_in\[$apb_chain\]"]
 set_output_delay {*}$apb_outside -max $apb_share [get_ports "scan_out\[$apb_chain\]"]
 set_output_delay {*}$apb_outside -min 0.0 [get_ports "scan_out\[$apb_chain\]"]
 
+# Scan ports in func
+# Drop the scan ports' paths in func: scan_en is held at 0 there, so every scan flop
+# takes its D input and not scan_in, and the tester reads scan_out only in shift (see
+# the integration notes). The paths run from each slice's chain ends to the die's west
+# edge, up to 600 um, and are timed in shift at its own period.
+if {$mode eq "func"} {
+    set_false_path -from [get_ports {scan_in[*]}]
+    set_false_path -to [get_ports {scan_out[*]}]
+}
+
 # Reset inputs
 # Bound rst_n and apb_presetn to one core period from the pin and drop their hold checks: each is asserted
 # asynchronously and enters only the first stage of its domain's reset synchronizer, so neither has a port budget.
