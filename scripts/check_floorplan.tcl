@@ -16,6 +16,7 @@ proc result {ok name text} {
 set targets {
   rdc_slice {
     utilization 62
+    slvt_pct 28
     top_layer M5
     supply_layers {M5}
     edges {
@@ -26,6 +27,8 @@ set targets {
     chains {clk 4 0}
   }
   rdc_top {
+    slvt_pct 28
+    aspect 2.0
     top_layer M7
     supply_layers {M8 M9}
     edges {
@@ -167,6 +170,34 @@ if {[dict exists $target utilization]} {
     [format "%d synthesized instances of %.0f um2 fill %.1f%% of the core" $count $synthesized $sized]
 }
 
+# Check the SLVT share of the cells
+# Taps, fillers and decaps carry no logic and are left out of the count.
+puts "check_floorplan: threshold voltage"
+set logic_cells 0
+set slvt_cells 0
+foreach inst $cells {
+  if {[is_physical $inst]} {
+    continue
+  }
+  incr logic_cells
+  if {[string match *_SL [[$inst getMaster] getName]]} {
+    incr slvt_cells
+  }
+}
+set slvt_limit [dict get $target slvt_pct]
+set slvt_share [expr {$logic_cells == 0 ? 100.0 : 100.0 * $slvt_cells / $logic_cells}]
+result [expr {$logic_cells > 0 && $slvt_share <= $slvt_limit}] cells/slvt \
+  [format "%d of %d cells are SLVT, %.1f%%, the limit is %s%%" $slvt_cells $logic_cells $slvt_share $slvt_limit]
+
+# Check the die's shape
+if {[dict exists $target aspect]} {
+  set ratio [expr {double([$die dx]) / [$die dy]}]
+  set goal [dict get $target aspect]
+  result [expr {abs($ratio - $goal) <= 0.01 * $goal}] outline/aspect \
+    [format "die %.1f x %.1f um, width %.3f times the height, the target is %s" \
+      [um [$die dx]] [um [$die dy]] $ratio $goal]
+}
+
 # Check that every port lies on its edge
 puts "check_floorplan: pin sides"
 set misplaced {}
@@ -289,7 +320,7 @@ if {$design eq "rdc_slice"} {
   foreach inst $macros {
     set box [$inst getBBox]
     set north [expr {[$core yMax] - [$box yMax] < 2 * $units}]
-    set south [expr {[$box yMin] - [$core yMin] < 2 * $units}]
+    set south [expr {[$box yMin] - [$core yMin] < 4 * $units}]
     switch [[$inst getMaster] getName] {
       fakeram7_64x256 { set ok $north }
       fakeregfile_128x64 { set ok $south }

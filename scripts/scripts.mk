@@ -6,7 +6,9 @@ LEVELS := rdc_slice rdc_top
 
 # Steps of make check, in order; each is a make target
 CHECK_STEPS := check-lock $(foreach level,$(LEVELS),check-bench-$(level)) synth-slice synth-top \
-	$(foreach level,$(LEVELS),check-early-$(level))
+	place-slice views-slice place-top check-floorplan-slice check-floorplan-top \
+	$(foreach level,$(LEVELS),check-early-$(level)) eqcheck-slice eqcheck-top scan-shift-slice scan-shift-top reset-x \
+	$(foreach level,$(LEVELS),check-coverage-$(level))
 
 .PHONY: check early check-lock $(foreach level,$(LEVELS),check-bench-$(level) check-early-$(level))
 
@@ -37,9 +39,9 @@ check-lock:
 $(foreach level,$(LEVELS),check-bench-$(level)): check-bench-%:
 	$(SIGNOFF) run signoff/$*.toml --only lock,design,bench
 
-# Constraints of each level on its synthesized netlist
+# Constraints and taps of each level on its placed layout
 $(foreach level,$(LEVELS),check-early-$(level)): check-early-%:
-	@test -s $(BUILD)/syn/$*/synth.v || { echo "no netlist $(BUILD)/syn/$*/synth.v"; exit 1; }
-	$(SIGNOFF) run signoff/$*.toml --early $(BUILD)/syn/$*/synth.v
+	@test -s $(BUILD)/pnr/$*/placed.def || { echo "no placed layout $(BUILD)/pnr/$*/placed.def"; exit 1; }
+	$(SIGNOFF) run signoff/$*.toml --early $(BUILD)/pnr/$*/placed.def
 
 early: $(foreach level,$(LEVELS),check-early-$(level))
