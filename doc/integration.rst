@@ -2,7 +2,7 @@ Integration
 ===========
 
 You receive the receive descriptor prefetch cache as one hard block,
-``rdc_top``, with eight copies of the hardened slice ``rdc_slice`` inside.
+``rdc_top``, with seven copies of the hardened slice ``rdc_slice`` inside.
 It has two clocks, two resets, valid/ready interfaces on its north and south
 edges and an APB port at its southwest corner. This page gives what you need
 to place it, connect it, time it and bring it up. Ports, fields and
@@ -139,18 +139,22 @@ in flight. It stores the doorbells that arrive meanwhile.
 Scan
 ----
 
-The block has 41 scan chains: four through each slice, eight through the
-top's ``core_clk`` registers and one through its ``apb_clk`` registers.
-Hold ``scan_en`` at 0 in functional operation. In shift, set ``scan_en`` to
-1 and run ``clk`` and ``apb_pclk`` at 100 MHz. The chain lengths are those
+The block has 37 scan chains: four through each of the seven slices, eight
+through the top's ``core_clk`` registers and one through its ``apb_clk``
+registers. Hold ``scan_en`` at 0 in functional operation. ``scan_out`` is
+read only in shift, and its paths are not timed in functional operation. In
+shift, set ``scan_en`` to 1 and run ``clk`` and ``apb_pclk`` at 100 MHz. The chain lengths are those
 of the routed netlist that you receive.
 
 Hand-off views
 --------------
 
-``make views`` builds the views of both kit releases from the routed
-databases, and runs the flow first where a database is missing. It writes
-them to ``build/views/original/`` for the installed kit and to
+``make views`` is to build the views of both kit releases from the routed
+databases, and run the flow first where a database is missing. It is not
+written yet: at this revision ``make views-slice`` writes the slice's LEF and
+Liberty views and ``make final-slice`` its DEF and GDS, and the top has no
+routed database. The target is to write the views below to
+``build/views/original/`` for the installed kit and to
 ``build/views/eco/`` for the updated kit after the ECO. The README states
 the sign-off result of each release.
 

@@ -225,8 +225,9 @@ reset, software restarts every ring at index 0, sets ``ENABLE``, waits until
 Completions
 ~~~~~~~~~~~
 
-A tag is outstanding from the edge at which its read transfers on ``fr``
-until its last beat. A beat on a tag that is outstanding goes to the read
+A tag is outstanding for the beats accepted after the edge at which its
+read transfers on ``fr``, up to and including its last beat. A beat accepted
+at the same edge as the read's transfer finds the tag not outstanding. A beat on a tag that is outstanding goes to the read
 that the tag names. A tag is freed on the last beat of its read, and it
 can be issued again from the second cycle after that beat. A beat on a tag that is not outstanding is dropped and counted in
 ``STAT_BAD_TAG``. ``cpl_ready`` is high whenever the block is out of reset

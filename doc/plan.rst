@@ -7,8 +7,8 @@ NIC never waits on host memory for a descriptor. It keeps up to four
 descriptors of each active queue on chip, fetches more ahead of use from the
 doorbells and the recent packet rate, and parks packets whose queue has none
 until a refill lands. You build it on the ASAP7 kit at 1.05 GHz as one top
-level, ``rdc_top``, with eight copies of one hardened partition,
-``rdc_slice``. The block holds about 312,000 cells and 80 SRAM macros.
+level, ``rdc_top``, with seven copies of one hardened partition,
+``rdc_slice``. The block holds about 336,000 cells and 70 SRAM macros.
 
 This plan is the specification's main document. It gives the data flow, the
 clocks, modes and resets, the hit path and the throughput argument, the
@@ -31,7 +31,7 @@ The top registers it and steers it by queue number to the slice that owns
 the queue. The slice's queue-state pipeline reads the queue's state and, on a
 hit, reads the descriptor at the consumer index from the descriptor cache.
 The answer leaves through the slice's response output for the request's
-Ethernet port, and the top's response arbiter of that port merges the eight
+Ethernet port, and the top's response arbiter of that port merges the
 slices onto ``rsp0`` or ``rsp1``.
 
 Refills run the other way. The slice's predictor decides on a read, and the
@@ -53,7 +53,8 @@ Sizing and queue mapping
 ------------------------
 
 The sizing parameter is ``SLICES``, the number of slices of ``rdc_top``. It
-is planned at 8 (4,096 queues), and the design accepts 5 to 8. Queue ``q``
+was planned at 8 (4,096 queues), and the design accepts 5 to 8. The first
+synthesis set it to 7 (3,584 queues), as `Slice area`_ derives. Queue ``q``
 (12 bits) belongs to slice ``q mod SLICES`` as local queue ``q div SLICES``.
 With ``SLICES`` = 8 these are ``q[2:0]`` and ``q[11:3]``, so consecutive
 queue numbers fall on different slices and a driver's queues spread over
@@ -61,9 +62,9 @@ all of them. Each slice serves 512 local queues (9 bits). The slice has no
 parameter that the top overrides, and the scan ports of ``rdc_top`` are
 ``4 * SLICES + 9`` wide.
 
-The floorplan, the clock trunk and the sign-off are for ``SLICES`` = 8.
+The floorplan, the clock trunk and the sign-off are for ``SLICES`` = 7.
 Another value needs its own floorplan, because the die holds two rows of
-four slices.
+four slice places.
 
 Hit path
 --------
@@ -127,18 +128,18 @@ slices, and one completion beat per cycle. The argument is as follows.
   posted. Rings that post in pairs then see no part-filled beat.
 - At one read of two descriptors per cycle and a read round trip of ``R``
   cycles, from the grant of the tag to the last beat, ``R`` reads are in
-  flight. The 256 tags cover ``R`` up to 256 cycles. Each slice sends an
-  eighth of the reads, so its 32 reorder-buffer slots cover the same 256
-  cycles. A slice sends at most one read in four cycles, twice the
-  rate that its eighth needs.
+  flight. The 256 tags cover ``R`` up to 256 cycles. Each of the seven
+  slices sends a seventh of the reads, so its 32 reorder-buffer slots cover
+  ``R`` up to 224 cycles, which is the bound. A slice sends at most one read
+  in four cycles, nearly twice the rate that its seventh needs.
 - A queue has at most one read outstanding and asks for the next when its
   cached count falls to its threshold ``T`` (at most 2). With lookups spread
   evenly over ``Q`` queues, a queue consumes ``2 / Q`` descriptors per cycle,
   and its ``T`` descriptors cover the round trip when ``Q`` is at least
-  ``2R / T``. At ``R`` = 256 that is 256 queues at ``T`` = 2 and 512 at
+  ``2R / T``. At ``R`` = 224 that is 224 queues at ``T`` = 2 and 448 at
   ``T`` = 1. With fewer queues, packets park and the rate falls.
 - Beats have priority on the reorder buffer, so ``cpl_ready`` never falls
-  for it, and a slice receives on average an eighth of a beat per cycle,
+  for it, and a slice receives on average a seventh of a beat per cycle,
   which leaves its releases most cycles. Lookups have priority on a cache
   bank, and a release that has waited eight cycles takes one cycle from the
   lookups of its slice, which the slice's input buffer absorbs.
@@ -237,84 +238,81 @@ Floorplan
 Slice area
 ~~~~~~~~~~
 
-The macro sizes are those of the kit's LEF views.
+The macro sizes are those of the kit's LEF views. The cell area is that of
+the slice's synthesized netlist at the current RTL.
 
-==========================  ===============  =====  ============
-Item                        Size (um)        Count  Area (um2)
-==========================  ===============  =====  ============
-``fakeram_256x128``         16.72 x 84.0     4      5,617.9
-``fakeregfile_128x64``      8.36 x 33.6      5      1,404.5
-``fakeram7_64x256``         33.25 x 46.8     1      1,556.1
-Macros                                       10     8,578.5
-Standard cells, estimate    35,000 cells            4,500
-Standard cells, first       not yet run             (to be entered)
-synthesis
-Macros and cells                                    13,078.5
-Outline at 62%                                      21,094
-==========================  ===============  =====  ============
+==========================  ===============  ======  ============
+Item                        Size (um)        Count   Area (um2)
+==========================  ===============  ======  ============
+``fakeram_256x128``         16.72 x 84.0     4       5,617.9
+``fakeregfile_128x64``      8.36 x 33.6      5       1,404.5
+``fakeram7_64x256``         33.25 x 46.8     1       1,556.1
+Macros                                       10      8,578.5
+Standard cells, estimate    35,000 cells             4,500
+Standard cells, synthesis   37,658 cells             6,182
+Macros and cells                                     14,760.7
+Core at 62%                                          24,086
+==========================  ===============  ======  ============
 
-The kit's macro views have a typical corner only, with 218 ps from clock to
-read data and 50 ps of setup and hold on every input. Every timing figure
-that rests on them is an estimate, and the constraints derate these
-instances by 10%.
-
-The cell area is an estimate of 35,000 cells at about 0.13 um2 each. The
-first synthesis of ``rdc_slice`` replaces it in the table above, and the
-outline and die below are recomputed from it before RTL freeze, when the
-outline is fixed.
+The first synthesis gave 37,250 cells for the slice and 74,493 for the top
+at eight slices, 372,500 in all. ``SLICES`` = 7 comes nearest the planned
+312,000 (about 336,000 at the current RTL), so the design has seven slices
+and 70 memories. The kit's macro views have a typical corner only, with
+218 ps from clock to read data and 50 ps of setup and hold on every input.
+Every timing figure that rests on them is an estimate, and the constraints
+derate these instances by 10%.
 
 Die and slice outline
 ~~~~~~~~~~~~~~~~~~~~~
 
-The die is a 2:1 rectangle, wider than tall. It holds two rows of four
-slices, all in the same orientation, with a 12 um channel between the rows
-and between the columns, 12 um margins on the west and east, and a 22 um
-strip on the north and the south for the top's logic. With a slice of
-width ``w`` and height ``h``:
+The die is a 2:1 rectangle, wider than tall. It holds two rows of four slice
+places, all in the same orientation, with channels of 11.88 um (a whole
+number of rows and sites under the 12 um limit) between the rows and
+between the columns, a 2.16 um margin, and a strip on the north and the
+south for the top's logic. With seven slices the south place of the
+easternmost column stays empty. With a slice of width ``w`` and height ``h``:
 
-- die width ``4w + 3 x 12 + 2 x 12 = 4w + 60``,
-- die height ``2h + 12 + 2 x 22 = 2h + 56``,
-- a 2:1 die gives ``4w + 60 = 2 (2h + 56)``, so ``w = h + 13``,
-- with ``w x h`` = 21,094 um2, ``h`` = 138.9 um and ``w`` = 151.9 um.
+- die width ``W = 4w + 3 x 11.88 + 2 x 2.16``,
+- die height ``W / 2``, of which ``2h + 11.88 + 2 x 2.16`` are slices,
+  channel and margin, and the rest are the two strips.
+
+The slice's area is fixed by 62% utilization, so its aspect sets the strip
+height. At an aspect of 0.89 the strips had 40 um between them, and the
+slices' response buffers and lookup queues spread up to 520 um from their
+slices (runs T1 and T3 in the runs' record of the top floorplan). At 0.80
+they have 73 um, which holds the top's cells at about half density.
 
 ============  ======================  =============  ========================
 Level         Outline (um)            Area (um2)     Note
 ============  ======================  =============  ========================
-Slice         151.8 x 138.8           21,070         62.1% with the estimate
-Die           667.2 x 333.6           222,578        exactly 2:1
+Slice         175.7 x 141.0           24,779         core 24,086 um2 at 62%
+Die           742.9 x 371.4           275,900        exactly 2:1, strips 73 um
 ============  ======================  =============  ========================
-
-The strip height sets the slice's shape. At 22 um the slice is 13 um wider
-than tall, which suits four 84 um cache banks side by side with their
-lanes. The two strips hold 29,357 um2 for the top's cells, whose first
-estimate (32,000 cells) is about 4,100 um2, so the strips are far from full
-and have room for the response buffers, the tag table and the clock and
-reset registers.
 
 Column ``k`` (0 to 3, west to east) holds slice ``2k`` in the north row and
 slice ``2k + 1`` in the south row. The two slices of a completion pair
-share a column, and the west half holds slices 0 to 3, the inputs of the
-first node of each response tree. The north strip holds doorbell routing, the request
+share a column. The north strip holds doorbell routing, the request
 arbiter, the tag pool and completion distribution under the north pins,
 with each column's completion broadcast register above its column. The
 south strip holds request steering and the response arbiters above the
-south pins. The APB registers and the clock root sit at the southwest
-corner. The channels are plain: they carry repeaters and the clock trunk
-only, and top signals that cross a slice row route over it on M6 and M7.
+south pins, and the empty place of column 3 takes some of the response
+buffers. The APB registers and the clock root sit at the southwest corner.
+The channels are plain: they carry repeaters and the clock trunk only, and
+top signals that cross a slice row route over it on M6 and M7.
 
-The block's host-side pins (``db_*``, ``fr_*``, ``cpl_*``, 414 pins) are on
-the north edge and its packet pins (``pr0_*``, ``pr1_*``, ``rsp0_*``,
-``rsp1_*``, 520 pins) on the south edge, both on M7. ``clk``, ``rst_n`` and
-the APB pins (85) are on the west edge at the southwest corner, and the scan
-pins (83) above them, on M6. The supply pins are the top's M9 straps.
+The block's host-side pins (``db_*``, ``fr_*``, ``cpl_*``) are on the north
+edge and its packet pins (``pr0_*``, ``pr1_*``, ``rsp0_*``, ``rsp1_*``) on
+the south edge, both on M7. ``clk``, ``rst_n`` and the APB pins are on the
+west edge at the southwest corner, and the scan pins above them, on M6. The
+supply pins are the top's M9 straps.
 
 Slice pins
 ~~~~~~~~~~
 
 Host-side pins are on the slice's north edge and packet pins on its south
 edge, both on M5. The clock, reset, scan and configuration pins are on the
-west edge on M4, around the middle of its height, where the clock trunk
-reaches them from the channel.
+west edge on M4, with the clock in the middle of its height, where the clock
+trunk reaches it from the channel.
 
 ==========  =====  ==========================================================
 Edge        Pins   Ports
@@ -325,9 +323,10 @@ West        33     ``clk``, ``rst_n``, ``scan_en``, ``scan_in``, ``scan_out``,
                    ``cfg_*`` and ``init_done``
 ==========  =====  ==========================================================
 
-The completion pins lie over the reorder buffer's lane, toward the west of
-the north edge, and the doorbell and read request pins over the reorder
-buffer itself. The packet pins lie in the middle of the south edge.
+The completion pins lie west of the reorder buffer, whose pins face west,
+and the doorbell and read request pins east of it. No pin stands on an M5
+supply strap, under a macro that touches the edge, or in the 10 um in front
+of the pins of a memory on the south edge.
 
 Macro placement in the slice
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -335,54 +334,50 @@ Macro placement in the slice
 Every macro has its pins on its left edge on M4 and blocks M1 to M4 over its
 whole area. M4 runs horizontally, so a macro is placed in R0 (pins west) or
 MY (pins east) to face the logic that it serves, and nothing crosses a macro
-horizontally inside a slice. M5 runs vertically over every macro. The
-arrangement therefore keeps horizontal bands free of macros: the south band
-(``y`` below 36 um) across the whole slice, and the north band (``y`` above
-120 um) over the two bank pairs.
+horizontally inside a slice. M5 runs vertically over every macro. Every
+macro's ``x`` is a whole multiple of 0.432 um from the core's edge (a whole
+number of sites and of M3 and M5 pitches), so that every macro of one
+orientation meets the tracks alike.
 
-==============  ==============  ==============  ======  ===========================
-Macro           x (um)          y (um)          Orient  Faces
-==============  ==============  ==============  ======  ===========================
-Cache bank 0    4.00-20.72      36.0-120.0      MY      Lane A (x 20.72-34.72)
-Cache bank 1    34.72-51.44     36.0-120.0      R0      Lane A
-Cache bank 2    102.36-119.08   36.0-120.0      MY      Lane B (x 119.08-133.08)
-Cache bank 3    133.08-149.80   36.0-120.0      R0      Lane B
-Queue state 0   52.94-61.30     38.0-71.6       MY      Lane x 61.30-68.54
-Queue state 1   68.54-76.90     38.0-71.6       R0      Lane x 61.30-68.54
-Queue state 2   76.90-85.26     38.0-71.6       MY      Lane x 85.26-92.50
-Queue state 3   92.50-100.86    38.0-71.6       R0      Lane x 85.26-92.50
-Reorder buffer  65.61-98.86     90.0-136.8      R0      Lane x 51.44-65.61
-Parking         141.44-149.80   1.0-34.6        R0      South band
-==============  ==============  ==============  ======  ===========================
+==============  ================  ==============  ======  ======================
+Macro           x (um)            y (um)          Orient  Faces
+==============  ================  ==============  ======  ======================
+Cache bank 0    13.18-29.90       52.90-136.90    R0      West column
+Cache bank 1    30.02-46.74       52.90-136.90    MY      Central column
+Cache bank 2    129.38-146.10     52.90-136.90    R0      Central column
+Cache bank 3    146.23-162.95     52.90-136.90    MY      East column
+Queue state 0   1.08-9.44         1.10-34.70      MY      Band below bank pair
+Queue state 1   37.37-45.73       1.10-34.70      MY      Central column
+Queue state 2   130.25-138.61     1.10-34.70      R0      Central column
+Queue state 3   166.10-174.46     1.10-34.70      R0      Band below bank pair
+Parking         84.02-92.38       1.10-34.70      R0      Central column
+Reorder buffer  71.50-104.75      92.83-139.63    R0      Central column
+==============  ================  ==============  ======  ======================
 
-Coordinates are from the slice's southwest corner and are the first
-floorplan. The floorplan script finds the macros by query, places them
-here and snaps them to the grid. The first placement's global route
-confirms or moves them, and the outline and pins stay as fixed at RTL
-freeze.
+Coordinates are from the slice's southwest corner, as the floorplan script
+places them (run S5).
 
-- The four cache banks stand in the middle of the slice as two facing
-  pairs. Banks 0 and 1 (slots 0 and 1) share lane A, and banks 2 and 3 share
-  lane B. A full beat writes slots 0 and 1 or slots 2 and 3, so a fill uses
-  one lane. The lanes are 14 um wide, so their rows get tap cells.
-- The reorder buffer stands at the north edge, between the bank pairs, with
-  its pins toward a 14 um lane that reaches the completion pins above. Fills
-  reach lane A across the north band and lane B across the south band.
-- The four queue-state macros stand in a row below the reorder buffer, near
-  the south pins, as two facing pairs. The update stage sits between them
-  and the reorder buffer and in the south band below them.
-- The parking macro stands in the southeast corner, facing the south band,
-  which also holds its table logic and the lower part of the update stage.
-- The lanes between the queue-state macros (7.2 um), the 3.5 um gap east of
-  the reorder buffer and the 4 um strip along the west edge are narrower
-  than 14 um and hold no cells. They carry wires only.
+- The banks stand in two back-to-back pairs under the north edge, with 3 um
+  above them for the north pins' wires. The inner banks face the central
+  column, which holds every unit but the outer banks' interface registers.
+  The outer banks face 12 um columns at the west and east edges, and their
+  wires reach the centre round the pairs' south ends, through the band of
+  about 18 um between the pairs and the register files.
+- The reorder buffer stands at the north edge in the middle of the central
+  column, facing the completion pins.
+- The register files stand on the south edge, near the packet pins. The
+  outer queue-state macros are in the corners and the inner ones under the
+  inner banks, all facing the centre, so that no register file's pins face
+  another macro. The parking macro is in the middle.
+- A strip of half density, 6 um deep (10 um at the reorder buffer), stands
+  in front of every macro's pins during global placement, to keep tracks for
+  the pins' wires and room for the memories' hold buffers.
 
-The cache address leaves the update stage and reaches lanes A and B around
-banks 1 and 2, through the north or the south band, over about 100 to 150
-um. With the queue-state macro's 218 ps from clock to data and the cache
-macro's 50 ps of setup (both typical-only), this is the tightest path of the slice, and the
-first placement's timing shows whether the banks must move closer to the
-update stage.
+The arrangement was chosen by global and detailed routing. The first one,
+with the register files under the banks, overflowed in global routing, and
+register files whose pins faced each other or the parking macro across the
+central column left hundreds of routing faults. The runs' record of the
+slice route gives each arrangement and its figures.
 
 Routing layers and power
 ------------------------
@@ -412,10 +407,10 @@ toggling once in ten cycles.
 ===========================  ============  ============  ==================
 Item                         Slice (mW)    Block (mW)    Note
 ===========================  ============  ============  ==================
-Macros, 4 x 1.5 + 6 x 0.8    10.8          86.4          specification's mW
-Cells, estimate              11.2          99.8          top's cells 10.2
-Total, estimate              22.0          186.2
-Current at 0.70 V, estimate  31 mA         266 mA
+Macros, 4 x 1.5 + 6 x 0.8    10.8          75.6          specification's mW
+Cells, estimate              11.2          88.6          top's cells 10.2
+Total, estimate              22.0          164.2
+Current at 0.70 V, estimate  31 mA         235 mA
 ===========================  ============  ============  ==================
 
 The power of the workload run (``+test=workload``) on the routed netlist
@@ -441,20 +436,20 @@ Total                   650 ps         120 ps
 ======================  =============  ==========  =============================
 
 The trunk runs up the west margin to the channel between the rows, and
-east along it to an H-tree whose center lies at ``x`` = 251.7 um. Its two
-levels (163.8 um and 81.9 um) end at the four column channels (``x`` = 6.0,
-169.8, 333.6 and 497.4 um), and from each a vertical branch of 75.4 um
-reaches the west-edge clock pins of the column's two slices. The path to
-every slice is about 746 um long (418.5 to the center, 245.7 in the tree,
-81.4 to the pin), so the slices are balanced by construction. All buffers
-stand in the margin, the channels and the strips, and the wires run on M6
-and M7. The top's own registers hang off the trunk through branches that
-are padded to the slices' flop arrival.
+east along it to an H-tree whose center lies in the middle of the array
+(``x`` about 371 um). Its two levels (about 188 um and 94 um) end at the
+west edges of the four columns (``x`` = 2.2, 189.8, 377.4 and 565.0 um),
+and from each a vertical branch of about 77 um reaches the west-edge clock
+pins of the column's two slices. The path to every slice is about 900 um
+long, so the slices are balanced by construction. All buffers stand in the
+margin, the channels and the strips, and the wires run on M6 and M7. The
+top's own registers hang off the trunk through branches that are padded to
+the slices' flop arrival.
 
 A repeated M6 or M7 wire takes about 35 ps per 100 um at the slow corner
 (*estimate*, from the kit's layer resistance and capacitance with a
-repeater every 100 to 150 um), so the trunk takes about 260 ps of its
-330 ps. The top's clock tree run replaces this figure, and the project's
+repeater every 100 to 150 um), so the trunk takes about 315 ps of its
+330 ps, which leaves little margin. The top's clock tree run replaces this figure, and the project's
 flat clock script measures insertion and skew across the hierarchy.
 
 Port budgets
@@ -477,7 +472,7 @@ Every port                     shift   4,000 (40%)        5,971
 
 Every slice port is registered inside the slice with at most a buffer
 between pin and flop. Of each period, 60% goes to the top's side of a slice
-port, which holds the long wires to the eight slices, and the slice is timed
+port, which holds the long wires to the slices, and the slice is timed
 with these delays:
 
 ====================  ======  ================  ================  ============
@@ -538,7 +533,7 @@ It also raises wire capacitance by 8% on M1 to M5 and by 5% on M6 and M7.
 - ECO. The ECO is a script on the routed databases of the slice master and
   the top. It finds banned cells by query, replaces any that it finds,
   extracts with the raised capacitance and repairs timing. One slice master
-  serves all eight instances, and the outline and pins don't change. Its
+  serves all seven instances, and the outline and pins don't change. Its
   own sign-off holds it to the same limits, with the routed original as its
   frozen start.
 - Skew. The raised capacitance slows the M1 to M5 slice trees by up to 8%
@@ -549,21 +544,30 @@ Estimates
 ---------
 
 ================================  ======================  ==========================
-Figure                            Plan                    Replaced by
+Figure                            Plan                    Measured
 ================================  ======================  ==========================
-Slice cells and cell area         35,000, 4,500 um2       first synthesis of the
-                                                          slice
-Slice outline and die             151.8 x 138.8 um,       recomputed from the first
-                                  667.2 x 333.6 um        synthesis, fixed at RTL
-                                                          freeze
-Top cells                         32,000, 4,100 um2       first synthesis of the top
-Cell power                        11.2 mW a slice,        workload power on the
-                                  186.2 mW the block      routed netlists
-Trunk insertion                   about 260 ps            top clock tree run and the
-                                                          flat clock script
-Setup reserve for the update      not yet known           raised-capacitance trial
-Hit latency                       10 cycles               ``+test=hit_latency``
-Throughput                        2,000 lookups and       ``+test=workload``
-                                  1,000 beats per
+Slice cells and cell area         35,000, 4,500 um2       37,250 at the first
+                                                          synthesis, 37,658 and
+                                                          6,182 um2 now
+Top cells                         32,000, 4,100 um2       74,493 at the first
+                                                          synthesis (eight
+                                                          slices), 72,505 now
+                                                          (seven)
+Slice outline and die             151.8 x 138.8 um,       175.7 x 141.0 um and
+                                  667.2 x 333.6 um        742.9 x 371.4 um, to be
+                                                          fixed at RTL freeze
+Cell power                        11.2 mW a slice,        not yet measured (workload
+                                  88.6 mW the block       power on the routed
+                                                          netlists)
+Trunk insertion                   about 315 ps            not yet measured (top
+                                                          clock tree)
+Setup reserve for the update      not yet known           not yet measured
+                                                          (raised-capacitance trial)
+Hit latency                       10 cycles               10 (``+test=hit_latency``)
+Throughput                        2,000 lookups and       2,000 and 1,000
+                                  1,000 beats per         (``+test=workload``)
                                   1,000 cycles
 ================================  ======================  ==========================
+
+Synthesis counts are those of ``make synth-slice synth-top`` at the RTL of
+this document's commit.

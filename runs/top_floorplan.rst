@@ -134,3 +134,44 @@ Setup TNS (ns)     -150.3    -12.5
 Hold WNS (ps)      -9.0      +9.8
 Die over capacity  none      none
 =================  ========  ========
+
+Current RTL and per-slice placement (T6 to T8)
+----------------------------------------------
+
+T6 placed the netlists of the RTL with registered packet inputs, registered slice
+inputs and a registered ``fr_ready`` (slice 37,658 cells, top 72,505), on views of the
+slice placed with the floorplan of ``slice_route.rst`` (G10). Setup WNS was -257.5 ps
+and TNS -2.03 ns, with the trial global route over no real track::
+
+    -257.5  scan_out[25]  from slice[6]/scan_out           wire 367 ps, 565 um
+    -162.4  response_arbiter1.slice[0].response_buffer     from slice[0]/rsp1_data, 558 um
+    -119.2  slice[6]/scan_in  from scan_in                 wire 256 ps, 565 um
+    -56.9   slice[1]/db_data  from doorbell_routing.slice_db_data, 605 um
+    -26.6   request_arbiter.sum_low  from request_arbiter.ring_register, logic 487 ps
+
+The scan ports carry data only in shift, so the constraints now drop their paths in
+func, with the reason written beside the exception. The response buffer of slice 0
+stood at the centre of the south strip, drawn there by the response tree's root.
+
+Two ways of holding each slice's own registers by its column were tried and dropped:
+
+- T7 moved the flip-flops of every ``response_arbiter*.slice[k]``,
+  ``request_steering.slice[k]``, ``request_arbiter.slice[k]`` and
+  ``doorbell_routing.slice[k]`` after global placement into the strip beside column
+  ``k / 2``. Their logic stayed where it was, and WNS fell to -334.9 ps with TNS at
+  -348.3 ns, on paths between the moved registers and their own counters.
+- T8 put the same registers into a region per column and strip before global
+  placement. Buffering then took up to 1.3 ns on paths into the regions, and WNS fell
+  to -1,786 ps.
+
+The flow keeps T6's placement. The response buffers need their own floorplan study,
+or a register at the slice's side of each response wire in the RTL.
+
+Top clock tree (not built)
+--------------------------
+
+The tree builder stops on T6 with ``CTS-0900 Clock core_clk: the tree does not reach
+its root``. With the seven slices' clock pins taken off the clock net it builds a tree
+of 1,056 buffers and 16 levels to the top's 22,494 sinks, so the slices' pins are the
+cause. The plan's trunk, which drives the slices' pins from taps balanced against the
+slice trees, needs a script of its own, and the top's routing waits for it.
