@@ -27,9 +27,23 @@ C2   rdc_slice  cts     +27.1     0.00       +6.0/0.0           not routed      
 G1   rdc_slice  grt     failed    failed     failed             10% (up to 207%)       17,320 (72%)       ``slice_route.rst``
 G2   rdc_slice  grt     failed    failed     failed             10% (up to 160%)       not read           ``slice_route.rst``
 G3   rdc_slice  grt     failed    failed     failed             16% (up to 263%)       not read           ``slice_route.rst``
+G4   rdc_slice  grt     -89.5     not read   not read           6% (up to 135%)        not read           ``slice_route.rst``
+G7   rdc_slice  grt     -177.6    not read   not read           8% (up to 133%)        not read           ``slice_route.rst``
+G9   rdc_slice  grt     -159.1    not read   not read           9% (up to 131%)        not read           ``slice_route.rst``
+G10  rdc_slice  grt     -51.1     not read   not read           9% (up to 137%)        not read           ``slice_route.rst``
+S5   rdc_slice  placed  +25.5     0.00       -14.3/-4,316.7     6% (up to 135%)        16,320 (68%)       ``slice_route.rst``
+C3   rdc_slice  cts     +33.0     0.00       +6.0/0.0           not routed             17,139 (71%)       ``slice_route.rst``
+G11  rdc_slice  grt     -77.6     -39.79     +6.2/0.0           8% (up to 136%)        17,325 (72%)       ``slice_route.rst``
+R1   rdc_slice  routed  not read  not read   not read           2 to 7 faults left     17,325 (72%)       ``slice_route.rst``
+T6   rdc_top    placed  -257.5    -2.03      not read           none over real tracks  not read           ``top_floorplan.rst``
+T9   rdc_top    placed  -102.9    -0.63      +9.8/0.0           none over real tracks  190,383 (70%)      ``top_floorplan.rst``
 ===  =========  ======  ========  =========  =================  =====================  =================  =======================
 
-T1 to T4 hold eight slices and T5 the design's default of seven. S4, C2 and T5 are the
+T1 to T4 hold eight slices and T5 to T9 the design's default of seven. G4 to G10 and
+S5 to R1 are the slice floorplans of ``slice_route.rst``; S5, C3, G11 and R1 are the
+layout that the flow now builds, on the netlist of commit ``429b0c9``. R1's router ends
+with 2 to 7 faults, which the extractor refuses, so its timing is not read. T9 is the
+top placed on that commit in a clean checkout (the CI run's layout). S4, C2 and T5 are the
 layouts that the flow now builds, on the netlists of the current RTL, and G1 is where
 ``make grt-slice`` stops. ``make place-slice``, ``make cts-slice`` and ``make
 place-top`` write these figures to the logs under ``build/pnr``. The pictures here

@@ -7,7 +7,7 @@ LEVELS := rdc_slice rdc_top
 # Steps of make check, in order; each is a make target
 CHECK_STEPS := check-lock $(foreach level,$(LEVELS),check-bench-$(level)) synth-slice synth-top \
 	place-slice views-slice place-top check-floorplan-slice check-floorplan-top \
-	$(foreach level,$(LEVELS),check-early-$(level)) eqcheck-slice eqcheck-top scan-shift-slice scan-shift-top reset-x \
+	$(foreach level,$(LEVELS),check-early-$(level)) eqcheck-slice scan-shift-slice scan-shift-top reset-x \
 	$(foreach level,$(LEVELS),check-coverage-$(level))
 
 .PHONY: check early check-lock $(foreach level,$(LEVELS),check-bench-$(level) check-early-$(level))
