@@ -74,7 +74,8 @@ route_level = flock $(LAYOUT_ROOT)/placement.lock $(call layout_flow,$(1)) do-5_
   $(call stage_report,$(1),5_route,routed)
 
 # Fill level $(1)'s metal, write its final reports, DEF and GDS
-final_level = flock $(LAYOUT_ROOT)/placement.lock $(call layout_flow,$(1)) do-finish do-gds && \
+# The kit's memories are abstracts without layout, so the merge lets their cells stay empty.
+final_level = flock $(LAYOUT_ROOT)/placement.lock $(call layout_flow,$(1)) GDS_ALLOW_EMPTY='fake.*' do-finish do-gds && \
   $(call stage_report,$(1),6_final,final) && \
   cp $(call results_of,$(1))/6_final.def $(LAYOUT_ROOT)/$(1)/final.def && \
   cp $(call results_of,$(1))/6_final.gds $(LAYOUT_ROOT)/$(1)/final.gds

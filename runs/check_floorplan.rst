@@ -22,3 +22,21 @@ The check failed with exit status 2::
 
 A missing layout also fails (``CHECK_DEF=/nonexistent.def`` stops with ``ORD-0003``
 and exit status 2). On the layouts of S3 and T3 every check passes.
+
+SLVT share and die outline
+--------------------------
+
+Two more copies were made from the placed layouts of a clean build of commit
+``c150572``. In the slice's, every LVT cell was renamed to its SLVT twin, and in the
+top's the die was made 464.0 um tall::
+
+    sed -e 's/\(_ASAP7_75t\)_L /\1_SL /' placed.def > slvt_slice.def
+    sed -e '7s/( 742878 371439 )/( 742878 464000 )/' placed.def > aspect_top.def
+
+Both checks failed, with exit status 2::
+
+    FAIL cells/slvt: 41470 of 41470 cells are SLVT, 100.0%, the limit is 28%
+    FAIL outline/aspect: die 742.9 x 464.0 um, width 1.601 times the height, the target is 2.0
+
+The taller die also moved the north pins off their edge (``pins/sides``). Every other
+check passed on both copies, as on the unchanged layouts.

@@ -319,19 +319,18 @@ if {$design eq "rdc_slice"} {
   set wrong {}
   foreach inst $macros {
     set box [$inst getBBox]
-    set north [expr {[$core yMax] - [$box yMax] < 2 * $units}]
+    set north [expr {[$core yMax] - [$box yMax] < 4 * $units}]
     set south [expr {[$box yMin] - [$core yMin] < 4 * $units}]
     switch [[$inst getMaster] getName] {
-      fakeram7_64x256 { set ok $north }
-      fakeregfile_128x64 { set ok $south }
-      default { set ok [expr {!$north && !$south}] }
+      fakeregfile_128x64 { set ok [expr {$south && !$north}] }
+      default { set ok [expr {$north && !$south}] }
     }
     if {!$ok} {
       lappend wrong [$inst getName]
     }
   }
   result [expr {[llength $wrong] == 0}] macros/rows \
-    "reorder buffer north, register files south, banks between: [llength $wrong] out of place\
+    "reorder buffer and banks north, register files south: [llength $wrong] out of place\
      [lrange $wrong 0 3]"
 }
 

@@ -117,11 +117,30 @@ place [lindex $queue_state 2] [expr {$central_x1 + 1.0}] $row_y R0
 place $parking [expr {$center_x - $regfile_width / 2.0}] $row_y R0
 
 # Put the reorder buffer at the north edge in the central column
-# Its pins face west, where the completion data enters.
+# Its pins face west, where the completion data enters. Like the banks it stands 3 um
+# below the edge, since the read requests' wires cross over it from the logic west of
+# it to their pins east of it. Flush with the edge, the strip above it overflowed.
 set buffer_x [expr {$center_x - $buffer_width / 2.0}]
-# Ask for a spot one row below the edge, since the placement snaps upwards.
-set buffer_y [expr {$core_y1 - $buffer_height - 0.27}]
+set buffer_y [expr {$core_y1 - $buffer_height - 3.0}]
 place $reorder_buffer $buffer_x $buffer_y R0
+
+# Keep M5 off the register files' pin edges
+# Their abstract leaves M4 open for 0.1 um inside the pin edge, where the supply rails
+# start 24 nm past the pins. The router reached some pins there with a via from an M5
+# wire run along the edge, and its M4 landing touched the rail. The banks' abstract
+# closes that strip, and their pins route clean from outside.
+set m5 [[[ord::get_db] getTech] findLayer M5]
+foreach inst [concat $queue_state $parking] {
+  set box [$inst getBBox]
+  if {[$inst getOrient] eq "MY"} {
+    set x0 [expr {[$box xMax] - int(0.1 * $units)}]
+    set x1 [expr {[$box xMax] + int(0.05 * $units)}]
+  } else {
+    set x0 [expr {[$box xMin] - int(0.05 * $units)}]
+    set x1 [expr {[$box xMin] + int(0.1 * $units)}]
+  }
+  odb::dbObstruction_create $block $m5 $x0 [$box yMin] $x1 [$box yMax]
+}
 
 # Thin out the cells in front of each macro's pins
 # The strip keeps tracks free for the pins' wires and room for the hold buffers

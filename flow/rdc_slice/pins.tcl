@@ -27,6 +27,8 @@ foreach inst [$block getInsts] {
   }
   if {[$core yMax] - [$box yMax] < 2 * $units} {
     lappend closed top:[format %.2f $x0]-[format %.2f $x1]
+  }
+  if {[[$inst getMaster] getName] eq "fakeram7_64x256"} {
     set buffer_x0 $x0
     set buffer_x1 $x1
   }
