@@ -141,6 +141,12 @@ fi
 awk '$1 ~ /^(x|z|undriven|latch|async|init|full_case|parallel_case|stop)$/ {print "  reference finding:", $0}' \
   "$work/reference/findings.txt"
 
+# Name each read that can pass the end of an array
+# The RTL leaves such a read open and the netlist picks a value. With golden_x free and no reset, a power-up state
+# that reaches the read can then have no match in the RTL, and the proof ends with no relation between the
+# registers.
+grep -h '\[SV-276\]' "$work/reference/reference.log" | sed 's/^.*\[SV-276\] /  reference reads past an end: /'
+
 # Take the scan outputs off the netlists, and invert an output of the last one on request
 edits=""
 if [ -n "$invert" ]; then
