@@ -149,10 +149,14 @@ proc group_arrival {group {scene slow}} {
 }
 
 # Pad every group that arrives early up to the latest
-# A pad buffer goes in front of the group's branch buffer, beside it. Each round adds
-# at most one pad to a group and times the tree again. The target stays that of the
-# first round, since a pad can overshoot it.
+# A pad buffer goes in front of the group's branch buffer, and the pads of a group
+# stand in a row east of it: stacked on one spot, the legalizer spread them over
+# 40 um of a channel and each took a third more delay. Each round adds at most one
+# pad to a group and times the tree again. The target stays that of the first round,
+# since a pad can overshoot it.
 set pad_cell $::env(CLOCK_PAD_CELL)
+set units [$block getDbUnitsPerMicron]
+set pad_width [expr {[[[ord::get_db] findMaster $pad_cell] getWidth] / double($units) + 0.054}]
 set tolerance $::env(CLOCK_BALANCE_TOLERANCE)
 set ::pad_instances {}
 for {set round 1} {$round <= 40} {incr round} {
@@ -165,8 +169,8 @@ for {set round 1} {$round <= 40} {incr round} {
     if {$arrival < $target - $tolerance} {
       set driver [$block findInst [lindex [dict get $groups $name] 1]]
       set box [$driver getBBox]
-      set location [lmap value [list [$box xMin] [$box yMin]] {expr {$value / double([$block getDbUnitsPerMicron])}}]
       set count [llength [lsearch -all $::pad_instances "[$driver getName]_pad*"]]
+      set location [list [expr {[$box xMin] / double($units) + ($count + 1) * $pad_width}] [expr {[$box yMin] / double($units)}]]
       set pad [insert_buffer -buffer_cell $pad_cell -load_pins [timing_pin "[$driver getName]/A"] \
         -location $location -buffer_name [$driver getName]_pad_$count -net_name clk_[$driver getName]_pad_$count]
       lappend ::pad_instances [get_full_name $pad]
@@ -190,9 +194,13 @@ dict for {name group} $groups {
 puts "clock balance: [llength $::pad_instances] pad buffers"
 
 # Keep the trunk, its pads and the slices' clock nets as built through the repairs
+# The cells are legalized once and then held in place: left movable, a trunk buffer
+# was pushed 31 um along the channel by the hold buffers' legalization.
+detailed_placement
 foreach inst [concat [lmap inst $::trunk_instances {$inst getName}] $::pad_instances] {
   set_dont_touch [get_cells [string map {\\ {}} $inst]]
   set_dont_touch [get_nets -of_objects [get_pins [string map {\\ {}} $inst]/A]]
+  [$block findInst $inst] setPlacementStatus FIRM
 }
 foreach driver [dict keys $::slice_branches] {
   set_dont_touch [get_nets -of_objects [get_pins $driver/Y]]
