@@ -99,6 +99,7 @@ module rdc_request_arbiter #(
   logic [70:0]              output_entry;
   logic                     spare_valid;
   logic [70:0]              spare_entry;
+  logic [70:0]              head_entry;
   logic                     spare_free;
   logic                     spare_fill;
   logic [70:0]              offered_entry;
@@ -329,13 +330,24 @@ module rdc_request_arbiter #(
   assign spare_free = taken | !(spare_valid & valid_sampled);
   assign spare_fill = spare_free | !fr_valid;
 
+  // Read the head entry by comparing the pointer with each entry, so that no pointer
+  // value past the last entry reads an unknown value
+  always_comb begin
+    head_entry = '0;
+    for (int i = 0; i < DEPTH; i++) begin
+      if (queue_head == 3'(i)) begin
+        head_entry = queue_entries[i];
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       spare_valid <= 1'b0;
       spare_entry <= '0;
     end else if (spare_fill) begin
       spare_valid <= !queue_empty | address_valid;
-      spare_entry <= queue_empty ? address_entry : queue_entries[queue_head];
+      spare_entry <= queue_empty ? address_entry : head_entry;
     end
   end
 
