@@ -346,16 +346,16 @@ Cache bank 0    13.18-29.90       52.90-136.90    R0      West column
 Cache bank 1    30.02-46.74       52.90-136.90    MY      Central column
 Cache bank 2    129.38-146.10     52.90-136.90    R0      Central column
 Cache bank 3    146.23-162.95     52.90-136.90    MY      East column
-Queue state 0   1.08-9.44         1.10-34.70      MY      Band below bank pair
-Queue state 1   37.37-45.73       1.10-34.70      MY      Central column
-Queue state 2   130.25-138.61     1.10-34.70      R0      Central column
-Queue state 3   166.10-174.46     1.10-34.70      R0      Band below bank pair
-Parking         84.02-92.38       1.10-34.70      R0      Central column
-Reorder buffer  71.50-104.75      92.83-139.63    R0      Central column
+Queue state 0   1.08-9.44         3.26-36.86      MY      Band below bank pair
+Queue state 1   37.37-45.73       3.26-36.86      MY      Central column
+Queue state 2   130.25-138.61     3.26-36.86      R0      Central column
+Queue state 3   166.10-174.46     3.26-36.86      R0      Band below bank pair
+Parking         84.02-92.38       3.26-36.86      R0      Central column
+Reorder buffer  71.50-104.75      90.10-136.90    R0      Central column
 ==============  ================  ==============  ======  ======================
 
 Coordinates are from the slice's southwest corner, as the floorplan script
-places them (run S5).
+places them (run R2).
 
 - The banks stand in two back-to-back pairs under the north edge, with 3 um
   above them for the north pins' wires. The inner banks face the central
@@ -363,12 +363,18 @@ places them (run S5).
   The outer banks face 12 um columns at the west and east edges, and their
   wires reach the centre round the pairs' south ends, through the band of
   about 18 um between the pairs and the register files.
-- The reorder buffer stands at the north edge in the middle of the central
-  column, facing the completion pins.
-- The register files stand on the south edge, near the packet pins. The
-  outer queue-state macros are in the corners and the inner ones under the
-  inner banks, all facing the centre, so that no register file's pins face
-  another macro. The parking macro is in the middle.
+- The reorder buffer stands in the middle of the central column, facing the
+  completion pins, with 3 um above it like the banks. The read request
+  registers sit west of it and their pins east of it, and their wires cross
+  above it. Flush with the edge, that strip overflowed in global routing.
+- The register files stand 2.16 um above the south edge, near the packet
+  pins. The outer queue-state macros are in the corners and the inner ones
+  under the inner banks, all facing the centre, so that no register file's
+  pins face another macro. The parking macro is in the middle.
+- M5 is kept off a strip 0.15 um wide along each register file's pin edge.
+  The register file's abstract leaves M4 open for 0.1 um inside that edge,
+  and its supply rails start 24 nm past the pins, so a via dropped onto a
+  pin from M5 there touches a rail. The banks' abstract closes the strip.
 - A strip of half density, 6 um deep (10 um at the reorder buffer), stands
   in front of every macro's pins during global placement, to keep tracks for
   the pins' wires and room for the memories' hold buffers.
@@ -451,6 +457,16 @@ A repeated M6 or M7 wire takes about 35 ps per 100 um at the slow corner
 repeater every 100 to 150 um), so the trunk takes about 315 ps of its
 330 ps, which leaves little margin. The top's clock tree run replaces this figure, and the project's
 flat clock script measures insertion and skew across the hierarchy.
+
+Inside a slice the tree builder clocks the registers and clock gates from
+the west-edge pin. The memories' clock pins are taken off the clock net
+before the tree is built, since the builder would give them a tree of their
+own. Each one then gets a buffer of its own beside the pin, fed from the net
+that feeds the nearest register leaf, so that it stands at a leaf buffer's
+depth. Hung directly on a leaf, a memory got that leaf's long wire on top
+and was clocked up to 90 ps after the registers. The queue-state memories
+may be fed from higher up the tree, since their reads start the update
+stage, the slice's longest paths.
 
 Port budgets
 ------------

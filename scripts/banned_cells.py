@@ -23,6 +23,7 @@ BUILD_EXCLUSIONS = [
     ("SDF*_ASAP7_75t_*", "scan flops are swapped in after the floorplan, not chosen by synthesis"),
     ("*x1p*_ASAP7_75t_*", "the platform's rule against pin congestion, so that synthesis and the flow choose from the same cells"),
     ("*xp*_ASAP7_75t_*", "the platform's rule against pin congestion, as above"),
+    ("ICGx*DC_ASAP7_75t_*", "an enable setup of 75 to 150 ps at the slow corner, twice the plain clock gates', which the line table's gates, enabled from the queue-state reads, can't spare"),
 ]
 
 

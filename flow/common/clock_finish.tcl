@@ -66,6 +66,7 @@ if {[info exists ::memory_clock_pins]} {
     if {$feed eq ""} {
       error "clock completion: leaf buffer [$leaf getName] has no input net"
     }
+
     set master [$leaf getMaster]
     set buffer [odb::dbInst_create $block $master "clkbuf_memory_$index"]
     set net [odb::dbNet_create $block "clknet_memory_$index"]

@@ -187,7 +187,31 @@ foreach {clock_port chains first} $::env(SCAN_DOMAINS) {
         }
       }
     }
-    $out_port connect $previous
+    # Drive scan out through a buffer of its own beside the port
+    # A bare flop output on a port would carry the outside load, and every port needs a buffer.
+    set buffer_master [[ord::get_db] findMaster $::env(SCAN_OUT_BUFFER)]
+    if {$buffer_master eq "NULL"} {
+      error "scan stitch: no cell $::env(SCAN_OUT_BUFFER)"
+    }
+    set buffer [odb::dbInst_create $block $buffer_master scan_out_buffer_$index]
+    set port_net [odb::dbNet_create $block scan_out_$index]
+    foreach pin [$buffer getITerms] {
+      if {[[$pin getMTerm] getSigType] in {POWER GROUND}} {
+        continue
+      }
+      if {[$pin isInputSignal]} {
+        $pin connect $previous
+      } elseif {[$pin isOutputSignal]} {
+        $pin connect $port_net
+      }
+    }
+    $out_port connect $port_net
+    set pin_box [$out_port getBBox]
+    set core [$block getCoreArea]
+    set x [expr {min(max([$pin_box xMin], [$core xMin]), [$core xMax] - [$buffer_master getWidth])}]
+    set y [expr {min(max([$pin_box yMin], [$core yMin]), [$core yMax] - [$buffer_master getHeight])}]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
     puts "scan stitch: chain $index has [llength $order] flops"
   }
 }

@@ -40,6 +40,7 @@ export POST_GLOBAL_PLACE_TCL = $(COMMON_FLOW)/scan_stitch.tcl
 export SCAN_DOMAINS = clk 4 0
 export SCAN_SYNC_FIRST = *sync.first*
 export SCAN_CHAIN_FILE = $(RESULTS_DIR)/scan_chains.txt
+export SCAN_OUT_BUFFER = BUFx2_ASAP7_75t_L
 export PRE_DETAIL_PLACE_TCL = $(COMMON_FLOW)/release_blockages.tcl
 
 # Routing layers

@@ -49,6 +49,7 @@ export POST_DETAIL_PLACE_TCL = $(TOP_FLOW)/clear_channels.tcl
 export SCAN_DOMAINS = clk 8 $(shell echo $$((4 * $(SLICES)))) apb_pclk 1 $(shell echo $$((4 * $(SLICES) + 8)))
 export SCAN_SYNC_FIRST = *sync.first*
 export SCAN_CHAIN_FILE = $(RESULTS_DIR)/scan_chains.txt
+export SCAN_OUT_BUFFER = BUFx2_ASAP7_75t_L
 
 # Routing layers
 export MIN_ROUTING_LAYER = M2
