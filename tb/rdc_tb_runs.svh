@@ -455,6 +455,22 @@
     fill_reorder_buffers(per_slice, per_slice, 4);
     drain(4000);
     check_statistics();
+
+    // Every two-beat read has landed, whichever slot it took
+    phase("case two_beat_read_in_every_slot: look up every queue read four at a time");
+    look_up_once(active_queues);
+  endtask
+
+  // One lookup of each queue, which must hit at the queue's first index
+  task automatic look_up_once(int unsigned queues [$]);
+    int unsigned ids [$];
+    foreach (queues[i])
+      ids.push_back(send_request(i % 2, queues[i]));
+    drain(4000);
+    foreach (ids[i])
+      if (answer_cycle.exists(ids[i]) && (answer_status[ids[i]] != STATUS_DESC || answer_index[ids[i]] != 0))
+        fail($sformatf("queue %0d: first lookup after its read landed got status %0d index %0d", queues[i],
+                       answer_status[ids[i]], answer_index[ids[i]]));
   endtask
 
   // ------------------------------------------------------------------
@@ -584,8 +600,9 @@
     foreach (ids[i])
       if (answer_cycle.exists(ids[i]) && answer_status[ids[i]] == STATUS_NO_DESC_TIME)
         fail("parked packet timed out with PARK_TIMEOUT 0");
+    hits_beside_parked_heads();
 
-    // Time-out of a lone parked packet, then a doorbell and a hit
+    // Time-out of a lone parked packet, then a doorbell and a hit. The packets that fill slice 0 time out meanwhile.
     phase("time-out of a lone parked packet");
     apb.write(REGISTER_PARK_TIMEOUT, 32'd1);
     model.set_timeout(1);
@@ -606,6 +623,63 @@
       fail($sformatf("hit after the time-out: status %0d, %0d cycles", status, latency));
     drain(2000);
     check_statistics();
+  endtask
+
+  // Hits into one slice from both ports while every parking entry of that slice holds the only packet of an empty
+  // ring. No parked packet starts an event before its queue has a landing, so the slice still takes one lookup per
+  // cycle. The parked packets are left for the time-out that follows.
+  task automatic hits_beside_parked_heads();
+    int unsigned hit_queues [$];
+    int unsigned parked_ids [$];
+    int unsigned hit_ids [$];
+    longint first_accept;
+    longint last_accept;
+    longint span;
+    bit [1:0] status;
+    longint latency;
+    phase("case hits_beside_parked_heads: 128 packets parked on empty rings of slice 0, then 128 hits into it");
+
+    // Four descriptors cached on each of 32 rings
+    for (int l = 0; l < 32; l++)
+      hit_queues.push_back(queue_of(0, 448 + l));
+    foreach (hit_queues[i])
+      ring_doorbell(hit_queues[i], 16'd4);
+    wait_fetched(hit_queues, 16'd4, 3000);
+
+    // Fill the parking table of slice 0 with heads that wait for a descriptor
+    for (int l = 0; l < PARKING_ENTRIES; l++)
+      parked_ids.push_back(send_request(l % 2, queue_of(0, 300 + l)));
+    while (!accept_cycle_of.exists(parked_ids[PARKING_ENTRIES - 1]) && cycle < watchdog_cycles)
+      @(posedge clk);
+    wait_cycles(50);
+    foreach (parked_ids[i])
+      if (answer_cycle.exists(parked_ids[i]))
+        fail($sformatf("packet %0d to an empty ring of slice 0 answered with status %0d", i,
+                       answer_status[parked_ids[i]]));
+
+    // Four hits on each ring, from both ports at once
+    for (int r = 0; r < 4; r++)
+      foreach (hit_queues[i])
+        hit_ids.push_back(send_request(i % 2, hit_queues[i]));
+    foreach (hit_ids[i]) begin
+      wait_answer(hit_ids[i], 400, status, latency);
+      if (status != STATUS_DESC)
+        fail($sformatf("hit %0d beside parked packets answered with status %0d", i, status));
+    end
+    first_accept = cycle;
+    last_accept = 0;
+    foreach (hit_ids[i])
+      if (accept_cycle_of.exists(hit_ids[i])) begin
+        if (accept_cycle_of[hit_ids[i]] < first_accept)
+          first_accept = accept_cycle_of[hit_ids[i]];
+        if (accept_cycle_of[hit_ids[i]] > last_accept)
+          last_accept = accept_cycle_of[hit_ids[i]];
+      end
+    span = last_accept - first_accept + 1;
+    phase($sformatf("%0d hits accepted in %0d cycles", hit_ids.size(), span));
+    if (span > hit_ids.size())
+      fail($sformatf("%0d hits into one slice took %0d cycles to enter, the slice takes one event per cycle",
+                     hit_ids.size(), span));
   endtask
 
   // ------------------------------------------------------------------
