@@ -252,6 +252,8 @@ module rdc_tb;
   longint last_beat_cycle = 0;
   longint watched_fetch_queue = -1;
   longint watched_fetch_cycle = -1;
+  bit record_fetches = 1'b0;
+  int unsigned fetch_order [$];
 
   // Plusargs, seed and four-state detection
   initial begin
@@ -499,6 +501,8 @@ module rdc_tb;
         if (host.reads.exists(last) && host.reads[last].queue == watched_fetch_queue)
           watched_fetch_cycle = cycle;
       end
+      if (record_fetches && host.reads.exists(host.next_serial - 1))
+        fetch_order.push_back(host.reads[host.next_serial - 1].queue);
     end
     if (cpl_valid && cpl_ready === 1'b1) begin
       last_beat_cycle = cycle;

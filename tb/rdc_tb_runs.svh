@@ -459,6 +459,51 @@
     // Every two-beat read has landed, whichever slot it took
     phase("case two_beat_read_in_every_slot: look up every queue read four at a time");
     look_up_once(active_queues);
+    refill_round_robin();
+  endtask
+
+  // Reads wanted while the reorder buffer of slice 0 is full go out in round robin of their local queues, from the
+  // queue after the last one served. The last read before the buffer fills is that of local queue 172, so local
+  // queues 174, 200 and 171 follow in that order.
+  task automatic refill_round_robin();
+    int unsigned queues [$];
+    int unsigned waiting [$];
+    int unsigned served [$];
+    int unsigned waited;
+    string order;
+    phase("case refill_round_robin: three reads wait for a slot of slice 0 after the read of local queue 172");
+    host.hold_beats = 1'b1;
+    for (int l = 128; l < 159; l++)
+      queues.push_back(queue_of(0, l));
+    queues.push_back(queue_of(0, 172));
+    foreach (queues[i])
+      ring_doorbell(queues[i], 16'd1);
+    waited = 0;
+    while (model.slice_reads_open[0] < REORDER_SLOTS && waited < 2000) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (!host.reads.exists(host.next_serial - 1) || host.reads[host.next_serial - 1].queue != queue_of(0, 172))
+      fail("the reads of local queues 128 to 158 and 172 of slice 0 did not end with that of 172");
+
+    // Three more reads are wanted while every slot is taken
+    waiting = '{queue_of(0, 171), queue_of(0, 174), queue_of(0, 200)};
+    foreach (waiting[i])
+      ring_doorbell(waiting[i], 16'd1);
+    wait_cycles(60);
+    fetch_order.delete();
+    record_fetches = 1'b1;
+    host.release_all(cycle);
+    wait_fetched(waiting, 16'd1, 2000);
+    record_fetches = 1'b0;
+    order = "";
+    foreach (fetch_order[i]) begin
+      served.push_back(fetch_order[i] / SLICES);
+      order = {order, (i == 0) ? "" : ", ", $sformatf("%0d", fetch_order[i] / SLICES)};
+    end
+    phase($sformatf("waiting reads went out for local queues %s", order));
+    if (served.size() != 3 || served[0] != 174 || served[1] != 200 || served[2] != 171)
+      fail($sformatf("waiting reads went out for local queues %s, round robin from 173 gives 174, 200, 171", order));
   endtask
 
   // One lookup of each queue, which must hit at the queue's first index
