@@ -165,3 +165,85 @@ reset-x-broken:
 	  echo "reset-x-broken: the check did not fail on rsp0_valid: FAIL"; \
 	  exit 1; \
 	fi
+
+# Flat timing and clock levels across the hierarchy
+# The top's netlist and parasitics are written from its database into the checks'
+# own folder. Every slice instance gets the slice's netlist and parasitics, never its
+# timing model.
+FLAT_DIR := $(CHECKS_DIR)/flat
+FLAT_TOP_DATABASE ?= $(CHECK_LAYOUT_ROOT)/rdc_top/results/asap7/rdc_top/base/6_final.odb
+FLAT_SLICE_DIR ?= $(CHECK_LAYOUT_ROOT)/rdc_slice
+FLAT_TIMING_RUNS := slow:func slow:shift fast:func fast:shift
+# Clock gates pass no edge in shift, where their test enable is held at 1, so the
+# clock is measured in func.
+CLOCK_LEVELS_RUNS := slow:func fast:func
+
+# Run script $(1) in the router as run $(2), with the slice's settings for each corner's libraries
+flat_run = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/rdc_slice/config.mk \
+  WORK_HOME=$(FLAT_DIR)/flow PROJECT_ROOT=$(CURDIR) BUILD_ROOT=$(abspath $(BUILD)) NUM_CORES=$(CHECK_THREADS) \
+  $(LAYOUT_FLOW_VARIABLES) run RUN_SCRIPT=$(CURDIR)/scripts/$(1) RUN_LOG_NAME_STEM=$(2)
+
+# Run script $(1) at each corner and mode of $(2) as check $(3), and fail if any run failed, crashed or gave no verdict
+define flat_runs
+	@mkdir -p $(FLAT_DIR)
+	@start=$$(date +%s); \
+	failed=0; \
+	for run in $(2); do \
+	  corner=$${run%%:*}; \
+	  mode=$${run#*:}; \
+	  log=$(FLAT_DIR)/$(3)_$${corner}_$${mode}.log; \
+	  echo "$(3): $$corner corner, $$mode mode, log in $$log"; \
+	  FLAT_CORNER=$$corner FLAT_MODE=$$mode FLAT_TOP_DIR=$(FLAT_DIR)/top FLAT_SLICE_DIR=$(FLAT_SLICE_DIR) \
+	    FLAT_SDC=$(CURDIR)/sdc/rdc_top.sdc FLAT_REPORTS=$(FLAT_DIR)/reports \
+	    $(call flat_run,$(1),$(3)_$${corner}_$${mode}) > $$log 2>&1; \
+	  status=$$?; \
+	  grep -h '^PASS \|^FAIL \|^  \|^flat design:\|^flat timing:\|^clock levels:' $$log; \
+	  if [ $$status -eq 0 ] && grep -q 'every check passed' $$log; then \
+	    continue; \
+	  fi; \
+	  failed=$$((failed + 1)); \
+	  if ! grep -q '^FAIL ' $$log; then \
+	    tail -15 $$log; \
+	    echo "FAIL $(3)/$$corner/$$mode: the run stopped with status $$status and no verdict"; \
+	  fi; \
+	done; \
+	echo "$(3): $$(( $$(date +%s) - start )) s, top from $$(cat $(FLAT_DIR)/top/source.txt)"; \
+	if [ $$failed -eq 0 ]; then \
+	  echo "$(3): PASS"; \
+	else \
+	  echo "$(3): $$failed of $(words $(2)) runs failed: FAIL"; \
+	  exit 1; \
+	fi
+endef
+
+.PHONY: flat-top flat-timing clock-levels
+
+# Write the top's netlist and parasitics unless they were written from the same database since it last changed
+flat-top:
+	@mkdir -p $(FLAT_DIR)
+	@set -e; \
+	folder=$(FLAT_DIR)/top; \
+	database=$(FLAT_TOP_DATABASE); \
+	if [ ! -f $$database ]; then \
+	  echo "FAIL inputs: no top database $$database"; \
+	  exit 1; \
+	fi; \
+	if [ -s $$folder/rdc_top.spef ] && [ $$folder/rdc_top.spef -nt $$database ] \
+	  && [ $$folder/rdc_top.spef -nt scripts/flat_top.tcl ] \
+	  && [ "$$(cut -d, -f1 $$folder/source.txt)" = "$$database" ]; then \
+	  echo "flat top: kept the netlist and parasitics of $$database"; \
+	  exit 0; \
+	fi; \
+	rm -rf $$folder $$folder.new; \
+	FLAT_TOP_DATABASE=$$database FLAT_TOP_OUTPUT=$$folder.new $(call flat_run,flat_top.tcl,flat_top) \
+	  > $(FLAT_DIR)/flat_top.log 2>&1 || { tail -20 $(FLAT_DIR)/flat_top.log; echo "FAIL inputs: the top's views"; exit 1; }; \
+	grep -h '^flat top:' $(FLAT_DIR)/flat_top.log; \
+	mv $$folder.new $$folder
+
+# Setup at the slow corner and hold at the fast one in both modes
+flat-timing: flat-top
+	$(call flat_runs,flat_timing.tcl,$(FLAT_TIMING_RUNS),flat-timing)
+
+# Insertion and skew of core_clk from the clk port to every register and memory
+clock-levels: flat-top
+	$(call flat_runs,clock_levels.tcl,$(CLOCK_LEVELS_RUNS),clock-levels)
