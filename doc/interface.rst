@@ -346,10 +346,11 @@ Reset                  Minimum length and effect
                        running. Every ``core_clk`` register returns to its
                        reset value, every ring index to 0 and every tag to
                        free. After ``rst_n`` rises, the slices clear their
-                       queue-state tables in 160 cycles or fewer. Until that
-                       ends, ``db_ready``, ``cpl_ready``, ``pr0_ready`` and
-                       ``pr1_ready`` are low and ``fr_valid``, ``rsp0_valid``
-                       and ``rsp1_valid`` are low. The APB side sees the core
+                       queue-state tables in 160 cycles or fewer. From edge
+                       5 of the reset until that ends, ``db_ready``,
+                       ``cpl_ready``, ``pr0_ready`` and ``pr1_ready`` are
+                       low and ``fr_valid``, ``rsp0_valid`` and
+                       ``rsp1_valid`` are low. The APB side sees the core
                        reset, sets ``STATUS.CORE_RESET``, clears ``ENABLE``
                        and drops any configuration transfer that was under
                        way. The core then stays disabled until software
@@ -363,8 +364,21 @@ Reset                  Minimum length and effect
 Both together          As ``rst_n``, with the APB registers at reset values
 =====================  ====================================================
 
+The edges of a core reset are the rising edges of ``clk`` at which
+``rst_n`` is low, counted from 1. ``rst_n`` passes a two-stage synchronizer
+and one more register before it reaches the core's units, which take their
+reset values at edge 4. The outputs named above are therefore low at edge 5
+and at every later edge of the reset. At edges 1 to 4 they can still show
+the state from before the reset, or any value after power-up.
+
+No transfer takes place on any port at an edge at which ``rst_n`` is low,
+whatever valid and ready show, and every partner must take none. A valid
+that a partner holds through the reset transfers after it. The DMA
+engine's read channel must be idle or in reset together with the block, so
 ``rst_n`` must be asserted only while the DMA engine holds no read of this
-block, or together with the reset of the DMA engine's read channel.
+block, or together with the reset of the DMA engine's read channel. The
+packet side must likewise be idle or in reset with the block, because a
+request that is not answered when ``rst_n`` falls gets no response.
 
 Slice boundary
 --------------
@@ -417,6 +431,15 @@ Port                   Dir   Width  Description
 ``rsp0_credit``        in    1      Response credit return, port 0
 ``rsp1_*``             ..    ..     The same for Ethernet port 1
 =====================  ====  =====  ========================================
+
+The slice takes ``rst_n`` into a register at its pin, and its other
+registers take their reset values from that register at edge 2 of the
+slice's reset, counted as for ``rdc_top``. ``fr_valid``, ``rsp0_valid``,
+``rsp1_valid``, ``req_credit``, ``db_credit`` and ``init_done`` are
+therefore low at edge 3 and at every later edge while ``rst_n`` is low. The
+top drives each slice's ``rst_n`` from the register that also resets the
+top's own units, and no transfer or credit return on a slice port counts at
+an edge at which the slice's ``rst_n`` is low.
 
 The slice sends a read request only when it holds a free reorder-buffer
 slot, and the top gives it a tag from its pool. The top's tag table records
