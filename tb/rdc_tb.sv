@@ -255,9 +255,11 @@ module rdc_tb;
   bit record_fetches = 1'b0;
   int unsigned fetch_order [$];
 
-  // Plusargs, seed and four-state detection
+  // Plusargs, seed and four-state detection. The design's assertions stay off until the first core reset has
+  // reached every register, because from a random start state the slice's own reset register can read as released.
   initial begin
     logic probe;
+    $assertoff(0, dut);
     if (!$value$plusargs("test=%s", test_name))
       test_name = "random";
     if (!$value$plusargs("period_ns=%f", period_ns))
@@ -482,12 +484,16 @@ module rdc_tb;
   // Monitors
 
   function automatic void sample_outputs();
+    bit transfers;
     cycle++;
     current_cycle = cycle;
     check_reset_rules();
 
+    // No port transfers at an edge at which rst_n is low, whatever valid and ready show
+    transfers = rst_n;
+
     // Host side first, so that a fetch is judged against doorbells of earlier edges
-    if (fr_valid === 1'b1 && fr_ready) begin
+    if (transfers && fr_valid === 1'b1 && fr_ready) begin
       last_fetch_cycle = cycle;
       host.fetch_accepted(fr_data, cycle);
       if (trace)
@@ -504,7 +510,7 @@ module rdc_tb;
       if (record_fetches && host.reads.exists(host.next_serial - 1))
         fetch_order.push_back(host.reads[host.next_serial - 1].queue);
     end
-    if (cpl_valid && cpl_ready === 1'b1) begin
+    if (transfers && cpl_valid && cpl_ready === 1'b1) begin
       last_beat_cycle = cycle;
       if (trace)
         $display("[%0d] cpl tag %0d%s", cycle, cpl_tag, host.beat_bogus ? " on a free tag" : "");
@@ -512,26 +518,23 @@ module rdc_tb;
     end
 
     // Responses
-    if (rsp0_valid === 1'b1 && rsp0_ready)
+    if (transfers && rsp0_valid === 1'b1 && rsp0_ready)
       take_response(0, rsp0_data);
-    if (rsp1_valid === 1'b1 && rsp1_ready)
+    if (transfers && rsp1_valid === 1'b1 && rsp1_ready)
       take_response(1, rsp1_data);
 
     // Requests
-    if (request_valid[0] && pr0_ready === 1'b1)
+    if (transfers && request_valid[0] && pr0_ready === 1'b1)
       take_request(0);
-    if (request_valid[1] && pr1_ready === 1'b1)
+    if (transfers && request_valid[1] && pr1_ready === 1'b1)
       take_request(1);
 
     // Doorbells
-    if (doorbell_valid && db_ready === 1'b1) begin
+    if (transfers && doorbell_valid && db_ready === 1'b1) begin
       doorbell_taken = 1'b1;
       if (trace)
         $display("[%0d] db queue %0d producer %0d", cycle, doorbell_data[11:0], doorbell_data[31:16]);
-
-      // A doorbell taken while rst_n is low is lost with the ring positions
-      if (rst_n)
-        model.doorbell(doorbell_data[11:0], doorbell_data[31:16], cycle);
+      model.doorbell(doorbell_data[11:0], doorbell_data[31:16], cycle);
     end
 
     model.tick(cycle);
@@ -569,7 +572,9 @@ module rdc_tb;
       reset_low_samples++;
       if (reset_low_samples == 1)
         model.disable_write(cycle);
-      if (reset_low_samples >= 16)
+      if (reset_low_samples == RESET_QUIET_EDGE)
+        $asserton(0, dut);
+      if (reset_low_samples >= RESET_QUIET_EDGE)
         check_quiet("during core reset");
       clearing = 1'b1;
       core_ready = 1'b0;

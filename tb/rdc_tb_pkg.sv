@@ -11,6 +11,11 @@ package rdc_tb_pkg;
   localparam int PARKING_ENTRIES = 128;
   localparam int SCAN_CHAINS = 4 * SLICES + 9;
 
+  // Edges of a core reset, counted from the first at which rst_n is low, from which each level's valids, readies
+  // and credits are low
+  localparam int RESET_QUIET_EDGE = 5;
+  localparam int SLICE_RESET_QUIET_EDGE = 3;
+
   // Response status
   localparam bit [1:0] STATUS_DESC = 2'd0;
   localparam bit [1:0] STATUS_NO_DESC_FULL = 2'd1;
