@@ -77,3 +77,48 @@ $(foreach level,$(BENCH_LEVELS),check-coverage-$(level)): check-coverage-%:
 
 $(foreach level,$(BENCH_LEVELS),check-mutants-$(level)): check-mutants-%:
 	$(SIGNOFF) run signoff/$*.toml -j $(SIGNOFF_CORES) --only lock,design,bench,mutants --out $(BUILD)/check/$@
+
+# Reset edges of the slice and the top from random start states and from all ones
+RESET_EDGES_DIR := $(BUILD)/tb/reset_edges
+RESET_EDGES_BINARY := $(RESET_EDGES_DIR)/verilator/Vrdc_reset_edges_tb
+RESET_EDGES_STARTS := 1 2 3 4 5 6 7 8 ones
+
+.PHONY: reset-edges reset-edges-early
+
+$(RESET_EDGES_BINARY): $(BENCH_RTL) tb/rdc_tb_pkg.sv tb/rdc_reset_edges_tb.sv $(BENCH_INCLUDES)
+	@mkdir -p $(RESET_EDGES_DIR)
+	@echo "reset edges: building in $(RESET_EDGES_DIR)/verilator"
+	verilator --binary --timing -j $(BENCH_JOBS) -Wno-fatal --timescale 1ns/1ps --x-initial unique \
+	  --x-assign unique --top-module rdc_reset_edges_tb -Itb -Mdir $(RESET_EDGES_DIR)/verilator $(BENCH_RTL) \
+	  tb/rdc_tb_pkg.sv tb/rdc_reset_edges_tb.sv > $(RESET_EDGES_DIR)/build.log 2>&1 \
+	  || (tail -30 $(RESET_EDGES_DIR)/build.log; exit 1)
+
+# Run every start state against the edges that the testbench package states
+reset-edges: $(RESET_EDGES_BINARY)
+	@passed=0; failed=0; \
+	for start in $(RESET_EDGES_STARTS); do \
+	  if [ $$start = ones ]; then state="+verilator+rand+reset+1"; else state="+verilator+rand+reset+2 +verilator+seed+$$start"; fi; \
+	  $(RESET_EDGES_BINARY) $$state $(RESET_EDGES_ARGS) > $(RESET_EDGES_DIR)/$$start.log 2>&1; \
+	  status=$$?; \
+	  grep -h "outputs low from" $(RESET_EDGES_DIR)/$$start.log | sed "s/^reset edges:/  start $$start:/"; \
+	  if [ $$status -eq 0 ] && grep -q "^RESET_EDGES PASS" $(RESET_EDGES_DIR)/$$start.log; then \
+	    passed=$$((passed + 1)); \
+	  else \
+	    failed=$$((failed + 1)); grep -h "^RESET_EDGES FAIL\|Error" $(RESET_EDGES_DIR)/$$start.log | sed 's/^/  /'; \
+	  fi; \
+	done; \
+	echo "reset edges: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+# Show that the check fails when each level is held to one edge earlier than measured
+reset-edges-early: $(RESET_EDGES_BINARY)
+	@if $(MAKE) --no-print-directory reset-edges RESET_EDGES_ARGS="+slice_edge=2 +top_edge=4" \
+	    > $(RESET_EDGES_DIR)/early.out 2>&1; then \
+	  cat $(RESET_EDGES_DIR)/early.out; echo "reset-edges-early: the check passed one edge early: FAIL"; exit 1; \
+	fi; \
+	cat $(RESET_EDGES_DIR)/early.out; \
+	if grep -q "FAIL rdc_slice" $(RESET_EDGES_DIR)/early.out && grep -q "FAIL rdc_top" $(RESET_EDGES_DIR)/early.out; then \
+	  echo "reset-edges-early: the check failed on both levels: PASS"; \
+	else \
+	  echo "reset-edges-early: the check did not fail on both levels: FAIL"; exit 1; \
+	fi
