@@ -96,7 +96,10 @@ SLICE_VIEWS_INPUTS = $(SLICE_LAYOUT)/place.sum $(wildcard $(SLICE_LAYOUT)/final.
 slice_views = $(foreach corner,slow typical fast,$(call layout_flow,rdc_slice) run \
     RUN_SCRIPT=$(CURDIR)/flow/common/views.tcl RUN_LOG_NAME_STEM=views_$(corner) CORNERS=$(corner) \
     VIEW_STAGE=$(1) && ) \
-  cp $(addprefix $(call results_of,rdc_slice)/rdc_slice,.lef _slow.lib _typical.lib _fast.lib) $(SLICE_LAYOUT)
+  cp $(addprefix $(call results_of,rdc_slice)/rdc_slice,.lef _slow.lib _typical.lib _fast.lib) $(SLICE_LAYOUT) && \
+  if [ $(1) = 6_final ]; then \
+    cp $(addprefix $(call results_of,rdc_slice)/rdc_slice,.v _slow.spef _typical.spef _fast.spef) $(SLICE_LAYOUT); \
+  fi
 
 .PHONY: floorplan-slice place-slice views-slice check-floorplan-slice
 floorplan-slice: $(DONT_USE_LIST)
@@ -152,7 +155,8 @@ check-floorplan-top: place-top
 	$(call check_level,rdc_top)
 
 # Build the top's clock tree, route it and write its GDS
-TOP_CTS_INPUTS = $(TOP_LAYOUT)/place.sum $(TOP_SETTINGS) flow/rdc_top/cts.mk $(COMMON_CTS_INPUTS)
+TOP_CTS_INPUTS = $(TOP_LAYOUT)/place.sum $(TOP_SETTINGS) flow/rdc_top/cts.mk $(wildcard flow/rdc_top/clock_*.tcl) \
+  $(COMMON_CTS_INPUTS)
 TOP_ROUTE_INPUTS = $(TOP_SETTINGS) flow/rdc_top/cts.mk flow/rdc_top/route.mk flow/rdc_top/final_layers.tcl \
   $(COMMON_ROUTE_INPUTS)
 
@@ -171,3 +175,30 @@ final-top: route-top
 
 .PHONY: check-floorplan
 check-floorplan: check-floorplan-slice check-floorplan-top
+
+# Hand-off views of the slice: GDS, abstract, timing views, netlist, parasitics and constraints
+HANDOFF_DIR = $(BUILD)/handoff
+SLICE_HANDOFF_FILES = final.gds rdc_slice.lef rdc_slice_slow.lib rdc_slice_typical.lib rdc_slice_fast.lib \
+  rdc_slice.v rdc_slice_slow.spef rdc_slice_typical.spef rdc_slice_fast.spef
+
+.PHONY: handoff-slice
+handoff-slice: final-slice views-slice
+	@test -f $(SLICE_LAYOUT)/final.sum || { echo "handoff: the slice has no final layout"; exit 1; }
+	@mkdir -p $(HANDOFF_DIR)/rdc_slice
+	cp $(addprefix $(SLICE_LAYOUT)/,$(SLICE_HANDOFF_FILES)) sdc/rdc_slice.sdc $(HANDOFF_DIR)/rdc_slice
+	@echo "handoff: slice views in $(HANDOFF_DIR)/rdc_slice"
+
+# Hand-off views of the top: GDS with the slices merged, netlist, parasitics and constraints
+TOP_HANDOFF_RESULTS = $(call results_of,rdc_top)
+
+.PHONY: handoff-top handoff
+handoff-top: final-top
+	@test -f $(TOP_LAYOUT)/final.sum || { echo "handoff: the top has no final layout"; exit 1; }
+	@mkdir -p $(HANDOFF_DIR)/rdc_top
+	cp $(TOP_LAYOUT)/final.gds $(HANDOFF_DIR)/rdc_top/rdc_top.gds
+	cp $(TOP_HANDOFF_RESULTS)/6_final.v $(HANDOFF_DIR)/rdc_top/rdc_top.v
+	cp $(TOP_HANDOFF_RESULTS)/6_final.spef $(HANDOFF_DIR)/rdc_top/rdc_top.spef
+	cp sdc/rdc_top.sdc $(HANDOFF_DIR)/rdc_top
+	@echo "handoff: top views in $(HANDOFF_DIR)/rdc_top"
+
+handoff: handoff-slice handoff-top

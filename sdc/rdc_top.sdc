@@ -110,13 +110,15 @@ set_output_delay {*}$apb_outside -max $apb_share [get_ports "scan_out\[$apb_chai
 set_output_delay {*}$apb_outside -min 0.0 [get_ports "scan_out\[$apb_chain\]"]
 
 # Scan ports in func
-# Drop the scan ports' paths in func: scan_en is held at 0 there, so every scan flop
-# takes its D input and not scan_in, and the tester reads scan_out only in shift (see
-# the integration notes). The paths run from each slice's chain ends to the die's west
-# edge, up to 600 um, and are timed in shift at its own period.
+# Drop the scan ports' setup paths in func: scan_en is held at 0 there, so every scan
+# flop takes its D input and not scan_in, and the tester reads scan_out only in shift
+# (see the integration notes). The paths run from each slice's chain ends to the die's
+# west edge, up to 600 um, and are timed for setup in shift at its own period. Their
+# hold stays timed in func, where it is the same as in shift, so that the layout's
+# repairs, which work in func, pad these paths too.
 if {$mode eq "func"} {
-    set_false_path -from [get_ports {scan_in[*]}]
-    set_false_path -to [get_ports {scan_out[*]}]
+    set_false_path -setup -from [get_ports {scan_in[*]}]
+    set_false_path -setup -to [get_ports {scan_out[*]}]
 }
 
 # Reset inputs

@@ -60,6 +60,35 @@ proc port_net {block name} {
   return [$bterm getNet]
 }
 
+# Put a buffer of its own beside a scan port, from net source, and give back its output net
+# A bare flop pin on a port would meet the outside load or driver directly, and every
+# port needs a buffer.
+proc buffer_beside_port {block bterm source name net_name} {
+  set master [[ord::get_db] findMaster $::env(SCAN_PORT_BUFFER)]
+  if {$master eq "NULL"} {
+    error "scan stitch: no cell $::env(SCAN_PORT_BUFFER)"
+  }
+  set buffer [odb::dbInst_create $block $master $name]
+  set output [odb::dbNet_create $block $net_name]
+  foreach pin [$buffer getITerms] {
+    if {[[$pin getMTerm] getSigType] in {POWER GROUND}} {
+      continue
+    }
+    if {[$pin isInputSignal]} {
+      $pin connect $source
+    } elseif {[$pin isOutputSignal]} {
+      $pin connect $output
+    }
+  }
+  set pin_box [$bterm getBBox]
+  set core [$block getCoreArea]
+  set x [expr {min(max([$pin_box xMin], [$core xMin]), [$core xMax] - [$master getWidth])}]
+  set y [expr {min(max([$pin_box yMin], [$core yMin]), [$core yMax] - [$master getHeight])}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  return $output
+}
+
 # Sort the scan flops by clock domain
 set domains {}
 foreach inst [$block getInsts] {
@@ -147,6 +176,10 @@ foreach {clock_port chains first} $::env(SCAN_DOMAINS) {
     # Wire scan in, each QN to the next SI, and the last QN to scan out
     set index [lindex $ports $chain 0]
     set previous [port_net $block scan_in\[$index\]]
+    if {$::env(SCAN_IN_BUFFERS)} {
+      set previous [buffer_beside_port $block [$block findBTerm scan_in\[$index\]] $previous \
+        scan_in_buffer_$index scan_in_$index]
+    }
     set position 0
     foreach inst $order {
       [$inst findITerm SI] connect $previous
@@ -188,30 +221,7 @@ foreach {clock_port chains first} $::env(SCAN_DOMAINS) {
       }
     }
     # Drive scan out through a buffer of its own beside the port
-    # A bare flop output on a port would carry the outside load, and every port needs a buffer.
-    set buffer_master [[ord::get_db] findMaster $::env(SCAN_OUT_BUFFER)]
-    if {$buffer_master eq "NULL"} {
-      error "scan stitch: no cell $::env(SCAN_OUT_BUFFER)"
-    }
-    set buffer [odb::dbInst_create $block $buffer_master scan_out_buffer_$index]
-    set port_net [odb::dbNet_create $block scan_out_$index]
-    foreach pin [$buffer getITerms] {
-      if {[[$pin getMTerm] getSigType] in {POWER GROUND}} {
-        continue
-      }
-      if {[$pin isInputSignal]} {
-        $pin connect $previous
-      } elseif {[$pin isOutputSignal]} {
-        $pin connect $port_net
-      }
-    }
-    $out_port connect $port_net
-    set pin_box [$out_port getBBox]
-    set core [$block getCoreArea]
-    set x [expr {min(max([$pin_box xMin], [$core xMin]), [$core xMax] - [$buffer_master getWidth])}]
-    set y [expr {min(max([$pin_box yMin], [$core yMin]), [$core yMax] - [$buffer_master getHeight])}]
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
+    $out_port connect [buffer_beside_port $block $out_port $previous scan_out_buffer_$index scan_out_$index]
     puts "scan stitch: chain $index has [llength $order] flops"
   }
 }

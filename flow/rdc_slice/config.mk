@@ -31,6 +31,8 @@ export POST_MACRO_PLACE_TCL = $(SLICE_FLOW)/pins.tcl
 
 # Power grid and scan swap
 export PDN_TCL = $(SLICE_FLOW)/pdn.tcl
+export STRAP_PITCH = 10.8
+export STRAP_OFFSET = 2.16
 export POST_PDN_TCL = $(COMMON_FLOW)/scan_swap.tcl
 export SCAN_ENABLE_PORT = scan_en
 
@@ -40,7 +42,9 @@ export POST_GLOBAL_PLACE_TCL = $(COMMON_FLOW)/scan_stitch.tcl
 export SCAN_DOMAINS = clk 4 0
 export SCAN_SYNC_FIRST = *sync.first*
 export SCAN_CHAIN_FILE = $(RESULTS_DIR)/scan_chains.txt
-export SCAN_OUT_BUFFER = BUFx2_ASAP7_75t_L
+export SCAN_PORT_BUFFER = BUFx2_ASAP7_75t_L
+# Scan inputs reach their chains through the hold repair's buffers, so they get none here
+export SCAN_IN_BUFFERS = 0
 export PRE_DETAIL_PLACE_TCL = $(COMMON_FLOW)/release_blockages.tcl
 
 # Routing layers

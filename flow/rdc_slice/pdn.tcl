@@ -8,13 +8,14 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Lay rails on M1 and M2 and straps on M5, the slice's top layer
 # The straps are the slice's supply pins, which the top's mesh reaches from above.
-# At a pitch of 10.8 um each rail runs at most 5.4 um to a strap, and a strap pair
-# takes about 12 of the 225 M5 tracks in a pitch.
+# At a pitch of 10.8 um each rail runs at most 5.4 um to a strap, or up to 10 um where
+# a macro cuts its row, and a strap pair takes about 12 of the 225 M5 tracks in a pitch.
+# A pitch of 5.4 um left detailed routing without convergence.
 define_pdn_grid -name core -voltage_domains CORE -pins M5
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.216 -spacing 0.096 -pitch 10.8 -offset 2.16 \
-  -extend_to_boundary
+add_pdn_stripe -grid core -layer M5 -width 0.216 -spacing 0.096 -pitch $::env(STRAP_PITCH) \
+  -offset $::env(STRAP_OFFSET) -extend_to_boundary
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 

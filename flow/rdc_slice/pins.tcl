@@ -40,14 +40,14 @@ foreach stretch $closed {
 
 # Keep pins off the M5 supply straps
 # The power grid comes later, so the pin placer can't see the straps. Each pair is a
-# 0.216 um strap, a 0.096 um gap and another strap, from 2.16 um into the core at a
-# pitch of 10.8 um, as the grid script lays them.
-set strap_x [expr {[$core xMin] / double($units) + 2.16}]
+# 0.216 um strap, a 0.096 um gap and another strap, at the grid script's pitch and
+# offset from the core's edge.
+set strap_x [expr {[$core xMin] / double($units) + $::env(STRAP_OFFSET)}]
 while {$strap_x < $die_x1} {
   set low [format %.3f [expr {max($die_x0, $strap_x - 0.1)}]]
   set high [format %.3f [expr {min($die_x1, $strap_x + 0.628)}]]
   lappend exclusions -exclude top:$low-$high -exclude bottom:$low-$high
-  set strap_x [expr {$strap_x + 10.8}]
+  set strap_x [expr {$strap_x + $::env(STRAP_PITCH)}]
 }
 
 # Put completions west of the reorder buffer, which faces west

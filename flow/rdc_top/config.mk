@@ -10,7 +10,7 @@ COMMON_FLOW = $(PROJECT_ROOT)/flow/common
 export SYNTH_NETLIST_FILES = $(BUILD_ROOT)/syn/rdc_top/synth.v
 export SDC_FILE = $(PROJECT_ROOT)/sdc/rdc_top.sdc
 
-# Libraries, with the placed slice's views
+# Libraries, with the slice's views and its routed layout
 SLICE_VIEWS = $(BUILD_ROOT)/pnr/rdc_slice/results/asap7/rdc_slice/base
 export ASAP7_USE_VT = LVT SLVT
 export CORNER = WC
@@ -19,6 +19,7 @@ export ADDITIONAL_LEFS = $(SLICE_VIEWS)/rdc_slice.lef
 export ADDITIONAL_LIBS = $(SLICE_VIEWS)/rdc_slice_slow.lib
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(SLICE_VIEWS)/rdc_slice_slow.lib
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SLICE_VIEWS)/rdc_slice_fast.lib
+export ADDITIONAL_GDS = $(BUILD_ROOT)/pnr/rdc_slice/final.gds
 
 # Floorplan
 # The die follows the slice's outline: four slices and three channels of 11.88 um
@@ -49,7 +50,10 @@ export POST_DETAIL_PLACE_TCL = $(TOP_FLOW)/clear_channels.tcl
 export SCAN_DOMAINS = clk 8 $(shell echo $$((4 * $(SLICES)))) apb_pclk 1 $(shell echo $$((4 * $(SLICES) + 8)))
 export SCAN_SYNC_FIRST = *sync.first*
 export SCAN_CHAIN_FILE = $(RESULTS_DIR)/scan_chains.txt
-export SCAN_OUT_BUFFER = BUFx2_ASAP7_75t_L
+export SCAN_PORT_BUFFER = BUFx2_ASAP7_75t_L
+# Scan inputs get a buffer beside the port, since a chain of the top's own began on a
+# flop's scan input at the port
+export SCAN_IN_BUFFERS = 1
 
 # Routing layers
 export MIN_ROUTING_LAYER = M2

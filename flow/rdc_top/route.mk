@@ -13,4 +13,4 @@ export PRE_FINAL_REPORT_TCL = $(TOP_FLOW)/final_layers.tcl
 
 # Repair the routed timing on extracted wires, with some setup in hand for sign-off
 export ROUTED_SETUP_MARGIN = 10
-export ROUTED_HOLD_MARGIN = 4
+export ROUTED_HOLD_MARGIN = 10
