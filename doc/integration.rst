@@ -142,42 +142,43 @@ Scan
 The block has 37 scan chains: four through each of the seven slices, eight
 through the top's ``core_clk`` registers and one through its ``apb_clk``
 registers. Hold ``scan_en`` at 0 in functional operation. ``scan_out`` is
-read only in shift, and its paths are not timed in functional operation. In
-shift, set ``scan_en`` to 1 and run ``clk`` and ``apb_pclk`` at 100 MHz. The chain lengths are those
-of the routed netlist that you receive.
+read only in shift, so the scan ports' paths are timed for setup in shift
+alone and for hold in both modes. In shift, set ``scan_en`` to 1 and run
+``clk`` and ``apb_pclk`` at 100 MHz. The chain lengths are those of the
+routed netlist that you receive.
 
 Hand-off views
 --------------
 
-``make views`` is to build the views of both kit releases from the routed
-databases, and run the flow first where a database is missing. It is not
-written yet: at this revision ``make views-slice`` writes the slice's LEF and
-Liberty views and ``make final-slice`` its DEF and GDS, and the top has no
-routed database. The target is to write the views below to
-``build/views/original/`` for the installed kit and to
-``build/views/eco/`` for the updated kit after the ECO. The README states
-the sign-off result of each release.
+``make handoff`` writes the views of the installed kit's release from the
+routed databases to ``build/handoff/rdc_slice/`` and ``build/handoff/rdc_top/``,
+and runs the flow first where a database is missing. The views of the updated
+kit's release, after the ECO, are not built yet. The README states the
+sign-off result of each release.
 
 =================  ==============================================  ============
 View               Files                                           Corners
 =================  ==============================================  ============
-Layout             ``rdc_top.gds``, with the slices merged in
-Abstract           ``rdc_top.lef``
-Timing models      ``rdc_top_ss.lib``, ``rdc_top_ff.lib``,         SS, FF, TT
-                   ``rdc_top_tt.lib``
+Layout             ``rdc_top.gds``, with the slices merged in,
+                   and the slice's ``final.gds``
+Abstract           ``rdc_slice.lef``
+Timing models      ``rdc_slice_slow.lib``, ``rdc_slice_typical.lib``,  SS, TT, FF
+                   ``rdc_slice_fast.lib``
 Netlists           ``rdc_top.v`` and ``rdc_slice.v``, routed and
                    with scan
-Parasitics         ``rdc_top_CORNER.spef`` and                     SS, FF, TT
-                   ``rdc_slice_CORNER.spef``
-Constraints        ``rdc_top_func.sdc`` and ``rdc_top_shift.sdc``
-Timing reports     ``timing/``, the reports of the release's       every mode
-                   sign-off run                                    and corner
+Parasitics         ``rdc_top.spef`` and ``rdc_slice_CORNER.spef``  one model
+Constraints        ``rdc_top.sdc`` and ``rdc_slice.sdc``, each     func, shift
+                   with both modes (``SIGNOFF_MODE``)
 =================  ==============================================  ============
+
+The kit's extraction rules hold one model, so one set of parasitics serves
+every corner. The top's own abstract and timing models and the timing
+reports of each release are not written yet.
 
 The corners are SS at 0.63 V and 100 C, FF at 0.77 V and 0 C, and TT at
 0.70 V and 25 C. Each timing model is written in a session that loads its
 corner alone, from constraints without a driving cell on the clock port, so
 the arcs hold no driver delay of yours. The LEF views of the two releases
-are equal, because the ECO changes neither the outline nor the pins. The
+will be equal, because the ECO changes neither the outline nor the pins. The
 updated kit's wire capacitance is 8% higher on M1 to M5 and 5% higher on M6
 and M7, so use the ``eco`` release's parasitics with that kit.

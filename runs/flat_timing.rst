@@ -89,6 +89,22 @@ views without the slice's own tree, also failed. The slices' registers and memor
 came 853 to 927 ps after ``clk`` and the top's 587 to 679 ps, a skew of 340 ps, and
 flat setup was -206.9 ps from slice 1's responses into the top.
 
+Top T12 on slice R9
+-------------------
+
+T12 buffers the top's scan inputs and times their hold in func as well as in shift,
+so the layout's repairs pad them (``top_route.rst``). On T12 with the routed slice R9
+under every instance, every check passed::
+
+    PASS setup/slow/func: worst slack +9.7 ps, 0 endpoints missing, total 0.0 ps
+    PASS setup/slow/shift: worst slack +461.5 ps, 0 endpoints missing, total 0.0 ps
+    PASS hold/fast/func: worst slack +4.0 ps, 0 endpoints missing, total 0.0 ps
+    PASS hold/fast/shift: worst slack +4.0 ps, 0 endpoints missing, total 0.0 ps
+    PASS clock/insertion/slow: late insertion 525.4 to 608.8 ps, the limit is 650 ps
+    PASS clock/skew/slow: late skew 83.3 ps, the limit is 120 ps
+    PASS clock/insertion/fast: early insertion 323.7 to 373.5 ps, the limit is 650 ps
+    PASS clock/skew/fast: early skew 49.8 ps, the limit is 120 ps
+
 Not checked
 -----------
 

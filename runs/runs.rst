@@ -2,13 +2,14 @@ Runs
 ====
 
 Each row is one layout run, timed at the slow corner with 5% on-chip variation and the
-specification's uncertainty, on wires estimated from the placement. Placed runs have
-ideal clocks, and runs from the clock tree on have the built tree. Hold is read at the
-fast corner. Overflow is the share of the die that global routing (at placement, a
-trial global route) finds over capacity. A global route that fails stops before its
-timing repair, so its slack is not read. No run has reached detailed routing, so no
-DRC count exists yet. Area counts the cells, taps and macros. The record of each run
-that decided something is named in the last column.
+specification's uncertainty. Placed runs have ideal clocks and wires estimated from the
+placement, runs from the clock tree on have the built tree, and global-route runs have
+wires estimated from the global routes. Routed runs are timed by sign-off on its own
+extraction. Hold is read at the fast corner. For runs up to global routing the
+overflow column gives the share of the die that global routing finds over capacity,
+and for routed runs the router's faults left. A global route that fails stops before
+its timing repair, so its slack is not read. Area counts the cells, taps and macros.
+The record of each run that decided something is named in the last column.
 
 ===  =========  ======  ========  =========  =================  =====================  =================  =======================
 Run  Level      Stage   WNS (ps)  TNS (ns)   Hold WNS/TNS (ps)  Overflow               Area (um2, util.)  Record
@@ -37,16 +38,24 @@ G11  rdc_slice  grt     -77.6     -39.79     +6.2/0.0           8% (up to 136%) 
 R1   rdc_slice  routed  not read  not read   not read           2 to 7 faults left     17,325 (72%)       ``slice_route.rst``
 T6   rdc_top    placed  -257.5    -2.03      not read           none over real tracks  not read           ``top_floorplan.rst``
 T9   rdc_top    placed  -102.9    -0.63      +9.8/0.0           none over real tracks  190,383 (70%)      ``top_floorplan.rst``
+R2   rdc_slice  routed  -8.0      -0.25      +2.7/0.0           no fault               not read           ``slice_route.rst``
+G12  rdc_slice  grt     -74.1     -33.67     +7.5/0.0           none over real tracks  not read           ``slice_route.rst``
+E1   rdc_slice  grt     -139.3    -18.63     -16.1/-34.5        none over real tracks  not read           ``slice_route.rst``
+R3   rdc_slice  routed  -10.8     -0.21      -1.6/-1.6          no fault               not read           ``slice_route.rst``
+R4   rdc_slice  routed  +13.1     0.00       +2.8/0.0           no fault               17,376 (72%)       ``slice_route.rst``
+R5   rdc_slice  routed  not read  not read   not read           87 to 816, stopped     not read           ``slice_route.rst``
+R7   rdc_slice  routed  -2.4      -0.00      +3.6/0.0           no fault               not read           ``slice_route.rst``
+R8   rdc_slice  routed  -16.3     -0.37      +6.2/0.0           no fault               not read           ``slice_route.rst``
+R9   rdc_slice  routed  +13.1     0.00       +2.8/0.0           no fault               17,376 (72%)       ``slice_route.rst``
+T10  rdc_top    routed  +36.3     0.00       -49.9/-99.0        no fault               not read           ``top_route.rst``
+T11  rdc_top    routed  +12.0     0.00       +10.1/0.0          no fault               not read           ``top_route.rst``
 ===  =========  ======  ========  =========  =================  =====================  =================  =======================
 
-T1 to T4 hold eight slices and T5 to T9 the design's default of seven. G4 to G10 and
-S5 to R1 are the slice floorplans of ``slice_route.rst``; S5, C3, G11 and R1 are the
-layout that the flow now builds, on the netlist of commit ``429b0c9``. R1's router ends
-with 2 to 7 faults, which the extractor refuses, so its timing is not read. T9 is the
-top placed on that commit in a clean checkout (the CI run's layout). S4, C2 and T5 are the
-layouts that the flow now builds, on the netlists of the current RTL, and G1 is where
-``make grt-slice`` stops. ``make place-slice``, ``make cts-slice`` and ``make
-place-top`` write these figures to the logs under ``build/pnr``. The pictures here
-are drawn by ``flow/common/picture.tcl``: ``rdc_slice_placed.png`` from S4,
-``rdc_slice_cts.png`` from C2, and ``rdc_top_placed.png`` and
-``rdc_top_placed_detail.png`` from T5.
+T1 to T4 hold eight slices and T5 to T12 the design's default of seven. Routed runs
+from R2 on are timed by sign-off's layout and timing checks, except R8 and T11, whose
+figures are the flow's own after its routed timing repair (extracted, each corner
+annotated). R9 is R4 built again from the same inputs, and is the slice that the flow
+now builds. T10 to T12 are the top on the routed slice's views. ``make final-slice``
+and ``make final-top`` write these figures to the logs under ``build/pnr``. The
+pictures here are drawn by ``flow/common/picture.tcl`` from the layouts that the flow
+now builds (R9 and T12).

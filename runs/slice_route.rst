@@ -110,3 +110,120 @@ them from their guides) brought them from 368 to 47: 11 north pins on M5 beside 
 supply strap, 24 faults among packet pins on M4 at the south edge, and single ones
 beside the parking macro. The pin script now keeps pins off the M5 straps.
 
+
+Register-file pin edges and the first clean route (R2)
+-------------------------------------------------------
+
+R1's last faults all stood at register-file pins that share a track with one of the
+macro's own M4 supply rails. The routed DEF showed how each arose::
+
+    - net7327 ( hold8515 Y ) ( queue_state.bank\[2\].macro.macro wdata_in[11] ) ...
+      NEW M5 ( 130284 2508 ) ( * 14460 )
+      NEW M4 ( 130284 14460 ) VIA45
+
+The router ran an M5 wire along the macro's pin edge, 36 nm inside it, and dropped a
+via onto the pin. The register file's abstract leaves M4 open for 0.1 um inside its
+pin edge, and its rails start 24 nm past the pins, so the via's M4 landing reached the
+rail. The banks' abstract closes that strip, and their pins never drew a fault. The
+floorplan script now puts an M5 obstruction over each register file's pin edge, from
+0.05 um outside to 0.1 um inside, and the router then reached every pin on M4 from
+outside. Two more changes went into the same run: the reorder buffer moved 3 um below
+the north edge (the read requests' wires crossed the 1.4 um above it, which G11 showed
+as the most crowded strip), and each memory clock pin got a buffer of its own
+(``slice_clock.rst`` has the earlier arrangement). Detailed routing of R2 ended with
+no fault, before any repair round::
+
+    [INFO DRT-0199]   Number of violations = 0.
+
+Sign-off's layout and timing checks (``--only`` placement, macros, grid, routing,
+parasitics, slack, electrical, clocks, sdc, constrained, exceptions) passed routing
+and failed two::
+
+    FAIL  electrical   6 of 13 items passed
+          fail slew/func/SS: 7 pins over; worst _38914_/Y 0.3862 ns (at most 0.32)
+          fail port_buffers: 2 ports meet logic with no buffer or pad between: scan_out[0], scan_out[2]
+    FAIL  slack        35 of 36 items passed
+          fail setup/func/SS: -0.00799 ns (at least 0), queue_state.bank[1].macro.macro/rdata_out[19]
+          to lines.busy[42]$_SDFFE_PP0P_/D; 76 of 26641 endpoints miss, by 0.2512 ns in all
+
+Global routing had read -82.2 ps for the same layout, so extraction, not the
+estimate, decides closure at this level.
+
+Trials on R2's layout
+---------------------
+
+- G12 lowered the global router's derating on M4 and M5 from 0.25 to 0.10. Edges over
+  the derated capacity fell from 2,558 to 1,069, but slack stayed at -74.1 ps: the long
+  queue-state paths run far because their cells stand far apart, not round congestion.
+  Not kept.
+- E1 put the four queue-state macros back to back in two pairs 20 um either side of the
+  parking macro. Register clock arrival then spread from 284 to 454 ps, and global-route
+  slack fell to -139.3 ps. Not kept.
+
+Scan outputs, slew and the routed repair (R3, R4)
+-------------------------------------------------
+
+R3 drove each scan output through a buffer of its own beside the port and gave global
+routing's buffering a fifth of the slew limit in hand. Sign-off then read setup -10.8 ps
+(46 endpoints), hold -1.6 ps at one queue-state write input, and five slews over.
+
+A repair on the routed database had to see what sign-off sees. Extraction in the flow's
+session annotates one corner, and the slow corner was then timed on pin loads alone:
+the flow read +25.8 ps where sign-off read -10.8 ps, and a queue-state read wire of
+35 fF as 2 fF. Writing the extracted parasitics once and reading them into each corner
+brought the flow to -25.7 ps and hold +2.6 ps, within a few picoseconds of sign-off
+path by path. Four repairs were tried on R3's routed database:
+
+===========================================  =========  =======  ============  =======
+Repair                                       Resized    Hold     Setup after   Faults
+                                             / buffers  buffers  rerouting     left
+===========================================  =========  =======  ============  =======
+all moves, one corner annotated              3,840 / 0  146      not read      817 at
+                                                                               pass 2
+all moves, hold margin 6 ps                  131 / 231  1,354    -43.2 ps      0
+all moves, hold margin 4 ps, 1% cap          131 / 231  550      -46.6 ps      0
+sizing only, hold only where it misses       109 / 0    1        -5.2 ps       0
+===========================================  =========  =======  ============  =======
+
+Buffers added on the routed layout were legalized away from their paths, and their
+new wires cost more than the repair had gained (one inverter pair on a queue-state read
+went from 17 to 115 ps). The hold repair padded scan paths that already met the margin.
+The flow keeps sizing alone, with hold repaired only where it misses
+(``flow/common/route_timing.tcl``, run after the route ECO).
+
+The queue-state reads' worst endpoints were the line table's clock gates, which the
+tree's repair had sized up to ``ICGx8DC``. The dual-clock gates have an enable setup of
+75 to 150 ps at the slow corner against about 45 ps for the plain ones, so they are now
+kept out with the build's other excluded cells. R4 has both changes. Its routed timing
+repair started at +0.9 ps and ended at +10.0 ps (hold +4.0 ps) after resizing 18 cells
+and rerouting 75 nets, with no fault left. Sign-off's layout and timing checks all passed::
+
+    PASS  electrical   13 of 13 items passed
+    PASS  slack        36 of 36 items passed
+    PASS  clocks       10 of 10 items passed
+    figures: die_area_um2=24779 core_area_um2=24086 cell_area_um2=8679
+    wire_length_um=5.0326e+05 period_ns=0.952 setup_slack_ns=0.013071 hold_slack_ns=0.00276
+
+At global routing R4 still read -73.8 ps. Estimates at that stage are kept only to
+steer buffering.
+
+Supply drop beside the memories (R5 to R8)
+------------------------------------------
+
+R4's whole sign-off run passed every layout and timing check but the static drop,
+where VSS dropped 1.35% against the slice's 1% (9.42 mV at ``clkbuf_memory_1``, the
+buffer of queue-state macro 3's clock). The rows beside a memory end at its halo, so
+their rails are fed from one side only, and that row ran 9.3 um from its last M5 strap
+with the two clock buffers of the macro on one rail.
+
+- R5 halved the strap pitch to 5.4 um. Detailed routing did not converge (105 faults
+  after its passes, then 87 to 816 through the repair rounds), and the run was stopped.
+- R7 moved each memory clock buffer beside the first ground strap past the halo. The
+  drop moved to a leaf buffer of the register tree at another row end beside queue-state
+  macro 1 and grew to 1.76% (12.3 mV at ``clkbuf_leaf_7_clk``), and the queue-state
+  clocks came later, which left setup at -2.4 ps on one endpoint and one slew 6 ps over.
+- R8 keeps R4's buffer places, two rows apart for the two clocks of one macro, so that
+  they don't share a rail.
+
+A pitch that routes and feeds every row end beside a macro from both sides, or straps
+at the macros' sides, is the remaining fix.

@@ -6,9 +6,16 @@ LEVELS := rdc_slice rdc_top
 
 # Steps of make check, in order; each is a make target
 CHECK_STEPS := check-lock $(foreach level,$(LEVELS),check-bench-$(level)) synth-slice synth-top \
-	place-slice views-slice place-top check-floorplan-slice check-floorplan-top \
-	$(foreach level,$(LEVELS),check-early-$(level)) eqcheck-slice eqcheck-top scan-shift-slice scan-shift-top reset-x \
+	place-slice final-slice views-slice check-layout-rdc_slice place-top final-top check-layout-rdc_top \
+	check-floorplan-slice check-floorplan-top $(foreach level,$(LEVELS),check-early-$(level)) \
+	flat-timing clock-levels eqcheck-slice eqcheck-top scan-shift-slice scan-shift-top reset-x reset-edges \
 	$(foreach level,$(LEVELS),check-coverage-$(level))
+
+# Steps of make check that run beside the others from the start, on three cores each
+# The mutant checks need nothing that the other steps build and take about 12 and 26
+# minutes, so they run alongside the layout.
+CHECK_BESIDE := $(foreach level,$(LEVELS),check-mutants-$(level))
+CHECK_BESIDE_CORES := 3
 
 .PHONY: check early check-lock $(foreach level,$(LEVELS),check-bench-$(level) check-early-$(level))
 
@@ -16,6 +23,13 @@ CHECK_STEPS := check-lock $(foreach level,$(LEVELS),check-bench-$(level)) synth-
 check:
 	@mkdir -p $(CHECK_DIR)
 	@passed=0; failed=0; \
+	for step in $(CHECK_BESIDE); do \
+		echo "check: $$step started beside the other steps"; \
+		rm -f $(CHECK_DIR)/$$step.status; \
+		( start=$$(date +%s); \
+		  $(MAKE) --no-print-directory $$step SIGNOFF_CORES=$(CHECK_BESIDE_CORES) > $(CHECK_DIR)/$$step.log 2>&1; \
+		  echo "$$? $$(( $$(date +%s) - start ))" > $(CHECK_DIR)/$$step.status ) & \
+	done; \
 	for step in $(CHECK_STEPS); do \
 		start=$$(date +%s); \
 		echo "check: $$step"; \
@@ -29,6 +43,20 @@ check:
 		grep -h '^SIGNOFF \|^LOCK ' $(CHECK_DIR)/$$step.log | sed 's/^/    /'; \
 		printf 'check: %-24s %s %5d s\n' $$step $$result $$(( $$(date +%s) - start )); \
 	done; \
+	echo "check: waiting for $(CHECK_BESIDE)"; \
+	wait; \
+	for step in $(CHECK_BESIDE); do \
+		status=1; seconds=0; \
+		if [ -f $(CHECK_DIR)/$$step.status ]; then read -r status seconds < $(CHECK_DIR)/$$step.status; fi; \
+		if [ "$$status" = 0 ]; then \
+			passed=$$((passed + 1)); result=pass; \
+		else \
+			failed=$$((failed + 1)); result=FAIL; \
+			tail -25 $(CHECK_DIR)/$$step.log | sed 's/^/    /'; \
+		fi; \
+		grep -h '^SIGNOFF \|^LOCK ' $(CHECK_DIR)/$$step.log | sed 's/^/    /'; \
+		printf 'check: %-24s %s %5d s\n' $$step $$result $$seconds; \
+	done; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
@@ -37,7 +65,7 @@ check-lock:
 
 # Steps of make signoff, in order: every level to GDS, the sign-off of each level, then the project's own checks
 SIGNOFF_STEPS := final-slice views-slice final-top $(foreach level,$(LEVELS),signoff-$(level)) \
-	scan-shift-slice scan-shift-top reset-x eqcheck-slice eqcheck-top
+	flat-timing clock-levels scan-shift-slice scan-shift-top reset-x eqcheck-slice eqcheck-top
 SIGNOFF_DIR := $(BUILD)/signoff
 
 .PHONY: signoff $(foreach level,$(LEVELS),signoff-$(level))
@@ -77,3 +105,14 @@ $(foreach level,$(LEVELS),check-early-$(level)): check-early-%:
 	$(SIGNOFF) run signoff/$*.toml --early $(BUILD)/pnr/$*/placed.def
 
 early: $(foreach level,$(LEVELS),check-early-$(level))
+
+# Sign-off's layout and timing checks on each level's routed layout
+# These fail on an illegal macro, an unconnected supply, an open, a short or a router
+# fault, on negative slack or a slew over its limit, on an unconstrained endpoint and on
+# a constraint that matches nothing, unless the pending list names the item.
+LAYOUT_CHECKS := lock,macros,grid,routing,parasitics,slack,electrical,constrained,exceptions
+
+.PHONY: $(foreach level,$(LEVELS),check-layout-$(level))
+$(foreach level,$(LEVELS),check-layout-$(level)): check-layout-%:
+	@test -s $(BUILD)/pnr/$*/final.def || { echo "no routed layout $(BUILD)/pnr/$*/final.def"; exit 1; }
+	$(SIGNOFF) run signoff/$*.toml -j $(SIGNOFF_CORES) --only $(LAYOUT_CHECKS) --out $(BUILD)/check/$@
