@@ -41,7 +41,8 @@ sdc = ["sdc/rdc_top.sdc"]
 scheme = "synchroniser"
 from = [
     "apb_registers.config_request", "apb_registers.reset_noticed", "apb_registers.statistics_acknowledge",
-    "core_control.config_acknowledge", "core_control.core_up", "statistics.statistics_request",
+    "core_control.config_acknowledge", "core_control.core_running", "core_control.core_up",
+    "statistics.statistics_request",
 ]
 reason = "request, acknowledge and state levels of the configuration and statistics handshakes, each through a two-flop synchronizer"
 
@@ -57,11 +58,13 @@ from = ["rst_n", "apb_presetn"]
 modes = ["func"]
 reason = "each reset enters only the first stage of its domain's two-stage reset synchronizer"
 
+# Scan inputs of the slices' chains
 [[crossing]]
-scheme = "other"
-from = ["rst_n", "apb_presetn"]
-modes = ["shift"]
-reason = "in shift the synchronizer stages are scan flops that take the chain, so the reset reaches no register there"
+scheme = "static"
+from = ["scan_in"]
+to = ["slice[*].slice_core.scan_in"]
+modes = ["func"]
+reason = "the tester holds the scan inputs in functional operation, where scan_en = 0 keeps every scan flop on its D input; they are read only in shift, timed against core_clk"
 
 # Scan
 [[inserted]]
