@@ -213,3 +213,24 @@ Cases found by the models and the bench
      - A read is requested only while the cached count is at most 2. The
        parked clause lifts only the threshold (Interface, Refills).
      - ``+test=parking``, case ``landing_with_parked_refill``
+   * - 17
+     - The top's equivalence proof, with the netlist's registers free at power-up:
+       the request arbiter's spare register reads its six-entry queue at a
+       three-bit head pointer, and a pointer of 6 or 7 reads past the last entry.
+       The RTL gives an unknown value there and synthesis picks one, so no
+       register relation holds.
+     - low
+     - The head entry is read by comparing the pointer with each entry, which
+       leaves no unknown value. Reachable states are unchanged, since the
+       pointer wraps at 5.
+     - ``make eqcheck-top``
+   * - 18
+     - Gate-level bench runs from random start states: the slice's ``fr_valid``
+       is high at the first edge with ``rst_n`` low, before the slice's reset
+       register has taken the reset, and the bench counted a fetch while the
+       block was disabled.
+     - medium
+     - The interface states the edge from which each level's ports are quiet in
+       reset and that no port transfers while ``rst_n`` is low (Interface,
+       Resets). The bench's partners follow that.
+     - sign-off's ``gatesim`` at both levels, ``make reset-edges``

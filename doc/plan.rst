@@ -249,8 +249,8 @@ Item                        Size (um)        Count   Area (um2)
 ``fakeram7_64x256``         33.25 x 46.8     1       1,556.1
 Macros                                       10      8,578.5
 Standard cells, estimate    35,000 cells             4,500
-Standard cells, synthesis   37,658 cells             6,182
-Macros and cells                                     14,760.7
+Standard cells, synthesis   37,648 cells             6,363.6
+Macros and cells                                     14,942.1
 Core at 62%                                          24,086
 ==========================  ===============  ======  ============
 
@@ -563,20 +563,20 @@ Estimates
 Figure                            Plan                    Measured
 ================================  ======================  ==========================
 Slice cells and cell area         35,000, 4,500 um2       37,250 at the first
-                                                          synthesis, 37,658 and
-                                                          6,182 um2 now
+                                                          synthesis, 37,648 and
+                                                          6,364 um2 at freeze
 Top cells                         32,000, 4,100 um2       74,493 at the first
                                                           synthesis (eight
-                                                          slices), 72,505 now
-                                                          (seven)
+                                                          slices), 72,614 at
+                                                          freeze (seven)
 Slice outline and die             151.8 x 138.8 um,       175.7 x 141.0 um and
-                                  667.2 x 333.6 um        742.9 x 371.4 um, to be
-                                                          fixed at RTL freeze
-Cell power                        11.2 mW a slice,        not yet measured (workload
-                                  88.6 mW the block       power on the routed
-                                                          netlists)
-Trunk insertion                   about 315 ps            not yet measured (top
-                                                          clock tree)
+                                  667.2 x 333.6 um        742.9 x 371.4 um, fixed
+                                                          at RTL freeze
+Cell power                        11.2 mW a slice,        66.3 mW a slice with its
+                                  88.6 mW the block       memories (sign-off's
+                                                          workload power, R9)
+Trunk insertion                   about 315 ps            283 to 298 ps at the
+                                                          slice pins (T12, flat)
 Setup reserve for the update      not yet known           not yet measured
                                                           (raised-capacitance trial)
 Hit latency                       10 cycles               10 (``+test=hit_latency``)
@@ -587,3 +587,13 @@ Throughput                        2,000 lookups and       2,000 and 1,000
 
 Synthesis counts are those of ``make synth-slice synth-top`` at the RTL of
 this document's commit.
+
+RTL freeze
+----------
+
+The RTL is frozen at the revision that this section first appears in. The
+outline is fixed with it: the slice is 175.7 x 141.0 um (24,779 um2, a core
+of 24,086 um2 at 62% utilization) and the die is 742.9 x 371.4 um
+(275,900 um2, exactly 2:1), as derived above. From here on, an RTL change
+needs a reason from a report, a review or a failing test, written in its
+commit.
