@@ -49,6 +49,7 @@ R8   rdc_slice  routed  -16.3     -0.37      +6.2/0.0           no fault        
 R9   rdc_slice  routed  +13.1     0.00       +2.8/0.0           no fault               17,376 (72%)       ``slice_route.rst``
 T10  rdc_top    routed  +36.3     0.00       -49.9/-99.0        no fault               not read           ``top_route.rst``
 T11  rdc_top    routed  +12.0     0.00       +10.1/0.0          no fault               not read           ``top_route.rst``
+T12  rdc_top    routed  +43.8     0.00       +8.2/0.0           no fault               not read           ``top_route.rst``
 ===  =========  ======  ========  =========  =================  =====================  =================  =======================
 
 T1 to T4 hold eight slices and T5 to T12 the design's default of seven. Routed runs

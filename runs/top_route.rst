@@ -58,3 +58,14 @@ crowded spot and left detailed routing with over 5,000 faults, so it was dropped
 T11 (on the views of slice run R7) placed at -84.9 ps, met +4.8 ps after the tree and
 -5.1 ps at global routing, and its routed repair ended at +12.0 ps setup and +10.1 ps
 hold with 412 hold buffers and no fault. T12 is the same flow on the views of R9.
+
+T12's whole sign-off run (``make signoff-rdc_top``, recorded in ``runs/signoff.csv``)
+passed slack in every mode and corner (setup +43.8 ps, hold +8.2 ps), electrical,
+clocks, routing, LVS, crossings once the configuration listed ``core_running`` and the
+slices' scan inputs, and gate-level simulation. Its static drop missed the top's share::
+
+    FAIL  ir           1 of 2 items passed
+          fail drop/VSS: 2.173 % (at most 2), 15.2 mV at slice[2].slice_core (271.269, 268.877)
+
+The drop sits at slice 2's supply pins, fed by the M8 and M9 mesh (10.8 um and 21.6 um
+pitch) through vias onto the slices' M5 straps. It stands in the pending list.
