@@ -59,8 +59,10 @@ T11 (on the views of slice run R7) placed at -84.9 ps, met +4.8 ps after the tre
 -5.1 ps at global routing, and its routed repair ended at +12.0 ps setup and +10.1 ps
 hold with 412 hold buffers and no fault. T12 is the same flow on the views of R9.
 
-T12's whole sign-off run (``make signoff-rdc_top``, recorded in ``runs/signoff.csv``)
-passed slack in every mode and corner (setup +43.8 ps, hold +8.2 ps), electrical,
+T12's whole sign-off run (``signoff run signoff/rdc_top.toml --record``) had not ended
+when the session closed: its mutant check (which ``make check`` passes at 27 of 30 and
+19 of 20), DRC and record were still running, so ``runs/signoff.csv`` holds no top row
+yet. Up to then it passed slack in every mode and corner (setup +43.8 ps, hold +8.2 ps), electrical,
 clocks, routing, LVS, crossings once the configuration listed ``core_running`` and the
 slices' scan inputs, and gate-level simulation. Its static drop missed the top's share::
 

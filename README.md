@@ -10,8 +10,9 @@ macros each).
 
 The design is **not signed off**. The RTL is frozen, with the slice at 175.7 x 141.0 um and the die at
 742.9 x 371.4 um (`doc/plan.rst`, RTL freeze). Both levels are routed to GDS without a router fault.
-Each level's whole sign-off run passes every check but its static supply drop (slice 1.35% against 1%, top 2.17%
-against 2%), which stands in `signoff/pending`. `make check`, the CI test, passes every one of its 29 steps.
+The slice's whole sign-off run passes every check but its static supply drop (1.35% against 1%). The top's whole run
+passed every check that it reached but its drop (2.17% against 2%); its DRC and record were still running when the
+session ended. Both drops stand in `signoff/pending`. `make check`, the CI test, passes every one of its 29 steps.
 
 ## Targets and results
 
@@ -37,7 +38,7 @@ own extraction of the routed layout.
 | IR drop | 1% slice, 2% top | slice 1.35%, top 2.17% (VSS) | R9, T12 (sign-off) | open |
 | Coverage | 90% of lines and branches | slice 100% and 99.7%, top 99.9% and 99.7% | `make check` | met |
 | Mutants | 26 of 30 and 14 of 20 | slice 27/30 and 18/20, top 27/30 and 19/20 | `make check` | met |
-| Sign-off | SIGNOFF PASS at every level | slice: all checks pass but `ir`; top: every check run so far passes but `ir` | `make signoff` | open |
+| Sign-off | SIGNOFF PASS at every level | slice: all checks pass but `ir`; top: every check reached passes but `ir`, DRC not yet run | `make signoff` | open |
 
 ## Size
 
