@@ -86,7 +86,8 @@ final_level = flock $(LAYOUT_ROOT)/placement.lock $(call layout_flow,$(1)) GDS_A
 SLICE_LAYOUT = $(LAYOUT_ROOT)/rdc_slice
 SLICE_SETTINGS = flow/rdc_slice/config.mk tools/laypnr.mk $(DONT_USE_LIST)
 SLICE_FLOORPLAN_INPUTS = $(BUILD)/syn/rdc_slice/synth.v sdc/rdc_slice.sdc $(SLICE_SETTINGS) \
-  flow/rdc_slice/macros.tcl flow/rdc_slice/pins.tcl flow/rdc_slice/pdn.tcl flow/common/scan_swap.tcl
+  flow/rdc_slice/macros.tcl flow/rdc_slice/pins.tcl flow/rdc_slice/pdn.tcl flow/rdc_slice/side_straps.tcl \
+  flow/rdc_slice/post_pdn.tcl flow/common/scan_swap.tcl
 SLICE_PLACE_INPUTS = $(SLICE_LAYOUT)/floorplan.sum $(SLICE_SETTINGS) $(COMMON_PLACE_INPUTS)
 # The slice's views come from its routed database once it has one, else from its placement
 SLICE_VIEW_STAGE = $(if $(wildcard $(SLICE_LAYOUT)/final.sum),6_final,3_place)

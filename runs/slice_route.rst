@@ -227,3 +227,51 @@ with the two clock buffers of the macro on one rail.
 
 A pitch that routes and feeds every row end beside a macro from both sides, or straps
 at the macros' sides, is the remaining fix.
+
+Strap pairs beside the macros (R10, R11)
+----------------------------------------
+
+The grid script now asks ``flow/rdc_slice/side_straps.tcl`` where a row end beside a
+macro lies more than half a strap pitch (5.4 um) from the last regular pair on its side
+of the halo. A uniformly loaded rail fed from one end drops as much at 5.4 um as the
+middle of a rail between two pairs 10.8 um apart, so that is the reach allowed. Each
+such row end gets a pair of its own 0.3 um outside the halo, on the regular straps'
+track lattice, and two wanted pairs within 2 um on one side become the one farther from
+the macros. Six pairs came out: west of bank 0, west of queue-state macro 1, east of
+queue-state macro 1 and bank 1 (one pair for both), east of the parking table, west of
+queue-state macro 2 and west of queue-state macro 3.
+
+- R10 ran the pairs over the whole core height, and the pin script kept pins off them.
+  That moved 747 of the 780 signal pins, the placement changed everywhere, and routing
+  after the routed timing repair did not converge at the parking table's north-west
+  corner (62, 80 and 104 faults after three repair rounds). The run was stopped.
+- R11 cuts each pair back to its macros' rows and 1 um past them
+  (``flow/rdc_slice/post_pdn.tcl``: straps, their vias and the supply pin boxes), so
+  the pairs stay clear of the edge pins, and the pin script is R9's. Routing ended with
+  no fault before any repair round, and sign-off's layout and timing checks, power and
+  drop pass::
+
+    PASS  slack        36 of 36 items passed
+    PASS  routing      5 of 5 items passed
+    FAIL  ir           2 of 3 items passed
+          fail pending/drop/VSS: nothing fails under the pending row rdc_slice:ir:drop/VSS: remove the row
+    figures: ... power_mw=66.244 period_ns=0.952 setup_slack_ns=0.006828 hold_slack_ns=0.00365
+
+The pending row was removed.
+
+=============================  =====================  =======================
+Figure                         R9                     R11
+=============================  =====================  =======================
+VSS drop                       1.35% (9.42 mV)        0.45% (3.17 mV)
+VDD drop                       0.78%                  0.49% (3.44 mV)
+Worst VSS drop at              ``clkbuf_memory_1``    ``clkbuf_leaf_42_clk``
+Setup, slow corner             +13.1 ps               +6.8 ps
+Hold, fast corner              +2.8 ps                +3.6 ps
+Cell and macro area, routed    17,376 um2             17,218 um2
+=============================  =====================  =======================
+
+Setup came out 6.3 ps worse on a placement that moved only through the grid's new
+blockages, which shows again how little margin the slice's queue-state reads into the
+line table's clock gates keep. The R11 figures are from ``signoff run --only
+placement,macros,grid,routing,parasitics,slack,electrical,clocks,constrained,exceptions,power,ir``;
+its whole run is in ``runs/signoff.csv``.

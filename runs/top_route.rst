@@ -71,3 +71,52 @@ slices' scan inputs, and gate-level simulation. Its static drop missed the top's
 
 The drop sits at slice 2's supply pins, fed by the M8 and M9 mesh (10.8 um and 21.6 um
 pitch) through vias onto the slices' M5 straps. It stands in the pending list.
+
+Supply mesh over the slice rows (T13)
+-------------------------------------
+
+The drop analysis takes a slice as one load, joined to every shape of its supply pins.
+The slice's pins are its M5 straps, whole, and the short pieces where a strap meets the
+slice's edge, and the current that reaches the mesh through them leaves the M5 straps
+where an M8 strap crosses them. In T12 the M8 pairs stood at a plain 10.8 um pitch from
+the core's edge. Over the south row a ground strap crossed the slices 0.4 um inside
+their south edge and 0.2 um inside their north edge. Over the north row the first
+crossing lay 9.4 um inside the south edge, the edge pieces there drew 0.008 A of the
+slice's 0.095 A (against 0.034 A in the south row), and the north slices dropped 2.17%
+against the south row's 0.94%.
+
+The top's grid script now finds the slice rows and puts an M8 pair 0.2 um inside each
+row's south edge, one 0.2 um inside its north edge (power strap first, so that ground
+lies nearest that edge too), and one across the middle of the row, with the others at
+10.8 um from the middle. The strips and the channel get pairs at 10.8 um from the
+rows' edge pairs. Each pair is two 1.6 um straps 1.0 um apart, the spacing that M8
+wires of the die's length need. The M9 pairs went from 21.6 um to 10.8 um, which
+halves the longest M8 run to a source; M8 and M9 carry no signals, so the denser M9
+costs no tracks. T13 is this grid on the views of slice run R11, whose own pairs
+beside its macros add supply pins too.
+
+The grid was judged before layout by laying it on T12's placed floorplan and running the
+drop analysis of OpenROAD (the one that sign-off runs) with each slice at 66.3 mW: 2.17%
+on VSS for T12's grid, which is sign-off's figure, and 0.76% for the new one.
+
+================================  ================  ================
+Figure                            T12               T13
+================================  ================  ================
+VSS drop                          2.17% (15.2 mV)   1.17% (8.19 mV)
+VDD drop                          1.67%             1.16% (8.13 mV)
+Worst VSS drop at                 slice 2's pins    a leaf buffer in the north strip
+Setup, slow corner                +43.8 ps          +32.7 ps
+Hold, fast corner                 +8.2 ps           +7.1 ps
+Placed setup                      -303 ps           -41.8 ps
+Cell and macro area, routed       not read          191,099 um2 (71%)
+================================  ================  ================
+
+T13's figures are from ``signoff run --only
+placement,macros,grid,routing,parasitics,slack,electrical,clocks,constrained,exceptions,power,ir``.
+Routing, electrical, clocks, power and the drop passed; slack failed on one item::
+
+    fail min_period/func/SS: -0.00226 ns (at least 0), slice[0].slice_core/clk; 7 of 7 endpoints miss
+
+The slice's timing view gives a minimum period of 954.26 ps, the flow's own worst path
+inside R11 (the flow's extraction read R11 at -1.9 ps where sign-off read +6.8 ps), so
+the slice's own flow must meet the clock on its extraction too.

@@ -3,8 +3,8 @@
 export DESIGN_NAME = rdc_slice
 export PLATFORM = asap7
 export FLOW_VARIANT = base
-SLICE_FLOW = $(PROJECT_ROOT)/flow/rdc_slice
-COMMON_FLOW = $(PROJECT_ROOT)/flow/common
+export SLICE_FLOW = $(PROJECT_ROOT)/flow/rdc_slice
+export COMMON_FLOW = $(PROJECT_ROOT)/flow/common
 
 # Netlist and constraints
 export SYNTH_NETLIST_FILES = $(BUILD_ROOT)/syn/rdc_slice/synth.v
@@ -33,7 +33,7 @@ export POST_MACRO_PLACE_TCL = $(SLICE_FLOW)/pins.tcl
 export PDN_TCL = $(SLICE_FLOW)/pdn.tcl
 export STRAP_PITCH = 10.8
 export STRAP_OFFSET = 2.16
-export POST_PDN_TCL = $(COMMON_FLOW)/scan_swap.tcl
+export POST_PDN_TCL = $(SLICE_FLOW)/post_pdn.tcl
 export SCAN_ENABLE_PORT = scan_en
 
 # Placement and scan stitching

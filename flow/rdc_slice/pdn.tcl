@@ -16,6 +16,19 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.216 -spacing 0.096 -pitch $::env(STRAP_PITCH) \
   -offset $::env(STRAP_OFFSET) -extend_to_boundary
+
+# Add a pair beside each macro whose rows' ends lie beyond half a pitch from a strap
+# With the regular pitch alone, rows beside the register files ran up to 10 um from
+# their last strap, and the clock buffers of a register file at such a row end saw the
+# slice's worst drop.
+source $::env(SLICE_FLOW)/side_straps.tcl
+foreach pair [side_strap_offsets] {
+  lassign $pair offset south north
+  puts [format "pdn: side strap pair at %.3f um from the core's west edge, from %.3f to %.3f um" \
+    $offset $south $north]
+  add_pdn_stripe -grid core -layer M5 -width 0.216 -spacing 0.096 -pitch $::env(STRAP_PITCH) \
+    -offset [expr {$offset + 0.108}] -number_of_straps 1 -extend_to_boundary
+}
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 
