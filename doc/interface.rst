@@ -173,6 +173,14 @@ accepted, and every ring index goes out at most once until the ring wraps.
 Of two requests of one queue accepted at the same edge, the one on ``pr0``
 comes first. A request answered with NO_DESC consumes no index.
 
+A request that is answered at its lookup with NO_DESC_FULL, or with
+NO_DESC_OFF while the block is disabled, does not wait for the parked
+requests of its queue, so its response can leave ahead of theirs, also on
+the same port. Parked requests leave oldest first, each with a descriptor
+or with NO_DESC_TIME, and never with NO_DESC_FULL or NO_DESC_OFF. Apart
+from these two answers, no response leaves ahead of the response to an
+earlier request of its queue on the same port.
+
 A lookup that hits, with no other traffic, is answered within 11 cycles.
 Latency counts cycles inclusively: the cycle in which the request transfers
 is the first, and the first cycle in which ``rsp_valid`` is high with its
@@ -253,12 +261,21 @@ Lookup of a queue whose line was       The queue holds no cached
 taken                                  descriptor, and the lookup parks and
                                        starts a read at its consumer index
 Retry and new request, one queue       Parked requests are served first
+Lookup where requests are parked       It parks behind them. When it is
+                                       answered NO_DESC_FULL or NO_DESC_OFF
+                                       instead, that response can leave
+                                       ahead of theirs on either port
+Parked requests of one queue           Oldest first, each with a
+                                       descriptor or NO_DESC_TIME. Only the
+                                       oldest can time out
 Retry and new request, other queues    Retries are served ahead of new
                                        lookups of the same slice
 Two slices' reads, one cycle           Round robin, one read per cycle
 Two slices' responses, one port        Round robin. Order between slices is
                                        free. Responses of one queue on one
-                                       port leave in acceptance order
+                                       port leave in acceptance order,
+                                       except NO_DESC_FULL and NO_DESC_OFF
+                                       as above
 Cache bank: lookup and landing         The lookup goes first. A landing that
                                        has waited eight cycles takes the
                                        bank, and lookups stall one cycle.

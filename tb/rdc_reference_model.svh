@@ -39,6 +39,7 @@ class reference_model;
     bit resolved;
     bit [1:0] status;
     logic [15:0] index;
+    bit passed_by_no_desc;
   } request_record;
   request_record requests [int unsigned];
   // Keep the order lists in an associative array, because the simulator of the sign-off (version 5.046)
@@ -48,6 +49,9 @@ class reference_model;
   int unsigned last_desc_sequence [QUEUES][2];
   int unsigned slice_outstanding [SLICES];
   longint slice_full_cycle [SLICES];
+
+  // Responses of NO_DESC_FULL or NO_DESC_OFF that left ahead of a parked request of their queue and port
+  int unsigned total_passes;
 
   // Counts since the last core reset, as the statistics registers hold them
   int unsigned count_desc;
@@ -70,6 +74,7 @@ class reference_model;
     ring_log2 = 8;
     park_timeout = 64;
     timeout_bound = 64 * 256;
+    total_passes = 0;
     strict_fetch_order = 1;
     may_be_off = 1;
     off_from_cycle = 0;
@@ -213,6 +218,7 @@ class reference_model;
     record.resolved = 0;
     record.status = 2'd0;
     record.index = 16'h0;
+    record.passed_by_no_desc = 0;
     requests[id] = record;
     queue_order[queue].push_back(id);
     slice_outstanding[queue % SLICES]++;
@@ -256,6 +262,13 @@ class reference_model;
       fail($sformatf("request ID %08h of queue %0d answered with queue %0d", id, record.queue, queue));
       queue = record.queue;
     end
+
+    // Order on one port: only NO_DESC_FULL and NO_DESC_OFF may leave ahead of an earlier request of the queue, which
+    // must then be parked and leave with a descriptor or NO_DESC_TIME
+    check_order(id, record, status);
+    if (record.passed_by_no_desc && (status == STATUS_NO_DESC_FULL || status == STATUS_NO_DESC_OFF))
+      fail($sformatf("queue %0d request ID %08h answered with status %0d after a later request had passed it, so it was parked",
+                     queue, id, status));
 
     // Descriptor responses
     if (status == STATUS_DESC) begin
@@ -317,6 +330,25 @@ class reference_model;
       end
       requests.delete(id);
       void'(queue_order[queue].pop_front());
+    end
+  endfunction
+
+  // A response leaves after every earlier request of its queue on its port, unless it is NO_DESC_FULL or NO_DESC_OFF
+  function void check_order(int unsigned id, request_record record, bit [1:0] status);
+    int unsigned earlier;
+    foreach (queue_order[record.queue][i]) begin
+      earlier = queue_order[record.queue][i];
+      if (earlier == id)
+        break;
+      if (requests[earlier].resolved || requests[earlier].port != record.port)
+        continue;
+      if (status == STATUS_DESC || status == STATUS_NO_DESC_TIME)
+        fail($sformatf("queue %0d: rsp%0d status %0d for request ID %08h leaves ahead of request ID %08h, accepted earlier",
+                       record.queue, record.port, status, id, earlier));
+      else if (!requests[earlier].passed_by_no_desc) begin
+        requests[earlier].passed_by_no_desc = 1;
+        total_passes++;
+      end
     end
   endfunction
 

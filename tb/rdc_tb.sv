@@ -970,6 +970,7 @@ module rdc_tb;
     phase($sformatf("%0d requests, %0d fetches, %0d beats, responses DESC %0d FULL %0d TIME %0d OFF %0d",
                     model.total_requests, model.total_fetches, model.total_beats, model.total_status[0],
                     model.total_status[1], model.total_status[2], model.total_status[3]));
+    phase($sformatf("%0d NO_DESC passed a parked request", model.total_passes));
     if (error_count == 0)
       $display("BENCH PASS");
     else
