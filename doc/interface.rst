@@ -285,6 +285,10 @@ Reorder buffer: beat and release       The beat goes first. ``cpl_ready``
 Tag reuse                              A tag can be issued again from the
                                        second cycle after its last beat
 Beat on a freed tag                    Dropped and counted
+Statistics snapshot and a transfer     A response or read request that
+                                       transfers at edge ``e`` is in every
+                                       snapshot from edge ``e + 3`` on, a
+                                       beat from edge ``e + 4`` on
 APB access during APB reset            ``apb_pready`` is low from the
                                        second ``apb_pclk`` edge after
                                        ``apb_presetn`` falls. A transfer that
@@ -325,13 +329,20 @@ Offset   Name                Type  Reset    Fields
 0x018    ``PARK_TIMEOUT``    RW    64       [7:0] time-out in units of 256
                                             core cycles, 0 for none
 0x020    ``STAT_DESC``       RO    0        Responses with a descriptor
+                                            transferred on ``rsp0`` and
+                                            ``rsp1``
 0x024    ``STAT_NO_DESC``    RO    0        Responses with NO_DESC
-0x028    ``STAT_FETCH``      RO    0        Fetch requests sent
-0x02C    ``STAT_BEAT``       RO    0        Completion beats accepted,
-                                            dropped ones included
+                                            transferred on ``rsp0`` and
+                                            ``rsp1``
+0x028    ``STAT_FETCH``      RO    0        Fetch requests transferred on
+                                            ``fr``
+0x02C    ``STAT_BEAT``       RO    0        Completion beats transferred on
+                                            ``cpl``, dropped ones included
 0x030    ``STAT_BAD_TAG``    RO    0        Beats dropped on a tag that is
                                             not outstanding
 0x034    ``STAT_TIMEOUT``    RO    0        Responses with NO_DESC_TIME
+                                            transferred on ``rsp0`` and
+                                            ``rsp1``
 0x038    ``TAGS_OUT``        RO    0        [8:0] tags outstanding, from
                                             the read's transfer on ``fr``
                                             to its last beat
@@ -342,9 +353,19 @@ Offset   Name                Type  Reset    Fields
 while a configuration transfer to the core is under way. The thresholds
 accept 0 to 2, and ``RING_LOG2`` 2 to 16.
 
-Statistics are 32-bit counters in the core that wrap. They are copied to the
-APB side continuously, and a read returns a copy at most 2 us old. A core
-reset clears them.
+Statistics are 32-bit counters in the core that wrap. Each counts
+transfers at its port, at the edge of the transfer, so a request counts
+only when its response transfers on ``rsp0`` or ``rsp1``, and a read
+counts in ``STAT_FETCH`` when it transfers on ``fr``, not when it lands.
+The core takes a snapshot of all seven registers at one edge ``s``. It
+holds the responses and fetch requests that transferred up to edge
+``s - 3`` and the beats up to edge ``s - 4``, and ``TAGS_OUT`` counts the
+reads that transferred up to edge ``s - 3`` less those whose last beat
+transferred up to edge ``s - 4``. A read returns its register from one
+snapshot, taken at most 2 us before the read and no earlier than the
+snapshot of an earlier read. A core reset clears the counters, and a core
+reset or an APB reset clears the copy that reads return until the next
+snapshot arrives.
 
 Configuration reaches the core by a handshake that carries every
 configuration register at once. A write starts a transfer when none is under

@@ -53,6 +53,14 @@ class reference_model;
   // Responses of NO_DESC_FULL or NO_DESC_OFF that left ahead of a parked request of their queue and port
   int unsigned total_passes;
 
+  // Statistics as a snapshot would hold them, one entry per cycle
+  localparam int SNAPSHOT_HISTORY = 4096;
+  int unsigned snapshot_values [SNAPSHOT_HISTORY][7];
+  longint snapshot_cycle [SNAPSHOT_HISTORY];
+  longint newest_snapshot;
+  int unsigned count_freed;
+  longint oldest_allowed_snapshot;
+
   // Counts since the last core reset, as the statistics registers hold them
   int unsigned count_desc;
   int unsigned count_no_desc;
@@ -75,6 +83,8 @@ class reference_model;
     park_timeout = 64;
     timeout_bound = 64 * 256;
     total_passes = 0;
+    newest_snapshot = -1;
+    oldest_allowed_snapshot = -1;
     strict_fetch_order = 1;
     may_be_off = 1;
     off_from_cycle = 0;
@@ -124,6 +134,9 @@ class reference_model;
     count_fetch = 0;
     count_beat = 0;
     count_bad_tag = 0;
+    count_freed = 0;
+    newest_snapshot = -1;
+    oldest_allowed_snapshot = -1;
   endfunction
 
   // Configuration writes
@@ -225,11 +238,12 @@ class reference_model;
     total_requests++;
   endfunction
 
-  // Note each cycle in which a slice's parking table could be full
+  // Note each cycle in which a slice's parking table could be full, and the counts that a snapshot would hold
   function void tick(longint cycle);
     for (int s = 0; s < SLICES; s++)
       if (slice_outstanding[s] > PARKING_ENTRIES)
         slice_full_cycle[s] = cycle;
+    record_snapshot(cycle);
   endfunction
 
   // Response accepted at the port; returns the request's accept cycle, or -1
@@ -352,6 +366,63 @@ class reference_model;
     end
   endfunction
 
+  // Counts as a snapshot at this edge holds them: responses and read requests from 3 edges before, beats from 4
+  function void record_snapshot(longint cycle);
+    int unsigned slot;
+    slot = int'(cycle % SNAPSHOT_HISTORY);
+    snapshot_cycle[slot] = cycle;
+    snapshot_values[slot] = '{count_desc, count_no_desc, count_fetch, count_beat, count_bad_tag, count_timeout,
+                              count_freed};
+    if (newest_snapshot < 0)
+      oldest_allowed_snapshot = cycle;
+    newest_snapshot = cycle;
+  endfunction
+
+  function bit snapshot_known(longint edge_cycle);
+    return edge_cycle >= oldest_allowed_snapshot && edge_cycle <= newest_snapshot && edge_cycle > newest_snapshot - SNAPSHOT_HISTORY &&
+           snapshot_cycle[int'(edge_cycle % SNAPSHOT_HISTORY)] == edge_cycle;
+  endfunction
+
+  // Register value of a snapshot taken at an edge, or -1 when the bench no longer holds that edge
+  function longint snapshot_value(int unsigned register_index, longint edge_cycle);
+    int unsigned late;
+    int unsigned early;
+    if (!snapshot_known(edge_cycle - 4) || !snapshot_known(edge_cycle - 3))
+      return -1;
+    late = int'((edge_cycle - 3) % SNAPSHOT_HISTORY);
+    early = int'((edge_cycle - 4) % SNAPSHOT_HISTORY);
+    case (register_index)
+      3, 4: return snapshot_values[early][register_index];
+      6: return snapshot_values[late][2] - snapshot_values[early][6];
+      default: return snapshot_values[late][register_index];
+    endcase
+  endfunction
+
+  // A statistics read returns one snapshot no more than 2 us older than the read, and none older than the one that an
+  // earlier read returned. Registers in snapshot order: STAT_DESC, STAT_NO_DESC, STAT_FETCH, STAT_BEAT, STAT_BAD_TAG,
+  // STAT_TIMEOUT, TAGS_OUT.
+  function void check_statistic(int unsigned register_index, string name, logic [31:0] value, longint read_start,
+                                longint read_end);
+    longint first;
+    longint found;
+    longint snapshot;
+    first = read_start - 2 * cycles_per_us;
+    if (first < oldest_allowed_snapshot + 4)
+      first = oldest_allowed_snapshot + 4;
+    found = -1;
+    for (longint edge_cycle = first; edge_cycle <= read_end && found < 0; edge_cycle++) begin
+      snapshot = snapshot_value(register_index, edge_cycle);
+      if (snapshot >= 0 && 32'(snapshot) == value)
+        found = edge_cycle;
+    end
+    if (found < 0) begin
+      fail($sformatf("%s reads %0d at %0d to %0d; snapshots from %0d on hold %0d to %0d", name, value, read_start,
+                     read_end, first, snapshot_value(register_index, first), snapshot_value(register_index, read_end)));
+      return;
+    end
+    oldest_allowed_snapshot = found - 4;
+  endfunction
+
   function int unsigned order_size(int unsigned queue);
     if (!queue_order.exists(queue))
       return 0;
@@ -438,6 +509,7 @@ class reference_model;
 
   // Last beat of a read delivered
   function void read_done(int unsigned queue);
+    count_freed++;
     if (reads_open[queue] > 0)
       reads_open[queue]--;
     if (slice_reads_open[queue % SLICES] > 0)

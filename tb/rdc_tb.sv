@@ -210,6 +210,7 @@ module rdc_tb;
   localparam int READY_ALWAYS = 0;
   localparam int READY_RANDOM = 1;
   localparam int READY_TOGGLE = 2;
+  localparam int READY_HELD = 3;
   int response_mode [2];
   int unsigned response_percent [2];
   bit response_ready [2];
@@ -237,14 +238,6 @@ module rdc_tb;
   bit previous_rsp_valid [2];
   bit previous_rsp_ready [2];
   logic [191:0] previous_rsp_data [2];
-
-  // Statistics history for reads in traffic
-  localparam int HISTORY = 64;
-  int unsigned history_desc [HISTORY];
-  int unsigned history_fetch [HISTORY];
-  int unsigned history_beat [HISTORY];
-  longint history_cycle [HISTORY];
-  int unsigned history_position = 0;
 
   // Figures
   longint largest_hit_latency = 0;
@@ -292,12 +285,6 @@ module rdc_tb;
     end
     for (int q = 0; q < QUEUES; q++)
       driver_producer[q] = 16'h0;
-    for (int h = 0; h < HISTORY; h++) begin
-      history_desc[h] = 0;
-      history_fetch[h] = 0;
-      history_beat[h] = 0;
-      history_cycle[h] = -1;
-    end
   end
 
   function automatic int unsigned test_hash(string name);
@@ -381,6 +368,7 @@ module rdc_tb;
       case (response_mode[p])
         READY_RANDOM: response_ready[p] = random.chance(response_percent[p]);
         READY_TOGGLE: response_ready[p] = ((cycle + p) % 2) == 0;
+        READY_HELD: response_ready[p] = 1'b0;
         default: response_ready[p] = 1'b1;
       endcase
     end
@@ -539,7 +527,6 @@ module rdc_tb;
 
     model.tick(cycle);
     check_stability();
-    record_history();
   endfunction
 
   function automatic void take_request(int p);
@@ -641,16 +628,6 @@ module rdc_tb;
       previous_rsp_ready[p] = response_ready[p];
       previous_rsp_data[p] = rsp_data_now[p];
     end
-  endfunction
-
-  function automatic void record_history();
-    if (cycle % 64 != 0)
-      return;
-    history_desc[history_position] = model.count_desc;
-    history_fetch[history_position] = model.count_fetch;
-    history_beat[history_position] = model.count_beat;
-    history_cycle[history_position] = cycle;
-    history_position = (history_position + 1) % HISTORY;
   endfunction
 
   // ------------------------------------------------------------------
@@ -889,39 +866,29 @@ module rdc_tb;
       fail($sformatf("%s reads %08h after 2 us, expected %08h", name, value, expected));
   endtask
 
-  // A statistics read in traffic lies between the count 2 us ago and the count now; a descriptor may be counted
-  // before its response leaves
-  task automatic check_statistic_in_traffic(logic [11:0] address, string name);
+  // A statistics read in traffic must match one snapshot of the counts at the ports
+  localparam bit [11:0] STATISTICS_ADDRESSES [7] = '{REGISTER_STAT_DESC, REGISTER_STAT_NO_DESC, REGISTER_STAT_FETCH,
+                                                     REGISTER_STAT_BEAT, REGISTER_STAT_BAD_TAG, REGISTER_STAT_TIMEOUT,
+                                                     REGISTER_TAGS_OUT};
+  localparam string STATISTICS_NAMES [7] = '{"STAT_DESC", "STAT_NO_DESC", "STAT_FETCH", "STAT_BEAT", "STAT_BAD_TAG",
+                                             "STAT_TIMEOUT", "TAGS_OUT"};
+  int unsigned statistics_reads_in_traffic = 0;
+
+  task automatic check_statistic_in_traffic(int unsigned register_index);
     logic [31:0] value;
-    int unsigned now_count;
-    int unsigned old_count;
     longint started;
-    longint newest;
-    bit found;
     started = cycle;
-    apb.read(address, value);
-    case (address)
-      REGISTER_STAT_DESC: now_count = model.count_desc + model.outstanding_requests();
-      REGISTER_STAT_FETCH: now_count = model.count_fetch;
-      default: now_count = model.count_beat;
-    endcase
-    found = 1'b0;
-    old_count = 0;
-    newest = -1;
-    for (int h = 0; h < HISTORY; h++)
-      if (history_cycle[h] >= 0 && history_cycle[h] <= started - 2 * cycles_per_us - 64 &&
-          history_cycle[h] > newest) begin
-        newest = history_cycle[h];
-        found = 1'b1;
-        case (address)
-          REGISTER_STAT_DESC: old_count = history_desc[h];
-          REGISTER_STAT_FETCH: old_count = history_fetch[h];
-          default: old_count = history_beat[h];
-        endcase
-      end
-    if (value > now_count || (found && value < old_count))
-      fail($sformatf("%s reads %0d in traffic, count was %0d 2 us earlier and is %0d now", name, value,
-                     old_count, now_count));
+    apb.read(STATISTICS_ADDRESSES[register_index], value);
+    model.check_statistic(register_index, STATISTICS_NAMES[register_index], value, started, cycle);
+    statistics_reads_in_traffic++;
+  endtask
+
+  // Read every statistics register in turn against the snapshots
+  task automatic check_statistics_in_traffic(string when);
+    for (int i = 0; i < 7; i++)
+      check_statistic_in_traffic(i);
+    phase($sformatf("statistics %s: STAT_DESC %0d, STAT_FETCH %0d, TAGS_OUT %0d at the ports now", when,
+                    model.count_desc, model.count_fetch, model.count_fetch - model.count_freed));
   endtask
 
   // Register values after an APB reset
@@ -970,7 +937,8 @@ module rdc_tb;
     phase($sformatf("%0d requests, %0d fetches, %0d beats, responses DESC %0d FULL %0d TIME %0d OFF %0d",
                     model.total_requests, model.total_fetches, model.total_beats, model.total_status[0],
                     model.total_status[1], model.total_status[2], model.total_status[3]));
-    phase($sformatf("%0d NO_DESC passed a parked request", model.total_passes));
+    phase($sformatf("%0d NO_DESC passed a parked request, %0d statistics reads in traffic", model.total_passes,
+                    statistics_reads_in_traffic));
     if (error_count == 0)
       $display("BENCH PASS");
     else

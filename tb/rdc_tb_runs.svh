@@ -138,8 +138,43 @@
     if (largest_hit_latency > 11)
       fail($sformatf("hit latency %0d cycles, the specification allows 11", largest_hit_latency));
     check_thresholds();
+    statistics_at_port();
     drain(2000);
     check_statistics();
+  endtask
+
+  // Responses count when they transfer on rsp0 or rsp1, and reads when they transfer on fr, not when the slice
+  // answers or issues them. Both are held at their ports for longer than a statistics copy can be old.
+  task automatic statistics_at_port();
+    int unsigned queue;
+    int unsigned queues [$];
+    int unsigned ids [$];
+    bit [1:0] status;
+    longint latency;
+    phase("case statistics_at_port: three hits held on rsp0 and their refill held on fr for 2 us");
+    queue = queue_of(1, 11);
+    queues.push_back(queue);
+    ring_doorbell(queue, 16'd8);
+    wait_fetched(queues, 16'd4, 2000);
+    response_mode[0] = READY_HELD;
+    host.fetch_ready_percent = 0;
+    wait_cycles(4);
+    for (int i = 0; i < 3; i++)
+      ids.push_back(send_request(0, queue));
+    wait_cycles(2 * cycles_per_us + 100);
+    if (rsp0_valid !== 1'b1 || fr_valid !== 1'b1)
+      fail($sformatf("case statistics_at_port: rsp0_valid %b and fr_valid %b with both held", rsp0_valid, fr_valid));
+    check_statistics_in_traffic("with three responses and a read held");
+
+    // Let them go; a read may still return the older copy
+    response_mode[0] = READY_ALWAYS;
+    host.fetch_ready_percent = 100;
+    foreach (ids[i]) begin
+      wait_answer(ids[i], 200, status, latency);
+      if (status != STATUS_DESC)
+        fail($sformatf("held hit %0d answered with status %0d", i, status));
+    end
+    check_statistics_in_traffic("as they leave");
   endtask
 
   // Lookups answered, then time for a refill that they start to reach fr
@@ -1157,9 +1192,7 @@
     int unsigned choice;
     choice = random.below(11);
     case (choice)
-      0: check_statistic_in_traffic(REGISTER_STAT_DESC, "STAT_DESC");
-      1: check_statistic_in_traffic(REGISTER_STAT_FETCH, "STAT_FETCH");
-      2: check_statistic_in_traffic(REGISTER_STAT_BEAT, "STAT_BEAT");
+      0, 1, 2: check_statistics_in_traffic("in traffic");
       3: begin
         value = random_predict();
         apb.write(REGISTER_PREDICT, value);
@@ -1196,7 +1229,8 @@
       9: begin
         apb.write(REGISTER_STAT_DESC, 32'hFFFF_0000);
         apb.write(REGISTER_TAGS_OUT, 32'h1FF);
-        check_statistic_in_traffic(REGISTER_STAT_DESC, "STAT_DESC after a write to it");
+        check_statistic_in_traffic(0);
+        check_statistic_in_traffic(6);
       end
       default: apb.expect_value(REGISTER_CTRL, 32'h1, "CTRL");
     endcase
