@@ -186,6 +186,59 @@ Latency counts cycles inclusively: the cycle in which the request transfers
 is the first, and the first cycle in which ``rsp_valid`` is high with its
 response is the last. The design takes ten.
 
+Parking time-out
+~~~~~~~~~~~~~~~~
+
+Each slice measures parking time in periods of 256 cycles. After a core
+reset, let edge ``R`` be the first rising edge of ``clk`` at which ``rst_n``
+is high. Period ``n`` is the 256 cycles that follow edge
+``R + 3 + 256 * n``. A request that transfers at edge ``A`` is looked up in
+the cycle after edge ``A + 3`` at the earliest. With ``T`` the value of
+``PARK_TIMEOUT``, a parked request expires at the start of the period that
+lies ``T + 1`` periods after the period of its lookup. Call the edge that
+starts that period ``X``. Only the oldest parked request of a queue can time
+out, and it is answered NO_DESC_TIME once it has expired. A ``T`` of 0
+turns the time-out off.
+
+The response never transfers before edge ``X + 8``, with ``X`` taken from
+edge ``A + 3`` and the smallest ``T`` in effect while the request waited.
+The slice's time-out scan reads one parking entry in every cycle in which
+no retry or time-out reads the table, so it reads every entry within 128
+cycles. On a slice that has no other request, doorbell or read in that
+time, the response therefore transfers at edge ``X + 135`` at the latest,
+and one cycle later for each cycle in which its port holds a response that
+it does not take, or takes a response from another slice.
+
+Other work of the slice delays the answer further. The response transfers
+at edge ``S + 138 + D`` at the latest. ``S`` is the latest of
+``A + 256 * (T + 1)``, the transfer of the response to the previous
+request of the same queue, and 1 us after the last write of
+``PARK_TIMEOUT``. ``D`` adds up the work in the table below, counted from
+edge ``A - 32`` up to the response. A request that times out with another
+request of its queue parked behind it sends the scan on to that request,
+which can cost the other requests of the slice almost a whole pass of the
+table.
+
+======  ===========================================================
+Cycles  Work of the slice or its ports
+======  ===========================================================
+2       Another request of the slice, unanswered at edge ``A``
+6       A request for the slice that transfers at edge ``A - 32`` or
+        later
+128     In addition, either of the above while an earlier request
+        of its queue is unanswered
+2       A doorbell for the slice
+4       A read that the slice issues before the response (its
+        transfer on ``fr`` may come later)
+8       A read of the slice whose last beat arrives
+1       A cycle in which ``rsp0`` or ``rsp1`` holds a response that
+        it does not take, or takes a response from another slice
+======  ===========================================================
+
+The age of a parked request is kept modulo 512 periods, so a request that
+has waited more than 512 periods when ``PARK_TIMEOUT`` is raised from 0
+can wait up to ``T + 1`` periods longer.
+
 Refills
 ~~~~~~~
 

@@ -7,6 +7,7 @@ class reference_model;
   int unsigned ring_log2;
   int unsigned park_timeout;
   int unsigned timeout_bound;
+  longint timeout_write_cycle;
   longint cycles_per_us;
   bit strict_fetch_order;
 
@@ -39,7 +40,14 @@ class reference_model;
     bit resolved;
     bit [1:0] status;
     logic [15:0] index;
+    longint answer_cycle;
     bit passed_by_no_desc;
+    longint work_before;
+    longint fetch_before;
+    longint port_before;
+    longint own_port_before;
+    longint waiting_work;
+    longint own_work;
   } request_record;
   request_record requests [int unsigned];
   // Keep the order lists in an associative array, because the simulator of the sign-off (version 5.046)
@@ -49,6 +57,43 @@ class reference_model;
   int unsigned last_desc_sequence [QUEUES][2];
   int unsigned slice_outstanding [SLICES];
   longint slice_full_cycle [SLICES];
+  longint settled_answer_cycle [QUEUES];
+
+  // Time-out window: the 256-cycle periods start at period_origin, and other work of a slice and its ports adds to
+  // the latest cycle, with the weights that the interface gives
+  longint period_origin;
+  longint slice_work [SLICES];
+  longint slice_fetch_work [SLICES];
+  longint slice_responses [SLICES][2];
+  int unsigned slice_behind [SLICES];
+  int unsigned unanswered [QUEUES];
+  longint port_stall_cycles [2];
+  longint responses_total [2];
+  localparam int WORK_HISTORY = 64;
+  longint work_history [SLICES][WORK_HISTORY];
+  longint fetch_history [SLICES][WORK_HISTORY];
+  longint history_cycle;
+  typedef struct {
+    int unsigned queue;
+    bit port;
+    longint accept_cycle;
+    longint answer_cycle;
+    longint due_cycle;
+    int unsigned timeout;
+    longint timeout_effect;
+    longint work;
+    longint port_work;
+    longint own_port_work;
+    longint fetch_before;
+    longint waiting_work;
+    bit settled;
+    longint previous_answer;
+  } timeout_check;
+  timeout_check timeout_checks [int unsigned];
+  int unsigned timeouts_checked;
+  int unsigned idle_timeouts_checked;
+  longint largest_idle_offset;
+  longint smallest_timeout_margin;
 
   // Responses of NO_DESC_FULL or NO_DESC_OFF that left ahead of a parked request of their queue and port
   int unsigned total_passes;
@@ -82,6 +127,15 @@ class reference_model;
     ring_log2 = 8;
     park_timeout = 64;
     timeout_bound = 64 * 256;
+    timeout_write_cycle = 0;
+    period_origin = 0;
+    port_stall_cycles = '{0, 0};
+    responses_total = '{0, 0};
+    history_cycle = -1;
+    timeouts_checked = 0;
+    idle_timeouts_checked = 0;
+    largest_idle_offset = -1;
+    smallest_timeout_margin = -1;
     total_passes = 0;
     newest_snapshot = -1;
     oldest_allowed_snapshot = -1;
@@ -95,6 +149,15 @@ class reference_model;
     peak_slice_reads = 0;
     for (int s = 0; s < 4; s++)
       total_status[s] = 0;
+    for (int s = 0; s < SLICES; s++) begin
+      slice_work[s] = 0;
+      slice_fetch_work[s] = 0;
+      slice_responses[s] = '{0, 0};
+      for (int h = 0; h < WORK_HISTORY; h++) begin
+        work_history[s][h] = 0;
+        fetch_history[s][h] = 0;
+      end
+    end
     total_requests = 0;
     total_fetches = 0;
     total_refetches = 0;
@@ -117,13 +180,17 @@ class reference_model;
       next_sequence[q] = 0;
       last_desc_sequence[q][0] = 0;
       last_desc_sequence[q][1] = 0;
+      settled_answer_cycle[q] = -1;
+      unanswered[q] = 0;
     end
     requests.delete();
     queue_order.delete();
+    timeout_checks.delete();
     for (int s = 0; s < SLICES; s++) begin
       slice_outstanding[s] = 0;
       slice_full_cycle[s] = -1;
       slice_reads_open[s] = 0;
+      slice_behind[s] = 0;
     end
   endfunction
 
@@ -147,6 +214,7 @@ class reference_model;
 
   function void set_timeout(int unsigned units);
     park_timeout = units;
+    timeout_write_cycle = current_cycle;
     if (units != 0 && (timeout_bound == 0 || units * 256 < timeout_bound))
       timeout_bound = units * 256;
   endfunction
@@ -184,6 +252,7 @@ class reference_model;
 
   // Resets
   function void core_reset(longint cycle);
+    period_origin = cycle + PERIOD_ORIGIN_EDGE;
     epoch++;
     clear_rings();
     clear_counts();
@@ -206,6 +275,8 @@ class reference_model;
 
   // Doorbell accepted at the port
   function void doorbell(int unsigned queue, logic [15:0] value, longint cycle);
+    if (queue < QUEUES)
+      slice_work[queue % SLICES] += 2;
     if (discard_doorbells || queue >= QUEUES)
       return;
     if (16'(value - consumer[queue]) > 16'(ring_size() - 1))
@@ -231,19 +302,76 @@ class reference_model;
     record.resolved = 0;
     record.status = 2'd0;
     record.index = 16'h0;
+    record.answer_cycle = -1;
     record.passed_by_no_desc = 0;
+
+    // Work of the slice that can delay a time-out: from 32 cycles back, plus what is already waiting
+    record.work_before = work_at(queue % SLICES, cycle - 32);
+    record.fetch_before = fetch_at(queue % SLICES, cycle - 32);
+    record.port_before = port_work(queue % SLICES);
+    record.own_port_before = own_port_work(queue % SLICES, port);
+    record.waiting_work = 2 * slice_outstanding[queue % SLICES] + 128 * slice_behind[queue % SLICES];
+    record.own_work = (unanswered[queue] > 0) ? 6 + 128 : 6;
+    slice_work[queue % SLICES] += record.own_work;
+    if (unanswered[queue] > 0)
+      slice_behind[queue % SLICES]++;
+    unanswered[queue]++;
     requests[id] = record;
     queue_order[queue].push_back(id);
     slice_outstanding[queue % SLICES]++;
     total_requests++;
   endfunction
 
-  // Note each cycle in which a slice's parking table could be full, and the counts that a snapshot would hold
-  function void tick(longint cycle);
-    for (int s = 0; s < SLICES; s++)
+  // Weighted work of a slice as it stood at a recent cycle
+  function longint work_at(int unsigned slice, longint cycle);
+    if (history_cycle < 0 || cycle > history_cycle)
+      return slice_work[slice];
+    if (cycle <= history_cycle - WORK_HISTORY)
+      return 0;
+    return work_history[slice][cycle % WORK_HISTORY];
+  endfunction
+
+  function longint fetch_at(int unsigned slice, longint cycle);
+    if (history_cycle < 0 || cycle > history_cycle)
+      return slice_fetch_work[slice];
+    if (cycle <= history_cycle - WORK_HISTORY)
+      return 0;
+    return fetch_history[slice][cycle % WORK_HISTORY];
+  endfunction
+
+  // Port cycles that can hold a slice's answers: a response not taken, or one of another slice taken
+  function longint port_work(int unsigned slice);
+    return port_stall_cycles[0] + port_stall_cycles[1] + responses_total[0] + responses_total[1] -
+           slice_responses[slice][0] - slice_responses[slice][1];
+  endfunction
+
+  // The same on the request's own port alone, which is all that holds a slice's only answer
+  function longint own_port_work(int unsigned slice, bit port);
+    return port_stall_cycles[port] + responses_total[port] - slice_responses[slice][port];
+  endfunction
+
+  // Edge that starts the period in which a packet accepted at this edge expires, when its lookup is not delayed
+  function longint expiry_edge(longint accept_cycle, int unsigned timeout);
+    longint parked;
+    parked = accept_cycle + 3 - period_origin;
+    if (parked < 0)
+      parked = 0;
+    return period_origin + 256 * (parked / 256 + timeout + 1);
+  endfunction
+
+  // Note each cycle in which a slice's parking table could be full, the slices' work and the ports' stalls
+  function void tick(longint cycle, bit stall0, bit stall1);
+    for (int s = 0; s < SLICES; s++) begin
       if (slice_outstanding[s] > PARKING_ENTRIES)
         slice_full_cycle[s] = cycle;
+      work_history[s][cycle % WORK_HISTORY] = slice_work[s];
+      fetch_history[s][cycle % WORK_HISTORY] = slice_fetch_work[s];
+    end
+    history_cycle = cycle;
+    port_stall_cycles[0] += stall0;
+    port_stall_cycles[1] += stall1;
     record_snapshot(cycle);
+    run_timeout_checks(cycle);
   endfunction
 
   // Response accepted at the port; returns the request's accept cycle, or -1
@@ -276,6 +404,8 @@ class reference_model;
       fail($sformatf("request ID %08h of queue %0d answered with queue %0d", id, record.queue, queue));
       queue = record.queue;
     end
+    slice_responses[queue % SLICES][port]++;
+    responses_total[port]++;
 
     // Order on one port: only NO_DESC_FULL and NO_DESC_OFF may leave ahead of an earlier request of the queue, which
     // must then be parked and leave with a descriptor or NO_DESC_TIME
@@ -307,9 +437,13 @@ class reference_model;
       if (status == STATUS_NO_DESC_FULL && slice_full_cycle[queue % SLICES] < record.accept_cycle)
         fail($sformatf("queue %0d NO_DESC_FULL with at most %0d requests outstanding on slice %0d (%0d now)", queue,
                        PARKING_ENTRIES, queue % SLICES, slice_outstanding[queue % SLICES]));
-      if (status == STATUS_NO_DESC_TIME && (timeout_bound == 0 || cycle - record.accept_cycle <= timeout_bound))
-        fail($sformatf("queue %0d NO_DESC_TIME after %0d cycles, time-out %0d cycles", queue,
-                       cycle - record.accept_cycle, timeout_bound));
+      if (status == STATUS_NO_DESC_TIME && (timeout_bound == 0 ||
+          cycle < expiry_edge(record.accept_cycle, timeout_bound / 256) + 8))
+        fail($sformatf("queue %0d NO_DESC_TIME %0d cycles after acceptance at %0d, the earliest is %0d (time-out %0d cycles)",
+                       queue, cycle - record.accept_cycle, record.accept_cycle,
+                       expiry_edge(record.accept_cycle, timeout_bound / 256) + 8 - record.accept_cycle, timeout_bound));
+      if (status == STATUS_NO_DESC_TIME)
+        defer_timeout_check(id, record, cycle);
       if (status == STATUS_NO_DESC_OFF && !(record.off_possible || may_be_off || record.off_epoch != off_epoch))
         fail($sformatf("queue %0d NO_DESC_OFF while the block was enabled", queue));
       if (status != STATUS_NO_DESC_OFF && record.must_be_off && record.enable_writes == enable_writes)
@@ -323,6 +457,10 @@ class reference_model;
     record.resolved = 1;
     record.status = status;
     record.index = index;
+    record.answer_cycle = cycle;
+    if (unanswered[queue] > 1)
+      slice_behind[queue % SLICES]--;
+    unanswered[queue]--;
     requests[id] = record;
     slice_outstanding[queue % SLICES]--;
     settle_queue(queue);
@@ -342,6 +480,12 @@ class reference_model;
                          requests[id].index, consumer[queue]));
         consumer[queue] = requests[id].index + 16'd1;
       end
+      if (timeout_checks.exists(id)) begin
+        timeout_checks[id].settled = 1;
+        timeout_checks[id].previous_answer = settled_answer_cycle[queue];
+      end
+      if (requests[id].answer_cycle > settled_answer_cycle[queue])
+        settled_answer_cycle[queue] = requests[id].answer_cycle;
       requests.delete(id);
       void'(queue_order[queue].pop_front());
     end
@@ -364,6 +508,76 @@ class reference_model;
         total_passes++;
       end
     end
+  endfunction
+
+  // Keep a NO_DESC_TIME for its latest-cycle check until the work that may have delayed it has shown at the ports
+  function void defer_timeout_check(int unsigned id, request_record record, longint cycle);
+    timeout_check entry;
+    if (park_timeout == 0) begin
+      fail($sformatf("queue %0d NO_DESC_TIME with PARK_TIMEOUT 0", record.queue));
+      return;
+    end
+    entry.queue = record.queue;
+    entry.port = record.port;
+    entry.accept_cycle = record.accept_cycle;
+    entry.answer_cycle = cycle;
+    entry.due_cycle = cycle + 128;
+    entry.timeout = park_timeout;
+    entry.timeout_effect = timeout_write_cycle + cycles_per_us;
+    entry.work = work_at(record.queue % SLICES, cycle) - record.work_before - record.own_work;
+    entry.port_work = port_work(record.queue % SLICES) - record.port_before;
+    entry.own_port_work = own_port_work(record.queue % SLICES, record.port) - record.own_port_before;
+    entry.fetch_before = record.fetch_before;
+    entry.waiting_work = record.waiting_work;
+    entry.settled = 0;
+    entry.previous_answer = -1;
+    timeout_checks[id] = entry;
+  endfunction
+
+  // The latest cycle of a NO_DESC_TIME: the latest of acceptance plus (T + 1) x 256, the response ahead of it in its
+  // queue and the effect of the last PARK_TIMEOUT write, plus 138, plus the work of the slice and its ports
+  function void run_timeout_checks(longint cycle);
+    int unsigned done [$];
+    timeout_check entry;
+    longint start;
+    longint delay;
+    longint latest;
+    longint expiry;
+    longint work;
+    foreach (timeout_checks[id]) begin
+      entry = timeout_checks[id];
+      if (cycle < entry.due_cycle || !entry.settled)
+        continue;
+      done.push_back(id);
+      start = entry.accept_cycle + 256 * (entry.timeout + 1);
+      if (entry.previous_answer > start)
+        start = entry.previous_answer;
+      if (entry.timeout_effect > start)
+        start = entry.timeout_effect;
+      work = entry.work + slice_fetch_work[entry.queue % SLICES] - entry.fetch_before + entry.waiting_work;
+      delay = work + entry.port_work;
+      latest = start + 138 + delay;
+      timeouts_checked++;
+      if (smallest_timeout_margin < 0 || latest - entry.answer_cycle < smallest_timeout_margin)
+        smallest_timeout_margin = latest - entry.answer_cycle;
+      if (entry.answer_cycle > latest)
+        fail($sformatf("queue %0d request ID %08h accepted at %0d: NO_DESC_TIME at %0d, the latest is %0d (start %0d, work %0d)",
+                       entry.queue, id, entry.accept_cycle, entry.answer_cycle, latest, start, delay));
+
+      // With no other work of the slice, within 135 cycles of the start of the period in which it expires, and one
+      // more for each cycle that its port holds a response or takes one of another slice
+      if (work == 0 && start == entry.accept_cycle + 256 * (entry.timeout + 1)) begin
+        expiry = expiry_edge(entry.accept_cycle, entry.timeout);
+        if (entry.answer_cycle > expiry + 135 + entry.own_port_work)
+          fail($sformatf("queue %0d request ID %08h on a slice without other work: NO_DESC_TIME %0d cycles after its period began, at most %0d",
+                         entry.queue, id, entry.answer_cycle - expiry, 135 + entry.own_port_work));
+        if (entry.answer_cycle - expiry - entry.own_port_work > largest_idle_offset)
+          largest_idle_offset = entry.answer_cycle - expiry - entry.own_port_work;
+        idle_timeouts_checked++;
+      end
+    end
+    foreach (done[i])
+      timeout_checks.delete(done[i]);
   endfunction
 
   // Counts as a snapshot at this edge holds them: responses and read requests from 3 edges before, beats from 4
@@ -462,6 +676,7 @@ class reference_model;
     end
     if (slot + count > size)
       fail($sformatf("queue %0d: fetch of %0d at slot %0d crosses the end of the ring", queue, count, slot));
+    slice_fetch_work[queue % SLICES] += 4;
 
     // Place the read in the posted window
     posted = producer[queue] - consumer[queue];
@@ -510,6 +725,7 @@ class reference_model;
   // Last beat of a read delivered
   function void read_done(int unsigned queue);
     count_freed++;
+    slice_work[queue % SLICES] += 8;
     if (reads_open[queue] > 0)
       reads_open[queue]--;
     if (slice_reads_open[queue % SLICES] > 0)

@@ -525,7 +525,7 @@ module rdc_tb;
       model.doorbell(doorbell_data[11:0], doorbell_data[31:16], cycle);
     end
 
-    model.tick(cycle);
+    model.tick(cycle, rst_n && rsp0_valid === 1'b1 && !rsp0_ready, rst_n && rsp1_valid === 1'b1 && !rsp1_ready);
     check_stability();
   endfunction
 
@@ -937,8 +937,9 @@ module rdc_tb;
     phase($sformatf("%0d requests, %0d fetches, %0d beats, responses DESC %0d FULL %0d TIME %0d OFF %0d",
                     model.total_requests, model.total_fetches, model.total_beats, model.total_status[0],
                     model.total_status[1], model.total_status[2], model.total_status[3]));
-    phase($sformatf("%0d NO_DESC passed a parked request, %0d statistics reads in traffic", model.total_passes,
-                    statistics_reads_in_traffic));
+    phase($sformatf("%0d NO_DESC passed a parked request, %0d time-outs held to their latest cycle (%0d with the slice idle, latest %0d cycles into the period, smallest margin %0d), %0d statistics reads in traffic",
+                    model.total_passes, model.timeouts_checked, model.idle_timeouts_checked,
+                    model.largest_idle_offset, model.smallest_timeout_margin, statistics_reads_in_traffic));
     if (error_count == 0)
       $display("BENCH PASS");
     else

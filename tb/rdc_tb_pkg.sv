@@ -9,6 +9,10 @@ package rdc_tb_pkg;
   localparam int TAGS = 256;
   localparam int REORDER_SLOTS = 32;
   localparam int PARKING_ENTRIES = 128;
+
+  // The slices count parking time in periods of 256 cycles, the first beginning this many edges after the first edge
+  // that samples rst_n high
+  localparam int PERIOD_ORIGIN_EDGE = 3;
   localparam int SCAN_CHAINS = 4 * SLICES + 9;
 
   // Edges of a core reset, counted from the first at which rst_n is low, from which each level's valids, readies

@@ -702,7 +702,101 @@
     if (status != STATUS_DESC || latency > 11)
       fail($sformatf("hit after the time-out: status %0d, %0d cycles", status, latency));
     drain(2000);
+    timeout_latest();
     check_statistics();
+  endtask
+
+  // Edge at or after a cycle at which a packet's lookup would start a period of the time-out
+  function automatic longint aligned_edge(longint after);
+    longint offset;
+    offset = (after + 3 - model.period_origin) % 256;
+    if (offset < 0)
+      offset += 256;
+    return (offset == 0) ? after : after + 256 - offset;
+  endfunction
+
+  // Queue a request so that it transfers at a given edge on an idle port
+  task automatic request_at(longint edge_cycle, int p, int unsigned queue, output int unsigned id);
+    forever begin
+      @(posedge clk);
+      #(period_ns / 4.0);
+      if (cycle >= edge_cycle - 1)
+        break;
+    end
+    id = send_request(p, queue);
+  endtask
+
+  // Lone packets on every slice, accepted where their lookup starts a period of the time-out
+  task automatic lone_time_outs(int unsigned local_queue, output int unsigned ids [SLICES], output longint offsets [SLICES]);
+    longint edge_cycle;
+    bit [1:0] status;
+    longint latency;
+    edge_cycle = aligned_edge(cycle + 8);
+    for (int s = 0; s < SLICES; s += 2) begin
+      request_at(edge_cycle + s / 2, 0, queue_of(s, local_queue), ids[s]);
+      if (s + 1 < SLICES)
+        ids[s + 1] = send_request(1, queue_of(s + 1, local_queue));
+    end
+    for (int s = 0; s < SLICES; s++) begin
+      wait_answer(ids[s], 256 * (model.park_timeout + 2) + 200, status, latency);
+      if (status != STATUS_NO_DESC_TIME)
+        fail($sformatf("lone packet on slice %0d answered with status %0d", s, status));
+      offsets[s] = answer_cycle[ids[s]] - model.expiry_edge(accept_cycle_of[ids[s]], model.park_timeout);
+    end
+  endtask
+
+  // On a slice with no other work a time-out answers 8 to 135 cycles after the start of the period that is
+  // PARK_TIMEOUT + 1 periods after the one in which the packet parked. Each slice is calibrated with one packet, then
+  // brought to the scan phase that answers last by as many lone time-outs as it takes (each holds the scan two cycles),
+  // and tried again.
+  task automatic timeout_latest();
+    int unsigned ids [SLICES];
+    longint offsets [SLICES];
+    int unsigned dummies [SLICES];
+    int unsigned dummy_ids [$];
+    longint scan_phase;
+    longint wanted;
+    longint largest;
+    longint smallest;
+    bit [1:0] status;
+    longint latency;
+    phase($sformatf("case timeout_latest: lone packets on every slice with PARK_TIMEOUT %0d", model.park_timeout));
+    lone_time_outs(200, ids, offsets);
+
+    // Entry 0 is read 9 cycles before the answer, and two cycles later in every period after that time-out
+    for (int s = 0; s < SLICES; s++) begin
+      scan_phase = (answer_cycle[ids[s]] - 9 + 2) % 128;
+      wanted = (model.period_origin + 124 - scan_phase) % 128;
+      if (wanted < 0)
+        wanted += 128;
+      if (wanted % 2 != 0)
+        wanted = (wanted + 1) % 128;
+      dummies[s] = int'(wanted / 2);
+      phase($sformatf("slice %0d: answered %0d cycles into the period, %0d lone time-outs to move the scan",
+                      s, offsets[s], dummies[s]));
+    end
+    for (int s = 0; s < SLICES; s++)
+      for (int i = 0; i < dummies[s]; i++)
+        dummy_ids.push_back(send_request(i % 2, queue_of(s, 201 + i)));
+    foreach (dummy_ids[i]) begin
+      wait_answer(dummy_ids[i], 256 * (model.park_timeout + 2) + 600, status, latency);
+      if (status != STATUS_NO_DESC_TIME)
+        fail($sformatf("lone packet %0d answered with status %0d", i, status));
+    end
+    wait_cycles(40);
+
+    lone_time_outs(264, ids, offsets);
+    largest = 0;
+    smallest = 256;
+    for (int s = 0; s < SLICES; s++) begin
+      phase($sformatf("slice %0d: answered %0d cycles into the period", s, offsets[s]));
+      if (offsets[s] > largest)
+        largest = offsets[s];
+      if (offsets[s] < smallest)
+        smallest = offsets[s];
+    end
+    phase($sformatf("answers %0d to %0d cycles into the period, 8 to 135 allowed", smallest, largest));
+    $display("FIGURE timeout_offset_largest %0d", largest);
   endtask
 
   // Hits into one slice from both ports while every parking entry of that slice holds the only packet of an empty
