@@ -283,6 +283,20 @@ write of ``ENABLE`` = 1, when they are accepted and discarded. After a core
 reset, software restarts every ring at index 0, sets ``ENABLE``, waits until
 ``STATUS.ENABLED`` reads 1 and then rings the doorbells again.
 
+Disabled block
+~~~~~~~~~~~~~~
+
+While the core holds ``ENABLE`` at 0, every lookup is answered NO_DESC_OFF
+at once and changes nothing, no read is requested and doorbells are
+stored. Requests that are parked when the block is disabled stay parked.
+Reads in flight still land and serve them in acceptance order, and
+time-outs still run, so NO_DESC_OFF is never the answer to a parked
+request. Once the core holds ``ENABLE`` at 1 again, a queue with parked
+requests and descriptors posted beyond those it holds requests a read of
+them without a further lookup or doorbell, and its parked requests are
+answered with descriptors in acceptance order. With ``PARK_TIMEOUT`` at 0
+a parked request leaves only this way or through a core reset.
+
 Completions
 ~~~~~~~~~~~
 
@@ -321,6 +335,10 @@ Lookup where requests are parked       It parks behind them. When it is
 Parked requests of one queue           Oldest first, each with a
                                        descriptor or NO_DESC_TIME. Only the
                                        oldest can time out
+``ENABLE`` 0 with requests parked      They stay parked. Landings serve
+                                       them and time-outs run. After
+                                       ``ENABLE`` 1 their queue fetches
+                                       what is posted
 Retry and new request, other queues    Retries are served ahead of new
                                        lookups of the same slice
 Two slices' reads, one cycle           Round robin, one read per cycle

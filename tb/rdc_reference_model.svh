@@ -42,6 +42,8 @@ class reference_model;
     logic [15:0] index;
     longint answer_cycle;
     bit passed_by_no_desc;
+    longint servable_cycle;
+    bit liveness_reported;
     longint work_before;
     longint fetch_before;
     longint port_before;
@@ -98,6 +100,10 @@ class reference_model;
   // Responses of NO_DESC_FULL or NO_DESC_OFF that left ahead of a parked request of their queue and port
   int unsigned total_passes;
 
+  // A request whose descriptor is posted must be answered this many cycles after the block is enabled (0: off)
+  int unsigned liveness_limit;
+  longint enabled_cycle;
+
   // Statistics as a snapshot would hold them, one entry per cycle
   localparam int SNAPSHOT_HISTORY = 4096;
   int unsigned snapshot_values [SNAPSHOT_HISTORY][7];
@@ -137,6 +143,8 @@ class reference_model;
     largest_idle_offset = -1;
     smallest_timeout_margin = -1;
     total_passes = 0;
+    liveness_limit = 0;
+    enabled_cycle = -1;
     newest_snapshot = -1;
     oldest_allowed_snapshot = -1;
     strict_fetch_order = 1;
@@ -234,6 +242,7 @@ class reference_model;
 
   function void enable_seen(longint cycle);
     may_be_off = 0;
+    enabled_cycle = cycle;
   endfunction
 
   function void disable_write(longint cycle);
@@ -304,6 +313,8 @@ class reference_model;
     record.index = 16'h0;
     record.answer_cycle = -1;
     record.passed_by_no_desc = 0;
+    record.servable_cycle = -1;
+    record.liveness_reported = 0;
 
     // Work of the slice that can delay a time-out: from 32 cycles back, plus what is already waiting
     record.work_before = work_at(queue % SLICES, cycle - 32);
@@ -371,6 +382,8 @@ class reference_model;
     port_stall_cycles[0] += stall0;
     port_stall_cycles[1] += stall1;
     record_snapshot(cycle);
+    if (liveness_limit != 0)
+      check_liveness(cycle);
     run_timeout_checks(cycle);
   endfunction
 
@@ -578,6 +591,33 @@ class reference_model;
     end
     foreach (done[i])
       timeout_checks.delete(done[i]);
+  endfunction
+
+  // Every request whose descriptor is posted is answered within the limit once the block is enabled
+  function void check_liveness(longint cycle);
+    int unsigned ahead;
+    int unsigned id;
+    if (may_be_off || enabled_cycle < 0)
+      return;
+    foreach (queue_order[queue]) begin
+      ahead = 0;
+      foreach (queue_order[queue][i]) begin
+        id = queue_order[queue][i];
+        if (requests[id].resolved)
+          continue;
+        if (16'(producer[queue] - consumer[queue]) > ahead) begin
+          if (requests[id].servable_cycle < enabled_cycle)
+            requests[id].servable_cycle = (cycle > enabled_cycle) ? cycle : enabled_cycle;
+          if (!requests[id].liveness_reported && cycle - requests[id].servable_cycle > liveness_limit) begin
+            requests[id].liveness_reported = 1;
+            fail($sformatf("queue %0d request ID %08h accepted at %0d: descriptor %0d posted and the block enabled since %0d, no answer after %0d cycles",
+                           queue, id, requests[id].accept_cycle, 16'(consumer[queue] + ahead), requests[id].servable_cycle,
+                           cycle - requests[id].servable_cycle));
+          end
+        end
+        ahead++;
+      end
+    end
   endfunction
 
   // Counts as a snapshot at this edge holds them: responses and read requests from 3 edges before, beats from 4

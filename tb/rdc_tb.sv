@@ -764,12 +764,8 @@ module rdc_tb;
   endtask
 
   // Stop the generators and wait until every request is answered and every read returned
-  bit drain_kicks = 1'b0;
-
   task automatic drain(int unsigned limit);
     int unsigned waited;
-    int unsigned kicks;
-    kicks = 0;
     request_mode = GENERATE_NONE;
     doorbell_mode = DOORBELL_NONE;
     host.hold_beats = 0;
@@ -791,12 +787,6 @@ module rdc_tb;
             continue;
           if (driver_producer[queue] == model.consumer[queue])
             ring_doorbell(queue, topup_value(queue, 1'b0));
-
-          // After the block was disabled, nothing may look at a parked queue until its next event
-          else if (drain_kicks && cycle - model.requests[id].accept_cycle >= 256) begin
-            ring_doorbell(queue, driver_producer[queue]);
-            kicks++;
-          end
         end
     end
     if (model.outstanding_requests() > 0 || host.open_reads > 0) begin
@@ -809,8 +799,6 @@ module rdc_tb;
           break;
         end
     end
-    if (kicks > 0)
-      phase($sformatf("drain rang %0d doorbells again for parked queues", kicks));
     model.quiet_point();
   endtask
 
@@ -981,6 +969,7 @@ module rdc_tb;
       "reset_sweep": run_reset_sweep();
       "macro_models": run_macro_models();
       "random": run_random();
+      "parked_reenable": run_parked_reenable();
       default: fail($sformatf("no run named %s", test_name));
     endcase
     finish_run();

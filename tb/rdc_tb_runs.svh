@@ -681,6 +681,7 @@
       if (answer_cycle.exists(ids[i]) && answer_status[ids[i]] == STATUS_NO_DESC_TIME)
         fail("parked packet timed out with PARK_TIMEOUT 0");
     hits_beside_parked_heads();
+    parked_across_disable();
 
     // Time-out of a lone parked packet, then a doorbell and a hit. The packets that fill slice 0 time out meanwhile.
     phase("time-out of a lone parked packet");
@@ -704,6 +705,72 @@
     drain(2000);
     timeout_latest();
     check_statistics();
+  endtask
+
+  // Parked requests stay parked while the block is disabled. A lookup of their queue is answered NO_DESC_OFF ahead of
+  // them, a read in flight lands and serves them, and after ENABLE a doorbell serves the rest. PARK_TIMEOUT is 0.
+  task automatic parked_across_disable();
+    int unsigned first_queue;
+    int unsigned second_queue;
+    int unsigned first_ids [$];
+    int unsigned second_ids [$];
+    int unsigned off_id;
+    bit [1:0] status;
+    longint latency;
+    phase("case parked_across_disable: two packets parked on slice 1 and three on slice 3, then ENABLE 0");
+    first_queue = queue_of(1, 20);
+    second_queue = queue_of(3, 21);
+    for (int i = 0; i < 2; i++)
+      first_ids.push_back(send_request(0, first_queue));
+    for (int i = 0; i < 3; i++)
+      second_ids.push_back(send_request(1, second_queue));
+    wait_cycles(40);
+
+    // A read of two for the second queue waits at the host
+    host.hold_beats = 1'b1;
+    ring_doorbell(second_queue, 16'd2);
+    while (model.fetch_next[second_queue] != 16'd2 && cycle < watchdog_cycles)
+      @(posedge clk);
+    disable_block();
+
+    // The new lookup is answered at once, ahead of the two parked on the same port
+    off_id = send_request(0, first_queue);
+    wait_answer(off_id, 200, status, latency);
+    if (status != STATUS_NO_DESC_OFF)
+      fail($sformatf("lookup of a queue with parked packets while disabled answered with status %0d", status));
+    foreach (first_ids[i])
+      if (answer_cycle.exists(first_ids[i]))
+        fail($sformatf("parked packet %0d answered with status %0d when ENABLE was cleared", i,
+                       answer_status[first_ids[i]]));
+
+    // The held read lands while disabled and serves two of the three
+    host.release_all(cycle);
+    for (int i = 0; i < 2; i++) begin
+      wait_answer(second_ids[i], 1000, status, latency);
+      if (status != STATUS_DESC || answer_index[second_ids[i]] != i)
+        fail($sformatf("parked packet %0d served by a landing while disabled: status %0d index %0d", i, status,
+                       answer_index[second_ids[i]]));
+    end
+    wait_cycles(300);
+    if (answer_cycle.exists(second_ids[2]) || answer_cycle.exists(first_ids[0]) || answer_cycle.exists(first_ids[1]))
+      fail("a parked packet without a descriptor was answered while the block was disabled");
+
+    // After ENABLE, doorbells serve the rest in acceptance order
+    enable_block();
+    model.liveness_limit = 1000;
+    ring_doorbell(first_queue, 16'd2);
+    ring_doorbell(second_queue, 16'd3);
+    foreach (first_ids[i]) begin
+      wait_answer(first_ids[i], 1000, status, latency);
+      if (status != STATUS_DESC || answer_index[first_ids[i]] != i)
+        fail($sformatf("packet %0d parked across ENABLE 0: status %0d index %0d", i, status,
+                       answer_index[first_ids[i]]));
+    end
+    wait_answer(second_ids[2], 1000, status, latency);
+    if (status != STATUS_DESC || answer_index[second_ids[2]] != 2)
+      fail($sformatf("packet 2 parked across ENABLE 0: status %0d index %0d", status, answer_index[second_ids[2]]));
+    model.liveness_limit = 0;
+    phase($sformatf("NO_DESC_OFF passed two parked packets, %0d passes so far", model.total_passes));
   endtask
 
   // Edge at or after a cycle at which a packet's lookup would start a period of the time-out
@@ -854,6 +921,67 @@
     if (span > hit_ids.size())
       fail($sformatf("%0d hits into one slice took %0d cycles to enter, the slice takes one event per cycle",
                      hit_ids.size(), span));
+  endtask
+
+  // ------------------------------------------------------------------
+  // Parked requests across ENABLE 0 with PARK_TIMEOUT 0, when their descriptors are posted or land while disabled
+
+  task automatic wait_parked_answers(int unsigned ids [$], int unsigned first_index, string name);
+    bit [1:0] status;
+    longint latency;
+    foreach (ids[i]) begin
+      wait_answer(ids[i], 1500, status, latency);
+      if (answer_cycle.exists(ids[i])) begin
+        if (status != STATUS_DESC || answer_index[ids[i]] != first_index + i)
+          fail($sformatf("%s: packet %0d got status %0d index %0d", name, i, status, answer_index[ids[i]]));
+        phase($sformatf("%s: packet %0d accepted at %0d answered at %0d", name, i, accept_cycle_of[ids[i]],
+                        answer_cycle[ids[i]]));
+      end
+      else
+        phase($sformatf("%s: packet %0d accepted at %0d unanswered at %0d", name, i, accept_cycle_of[ids[i]], cycle));
+    end
+  endtask
+
+  task automatic run_parked_reenable();
+    int unsigned queue;
+    int unsigned ids [$];
+    watchdog_cycles = 20000;
+    start_block(4, 2, 2, 16, 0);
+    host.latency_min = 20;
+    host.latency_max = 80;
+    model.liveness_limit = 1000;
+
+    // Descriptors posted while disabled
+    queue = queue_of(1, 30);
+    phase("case posted_while_disabled: two packets parked, ENABLE 0, doorbell for two, ENABLE 1");
+    for (int i = 0; i < 2; i++)
+      ids.push_back(send_request(0, queue));
+    wait_cycles(40);
+    disable_block();
+    ring_doorbell(queue, 16'd2);
+    wait_cycles(100);
+    enable_block();
+    wait_parked_answers(ids, 0, "posted_while_disabled");
+
+    // A read lands while disabled with more descriptors posted than it carries
+    queue = queue_of(2, 31);
+    ids.delete();
+    phase("case landing_while_disabled: three packets parked, a read of one held, four posted, ENABLE 0, landing, ENABLE 1");
+    for (int i = 0; i < 3; i++)
+      ids.push_back(send_request(1, queue));
+    wait_cycles(40);
+    host.hold_beats = 1'b1;
+    ring_doorbell(queue, 16'd1);
+    while (model.fetch_next[queue] != 16'd1 && cycle < watchdog_cycles)
+      @(posedge clk);
+    ring_doorbell(queue, 16'd4);
+    wait_cycles(40);
+    disable_block();
+    host.release_all(cycle);
+    wait_cycles(200);
+    enable_block();
+    wait_parked_answers(ids, 0, "landing_while_disabled");
+    model.liveness_limit = 0;
   endtask
 
   // ------------------------------------------------------------------
@@ -1015,7 +1143,6 @@
     longint latency;
     watchdog_cycles = 30000;
     start_block(4, 2, 2, 16, 2);
-    drain_kicks = 1'b1;
     host.latency_min = 10;
     host.latency_max = 200;
     choose_queues(0, 4, 8'hFF);
@@ -1083,7 +1210,6 @@
   task automatic run_reset_sweep();
     watchdog_cycles = 40000;
     start_block(4, 2, 2, 16, 0);
-    drain_kicks = 1'b1;
     host_keeps_reads = 1'b0;
     host.latency_min = 5;
     host.latency_max = 100;
@@ -1334,7 +1460,6 @@
     longint stop;
     watchdog_cycles = 40000;
     start_block(5, random.below(3), random.below(3), random.range(4, 64), 2);
-    drain_kicks = 1'b1;
     host.latency_min = 1;
     host.latency_max = 200;
     host.interleave = 6;

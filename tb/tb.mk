@@ -43,6 +43,25 @@ bench: $(BENCH_BINARY)
 	done; \
 	echo "$$passed passed, $$failed failed"
 
+# Runs that signoff/pending lists as known misses: each must still fail, and a row whose run passes must go
+BENCH_PENDING = $(shell sed -n 's/^bench-\([a-z0-9_]*\) .*/\1/p' signoff/pending 2>/dev/null)
+
+.PHONY: bench-pending
+bench-pending: $(BENCH_BINARY)
+	@if [ -z "$(BENCH_PENDING)" ]; then echo "bench-pending: signoff/pending lists no run"; exit 0; fi; \
+	passing=0; \
+	for run in $(BENCH_PENDING); do \
+	  $(BENCH_BINARY) +test=$$run +period_ns=$(BENCH_PERIOD) > $(BENCH_DIR)/$$run.log 2>&1; \
+	  status=$$?; \
+	  grep -h "^BENCH FAIL cycle" $(BENCH_DIR)/$$run.log | sed 's/^/  /'; \
+	  if [ $$status -eq 0 ] && [ "$$(grep -v "^- " $(BENCH_DIR)/$$run.log | tail -n 1)" = "BENCH PASS" ]; then \
+	    passing=$$((passing + 1)); printf "%-18s passes: remove its row from signoff/pending\n" $$run; \
+	  else \
+	    printf "%-18s FAIL, listed in signoff/pending\n" $$run; \
+	  fi; \
+	done; \
+	test $$passing -eq 0
+
 # The same runs in the four-state simulator that tools/ names
 bench-poppy: $(BENCH_RTL) $(BENCH_SOURCES) $(BENCH_INCLUDES)
 	@if [ -z "$(SIMULATOR)" ]; then echo "bench-poppy: SIMULATOR is not set in tools/tools.mk"; exit 1; fi
