@@ -46,7 +46,8 @@ COMMON_PLACE_INPUTS = flow/common/scan_stitch.tcl flow/common/release_blockages.
   flow/common/placed_report.tcl flow/common/picture.tcl
 COMMON_CTS_INPUTS = flow/common/clock_prepare.tcl flow/common/clock_finish.tcl flow/common/clock_report.tcl \
   flow/common/stage_report.tcl
-COMMON_ROUTE_INPUTS = flow/common/stage_report.tcl flow/common/route_repair.tcl flow/common/route_eco.tcl flow/common/route_timing.tcl
+COMMON_ROUTE_INPUTS = flow/common/stage_report.tcl flow/common/route_repair.tcl flow/common/route_eco.tcl flow/common/route_timing.tcl \
+  tools/repair_settings.tcl
 
 # Rounds of the ECO that routes the nets beside the router's last faults again
 ROUTE_ECO_ROUNDS = 8

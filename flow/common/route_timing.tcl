@@ -39,6 +39,9 @@ foreach inst [$block getInsts] {
 # and hold only where it misses: buffers added here were legalized away from their
 # paths, and their wires took back more than the repair had gained.
 global_route -start_incremental
+if {[info exists ::env(REPAIR_SETTINGS)]} {
+  source $::env(REPAIR_SETTINGS)
+}
 repair_design -slew_margin 10 -cap_margin 10 -verbose
 repair_timing -setup -setup_margin $::env(ROUTED_SETUP_MARGIN) -sequence {size swap vt_swap} \
   -skip_cell_moves -skip_placing_again -verbose
