@@ -298,7 +298,8 @@ Only the head of a queue's parked packets can time out, and the packets
 behind it are younger. A packet is answered NO_DESC_TIME only after it has
 waited more than ``PARK_TIMEOUT`` x 256 cycles since it parked. Once it is
 the head and has waited that long, it is answered within 256 + 160 cycles,
-unless retries and lookups fill the pipeline for longer.
+unless retries and other time-outs hold the parking macro for longer.
+Lookups don't hold up the scan. The interface gives the exact window.
 
 Clear after reset
 ~~~~~~~~~~~~~~~~~

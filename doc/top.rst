@@ -251,8 +251,10 @@ The root has a second register behind the output register, because
 ``rsp0_ready`` and ``rsp1_ready`` reach only the output register in the
 cycle in which they arrive. The root takes a response whenever the second
 register is empty. Responses of one slice leave in the order in which the
-slice sent them, so responses of one queue on one port leave in acceptance
-order.
+slice sent them. Responses of one queue on one port therefore leave in
+acceptance order, except that a NO_DESC_FULL or NO_DESC_OFF answered at its
+lookup can pass the queue's parked requests (see the interface's ordering
+rules).
 
 Hit path
 --------
