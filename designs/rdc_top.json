@@ -90,7 +90,8 @@
       "+test=apb_reset",
       "+test=reset_sweep",
       "+test=macro_models",
-      "+test=random"
+      "+test=random",
+      "+test=parked_reenable"
     ]
   },
   "spec": "doc/plan.rst",

@@ -234,3 +234,14 @@ Cases found by the models and the bench
        reset and that no port transfers while ``rst_n`` is low (Interface,
        Resets). The bench's partners follow that.
      - sign-off's ``gatesim`` at both levels, ``make reset-edges``
+   * - 19
+     - Parked packets across a disable, with ``PARK_TIMEOUT`` at 0: a doorbell
+       or a landing of the queue while the slice is disabled clears the
+       queue's refill-wanted bit, and once ``ENABLE`` is 1 again no later event
+       sets it, so the parked packets are never answered (queue 211, two
+       packets still waiting 3,000 cycles after the enable).
+     - high
+     - A queue with parked packets keeps its wanted bit while the slice is
+       disabled, and its read is issued once the slice is enabled. RTL change
+       after the freeze, for this failing bench run.
+     - bench run ``parked_reenable`` (sign-off's ``bench`` at both levels)

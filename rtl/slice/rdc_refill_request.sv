@@ -70,10 +70,12 @@ module rdc_refill_request
   logic         can_send;
   logic [15:0]  allocate_first;
 
-  // recompute the queue's wanted bit after each event
+  // Recompute the queue's wanted bit after each event. A queue with parked packets keeps wanting a read while the
+  // slice is disabled, since no later event may come to set the bit once it is enabled again. Issues still wait for
+  // the enable.
   rdc_refill_size size (
     .state       (write_state),
-    .enable      (enable),
+    .enable      (enable | write_state.parked),
     .thresh_slow (thresh_slow),
     .thresh_fast (thresh_fast),
     .wanted      (write_wanted),
