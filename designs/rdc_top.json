@@ -90,8 +90,7 @@
       "+test=apb_reset",
       "+test=reset_sweep",
       "+test=macro_models",
-      "+test=random",
-      "+test=parked_reenable"
+      "+test=random"
     ]
   },
   "spec": "doc/plan.rst",

@@ -605,7 +605,7 @@
     longint last_accept;
     bit [1:0] status;
     longint latency;
-    watchdog_cycles = 40000;
+    watchdog_cycles = 50000;
     start_block(4, 2, 2, 16, 0);
     host.latency_min = 20;
     host.latency_max = 80;
@@ -682,6 +682,7 @@
         fail("parked packet timed out with PARK_TIMEOUT 0");
     hits_beside_parked_heads();
     parked_across_disable();
+    parked_reenable_cases();
 
     // Time-out of a lone parked packet, then a doorbell and a hit. The packets that fill slice 0 time out meanwhile.
     phase("time-out of a lone parked packet");
@@ -943,12 +944,16 @@
   endtask
 
   task automatic run_parked_reenable();
-    int unsigned queue;
-    int unsigned ids [$];
     watchdog_cycles = 20000;
     start_block(4, 2, 2, 16, 0);
     host.latency_min = 20;
     host.latency_max = 80;
+    parked_reenable_cases();
+  endtask
+
+  task automatic parked_reenable_cases();
+    int unsigned queue;
+    int unsigned ids [$];
     model.liveness_limit = 1000;
 
     // Descriptors posted while disabled
