@@ -50,13 +50,21 @@ R9   rdc_slice  routed  +13.1     0.00       +2.8/0.0           no fault        
 T10  rdc_top    routed  +36.3     0.00       -49.9/-99.0        no fault               not read           ``top_route.rst``
 T11  rdc_top    routed  +12.0     0.00       +10.1/0.0          no fault               not read           ``top_route.rst``
 T12  rdc_top    routed  +43.8     0.00       +8.2/0.0           no fault               not read           ``top_route.rst``
+R10  rdc_slice  routed  not read  not read   not read           62 to 104, stopped     not read           ``slice_route.rst``
+R11  rdc_slice  routed  +6.8      0.00       +3.6/0.0           no fault               17,218 (71%)       ``slice_route.rst``
+T13  rdc_top    routed  +32.7     0.00       +7.1/0.0           no fault               191,099 (71%)      ``top_route.rst``
+R12  rdc_slice  routed  -5.3      -0.04      +4.9/0.0           no fault               17,216 (71%)       ``slice_route.rst``
+R13  rdc_slice  routed  +22.3     0.00       +3.8/0.0           no fault               17,302 (72%)       ``slice_route.rst``
+T14  rdc_top    routed  +45.1     0.00       +10.1/0.0          no fault               not read           ``top_route.rst``
+R14  rdc_slice  routed  +27.1     0.00       +3.4/0.0           no fault               17,413 (72%)       ``slice_route.rst``
+T15  rdc_top    routed  +21.2     0.00       +5.4/0.0           no fault               191,420 (71%)      ``top_route.rst``
 ===  =========  ======  ========  =========  =================  =====================  =================  =======================
 
-T1 to T4 hold eight slices and T5 to T12 the design's default of seven. Routed runs
-from R2 on are timed by sign-off's layout and timing checks, except R8 and T11, whose
-figures are the flow's own after its routed timing repair (extracted, each corner
-annotated). R9 is R4 built again from the same inputs, and is the slice that the flow
-now builds. T10 to T12 are the top on the routed slice's views. ``make final-slice``
-and ``make final-top`` write these figures to the logs under ``build/pnr``. The
-pictures here are drawn by ``flow/common/picture.tcl`` from the layouts that the flow
-now builds (R9 and T12).
+T1 to T4 hold eight slices and T5 on the design's default of seven. Routed runs from
+R2 on are timed by sign-off's layout and timing checks, except R8, T11, R12 and T14,
+whose figures are the flow's own after its routed timing repair (extracted, each corner
+annotated). R9 is R4 built again from the same inputs. R14 is the slice that the flow now
+builds, on the RTL with the refill fix, and T15 the top on its views. R14 meets slack but
+misses the slew limit on five pins (``slice_route.rst``). ``make final-slice`` and ``make
+final-top`` write these figures to the logs under ``build/pnr``. The pictures here are
+drawn by ``flow/common/picture.tcl`` from R14 and T15.

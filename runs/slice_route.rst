@@ -275,3 +275,60 @@ blockages, which shows again how little margin the slice's queue-state reads int
 line table's clock gates keep. The R11 figures are from ``signoff run --only
 placement,macros,grid,routing,parasitics,slack,electrical,clocks,constrained,exceptions,power,ir``;
 its whole run is in ``runs/signoff.csv``.
+
+Repair effort and the slice's timing view (R12, R13)
+----------------------------------------------------
+
+The top's run on R11's views (T13, ``top_route.rst``) failed sign-off's slack on the
+slice's minimum period: the slow timing view gives 954.26 ps against the 952.38 ps
+clock. The view is written from the flow's own extraction, which read R11 at -1.9 ps
+where sign-off's read +6.8 ps. Its worst path starts at queue-state macro 0's read
+data and ends at a line's owner clock gate::
+
+    queue_state.bank[0].macro.macro/rdata_out[5] (fakeregfile_128x64)   492.1
+    remap17298/A1 (AO21x2_ASAP7_75t_SL)                                   615.6
+    ...
+    lines.line[174].owner_gate.gate/ENA (ICGx3_ASAP7_75t_L)              1059.1
+                                                       slack (VIOLATED)    -5.7
+
+The macro sits in the south-west corner and its read data runs 123.5 ps of wire to the
+first gate, across the new pairs beside queue-state macro 1. Global routing's repair had
+left these paths 12.4 ps short by its estimate, and the routed repair, which only sizes
+cells, gave up where a step cost more area than the router's default price of 1.2% of
+area for 1% of the period.
+
+- R12 let both repairs pay 20% of area for 1% of the period. Global routing's repair
+  ended at -7.6 ps, but the routed repair did less than before and the flow read
+  -5.3 ps after routing.
+- R13 also runs both repairs at the router's high effort. The flow reads +11.7 ps
+  setup and +5.0 ps hold after routing, and the view's minimum period is 940.77 ps.
+  Sign-off's slack check reads +22.3 ps setup and +3.8 ps hold, and its routing, LVS,
+  equivalence and electrical checks pass.
+
+Both settings stand in ``tools/repair_settings.tcl``, since they are the router's own.
+
+The refill fix and the slice's slew (R14)
+-----------------------------------------
+
+R14 is the flow of R13 on the RTL that keeps a parked queue's refill-wanted bit while
+the slice is disabled (review row 19). Synthesis gives 37,658 cells, 10 more. The flow
+routes it without a fault and reads +17.7 ps setup and +4.1 ps hold, and the slice's
+slow view gives a minimum period of 934.66 ps. Sign-off's electrical check fails on
+five pins at the slow corner::
+
+    hold6763/A                               0.320  0.520  (VIOLATED)
+    reorder.field[0].value[121]$_SDFF_PP0_/SI 0.320  0.433  (VIOLATED)
+    reorder.field[0].value[56]$_SDFF_PP0_/QN  0.320  0.433  (VIOLATED)
+    load_slew17887/A                         0.320  0.395  (VIOLATED)
+    hold7416/A                               0.320  0.347  (VIOLATED)
+
+Each is a repair buffer or scan net of the reorder buffer's fields, 35 to 38 fF of wire
+long: ``hold6763`` stands at (7, 136) and its driver at (56, 135). Legalization moved
+these buffers out of the column between bank 1 and the reorder buffer, which the
+clock tree's hold repair (5,550 buffers) and the harder repairs of R13's settings leave
+full. The flow's own timing shows the same pins, so this is not a matter of extraction.
+Two trials did not clear them: the repair settings at the routed repair only (4 pins
+over, worst 437 ps), and a slew repair after the routed repair's hold repair (no change,
+since it works on the global routes' estimates). The rows stand in ``signoff/pending``.
+Keeping the repair buffers near their drivers (a placement padding or a density limit
+for that column, or a hold repair that buffers at the sink) is the next fix.

@@ -120,3 +120,9 @@ Routing, electrical, clocks, power and the drop passed; slack failed on one item
 The slice's timing view gives a minimum period of 954.26 ps, the flow's own worst path
 inside R11 (the flow's extraction read R11 at -1.9 ps where sign-off read +6.8 ps), so
 the slice's own flow must meet the clock on its extraction too.
+
+T14 is the top on the views of slice run R13 (flow's own figures: +45.1 ps setup,
++10.1 ps hold after the routed repair). T15 is the top on R14's views, the slice with
+the refill fix: routed without a fault, sign-off's layout and timing checks read
++21.2 ps setup and +5.4 ps hold, and the slice's view gives a minimum period of
+934.66 ps.
