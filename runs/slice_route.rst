@@ -332,3 +332,14 @@ over, worst 437 ps), and a slew repair after the routed repair's hold repair (no
 since it works on the global routes' estimates). The rows stand in ``signoff/pending``.
 Keeping the repair buffers near their drivers (a placement padding or a density limit
 for that column, or a hold repair that buffers at the sink) is the next fix.
+
+R14's whole sign-off run (``signoff run signoff/rdc_slice.toml --record``) passed 26
+checks, with the slew rows open, and its figures are in ``runs/signoff.csv``::
+
+    OPEN  electrical   7 of 13 items passed
+    PASS  ir           2 of 2 items passed      (VDD 0.60%, VSS 0.42%)
+    PASS  drc          3 of 3 items passed
+    PASS  lvs          7 of 7 items passed
+    PASS  gatesim      24 of 24 items passed
+    PASS  mutants      2 of 2 items passed
+    SIGNOFF OPEN rdc_slice (not signed off): 26 passed; open: electrical

@@ -38,7 +38,7 @@ own extraction of the routed layout.
 | Channels between slices | at most 12 um | 11.86 to 11.92 um | T12 (same floorplan in T15) | met |
 | Die outline | 2:1, wider than tall | 742.9 x 371.4 um | T15 | met |
 | Routing | slices M1 to M5, top M1 to M7, no fault | no router fault, sign-off's routing passes at both levels | R14, T15 | met |
-| IR drop | 1% slice, 2% top | slice 0.49% (VDD), 0.45% (VSS); top 1.16% (VDD), 1.17% (VSS) | R11, T13 (sign-off) | met |
+| IR drop | 1% slice, 2% top | slice 0.60% (VDD), 0.42% (VSS); top 1.16% (VDD), 1.17% (VSS) | R14, T13 (sign-off) | met |
 | Coverage | 90% of lines and branches | slice 100% and 99.7%, top 99.9% and 99.7% | `make check` | met |
 | Mutants | 26 of 30 and 14 of 20 | slice 27/30 and 18/20, top 27/30 and 19/20 | `make check` | met |
 | Sign-off | SIGNOFF PASS at every level | slice: slew open (R14); top: layout and timing checks pass (T15), no whole run yet | `make signoff` | open |
@@ -88,8 +88,8 @@ Open, with the reason:
   scan nets of the reorder buffer's fields that legalization moved up to 49 um from their drivers, out of the crowded
   column between bank 1 and the reorder buffer. R13, the same flow on the RTL before the refill fix, passed every
   layout and timing check. Keeping those buffers near their drivers is the next fix (`runs/slice_route.rst`, R14).
-- Whole sign-off runs of R14 and T15 have not been recorded: the last recorded whole run in `runs/signoff.csv` is
-  the slice's R9. The drop figures come from R11 and T13, which have the grids that the flow now builds.
+- No whole sign-off run of T15 has been recorded, so `runs/signoff.csv` has no top row. The top's drop comes from
+  T13, which has the grid that the flow now builds.
 - Flat timing and the clock across the levels were last read on T12 with R9; `make check` reads them on the current
   layouts.
 - The slice's routed setup moved between -2 and +27 ps over runs that differ only in their grid, repair settings or
