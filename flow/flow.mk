@@ -47,7 +47,7 @@ COMMON_PLACE_INPUTS = flow/common/scan_stitch.tcl flow/common/release_blockages.
 COMMON_CTS_INPUTS = flow/common/clock_prepare.tcl flow/common/clock_finish.tcl flow/common/clock_report.tcl \
   flow/common/stage_report.tcl
 COMMON_ROUTE_INPUTS = flow/common/stage_report.tcl flow/common/route_repair.tcl flow/common/route_eco.tcl flow/common/route_timing.tcl \
-  tools/repair_settings.tcl
+  flow/common/route_slew.tcl tools/repair_settings.tcl
 
 # Rounds of the ECO that routes the nets beside the router's last faults again
 ROUTE_ECO_ROUNDS = 8
@@ -67,11 +67,14 @@ cts_level = flock $(LAYOUT_ROOT)/placement.lock $(call layout_flow,$(1)) do-cts 
 grt_level = flock $(LAYOUT_ROOT)/placement.lock $(call layout_flow,$(1)) do-grt && \
   $(call stage_report,$(1),5_1_grt,grt)
 
-# Route level $(1) in detail, repair its timing on extracted wires, and fill its rows
+# Route level $(1) in detail, repair its timing on extracted wires, size up or buffer the
+# drivers of nets that still break a slew limit, and fill its rows
 route_level = flock $(LAYOUT_ROOT)/placement.lock $(call layout_flow,$(1)) do-5_2_route && \
   $(call layout_flow,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/common/route_eco.tcl RUN_LOG_NAME_STEM=5_2_route_eco \
     ROUTE_REPAIR_ROUNDS=$(ROUTE_ECO_ROUNDS) && \
   $(call layout_flow,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/common/route_timing.tcl RUN_LOG_NAME_STEM=5_2_route_timing \
+    ROUTE_REPAIR_ROUNDS=$(ROUTE_ECO_ROUNDS) && \
+  $(call layout_flow,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/common/route_slew.tcl RUN_LOG_NAME_STEM=5_2_route_slew \
     ROUTE_REPAIR_ROUNDS=$(ROUTE_ECO_ROUNDS) && \
   $(call layout_flow,$(1)) do-5_3_fillcell do-5_route do-5_route.sdc && \
   $(call stage_report,$(1),5_route,routed)

@@ -343,3 +343,47 @@ checks, with the slew rows open, and its figures are in ``runs/signoff.csv``::
     PASS  gatesim      24 of 24 items passed
     PASS  mutants      2 of 2 items passed
     SIGNOFF OPEN rdc_slice (not signed off): 26 passed; open: electrical
+
+Hold delay cells, far clock sinks and the routed slew ECO (R15 to R18)
+------------------------------------------------------------------------
+
+R14's slew misses came from a full column. A count of R14's cells in 10 um squares
+shows the column between bank 1 and the reorder buffer (x 50 to 70 um, y 90 to
+140 um) at 65 to 99% of its area in cells, with 1,800 hold buffers in it, and 8,281
+hold buffers in the slice. Each input of the memories needs 50 ps of hold at every
+corner, and the tree's hold repair met it with six BUFx2 an input: the reorder buffer
+fields' write data into bank 1 (``wd_in``) and the reorder buffer's own write data all
+face that column. Legalization then put later repair buffers in the west column, up
+to 49 um from their drivers.
+
+- R15 lets the tree's hold repair use the kit's delay cells (HB1xp67 to HB4xp67, LVT),
+  which the platform's rule against cells of sub-unit drive had barred. HB4xp67 gives
+  about 31 ps at the fast corner for 0.10 um2, against 14 ps for 0.07 um2 of a BUFx2.
+  They are freed for that one repair and barred again after it
+  (``flow/common/clock_finish.tcl``, ``HOLD_DELAY_CELLS``). The tree's hold repair
+  added 3,393 cells instead of 5,550, the slice ended with 4,878 hold cells instead of
+  8,281, the column fell to 52 to 71%, and the cell area to 17,045 um2 (71%). Sign-off's
+  electrical check passed every slew item, with setup +14.8 ps and hold +4.7 ps. Its
+  clocks check failed: one register of the reorder buffer, east of the memory, had
+  been hung by the tree's clustering on a leaf whose buffer stands 47 um to its west,
+  and its clock wire, routed round the memory, was 159 um long (67 um in R14): 102.7 ps
+  of clock slew at TT against 60 ps.
+- R16 moves a register whose leaf buffer lies more than 30 um away to the nearest leaf
+  of the same source, if that is at most half as far (``CLOCK_SINK_REACH``): three
+  registers moved. Its slew failed again on four pins, worst 496 ps: a buffer before
+  bank 0's west pins driven by an INVx1 40 um away, from a reorder buffer field. The
+  clocks check failed on seven pins of one gated leaf (76.0 ps at TT).
+- R17 adds a routed slew ECO as a stage of its own after the routed repair
+  (``flow/common/route_slew.tcl``). Each round reads the slews on extracted wires,
+  sizes the driver of each net over the limit up within its function and Vt until the
+  net and the net before it keep a tenth of the limit, or puts a BUFx12f beside the
+  driver where no size meets the limit, legalizes the changed cells with every other
+  cell held, and routes their nets again. It took four rounds, since rerouting
+  lengthened a few other nets, and ended with no pin over. Sign-off's electrical check
+  passed; the clocks check still failed on the gated leaf of R16: its buffer stands
+  west of queue-state macro 2 and four of its eleven registers east of it, with 132 um
+  of wire.
+- R18 also moves a register whose straight line to its leaf buffer crosses a macro,
+  to the nearest leaf of the same source that crosses none and lies within 30 um or at
+  most half as far. 63 registers moved, and the registers' skew stayed at 33.8 ps.
+  The slew ECO took three rounds: five drivers sized or buffered, then one.

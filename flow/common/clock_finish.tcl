@@ -28,6 +28,90 @@ proc driver_of {net} {
   }
   return ""
 }
+# Hang registers that the clustering put on a far leaf on a nearer leaf instead
+# The clustering measures straight lines across the macros. One register of the
+# reorder buffer, east of the memory, was hung on a leaf 47 um to its west, and its
+# routed clock wire went round the memory (159 um) and broke the clock slew limit; a
+# gated leaf west of queue-state macro 2 took four registers east of it, with 132 um
+# of wire. A register whose leaf buffer lies beyond the reach, or across a macro from
+# it, moves to the nearest leaf of the same source that lies across no macro and within
+# the reach, or at most half as far. Leaves of one source stand at one depth of its tree.
+set units [$block getDbUnitsPerMicron]
+set reach [expr {$::env(CLOCK_SINK_REACH) * $units}]
+set ::macro_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend ::macro_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+proc across_macro {x0 y0 x1 y1} {
+  set left [expr {min($x0, $x1)}]
+  set right [expr {max($x0, $x1)}]
+  set bottom [expr {min($y0, $y1)}]
+  set top [expr {max($y0, $y1)}]
+  foreach box $::macro_boxes {
+    lassign $box bx0 by0 bx1 by1
+    if {$left < $bx1 && $right > $bx0 && $bottom < $by1 && $top > $by0} {
+      return 1
+    }
+  }
+  return 0
+}
+set leaves {}
+foreach net [$block getNets] {
+  if {![regexp {^clknet_leaf_[0-9]+_(.+)$} [$net getName] -> source] || ![drives_registers_only $net]} {
+    continue
+  }
+  set driver [driver_of $net]
+  if {$driver ne ""} {
+    dict lappend leaves $source [list $net {*}[pin_center $driver]]
+  }
+}
+set moves {}
+dict for {source list} $leaves {
+  foreach leaf $list {
+    lassign $leaf net dx dy
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      lassign [pin_center $iterm] x y
+      set distance [expr {abs($x - $dx) + abs($y - $dy)}]
+      set across [across_macro $x $y $dx $dy]
+      if {$distance <= $reach && !$across} {
+        continue
+      }
+      set best ""
+      set best_distance 0
+      foreach other $list {
+        lassign $other other_net ox oy
+        set other_distance [expr {abs($x - $ox) + abs($y - $oy)}]
+        if {$other_net eq $net || [across_macro $x $y $ox $oy] ||
+            ($other_distance > $reach && 2 * $other_distance > $distance)} {
+          continue
+        }
+        if {$best eq "" || $other_distance < $best_distance} {
+          set best $other_net
+          set best_distance $other_distance
+        }
+      }
+      if {$best ne ""} {
+        lappend moves [list $iterm $net $best $distance $best_distance]
+      }
+    }
+  }
+}
+foreach move $moves {
+  lassign $move iterm from to distance best_distance
+  $iterm disconnect
+  $iterm connect $to
+  puts [format "clock completion: %s/%s from %s (%.1f um) to %s (%.1f um)" [[$iterm getInst] getName] \
+    [[$iterm getMTerm] getName] [$from getName] [expr {$distance / double($units)}] [$to getName] \
+    [expr {$best_distance / double($units)}]]
+}
+puts "clock completion: [llength $moves] registers hung on a nearer leaf"
+
 if {[info exists ::memory_clock_pins]} {
   set units [$block getDbUnitsPerMicron]
   set index 0
@@ -108,7 +192,24 @@ estimate_parasitics -placement
 # Report the tree before repair
 source [file join [file dirname [info script]] clock_report.tcl]
 
-# Repair setup and hold at both corners, then legalize
-repair_timing_helper
+# Repair setup at both corners, then hold with the kit's delay cells freed
+# The memories' inputs need 50 ps of hold at every corner. From buffers alone, that took
+# six BUFx2 an input, and those of bank 1 and the reorder buffer filled the column
+# between them, so that later repair buffers were legalized up to 49 um from their
+# drivers and broke the slew limit. A delay cell gives about twice a BUFx2's delay at
+# the fast corner for 1.4 times its area. They stay barred from every other repair.
+repair_timing_helper -setup
+set delay_cells {}
+if {[info exists ::env(HOLD_DELAY_CELLS)] && $::env(HOLD_DELAY_CELLS) ne ""} {
+  set delay_cells [get_lib_cells $::env(HOLD_DELAY_CELLS)]
+  if {[llength $delay_cells] == 0} {
+    error "clock completion: no cell matches HOLD_DELAY_CELLS $::env(HOLD_DELAY_CELLS)"
+  }
+  unset_dont_use $delay_cells
+}
+repair_timing_helper -hold
+if {[llength $delay_cells] > 0} {
+  set_dont_use $delay_cells
+}
 detailed_placement
 check_placement -verbose
