@@ -58,13 +58,18 @@ R13  rdc_slice  routed  +22.3     0.00       +3.8/0.0           no fault        
 T14  rdc_top    routed  +45.1     0.00       +10.1/0.0          no fault               not read           ``top_route.rst``
 R14  rdc_slice  routed  +27.1     0.00       +3.4/0.0           no fault               17,413 (72%)       ``slice_route.rst``
 T15  rdc_top    routed  +21.2     0.00       +5.4/0.0           no fault               191,420 (71%)      ``top_route.rst``
+R15  rdc_slice  routed  +14.8     0.00       +4.7/0.0           no fault               17,045 (71%)       ``slice_route.rst``
+R16  rdc_slice  routed  +16.8     0.00       +5.4/0.0           no fault               16,976 (70%)       ``slice_route.rst``
+R17  rdc_slice  routed  +16.8     0.00       +5.1/0.0           no fault               not read           ``slice_route.rst``
+R18  rdc_slice  routed  +27.9     0.00       +5.6/0.0           no fault               17,149 (71%)       ``slice_route.rst``
 ===  =========  ======  ========  =========  =================  =====================  =================  =======================
 
 T1 to T4 hold eight slices and T5 on the design's default of seven. Routed runs from
 R2 on are timed by sign-off's layout and timing checks, except R8, T11, R12 and T14,
 whose figures are the flow's own after its routed timing repair (extracted, each corner
-annotated). R9 is R4 built again from the same inputs. R14 is the slice that the flow now
-builds, on the RTL with the refill fix, and T15 the top on its views. R14 meets slack but
-misses the slew limit on five pins (``slice_route.rst``). ``make final-slice`` and ``make
+annotated). R9 is R4 built again from the same inputs. R14 is the slice on the RTL with the
+refill fix, and T15 the top on its views. R14 meets slack but misses the slew limit on
+five pins; R15 to R18 clear them (``slice_route.rst``), and R18 is the slice that the
+flow now builds. ``make final-slice`` and ``make
 final-top`` write these figures to the logs under ``build/pnr``. The pictures here are
 drawn by ``flow/common/picture.tcl`` from R14 and T15.

@@ -385,5 +385,9 @@ to 49 um from their drivers.
   of wire.
 - R18 also moves a register whose straight line to its leaf buffer crosses a macro,
   to the nearest leaf of the same source that crosses none and lies within 30 um or at
-  most half as far. 63 registers moved, and the registers' skew stayed at 33.8 ps.
-  The slew ECO took three rounds: five drivers sized or buffered, then one.
+  most half as far. 63 registers moved, and the registers' skew stayed at 33.8 ps
+  (34.0 ps in R14). The slice has 5,934 hold cells and 17,149 um2 of cells (71%). The
+  slew ECO took three rounds: four drivers sized and one BUFx12f added, then one
+  driver sized, then no pin over. Sign-off's electrical, clocks, slack, parasitics and
+  routing checks pass (setup +27.9 ps, hold +5.6 ps), run with ``--only`` on the
+  experiment's own build; the main build of the same commit gives the same DEF.
