@@ -107,7 +107,7 @@ slice_views = $(foreach corner,slow typical fast,$(call layout_flow,rdc_slice) r
   fi
 
 .PHONY: floorplan-slice place-slice views-slice check-floorplan-slice
-floorplan-slice: $(DONT_USE_LIST)
+floorplan-slice: $(DONT_USE_LIST) synth-slice
 	$(call layout_stage,$(SLICE_LAYOUT)/floorplan.sum,$(SLICE_FLOORPLAN_INPUTS),\
 	  $(call layout_flow,rdc_slice) do-yosys do-1_synth do-floorplan)
 
@@ -149,7 +149,7 @@ TOP_PLACE_INPUTS = $(TOP_LAYOUT)/floorplan.sum $(TOP_SETTINGS) $(COMMON_PLACE_IN
   flow/rdc_top/clear_channels.tcl flow/rdc_top/global_place.tcl flow/rdc_top/broadcast.tcl
 
 .PHONY: floorplan-top place-top check-floorplan-top
-floorplan-top: views-slice
+floorplan-top: views-slice synth-top
 	$(call layout_stage,$(TOP_LAYOUT)/floorplan.sum,$(TOP_FLOORPLAN_INPUTS),\
 	  $(call layout_flow,rdc_top) do-yosys do-1_synth do-floorplan)
 
