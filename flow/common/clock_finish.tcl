@@ -36,81 +36,87 @@ proc driver_of {net} {
 # of wire. A register whose leaf buffer lies beyond the reach, or across a macro from
 # it, moves to the nearest leaf of the same source that lies across no macro and within
 # the reach, or at most half as far. Leaves of one source stand at one depth of its tree.
-set units [$block getDbUnitsPerMicron]
-set reach [expr {$::env(CLOCK_SINK_REACH) * $units}]
-set ::macro_boxes {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    set box [$inst getBBox]
-    lappend ::macro_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-  }
-}
-proc across_macro {x0 y0 x1 y1} {
-  set left [expr {min($x0, $x1)}]
-  set right [expr {max($x0, $x1)}]
-  set bottom [expr {min($y0, $y1)}]
-  set top [expr {max($y0, $y1)}]
-  foreach box $::macro_boxes {
-    lassign $box bx0 by0 bx1 by1
-    if {$left < $bx1 && $right > $bx0 && $bottom < $by1 && $top > $by0} {
-      return 1
+# The top sets no reach: its taps are padded to the slices' latency before this script,
+# and a register moved to another leaf would leave that balance.
+if {[info exists ::env(CLOCK_SINK_REACH)] && $::env(CLOCK_SINK_REACH) ne ""} {
+  set units [$block getDbUnitsPerMicron]
+  set reach [expr {$::env(CLOCK_SINK_REACH) * $units}]
+  set ::macro_boxes {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      lappend ::macro_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
     }
   }
-  return 0
-}
-set leaves {}
-foreach net [$block getNets] {
-  if {![regexp {^clknet_leaf_[0-9]+_(.+)$} [$net getName] -> source] || ![drives_registers_only $net]} {
-    continue
-  }
-  set driver [driver_of $net]
-  if {$driver ne ""} {
-    dict lappend leaves $source [list $net {*}[pin_center $driver]]
-  }
-}
-set moves {}
-dict for {source list} $leaves {
-  foreach leaf $list {
-    lassign $leaf net dx dy
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        continue
+  proc across_macro {x0 y0 x1 y1} {
+    set left [expr {min($x0, $x1)}]
+    set right [expr {max($x0, $x1)}]
+    set bottom [expr {min($y0, $y1)}]
+    set top [expr {max($y0, $y1)}]
+    foreach box $::macro_boxes {
+      lassign $box bx0 by0 bx1 by1
+      if {$left < $bx1 && $right > $bx0 && $bottom < $by1 && $top > $by0} {
+        return 1
       }
-      lassign [pin_center $iterm] x y
-      set distance [expr {abs($x - $dx) + abs($y - $dy)}]
-      set across [across_macro $x $y $dx $dy]
-      if {$distance <= $reach && !$across} {
-        continue
-      }
-      set best ""
-      set best_distance 0
-      foreach other $list {
-        lassign $other other_net ox oy
-        set other_distance [expr {abs($x - $ox) + abs($y - $oy)}]
-        if {$other_net eq $net || [across_macro $x $y $ox $oy] ||
-            ($other_distance > $reach && 2 * $other_distance > $distance)} {
+    }
+    return 0
+  }
+  set leaves {}
+  foreach net [$block getNets] {
+    if {![regexp {^clknet_leaf_[0-9]+_(.+)$} [$net getName] -> source] || ![drives_registers_only $net]} {
+      continue
+    }
+    set driver [driver_of $net]
+    if {$driver ne ""} {
+      dict lappend leaves $source [list $net {*}[pin_center $driver]]
+    }
+  }
+  set moves {}
+  dict for {source list} $leaves {
+    foreach leaf $list {
+      lassign $leaf net dx dy
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
           continue
         }
-        if {$best eq "" || $other_distance < $best_distance} {
-          set best $other_net
-          set best_distance $other_distance
+        lassign [pin_center $iterm] x y
+        set distance [expr {abs($x - $dx) + abs($y - $dy)}]
+        set across [across_macro $x $y $dx $dy]
+        if {$distance <= $reach && !$across} {
+          continue
         }
-      }
-      if {$best ne ""} {
-        lappend moves [list $iterm $net $best $distance $best_distance]
+        set best ""
+        set best_distance 0
+        foreach other $list {
+          lassign $other other_net ox oy
+          set other_distance [expr {abs($x - $ox) + abs($y - $oy)}]
+          if {$other_net eq $net || [across_macro $x $y $ox $oy] ||
+              ($other_distance > $reach && 2 * $other_distance > $distance)} {
+            continue
+          }
+          if {$best eq "" || $other_distance < $best_distance} {
+            set best $other_net
+            set best_distance $other_distance
+          }
+        }
+        if {$best ne ""} {
+          lappend moves [list $iterm $net $best $distance $best_distance]
+        }
       }
     }
   }
+  foreach move $moves {
+    lassign $move iterm from to distance best_distance
+    $iterm disconnect
+    $iterm connect $to
+    puts [format "clock completion: %s/%s from %s (%.1f um) to %s (%.1f um)" [[$iterm getInst] getName] \
+      [[$iterm getMTerm] getName] [$from getName] [expr {$distance / double($units)}] [$to getName] \
+      [expr {$best_distance / double($units)}]]
+  }
+  puts "clock completion: [llength $moves] registers hung on a nearer leaf"
+} else {
+  puts "clock completion: CLOCK_SINK_REACH is not set, no register moved"
 }
-foreach move $moves {
-  lassign $move iterm from to distance best_distance
-  $iterm disconnect
-  $iterm connect $to
-  puts [format "clock completion: %s/%s from %s (%.1f um) to %s (%.1f um)" [[$iterm getInst] getName] \
-    [[$iterm getMTerm] getName] [$from getName] [expr {$distance / double($units)}] [$to getName] \
-    [expr {$best_distance / double($units)}]]
-}
-puts "clock completion: [llength $moves] registers hung on a nearer leaf"
 
 if {[info exists ::memory_clock_pins]} {
   set units [$block getDbUnitsPerMicron]

@@ -21,6 +21,9 @@ export CLOCK_TRUNK_SPACING = 190
 export CLOCK_PAD_CELL = BUFx4f_ASAP7_75t_SL
 export CLOCK_BALANCE_TOLERANCE = 8
 
+# CLOCK_SINK_REACH is left unset: the taps are padded to the slices' latency, and
+# clock completion moves no register off its leaf after that.
+
 # Clock gates farther than this from the middle of their registers are moved there
 export CLOCK_GATE_REACH = 20
 
