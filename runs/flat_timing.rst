@@ -105,6 +105,27 @@ under every instance, every check passed::
     PASS clock/insertion/fast: early insertion 323.7 to 373.5 ps, the limit is 650 ps
     PASS clock/skew/fast: early skew 49.8 ps, the limit is 120 ps
 
+Top T16 on slice R18
+--------------------
+
+T16 is the top of commit ``9918a2c`` on the views of slice run R18. ``make flat-timing``
+and ``make clock-levels`` on it passed every check::
+
+    PASS setup/slow/func: worst slack +2.6 ps, 0 endpoints missing, total 0.0 ps
+    PASS setup/slow/shift: worst slack +725.2 ps, 0 endpoints missing, total 0.0 ps
+    PASS hold/fast/func: worst slack +6.1 ps, 0 endpoints missing, total 0.0 ps
+    PASS hold/fast/shift: worst slack +6.1 ps, 0 endpoints missing, total 0.0 ps
+    PASS clock/insertion/slow: late insertion 546.7 to 622.5 ps, the limit is 650 ps
+    PASS clock/skew/slow: late skew 75.8 ps, the limit is 120 ps
+    PASS clock/insertion/fast: early insertion 335.8 to 391.5 ps, the limit is 650 ps
+    PASS clock/skew/fast: early skew 55.6 ps, the limit is 120 ps
+
+The worst flat setup path runs from the steering queue of slice 6 into that slice's
+request register (``request_in_data[31]``), with 2.6 ps to spare. Each level's own
+sign-off times its half of that path against the slices' port budget, and only flat
+timing times it whole. The worst path out of a slice has +53.1 ps. The top's and the
+slice's own halves of this path were not read separately.
+
 Not checked
 -----------
 

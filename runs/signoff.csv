@@ -9,15 +9,15 @@ rdc_slice,bench_part_filled_beats_thresh1,0
 rdc_slice,bench_timeout_offset_largest,135
 rdc_slice,bench_window_end_ns,3470
 rdc_slice,bench_window_start_ns,1520
-rdc_slice,cell_area_um2,8715.66
+rdc_slice,cell_area_um2,8451.73
 rdc_slice,core_area_um2,24086.1
 rdc_slice,die_area_um2,24781.8
 rdc_slice,excepted_endpoints,0
 rdc_slice,exceptions,1
-rdc_slice,hold_slack_ns,0.00339
+rdc_slice,hold_slack_ns,0.00559
 rdc_slice,period_ns,0.952
-rdc_slice,power_mw,66.0961
-rdc_slice,setup_slack_ns,0.027066
+rdc_slice,power_mw,65.8731
+rdc_slice,setup_slack_ns,0.027862
 rdc_slice,synth_cells,37658
 rdc_slice,timed_endpoints,54116
-rdc_slice,wire_length_um,497697
+rdc_slice,wire_length_um,489581

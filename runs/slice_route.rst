@@ -391,3 +391,20 @@ to 49 um from their drivers.
   driver sized, then no pin over. Sign-off's electrical, clocks, slack, parasitics and
   routing checks pass (setup +27.9 ps, hold +5.6 ps), run with ``--only`` on the
   experiment's own build; the main build of the same commit gives the same DEF.
+
+R18's whole sign-off run (``signoff run signoff/rdc_slice.toml --record``, built from
+commit ``1319c8e``; commit ``9918a2c`` builds the same DEF) gave the slice's first
+SIGNOFF PASS, and its figures are in ``runs/signoff.csv``::
+
+    PASS  electrical   13 of 13 items passed    (worst slew 313.3 ps at the slow corner)
+    PASS  slack        36 of 36 items passed    (setup +27.9 ps, hold +5.6 ps)
+    PASS  clocks       10 of 10 items passed    (clock slew 47.0 ps at TT, port skew 14.2 ps)
+    PASS  ir           2 of 2 items passed      (VDD 0.47%, VSS 0.44%)
+    PASS  drc          3 of 3 items passed
+    PASS  lvs          7 of 7 items passed
+    PASS  gatesim      24 of 24 items passed
+    PASS  mutants      2 of 2 items passed      (27 of 30, 18 of 20)
+    SIGNOFF PASS rdc_slice: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+The mutant check left five survivors, which the bench does not yet answer, and the drc
+check ran the deck on 54 of the die's 270 windows, as sign-off does by default.
