@@ -306,6 +306,138 @@
                      model.total_refetches - refetches, SLICES));
     watched_fetch_queue = -1;
     check_statistics();
+    idle_line_among_busy(5);
+    every_line_taken_once();
+    check_statistics();
+  endtask
+
+  // Every line of slice 0 owned, with local queue l on line l. The owners of the lines whose index has the given bit
+  // set keep their line busy with a parked packet, and the others hold one descriptor each. A read of a queue
+  // without a line must then take one of the idle lines.
+  task automatic idle_line_among_busy(int unsigned line_bit);
+    int unsigned owners [$];
+    int unsigned ids [$];
+    int unsigned parked;
+    int unsigned queue;
+    int unsigned newcomer;
+    longint rung;
+    phase($sformatf("case idle_line_among_busy: lines with bit %0d set busy, the others idle", line_bit));
+
+    // Start again from free lines
+    drain(4000);
+    core_reset_asserted = 1'b1;
+    wait_cycles(16);
+    core_reset_asserted = 1'b0;
+    wait_core_ready(400);
+    apb.write(REGISTER_STATUS, 32'h1);
+    enable_block();
+    resync_driver();
+
+    // Ring the queues in order, so that each read takes the lowest free line
+    for (int l = 0; l < LINES; l++) begin
+      queue = queue_of(0, l);
+      if (((l >> line_bit) & 1) == 0) begin
+        ring_doorbell(queue, 16'd1);
+        owners.push_back(queue);
+        continue;
+      end
+
+      // Wait for parking room for two more packets
+      do begin
+        parked = 0;
+        foreach (ids[i])
+          if (!answer_cycle.exists(ids[i]))
+            parked++;
+        if (parked + 2 > PARKING_ENTRIES && l != LINES - 1)
+          @(posedge clk);
+      end while (parked + 2 > PARKING_ENTRIES && l != LINES - 1);
+
+      // Two packets park before the read of one, which leaves one parked. The last busy owner parks one packet
+      // and its read is held, since the table has room for one only.
+      if (l == LINES - 1) begin
+        wait_fetched(owners, 16'd1, 4000);
+        host.hold_beats = 1'b1;
+        ids.push_back(send_request(0, queue));
+      end else begin
+        ids.push_back(send_request(0, queue));
+        ids.push_back(send_request(1, queue));
+      end
+      while (!accept_cycle_of.exists(ids[ids.size() - 1]) && cycle < watchdog_cycles)
+        @(posedge clk);
+      wait_cycles(8);
+      ring_doorbell(queue, 16'd1);
+      owners.push_back(queue);
+    end
+    while ((doorbell_fifo.size() > 0 || doorbell_valid) && cycle < watchdog_cycles)
+      @(posedge clk);
+    wait_cycles(200);
+    parked = 0;
+    foreach (ids[i])
+      if (!answer_cycle.exists(ids[i]))
+        parked++;
+    phase($sformatf("%0d packets parked on busy lines, %0d reads held", parked, host.open_reads));
+    if (parked != PARKING_ENTRIES)
+      fail($sformatf("case idle_line_among_busy: %0d packets parked, expected %0d", parked, PARKING_ENTRIES));
+
+    // A queue without a line is rung
+    newcomer = queue_of(0, LINES);
+    watched_fetch_queue = newcomer;
+    watched_fetch_cycle = -1;
+    ring_doorbell(newcomer, 16'd2);
+    rung = cycle;
+    while (watched_fetch_cycle < 0 && cycle - rung < 400)
+      @(posedge clk);
+    if (watched_fetch_cycle < 0)
+      fail($sformatf("case idle_line_among_busy: no read of queue %0d within 400 cycles, with %0d idle lines",
+                     newcomer, LINES - PARKING_ENTRIES));
+    else
+      phase($sformatf("queue %0d read after %0d cycles", newcomer, watched_fetch_cycle - rung));
+    watched_fetch_queue = -1;
+    host.release_all(cycle);
+    drain(6000);
+  endtask
+
+  // Every line of every slice is taken once from an idle owner that holds two descriptors, by a queue that reads
+  // two. Each owner must then fetch again from its consumer index and get its own descriptors.
+  task automatic every_line_taken_once();
+    int unsigned owners [$];
+    int unsigned newcomers [$];
+    int unsigned refetches;
+    phase("case every_line_taken_once: 256 owners and then 256 newcomers on every slice");
+
+    // Start again from free lines
+    drain(4000);
+    core_reset_asserted = 1'b1;
+    wait_cycles(16);
+    core_reset_asserted = 1'b0;
+    wait_core_ready(400);
+    apb.write(REGISTER_STATUS, 32'h1);
+    enable_block();
+    resync_driver();
+
+    // Own every line
+    for (int l = 0; l < LINES; l++)
+      for (int s = 0; s < SLICES; s++) begin
+        owners.push_back(queue_of(s, l));
+        newcomers.push_back(queue_of(s, LINES + l));
+      end
+    foreach (owners[i])
+      ring_doorbell(owners[i], 16'd2);
+    wait_fetched(owners, 16'd2, 8000);
+
+    // Take every line once
+    foreach (newcomers[i])
+      ring_doorbell(newcomers[i], 16'd2);
+    wait_fetched(newcomers, 16'd2, 8000);
+
+    // Look up every owner, half at a time so that the parked ones fit the parking tables
+    refetches = model.total_refetches;
+    for (int half = 0; half < 2; half++) begin
+      for (int i = half * owners.size() / 2; i < (half + 1) * owners.size() / 2; i++)
+        void'(send_request(i % 2, owners[i]));
+      drain(8000);
+    end
+    phase($sformatf("%0d owners fetched again from their consumer index", model.total_refetches - refetches));
   endtask
 
   // ------------------------------------------------------------------
