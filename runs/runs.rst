@@ -62,6 +62,7 @@ R15  rdc_slice  routed  +14.8     0.00       +4.7/0.0           no fault        
 R16  rdc_slice  routed  +16.8     0.00       +5.4/0.0           no fault               16,976 (70%)       ``slice_route.rst``
 R17  rdc_slice  routed  +16.8     0.00       +5.1/0.0           no fault               not read           ``slice_route.rst``
 R18  rdc_slice  routed  +27.9     0.00       +5.6/0.0           no fault               17,149 (71%)       ``slice_route.rst``
+T16  rdc_top    routed  +9.0      0.00       +6.9/0.0           no fault               191,592 (71%)      ``top_route.rst``
 ===  =========  ======  ========  =========  =================  =====================  =================  =======================
 
 T1 to T4 hold eight slices and T5 on the design's default of seven. Routed runs from
@@ -69,7 +70,7 @@ R2 on are timed by sign-off's layout and timing checks, except R8, T11, R12 and 
 whose figures are the flow's own after its routed timing repair (extracted, each corner
 annotated). R9 is R4 built again from the same inputs. R14 is the slice on the RTL with the
 refill fix, and T15 the top on its views. R14 meets slack but misses the slew limit on
-five pins; R15 to R18 clear them (``slice_route.rst``), and R18 is the slice that the
-flow now builds. ``make final-slice`` and ``make
-final-top`` write these figures to the logs under ``build/pnr``. The pictures here are
-drawn by ``flow/common/picture.tcl`` from R14 and T15.
+five pins; R15 to R18 clear them (``slice_route.rst``). R18 is the slice that the flow
+now builds, and T16 the top on R18's views. ``make final-slice`` and ``make final-top``
+write these figures to the logs under ``build/pnr``. The pictures here are drawn by
+``flow/common/picture.tcl``, the slice's from R18 and the top's from T16.

@@ -126,3 +126,38 @@ T14 is the top on the views of slice run R13 (flow's own figures: +45.1 ps setup
 the refill fix: routed without a fault, sign-off's layout and timing checks read
 +21.2 ps setup and +5.4 ps hold, and the slice's view gives a minimum period of
 934.66 ps.
+
+Top T16 on slice R18
+--------------------
+
+T16 is the top of commit ``9918a2c`` on the views of R18, the slice that passed its
+whole sign-off run. The flow needed one fix first: clock completion, which the top
+shares with the slice, read the slice's new ``CLOCK_SINK_REACH`` unconditionally, and
+the top's tree step stopped on it. The top leaves the variable unset, since its taps are
+padded to the slices' latency before completion, and no register moves off its leaf.
+T16 routed without a fault, added 589 hold buffers in the tree step's repair, and the
+routed slew stage found no pin over. Its cells and macros take 191,592 um2 (71%).
+
+A whole run of ``signoff run signoff/rdc_top.toml --record`` was started on T16, on
+a machine that also ran a CI rebuild and a mutant run. These checks passed::
+
+    PASS  slack        36 of 36 items passed    (setup +9.0 ps at SS, hold +6.9 ps at FF)
+    PASS  electrical   13 of 13 items passed
+    PASS  ir           2 of 2 items passed      (VDD 1.21%, VSS 0.94%)
+    PASS  lvs          7 of 7 items passed
+    PASS  gatesim      24 of 24 items passed
+    PASS  mutants      2 of 2 items passed      (27 of 30, 19 of 20, bench before the new cases)
+
+with lock, size, structure, design, bench, placement, crossings, equiv, coverage, rtl,
+grid, macros, parasitics, corners and power, 21 in all. Four checks share the
+constraint audit of the flat top at the slow corner, which did not end in time::
+
+    ERROR sdc          0 of 1 items passed, 5570 s
+            error run: openroad had not finished after 60 minutes (patience = 3 triples every time-out)
+
+``signoff/rdc_top.toml`` now sets ``patience = 3``. The drc check cuts the top into
+10 um windows and runs the deck on a fifth of them, about 550. It had finished 119
+windows in 47 minutes when the run was ended to free the machine, so drc, routing and
+levels have no verdict on T16, and the run wrote nothing to ``runs/signoff.csv``. At
+that rate drc alone takes over three hours, so the next whole run of the top is started
+with the machine to itself.

@@ -2,6 +2,11 @@
 include = "signoff/rdc_top.limits.toml"
 design = "designs/rdc_top.json"
 
+# Time-outs
+# The constraint audit of the flat top (seven slices and 110,000 clock pins) ran past its
+# 60 minutes in a whole run, so every tool gets three times its time-out.
+patience = 3
+
 [files]
 synth = "build/syn/rdc_top/synth.v"
 def = "build/pnr/rdc_top/final.def"

@@ -6,42 +6,44 @@ memory ahead of use, and parks packets whose queue is empty until a refill lands
 1.05 GHz as one top level, `rdc_top`, with seven copies of one hardened slice, `rdc_slice` (512 queues and ten SRAM
 macros each).
 
-![Top level after routing (run T15), seven slices in two rows](runs/rdc_top_final.png)
+![Top level after routing (run T16), seven slices in two rows](runs/rdc_top_final.png)
 
-The design is **not signed off**. The RTL was frozen with the slice at 175.7 x 141.0 um and the die at
-742.9 x 371.4 um (`doc/plan.rst`, RTL freeze), and has changed once since, for a failing bench run: a queue with
-parked packets now keeps its refill request while the slice is disabled (review row 19). Both levels are routed to
-GDS without a router fault. The supply drop, which failed at both levels, now passes: strap pairs beside the slice's
-macros took the slice from 1.35% to 0.45% (R11), and an M8 mesh laid to the slice rows took the top from 2.17% to
-1.17% (T13). The slice built on the fixed RTL (R14) meets setup and hold but misses the slew limit on five pins,
-which stand in `signoff/pending`. The top on its views (T15) passes sign-off's layout and timing checks.
+The slice is **signed off**: its whole sign-off run on R18 gave SIGNOFF PASS. The top is **not signed off** yet. The
+RTL was frozen with the slice at 175.7 x 141.0 um and the die at 742.9 x 371.4 um (`doc/plan.rst`, RTL freeze), and
+has changed once since, for a failing bench run: a queue with parked packets now keeps its refill request while the
+slice is disabled (review row 19). Both levels are routed to GDS without a router fault. The slice's slew misses of
+R14 were cleared by delay cells for the tree's hold repair, a rule that keeps each register's clock leaf near it, and
+a routed slew repair stage (`runs/slice_route.rst`). The top on R18's views (T16) passed 21 checks of a whole
+sign-off run, slack and drop among them, before the run was ended in DRC, which checks about 550 windows of the top
+and takes several hours. Four checks of that run timed out in the constraint audit, and the top's time-outs are
+now tripled (`runs/top_route.rst`).
 
 ## Targets and results
 
-Figures come from commit `24aa0e9` and the runs named (`runs/runs.rst`). Routed figures are sign-off's, at the slow
-corner for setup and the fast one for hold, with 5% on-chip variation and the specification's uncertainty, on its
-own extraction of the routed layout.
+Layout figures come from commit `9918a2c` and the runs named (`runs/runs.rst`); later commits change only the bench
+and the records. Routed figures are sign-off's, at the slow corner for setup and the fast one for hold, with 5%
+on-chip variation and the specification's uncertainty, on its own extraction of the routed layout.
 
 | Target | Specification | Measured | Run | Status |
 |---|---|---|---|---|
 | Lookups per 1,000 cycles | at least 2,000 | 2,000 | bench `+test=workload` | met |
 | Completion beats per 1,000 cycles | at least 1,000 | 1,000 | bench `+test=workload` | met |
 | Hit latency | at most 11 cycles | 10 | bench `+test=hit_latency` | met |
-| Slice setup and hold, routed | 0 ps | +27.1 ps, hold +3.4 ps, in both modes | R14 (sign-off) | met |
-| Slice slew | 320 ps | 5 pins over at the slow corner, worst 520 ps | R14 (sign-off) | open |
-| Top setup and hold, routed | 0 ps | +21.2 ps, hold +5.4 ps, in both modes | T15 (sign-off) | met |
-| Flat setup and hold across the hierarchy | 0 ps | setup +9.7 ps and hold +4.0 ps in func, setup +461.5 ps and hold +4.0 ps in shift | T12 with R9 (`make flat-timing`); not yet read on T15 | met on T12 |
-| Slice clock tree | 280 ps, 45 ps skew | registers 253 to 283 ps (skew 30 ps), memories 265 to 302 ps | R9 | memories 22 ps over |
-| Clock insertion and skew across levels | 650 ps, 120 ps | 525 to 609 ps (skew 83 ps) slow, 324 to 374 ps (skew 50 ps) fast | T12 with R9 (`make clock-levels`); not yet read on T15 | met on T12 |
-| SLVT share | at most 28% | slice 5.5%, top 0.6% at synthesis | synthesis of `24aa0e9` | met |
-| Slice utilization | starts at 62% | 62.0% at floorplan, 72% routed | R14 | met |
-| Channels between slices | at most 12 um | 11.86 to 11.92 um | T12 (same floorplan in T15) | met |
-| Die outline | 2:1, wider than tall | 742.9 x 371.4 um | T15 | met |
-| Routing | slices M1 to M5, top M1 to M7, no fault | no router fault, sign-off's routing passes at both levels | R14, T15 | met |
-| IR drop | 1% slice, 2% top | slice 0.60% (VDD), 0.42% (VSS); top 1.16% (VDD), 1.17% (VSS) | R14, T13 (sign-off) | met |
-| Coverage | 90% of lines and branches | slice 100% and 99.7%, top 99.9% and 99.7% | `make check` | met |
-| Mutants | 26 of 30 and 14 of 20 | slice 27/30 and 18/20, top 27/30 and 19/20 | `make check` | met |
-| Sign-off | SIGNOFF PASS at every level | slice: slew open (R14); top: layout and timing checks pass (T15), no whole run yet | `make signoff` | open |
+| Slice setup and hold, routed | 0 ps | setup +27.9 ps, hold +5.6 ps, in both modes | R18 (whole sign-off run) | met |
+| Slice slew and capacitance | 320 ps | worst 313.3 ps at the slow corner, clock 47.0 ps at TT (limit 60 ps) | R18 (whole sign-off run) | met |
+| Top setup and hold, routed | 0 ps | setup +9.0 ps, hold +6.9 ps, in both modes | T16 (sign-off, slack check) | met |
+| Flat setup and hold across the hierarchy | 0 ps | setup +2.6 ps and hold +6.1 ps in func, setup +725.2 ps and hold +6.1 ps in shift | T16 with R18 (`make flat-timing`) | met |
+| Slice clock tree | 280 ps, 45 ps skew | registers 258 to 292 ps (skew 34 ps), memories 277 to 303 ps, after the tree with estimated wires | R18 | up to 23 ps over |
+| Clock insertion and skew across levels | 650 ps, 120 ps | 546.7 to 622.5 ps (skew 75.8 ps) slow, 335.8 to 391.5 ps (skew 55.6 ps) fast | T16 with R18 (`make clock-levels`) | met |
+| SLVT share | at most 28% | slice 8.9%, top 3.0% of placed cells | R18, T16 (`make check-floorplan`) | met |
+| Slice utilization | starts at 62% | 62.0% at floorplan, 71% routed | R18 | met |
+| Channels between slices | at most 12 um | 11.85 to 11.91 um | T16 (`make check-floorplan`) | met |
+| Die outline | 2:1, wider than tall | 742.9 x 371.5 um | T16 | met |
+| Routing | slices M1 to M5, top M1 to M7, no fault | no router fault; sign-off's routing passes on the slice | R18, T16 | met on the slice, not judged on T16 |
+| IR drop | 1% slice, 2% top | slice 0.47% (VDD), 0.44% (VSS); top 1.21% (VDD), 0.94% (VSS) | R18, T16 (sign-off) | met |
+| Coverage | 90% of lines and branches | slice 100% and 99.7% | R18 (whole sign-off run) | met |
+| Mutants | 26 of 30 and 14 of 20 | slice 27/30 and 19/20, top 28/30 and 19/20 | `--only mutants` runs (`runs/mutants.rst`) | met |
+| Sign-off | SIGNOFF PASS at every level | slice: PASS (R18); top: 21 checks pass, 4 timed out, DRC, routing and levels not finished (T16) | `make signoff` | slice met, top open |
 
 ## Size
 
@@ -79,23 +81,26 @@ synthesis, layout, simulation and equivalence tools, which `tools/README.rst` na
 
 Closed: the specification, interface and review documents, the Murphi models, the full RTL of both levels, the
 self-checking bench (twelve runs, all passing, also on both levels' netlists from random start states), coverage and
-mutants of both levels, the slice's floorplan, clock tree and route without a fault (`runs/slice_route.rst`), the
-supply grids of both levels, the routed timing repair, the top's clock trunk and route (`runs/top_route.rst`), GDS of
-both levels, hand-off views, and flat timing and the clock across the levels on T12 (`runs/flat_timing.rst`).
+mutants of both levels with every survivor answered (`runs/mutants.rst`), the slice's sign-off (R18, SIGNOFF PASS,
+`runs/signoff.csv`), the slice's floorplan, clock tree and route (`runs/slice_route.rst`), the supply grids of both
+levels, the routed timing and slew repair, the top's clock trunk and route (`runs/top_route.rst`), GDS of both
+levels, hand-off views, and flat timing and the clock across the levels on T16 (`runs/flat_timing.rst`).
 
 Open, with the reason:
-- The slice's slew misses the limit on five pins in R14 (worst 520 ps against 320 ps). They are repair buffers and
-  scan nets of the reorder buffer's fields that legalization moved up to 49 um from their drivers, out of the crowded
-  column between bank 1 and the reorder buffer. R13, the same flow on the RTL before the refill fix, passed every
-  layout and timing check. Keeping those buffers near their drivers is the next fix (`runs/slice_route.rst`, R14).
-- No whole sign-off run of T15 has been recorded, so `runs/signoff.csv` has no top row. The top's drop comes from
-  T13, which has the grid that the flow now builds.
-- Flat timing and the clock across the levels were last read on T12 with R9; `make check` reads them on the current
-  layouts.
+- The top has no whole sign-off run to its end. T16's run passed 21 checks, and sdc, exceptions, constrained and
+  clocks timed out after 60 minutes in the constraint audit on a loaded machine. `signoff/rdc_top.toml` now triples
+  the time-outs. DRC samples a fifth of the top's 10 um windows (about 550) and was ended after 119 of them, so the
+  top's DRC, routing and levels checks have no verdict on T16. At that rate DRC alone takes over three hours, so the
+  next whole run is started with the machine to itself.
+- Flat setup across the hierarchy has 2.6 ps to spare (T16 with R18), on the path from a slice's steering queue in
+  the top into that slice's request register.
 - The slice's routed setup moved between -2 and +27 ps over runs that differ only in their grid, repair settings or
   one gate of RTL. The queue-state reads into the line table's clock gates are its longest paths.
-- The memories' clock arrives up to 302 ps inside the slice (R9), 22 ps over the plan's 280 ps share; the total
-  across the levels is within 650 ps.
+- The slice's clock arrives at registers in 258 to 292 ps and at the memories in 277 to 303 ps after the tree (R18,
+  estimated wires, slow corner with derates), up to 23 ps over the plan's 280 ps share. The total across the levels
+  is within 650 ps (622.5 ps).
+- The whole sign-off runs of R18 and T16 were made with the bench before the two line eviction cases that answer
+  mutants; the mutant figures after them come from `--only mutants` runs.
 - The kit-update ECO and its sign-off are not done.
 - The slice's assertions judge the random start state before the slice's reset register has taken the reset; the
   bench turns them off until the fifth edge of the first reset.
