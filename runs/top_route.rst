@@ -155,9 +155,19 @@ constraint audit of the flat top at the slow corner, which did not end in time::
     ERROR sdc          0 of 1 items passed, 5570 s
             error run: openroad had not finished after 60 minutes (patience = 3 triples every time-out)
 
-``signoff/rdc_top.toml`` now sets ``patience = 3``. The drc check cuts the top into
-10 um windows and runs the deck on a fifth of them, about 550. It had finished 119
-windows in 47 minutes when the run was ended to free the machine, so drc, routing and
-levels have no verdict on T16, and the run wrote nothing to ``runs/signoff.csv``. At
-that rate drc alone takes over three hours, so the next whole run of the top is started
-with the machine to itself.
+``signoff/rdc_top.toml`` now sets ``patience = 3``. With it, ``signoff run
+signoff/rdc_top.toml --only sdc,exceptions,constrained,clocks`` on T16, beside the CI
+rebuild (and for its first 12 minutes beside the whole run), passed the four in 66
+minutes, 33 of them in the audit::
+
+    PASS  exceptions   3 of 3 items passed, 3948 s
+    PASS  clocks       16 of 16 items passed, 3950 s
+    PASS  constrained  19 of 19 items passed, 3950 s
+    PASS  sdc          21 of 21 items passed, 3952 s
+    SIGNOFF PARTIAL rdc_top (not signed off): 4 passed
+
+The drc check cuts the top into 10 um windows and runs the deck on a fifth of them,
+about 550. It had finished 119 windows in 47 minutes when the whole run was ended to
+free the machine, so drc, routing and levels have no verdict on T16, and the run wrote
+nothing to ``runs/signoff.csv``. At that rate drc alone takes over three hours, so the
+next whole run of the top is started with the machine to itself.

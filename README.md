@@ -15,8 +15,8 @@ slice is disabled (review row 19). Both levels are routed to GDS without a route
 R14 were cleared by delay cells for the tree's hold repair, a rule that keeps each register's clock leaf near it, and
 a routed slew repair stage (`runs/slice_route.rst`). The top on R18's views (T16) passed 21 checks of a whole
 sign-off run, slack and drop among them, before the run was ended in DRC, which checks about 550 windows of the top
-and takes several hours. Four checks of that run timed out in the constraint audit, and the top's time-outs are
-now tripled (`runs/top_route.rst`).
+and takes several hours. Four checks of that run timed out in the constraint audit. With the top's time-outs now
+tripled, a run of those four alone passed them (`runs/top_route.rst`).
 
 ## Targets and results
 
@@ -43,7 +43,7 @@ on-chip variation and the specification's uncertainty, on its own extraction of 
 | IR drop | 1% slice, 2% top | slice 0.47% (VDD), 0.44% (VSS); top 1.21% (VDD), 0.94% (VSS) | R18, T16 (sign-off) | met |
 | Coverage | 90% of lines and branches | slice 100% and 99.7% | R18 (whole sign-off run) | met |
 | Mutants | 26 of 30 and 14 of 20 | slice 27/30 and 19/20, top 28/30 and 19/20 | `--only mutants` runs (`runs/mutants.rst`) | met |
-| Sign-off | SIGNOFF PASS at every level | slice: PASS (R18); top: 21 checks pass, 4 timed out, DRC, routing and levels not finished (T16) | `make signoff` | slice met, top open |
+| Sign-off | SIGNOFF PASS at every level | slice: PASS (R18); top: 21 checks pass in a whole run and 4 more in a run of their own, DRC, routing and levels not finished (T16) | `make signoff` | slice met, top open |
 
 ## Size
 
@@ -89,9 +89,9 @@ levels, hand-off views, and flat timing and the clock across the levels on T16 (
 Open, with the reason:
 - The top has no whole sign-off run to its end. T16's run passed 21 checks, and sdc, exceptions, constrained and
   clocks timed out after 60 minutes in the constraint audit on a loaded machine. `signoff/rdc_top.toml` now triples
-  the time-outs. DRC samples a fifth of the top's 10 um windows (about 550) and was ended after 119 of them, so the
-  top's DRC, routing and levels checks have no verdict on T16. At that rate DRC alone takes over three hours, so the
-  next whole run is started with the machine to itself.
+  the time-outs, and a run of those four alone passed them. DRC samples a fifth of the top's 10 um windows (about
+  550) and was ended after 119 of them, so the top's DRC, routing and levels checks have no verdict on T16. At that
+  rate DRC alone takes over three hours, so the next whole run is started with the machine to itself.
 - Flat setup across the hierarchy has 2.6 ps to spare (T16 with R18), on the path from a slice's steering queue in
   the top into that slice's request register.
 - The slice's routed setup moved between -2 and +27 ps over runs that differ only in their grid, repair settings or
