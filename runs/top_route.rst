@@ -168,6 +168,7 @@ minutes, 33 of them in the audit::
 
 The drc check cuts the top into 10 um windows and runs the deck on a fifth of them,
 about 550. It had finished 119 windows in 47 minutes when the whole run was ended to
-free the machine, so drc, routing and levels have no verdict on T16, and the run wrote
-nothing to ``runs/signoff.csv``. At that rate drc alone takes over three hours, so the
+free the machine, so drc and levels have no verdict on T16, and the run wrote nothing
+to ``runs/signoff.csv``. The routing check passed on the same DEF in ``make check``
+on a clean build of commit ``f7339c3`` (``PASS  routing      6 of 6 items passed``). At that rate drc alone takes over three hours, so the
 next whole run of the top is started with the machine to itself.

@@ -39,11 +39,11 @@ on-chip variation and the specification's uncertainty, on its own extraction of 
 | Slice utilization | starts at 62% | 62.0% at floorplan, 71% routed | R18 | met |
 | Channels between slices | at most 12 um | 11.85 to 11.91 um | T16 (`make check-floorplan`) | met |
 | Die outline | 2:1, wider than tall | 742.9 x 371.5 um | T16 | met |
-| Routing | slices M1 to M5, top M1 to M7, no fault | no router fault; sign-off's routing passes on the slice | R18, T16 | met on the slice, not judged on T16 |
+| Routing | slices M1 to M5, top M1 to M7, no fault | no router fault; sign-off's routing passes at both levels | R18, T16 (the top's in `make check` on a clean build of `f7339c3`, same DEF) | met |
 | IR drop | 1% slice, 2% top | slice 0.47% (VDD), 0.44% (VSS); top 1.21% (VDD), 0.94% (VSS) | R18, T16 (sign-off) | met |
 | Coverage | 90% of lines and branches | slice 100% and 99.7% | R18 (whole sign-off run) | met |
 | Mutants | 26 of 30 and 14 of 20 | slice 27/30 and 19/20, top 28/30 and 19/20 | `--only mutants` runs (`runs/mutants.rst`) | met |
-| Sign-off | SIGNOFF PASS at every level | slice: PASS (R18); top: 21 checks pass in a whole run and 4 more in a run of their own, DRC, routing and levels not finished (T16) | `make signoff` | slice met, top open |
+| Sign-off | SIGNOFF PASS at every level | slice: PASS (R18); top: 21 checks pass in a whole run and 5 more in runs of their own, DRC and levels not finished (T16) | `make signoff` | slice met, top open |
 
 ## Size
 
@@ -90,8 +90,9 @@ Open, with the reason:
 - The top has no whole sign-off run to its end. T16's run passed 21 checks, and sdc, exceptions, constrained and
   clocks timed out after 60 minutes in the constraint audit on a loaded machine. `signoff/rdc_top.toml` now triples
   the time-outs, and a run of those four alone passed them. DRC samples a fifth of the top's 10 um windows (about
-  550) and was ended after 119 of them, so the top's DRC, routing and levels checks have no verdict on T16. At that
-  rate DRC alone takes over three hours, so the next whole run is started with the machine to itself.
+  550) and was ended after 119 of them, so the top's DRC and levels checks have no verdict on T16 (routing passed in
+  `make check` on the same DEF). At that rate DRC alone takes over three hours, so the next whole run is started
+  with the machine to itself.
 - Flat setup across the hierarchy has 2.6 ps to spare (T16 with R18), on the path from a slice's steering queue in
   the top into that slice's request register.
 - The slice's routed setup moved between -2 and +27 ps over runs that differ only in their grid, repair settings or
