@@ -577,8 +577,12 @@ Cell power                        11.2 mW a slice,        66.3 mW a slice with i
                                                           workload power, R9)
 Trunk insertion                   about 315 ps            283 to 298 ps at the
                                                           slice pins (T12, flat)
-Setup reserve for the update      not yet known           not yet measured
-                                                          (raised-capacitance trial)
+Setup reserve for the update      not yet known           16 ps on the path into
+                                                          slice 6 (flat +2.6 to
+                                                          -13.3 ps), 11 ps inside a
+                                                          slice (+24.3 to +13.2 ps),
+                                                          T16 and R18 timed flat
+                                                          at the raised capacitance
 Hit latency                       10 cycles               10 (``+test=hit_latency``)
 Throughput                        2,000 lookups and       2,000 and 1,000
                                   1,000 beats per         (``+test=workload``)

@@ -247,3 +247,31 @@ flat-timing: flat-top
 # Insertion and skew of core_clk from the clk port to every register and memory
 clock-levels: flat-top
 	$(call flat_runs,clock_levels.tcl,$(CLOCK_LEVELS_RUNS),clock-levels)
+
+# Raised-capacitance trial
+# The kit update's wire capacitance, timed flat on the routed layouts as they are, to
+# show the setup and hold that the ECO must win back. The top is extracted afresh with
+# the raised rules, and so is the slice, whose netlist stays the routed one.
+KIT_UPDATE_DIR := $(BUILD)/kit_update
+RAISED_DIR := $(CHECKS_DIR)/raised
+RAISED_SLICE_DATABASE ?= $(CHECK_LAYOUT_ROOT)/rdc_slice/results/asap7/rdc_slice/base/6_final.odb
+
+.PHONY: kit-update-rc raised-trial
+
+# Write the raised extraction rules and wire estimates from the installed kit
+kit-update-rc:
+	@mkdir -p $(KIT_UPDATE_DIR)
+	$(PYTHON) scripts/kit_update_rc.py -o $(KIT_UPDATE_DIR)
+
+raised-trial: kit-update-rc
+	@mkdir -p $(RAISED_DIR)/slice
+	@test -f $(FLAT_SLICE_DIR)/rdc_slice.v || { echo "FAIL inputs: no slice netlist in $(FLAT_SLICE_DIR)"; exit 1; }
+	cp $(FLAT_SLICE_DIR)/rdc_slice.v $(RAISED_DIR)/slice/rdc_slice.v
+	RAISED_DATABASE=$(RAISED_SLICE_DATABASE) RAISED_RULES=$(abspath $(KIT_UPDATE_DIR))/rcx_patterns.rules \
+	  RAISED_SPEF=$(abspath $(RAISED_DIR))/slice/rdc_slice_slow.spef \
+	  $(call flat_run,raised_extract.tcl,raised_extract) > $(RAISED_DIR)/raised_extract.log 2>&1 \
+	  || { tail -20 $(RAISED_DIR)/raised_extract.log; echo "FAIL inputs: the slice's raised parasitics"; exit 1; }
+	@grep -h '^raised extract:' $(RAISED_DIR)/raised_extract.log
+	cp $(RAISED_DIR)/slice/rdc_slice_slow.spef $(RAISED_DIR)/slice/rdc_slice_fast.spef
+	$(MAKE) --no-print-directory flat-timing clock-levels FLAT_DIR=$(abspath $(RAISED_DIR))/flat \
+	  FLAT_SLICE_DIR=$(abspath $(RAISED_DIR))/slice RCX_RULES=$(abspath $(KIT_UPDATE_DIR))/rcx_patterns.rules
