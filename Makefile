@@ -8,6 +8,7 @@ include tools/tools.mk
 -include model/model.mk
 -include tb/tb.mk
 -include flow/flow.mk
+-include flow/kit_update.mk
 -include $(sort $(wildcard scripts/*.mk))
 
 .PHONY: help

@@ -509,8 +509,10 @@ Threshold voltage
 
 SLVT cells make up at most 28% of the cells at each level, counted on the
 slice's and the top's final netlists by the project's own script. LVT is
-unrestricted. Flip-flops, latches and clock gates are never SLVT (see
-`Kit update`_).
+unrestricted. Synthesis never maps flip-flops, latches or clock gates to SLVT
+(see `Kit update`_), but the flow's timing repair at the floorplan swapped 17 of
+the slice's registers to SLVT scan flops past the don't-use list. The signed-off
+slice keeps them, and the kit-update ECO replaces them.
 
 Kit update
 ----------
@@ -542,7 +544,10 @@ It also raises wire capacitance by 8% on M1 to M5 and by 5% on M6 and M7.
 - Don't-use list. Swapping an SLVT scan flop for LVT costs 23 to 27 ps on a
   flop-to-flop path at SS, and of the banned AOI and OAI functions only
   ``AOI221`` has another drive. Every banned cell is therefore on the
-  don't-use list from the first synthesis, at every level.
+  don't-use list from the first synthesis, at every level. The list did not
+  hold against the threshold-voltage swap of the flow's timing repair at the
+  floorplan, which left 17 SLVT scan flops in the slice (none in the top), so
+  the ECO can't assume that it finds none.
 - Raised-capacitance trial. Before closure, time the routed slice and top
   with the raised capacitance, and keep the setup reserve that this trial
   shows through the rest of closure.

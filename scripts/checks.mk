@@ -252,26 +252,36 @@ clock-levels: flat-top
 # The kit update's wire capacitance, timed flat on the routed layouts as they are, to
 # show the setup and hold that the ECO must win back. The top is extracted afresh with
 # the raised rules, and so is the slice, whose netlist stays the routed one.
-KIT_UPDATE_DIR := $(BUILD)/kit_update
 RAISED_DIR := $(CHECKS_DIR)/raised
 RAISED_SLICE_DATABASE ?= $(CHECK_LAYOUT_ROOT)/rdc_slice/results/asap7/rdc_slice/base/6_final.odb
 
-.PHONY: kit-update-rc raised-trial
-
-# Write the raised extraction rules and wire estimates from the installed kit
-kit-update-rc:
-	@mkdir -p $(KIT_UPDATE_DIR)
-	$(PYTHON) scripts/kit_update_rc.py -o $(KIT_UPDATE_DIR)
-
+.PHONY: raised-trial
 raised-trial: kit-update-rc
 	@mkdir -p $(RAISED_DIR)/slice
 	@test -f $(FLAT_SLICE_DIR)/rdc_slice.v || { echo "FAIL inputs: no slice netlist in $(FLAT_SLICE_DIR)"; exit 1; }
 	cp $(FLAT_SLICE_DIR)/rdc_slice.v $(RAISED_DIR)/slice/rdc_slice.v
-	RAISED_DATABASE=$(RAISED_SLICE_DATABASE) RAISED_RULES=$(abspath $(KIT_UPDATE_DIR))/rcx_patterns.rules \
+	RAISED_DATABASE=$(RAISED_SLICE_DATABASE) RAISED_RULES=$(KIT_UPDATE_RULES) \
 	  RAISED_SPEF=$(abspath $(RAISED_DIR))/slice/rdc_slice_slow.spef \
 	  $(call flat_run,raised_extract.tcl,raised_extract) > $(RAISED_DIR)/raised_extract.log 2>&1 \
 	  || { tail -20 $(RAISED_DIR)/raised_extract.log; echo "FAIL inputs: the slice's raised parasitics"; exit 1; }
 	@grep -h '^raised extract:' $(RAISED_DIR)/raised_extract.log
 	cp $(RAISED_DIR)/slice/rdc_slice_slow.spef $(RAISED_DIR)/slice/rdc_slice_fast.spef
 	$(MAKE) --no-print-directory flat-timing clock-levels FLAT_DIR=$(abspath $(RAISED_DIR))/flat \
-	  FLAT_SLICE_DIR=$(abspath $(RAISED_DIR))/slice RCX_RULES=$(abspath $(KIT_UPDATE_DIR))/rcx_patterns.rules
+	  FLAT_SLICE_DIR=$(abspath $(RAISED_DIR))/slice RCX_RULES=$(KIT_UPDATE_RULES)
+
+# Banned cells after the kit-update ECO, at both levels
+.PHONY: check-banned
+check-banned: kit-update-rc
+	$(PYTHON) scripts/check_banned.py --banned $(KIT_UPDATE_BANNED) \
+	  $(CHECK_LAYOUT_ROOT)/rdc_slice/kit_update/final.def $(CHECK_LAYOUT_ROOT)/rdc_top/kit_update/final.def
+
+# Flat timing and the clock across the levels after the ECO, at the raised capacitance
+ECO_FLAT_VARIABLES = FLAT_DIR=$(abspath $(CHECKS_DIR))/flat_kit_update FLAT_SLICE_DIR=$(CHECK_LAYOUT_ROOT)/rdc_slice/kit_update \
+  FLAT_TOP_DATABASE=$(CHECK_LAYOUT_ROOT)/rdc_top/results/asap7/rdc_top/kit_update/6_final.odb RCX_RULES=$(KIT_UPDATE_RULES)
+
+.PHONY: flat-timing-eco clock-levels-eco
+flat-timing-eco: kit-update-rc
+	$(MAKE) --no-print-directory flat-timing $(ECO_FLAT_VARIABLES)
+
+clock-levels-eco: kit-update-rc
+	$(MAKE) --no-print-directory clock-levels $(ECO_FLAT_VARIABLES)

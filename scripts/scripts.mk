@@ -65,10 +65,11 @@ check-lock:
 
 # Steps of make signoff, in order: every level to GDS, the sign-off of each level, then the project's own checks
 SIGNOFF_STEPS := final-slice views-slice final-top $(foreach level,$(LEVELS),signoff-$(level)) \
-	flat-timing clock-levels scan-shift-slice scan-shift-top reset-x eqcheck-slice eqcheck-top
+	flat-timing clock-levels scan-shift-slice scan-shift-top reset-x eqcheck-slice eqcheck-top \
+	eco $(foreach level,$(LEVELS),signoff-$(level)_eco) check-banned flat-timing-eco clock-levels-eco
 SIGNOFF_DIR := $(BUILD)/signoff
 
-.PHONY: signoff $(foreach level,$(LEVELS),signoff-$(level))
+.PHONY: signoff $(foreach level,$(LEVELS),signoff-$(level) signoff-$(level)_eco)
 
 # Rebuild every level to GDS, sign each off, and run the project's checks, reporting each step
 signoff:
@@ -94,6 +95,12 @@ $(foreach level,$(LEVELS),signoff-$(level)): signoff-%:
 	@test -s $(BUILD)/pnr/$*/final.gds || { echo "no final layout $(BUILD)/pnr/$*/final.gds"; exit 1; }
 	@mkdir -p $(SIGNOFF_DIR)
 	flock $(SIGNOFF_DIR)/run.lock $(SIGNOFF) run signoff/$*.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_DIR)/$*
+
+# Sign off one level after the kit-update ECO
+$(foreach level,$(LEVELS),signoff-$(level)_eco): signoff-%_eco:
+	@test -s $(BUILD)/pnr/$*/kit_update/final.gds || { echo "no ECO layout $(BUILD)/pnr/$*/kit_update/final.gds"; exit 1; }
+	@mkdir -p $(SIGNOFF_DIR)
+	flock $(SIGNOFF_DIR)/run.lock $(SIGNOFF) run signoff/$*_eco.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_DIR)/$*_eco
 
 # Sign-off's sources, design and bench on each level
 $(foreach level,$(LEVELS),check-bench-$(level)): check-bench-%:
