@@ -69,3 +69,16 @@ eco-top: final-top eco-views-slice
 	  $(TOP_ROUTE_INPUTS) $(KIT_UPDATE_INPUTS),$(call eco_level,rdc_top))
 
 eco: eco-top
+
+# Hand-off views of both levels after the ECO, beside the original release's
+ECO_HANDOFF_DIR = $(HANDOFF_DIR)/kit_update
+
+.PHONY: handoff-eco
+handoff-eco: eco-top
+	@mkdir -p $(ECO_HANDOFF_DIR)/rdc_slice $(ECO_HANDOFF_DIR)/rdc_top
+	cp $(addprefix $(SLICE_LAYOUT)/kit_update/,$(SLICE_HANDOFF_FILES)) sdc/rdc_slice.sdc $(ECO_HANDOFF_DIR)/rdc_slice
+	cp $(TOP_LAYOUT)/kit_update/final.gds $(ECO_HANDOFF_DIR)/rdc_top/rdc_top.gds
+	cp $(call eco_results_of,rdc_top)/6_final.v $(ECO_HANDOFF_DIR)/rdc_top/rdc_top.v
+	cp $(call eco_results_of,rdc_top)/6_final.spef $(ECO_HANDOFF_DIR)/rdc_top/rdc_top.spef
+	cp sdc/rdc_top.sdc $(ECO_HANDOFF_DIR)/rdc_top
+	@echo "handoff: views of both levels after the kit update in $(ECO_HANDOFF_DIR)"

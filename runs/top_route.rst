@@ -172,3 +172,48 @@ free the machine, so drc and levels have no verdict on T16, and the run wrote no
 to ``runs/signoff.csv``. The routing check passed on the same DEF in ``make check``
 on a clean build of commit ``f7339c3`` (``PASS  routing      6 of 6 items passed``). At that rate drc alone takes over three hours, so the
 next whole run of the top is started with the machine to itself.
+
+Whole run of T16 to its end
+---------------------------
+
+The levels check reads the slice's own run, which must be on the same GDS. The slice's
+GDS had been written again since R18's whole run (same DEF, new time stamps), so the
+slice's whole run was repeated first (``SIGNOFF PASS rdc_slice: 27 passed``, 23
+minutes, with the line eviction cases in the bench), and the top's run then ran to its
+end in 2 hours 7 minutes on 12 cores, recorded in ``runs/signoff.csv``::
+
+    PASS  slack        36 of 36 items passed    (setup +9.0 ps at SS, hold +6.9 ps at FF)
+    PASS  mutants      2 of 2 items passed      (28 of 30, 19 of 20)
+    PASS  clocks       16 of 16 items passed, 3322 s
+    PASS  routing      6 of 6 items passed, 3534 s
+    FAIL  drc          3 of 7 items passed, 7028 s
+            fail rule/M4.S.2: 28 of 'Min. horizontal spacing between M4 : 40nm' at (48.93, 319.83) in rdc_top ...
+            fail rule/M4.W.3: 2706 of 'M4 vertical width may not be an even integer multiple of its minimum width' at (229.15, 203.38) in rdc_top ...
+            fail rule/M6.W.2: 1078 of 'Max. vertical width of M6 : 640nm' at (371.52, 36.18) in rdc_top ...
+            fail rule/V6.S.1-2-3: 114438 of 'Min. spacing between V6 : 45nm' at (371.45, 36.84) in rdc_top ...
+            note: the deck ran on 570 of the die's 2850 windows; --seed draws others
+    PASS  levels       1 of 1 items passed, 0 s
+    SIGNOFF FAIL rdc_top (not signed off): 28 passed; failed: drc
+
+Every other check passed: coverage 99.9% of lines and 99.7% of branches, drop 1.21%,
+clock latency 582.2 ps with 40.6 ps of skew at the top's own registers, and 336,081
+cells over both levels.
+
+Each marker was traced to its shapes in the merged GDS:
+
+- M4.W.3 lies inside every slice, at the memories. The slice's memory grid ties each
+  memory's M4 supply rails (0.096 um tall in the kit's abstract, whose layout is empty)
+  to the slice's M5 straps with vias ``via4_5_216_96_2_1``, whose M4 pads are 0.096 um
+  tall, four times the minimum width. The slice's own drc check did not report them.
+- M4.S.2 lies inside slices 0, 5 and 6, at the east edge of cache bank 1: the M4 pad
+  of a supply via (``VIA45``) under an M5 strap stands 27 nm from a routed M4 stub of a
+  memory pin.
+- M6.W.2 and V6.S.1-2-3 lie along the top's M5-to-M8 via stacks, over the strips and
+  over the slices. The stacks' M6 pads take the height of the 1.6 um M8 straps, above
+  the 0.64 um maximum, and their V6 cuts stand 34 nm apart, against 45 nm.
+
+The four rules stand in ``signoff/pending``. The fixes are in the grids: vias on the
+memories' rails whose M4 pads are an odd multiple of the minimum width, a supply via
+kept clear of the memory pins' access, and M5-to-M8 stacks limited in rows with a
+wider cut pitch. Each changes the slice or the top's grid, so both levels are built
+and signed off again after it.
