@@ -89,9 +89,12 @@ foreach item [lsort -real -index 0 $pairs] {
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 10.8 -offset 2.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
-add_pdn_connect -grid core -layers {M5 M8}
+# The stacks from M5 to M8 keep to seven rows of cuts at a pitch of 0.078 um
+# Stacks as tall as the 1.6 um M8 straps left M6 pads over the kit's 0.64 um maximum
+# width, and their V6 cuts 34 nm apart, against 45 nm.
+add_pdn_connect -grid core -layers {M5 M8} -max_rows 7 -cut_pitch {0.078 0.078}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # Drop each slice's M5 supply straps onto the M8 straps that cross it
 define_pdn_grid -name slices -voltage_domains CORE -macro -cells {rdc_slice} -halo {2 2 2 2}
-add_pdn_connect -grid slices -layers {M5 M8}
+add_pdn_connect -grid slices -layers {M5 M8} -max_rows 7 -cut_pitch {0.078 0.078}
