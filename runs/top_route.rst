@@ -180,7 +180,7 @@ The levels check reads the slice's own run, which must be on the same GDS. The s
 GDS had been written again since R18's whole run (same DEF, new time stamps), so the
 slice's whole run was repeated first (``SIGNOFF PASS rdc_slice: 27 passed``, 23
 minutes, with the line eviction cases in the bench), and the top's run then ran to its
-end in 2 hours 7 minutes on 12 cores, recorded in ``runs/signoff.csv``::
+end in 1 hour 58 minutes on 12 cores, recorded in ``runs/signoff.csv``::
 
     PASS  slack        36 of 36 items passed    (setup +9.0 ps at SS, hold +6.9 ps at FF)
     PASS  mutants      2 of 2 items passed      (28 of 30, 19 of 20)
