@@ -126,6 +126,26 @@ sign-off times its half of that path against the slices' port budget, and only f
 timing times it whole. The worst path out of a slice has +53.1 ps. The top's and the
 slice's own halves of this path were not read separately.
 
+Top T17 on slice R19
+--------------------
+
+T17 and R19 are T16 and R18 with the grid fix, built by commit ``89d450d``. ``make
+flat-timing`` and ``make clock-levels`` on them passed every check::
+
+    PASS setup/slow/func: worst slack +9.9 ps, 0 endpoints missing, total 0.0 ps
+    PASS setup/slow/shift: worst slack +725.4 ps, 0 endpoints missing, total 0.0 ps
+    PASS hold/fast/func: worst slack +4.1 ps, 0 endpoints missing, total 0.0 ps
+    PASS hold/fast/shift: worst slack +4.1 ps, 0 endpoints missing, total 0.0 ps
+    PASS clock/insertion/slow: late insertion 516.7 to 577.5 ps, the limit is 650 ps
+    PASS clock/skew/slow: late skew 60.8 ps, the limit is 120 ps
+    PASS clock/insertion/fast: early insertion 316.4 to 359.7 ps, the limit is 650 ps
+    PASS clock/skew/fast: early skew 43.2 ps, the limit is 120 ps
+
+The worst setup path now lies inside slices 4 and 5 (into ``parking.retry_queue[2]``).
+The slices' clock pins are reached in 288.4 to 294.2 ps at the slow corner, and the
+slices' registers 228.3 to 255.9 ps after their pins, within the plan's shares of 330
+and 280 ps.
+
 Not checked
 -----------
 

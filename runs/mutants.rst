@@ -91,6 +91,7 @@ top 108     One bank's lookup decode stuck true in slice 6    Fills to that bank
 Not run
 -------
 
-The whole sign-off runs recorded in ``runs/signoff.csv`` (R18 and T16) were made with
-the bench before these two cases. The figures after the change come from the
-``--only mutants`` runs named above, not from a whole run.
+The first whole sign-off runs of R18 and T16 were made with the bench before these two
+cases. The whole runs made since with the new cases give the same figures as the
+``--only mutants`` runs: slice 27 of 30 and 19 of 20 (R18 again, and R19), top 28 of 30
+and 19 of 20 (T16), with the same survivors.

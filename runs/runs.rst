@@ -63,6 +63,10 @@ R16  rdc_slice  routed  +16.8     0.00       +5.4/0.0           no fault        
 R17  rdc_slice  routed  +16.8     0.00       +5.1/0.0           no fault               not read           ``slice_route.rst``
 R18  rdc_slice  routed  +27.9     0.00       +5.6/0.0           no fault               17,149 (71%)       ``slice_route.rst``
 T16  rdc_top    routed  +9.0      0.00       +6.9/0.0           no fault               191,592 (71%)      ``top_route.rst``
+R19  rdc_slice  routed  +23.3     0.00       +4.0/0.0           no fault               17,062 (71%)       ``slice_route.rst``
+T17  rdc_top    routed  +32.8     0.00       +5.5/0.0           no fault               191,346 (71%)      ``top_route.rst``
+U1   rdc_slice  ECO     +16.6     0.00       +4.7/0.0           no fault               not read           ``kit_update.rst``
+U2   rdc_top    ECO     +19.4     0.00       +10.1/0.0          no fault               not read           ``kit_update.rst``
 ===  =========  ======  ========  =========  =================  =====================  =================  =======================
 
 T1 to T4 hold eight slices and T5 on the design's default of seven. Routed runs from
@@ -72,5 +76,8 @@ annotated). R9 is R4 built again from the same inputs. R14 is the slice on the R
 refill fix, and T15 the top on its views. R14 meets slack but misses the slew limit on
 five pins; R15 to R18 clear them (``slice_route.rst``). R18 is the slice that the flow
 now builds, and T16 the top on R18's views. ``make final-slice`` and ``make final-top``
-write these figures to the logs under ``build/pnr``. The pictures here are drawn by
-``flow/common/picture.tcl``, the slice's from R18 and the top's from T16.
+write these figures to the logs under ``build/pnr``. R19 and T17 are R18 and T16 with
+the grid fix. U1 and U2 are the kit-update ECO of R18 and T16, timed with the update's
+extraction: U1 by sign-off's slack check, U2 by the router's own timing after the ECO.
+The pictures here are drawn by ``flow/common/picture.tcl``, the slice's from R19 and
+the top's from T17, and ``rdc_*_kit_update.png`` from U1 and U2.

@@ -408,3 +408,40 @@ SIGNOFF PASS, and its figures are in ``runs/signoff.csv``::
 
 The mutant check left five survivors, which the bench does not yet answer, and the drc
 check ran the deck on 54 of the die's 270 windows, as sign-off does by default.
+
+R18's whole run was repeated on 25 December, since the slice's GDS had been written
+again (same DEF) and the top's levels check needs the slice's run on the same GDS. With
+the line eviction cases in the bench it gave ``SIGNOFF PASS rdc_slice: 27 passed`` in
+23 minutes (mutants 27 of 30 and 19 of 20).
+
+R19: the grid fix
+-----------------
+
+The top's first whole sign-off run (T16, ``top_route.rst``) failed drc on M4 faults
+inside every slice, at the memories, which the slice's own drc check had not reported:
+the memory grid's vias onto the memories' 0.096 um M4 rails had M4 pads of four minimum
+widths (M4.W.3), and the single-cut vias where a strap of the pair at 46.3 um clips cache
+bank 1's east edge stood 27 nm from that memory's routed pin stubs (M4.S.2).
+``flow/rdc_slice/post_pdn.tcl`` now gives those vias one row of cuts and an M4 pad of
+three widths, and drops the 109 single-cut vias, whose rails are also crossed by whole
+straps. The kit's deck on 10 um clips of the GDS at the markers' places finds neither
+rule in R19 (28 and 6 markers at the same places in R18).
+
+R19 is the slice of commit ``89d450d``. The grid change moved placement, and with it
+the tree and the repairs. R19's whole sign-off run (in a separate checkout of the same
+commit, without ``--record``) passed::
+
+    PASS  slack        36 of 36 items passed    (setup +23.3 ps, hold +4.0 ps)
+    PASS  electrical   13 of 13 items passed    (worst slew 305.4 ps at the slow corner)
+    PASS  clocks       10 of 10 items passed    (latency 226.6 ps, skew 27.5 ps, clock slew 27.2 ps at TT)
+    PASS  ir           2 of 2 items passed      (0.43%)
+    PASS  drc          3 of 3 items passed
+    PASS  mutants      2 of 2 items passed      (27 of 30, 19 of 20)
+    SIGNOFF PASS rdc_slice: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, goals, faults
+
+The lock check had no lock to compare in that checkout, and was therefore not
+applicable. The routed tree now meets the plan's share: in flat timing with T17, the
+slice's registers are clocked 228.3 to 255.9 ps after the slice's clock pin (27.6 ps of
+spread) and its memories 249.3 to 275.6 ps, at the slow corner with the late derate,
+against 250.6 to 306.3 ps (55.7 ps) in R18. Hold inside the slice has 4.0 ps at the
+fast corner, 1.6 ps less than R18.

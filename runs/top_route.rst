@@ -217,3 +217,26 @@ memories' rails whose M4 pads are an odd multiple of the minimum width, a supply
 kept clear of the memory pins' access, and M5-to-M8 stacks limited in rows with a
 wider cut pitch. Each changes the slice or the top's grid, so both levels are built
 and signed off again after it.
+
+Top T17: the grid fix
+---------------------
+
+``flow/rdc_top/pdn.tcl`` now limits each M5-to-M8 stack to seven rows of cuts at a
+0.078 um pitch, in the core grid and in the grid over the slices. The stacks' M6 pads
+are then 0.522 um tall (1.572 um before, against the 0.64 um maximum) and their V6 cuts
+stand 46 nm apart (34 nm before, against 45 nm). The slice's part of the fix is R19's
+(``slice_route.rst``). The kit's deck on 10 um clips of T17's merged GDS at four of
+T16's marker places (two stacks in the south strip, a memory via in slice 2 and cache
+bank 1's edge in slice 0) found none of the four rules, apart from two M4.W.3 markers
+on a clip's cut edge. Clips of T16 at three of the places held 234 to 383 V6 markers
+and 2 to 4 M6 markers each, 20 to 28 of M4.W.3 and 6 of M4.S.2. The stacks hold 21
+cuts a level in place of up to 72.
+
+T17 is the top of commit ``89d450d`` on R19's views. It routed without a fault; the
+flow's own timing after the routed repair reads +41.3 ps setup and +5.9 ps hold, and
+its cells and macros take 191,346 um2 (71%).
+
+A whole sign-off run of T17 (``signoff run signoff/rdc_top.toml --record``, on all 15
+cores) had passed 25 checks when this record was written, with setup +32.8 ps at SS, hold +5.5 ps at FF and a drop of 1.41% (VDD) and 1.11%
+(VSS), up from 1.21% and 0.94% in T16 with the fewer cuts in each stack; drc had
+checked about a third of its 570 windows.

@@ -6,44 +6,48 @@ memory ahead of use, and parks packets whose queue is empty until a refill lands
 1.05 GHz as one top level, `rdc_top`, with seven copies of one hardened slice, `rdc_slice` (512 queues and ten SRAM
 macros each).
 
-![Top level after routing (run T16), seven slices in two rows](runs/rdc_top_final.png)
+![Top level after routing (run T17), seven slices in two rows](runs/rdc_top_final.png)
 
-The slice is **signed off**: its whole sign-off run on R18 gave SIGNOFF PASS. The top is **not signed off** yet. The
-RTL was frozen with the slice at 175.7 x 141.0 um and the die at 742.9 x 371.4 um (`doc/plan.rst`, RTL freeze), and
-has changed once since, for a failing bench run: a queue with parked packets now keeps its refill request while the
-slice is disabled (review row 19). Both levels are routed to GDS without a router fault. The slice's slew misses of
-R14 were cleared by delay cells for the tree's hold repair, a rule that keeps each register's clock leaf near it, and
-a routed slew repair stage (`runs/slice_route.rst`). The top on R18's views (T16) passed 21 checks of a whole
-sign-off run, slack and drop among them, before the run was ended in DRC, which checks about 550 windows of the top
-and takes several hours. Four checks of that run timed out in the constraint audit. With the top's time-outs now
-tripled, a run of those four alone passed them (`runs/top_route.rst`).
+The layouts of this commit are R19 (slice) and T17 (the top on R19's views). They differ from R18 and T16 only in
+the supply grids, which were changed to clear the four DRC rules that failed the first whole sign-off run of the top
+(T16, `runs/top_route.rst`). The slice is **signed off**: R19's whole sign-off run gave SIGNOFF PASS. The top is
+**not signed off** yet: T17's whole sign-off run had passed 25 checks, slack among them, when this commit was made, and its routing, drc and levels checks had not ended. The RTL was frozen with the slice at 175.7 x 141.0 um and
+the die at 742.9 x 371.4 um (`doc/plan.rst`, RTL freeze), and has changed once since, for a failing bench run (review
+row 19).
+
+The kit-update ECO (`make eco`, `runs/kit_update.rst`) was built on R18 and T16 as runs U1 and U2. It left no banned
+cell at either level, and flat timing at the raised capacitance passes (setup +12.8 ps, hold +5.1 ps, clock 630.9
+ps and 73.4 ps of skew). Its own sign-off has only a partial run of the slice so far, and the ECO is to be built
+again on R19 and T17.
 
 ## Targets and results
 
-Layout figures come from commit `9918a2c` and the runs named (`runs/runs.rst`); later commits change only the bench
-and the records. Routed figures are sign-off's, at the slow corner for setup and the fast one for hold, with 5%
-on-chip variation and the specification's uncertainty, on its own extraction of the routed layout.
+Routed figures are sign-off's, at the slow corner for setup and the fast one for hold, with 5% on-chip variation and
+the specification's uncertainty, on its own extraction of the routed layout. R19 and T17 are built by commit
+`89d450d`, R18 and T16 by `9918a2c`, and U1 and U2 by `0581690` (`runs/runs.rst`).
 
 | Target | Specification | Measured | Run | Status |
 |---|---|---|---|---|
 | Lookups per 1,000 cycles | at least 2,000 | 2,000 | bench `+test=workload` | met |
 | Completion beats per 1,000 cycles | at least 1,000 | 1,000 | bench `+test=workload` | met |
 | Hit latency | at most 11 cycles | 10 | bench `+test=hit_latency` | met |
-| Slice setup and hold, routed | 0 ps | setup +27.9 ps, hold +5.6 ps, in both modes | R18 (whole sign-off run) | met |
-| Slice slew and capacitance | 320 ps | worst 313.3 ps at the slow corner, clock 47.0 ps at TT (limit 60 ps) | R18 (whole sign-off run) | met |
-| Top setup and hold, routed | 0 ps | setup +9.0 ps, hold +6.9 ps, in both modes | T16 (sign-off, slack check) | met |
-| Flat setup and hold across the hierarchy | 0 ps | setup +2.6 ps and hold +6.1 ps in func, setup +725.2 ps and hold +6.1 ps in shift | T16 with R18 (`make flat-timing`) | met |
-| Slice clock tree | 280 ps, 45 ps skew | registers 258 to 292 ps (skew 34 ps), memories 277 to 303 ps, after the tree with estimated wires | R18 | up to 23 ps over |
-| Clock insertion and skew across levels | 650 ps, 120 ps | 546.7 to 622.5 ps (skew 75.8 ps) slow, 335.8 to 391.5 ps (skew 55.6 ps) fast | T16 with R18 (`make clock-levels`) | met |
-| SLVT share | at most 28% | slice 8.9%, top 3.0% of placed cells | R18, T16 (`make check-floorplan`) | met |
-| Slice utilization | starts at 62% | 62.0% at floorplan, 71% routed | R18 | met |
-| Channels between slices | at most 12 um | 11.85 to 11.91 um | T16 (`make check-floorplan`) | met |
-| Die outline | 2:1, wider than tall | 742.9 x 371.5 um | T16 | met |
-| Routing | slices M1 to M5, top M1 to M7, no fault | no router fault; sign-off's routing passes at both levels | R18, T16 (the top's in `make check` on a clean build of `f7339c3`, same DEF) | met |
-| IR drop | 1% slice, 2% top | slice 0.47% (VDD), 0.44% (VSS); top 1.21% (VDD), 0.94% (VSS) | R18, T16 (sign-off) | met |
-| Coverage | 90% of lines and branches | slice 100% and 99.7% | R18 (whole sign-off run) | met |
-| Mutants | 26 of 30 and 14 of 20 | slice 27/30 and 19/20, top 28/30 and 19/20 | `--only mutants` runs (`runs/mutants.rst`) | met |
-| Sign-off | SIGNOFF PASS at every level | slice: PASS (R18); top: 21 checks pass in a whole run and 5 more in runs of their own, DRC and levels not finished (T16) | `make signoff` | slice met, top open |
+| Slice setup and hold, routed | 0 ps | setup +23.3 ps, hold +4.0 ps, in both modes | R19 (whole sign-off run) | met |
+| Slice slew and capacitance | 320 ps | worst 305.4 ps at the slow corner, clock 27.2 ps at TT (limit 60 ps) | R19 (whole sign-off run) | met |
+| Top setup and hold, routed | 0 ps | setup +32.8 ps, hold +5.5 ps, in both modes | T17 (whole sign-off run, slack check) | met |
+| Flat setup and hold across the hierarchy | 0 ps | setup +9.9 ps and hold +4.1 ps in func, setup +725.4 ps and hold +4.1 ps in shift | T17 with R19 (`make flat-timing`) | met |
+| Slice clock tree | 280 ps, 45 ps skew | registers 228.3 to 255.9 ps (spread 27.6 ps), memories 249.3 to 275.6 ps from the slice's clock pin, routed, slow corner with late derate | T17 with R19 (`make clock-levels`) | met |
+| Clock insertion and skew across levels | 650 ps, 120 ps | 516.7 to 577.5 ps (skew 60.8 ps) slow, 316.4 to 359.7 ps (skew 43.2 ps) fast | T17 with R19 (`make clock-levels`) | met |
+| SLVT share | at most 28% | slice 8.9%, top 3.0% of placed cells | R19, T17 (`make check-floorplan`) | met |
+| Slice utilization | starts at 62% | 62.0% at floorplan, 71% routed | R19 | met |
+| Channels between slices | at most 12 um | 11.85 to 11.91 um | T17 (`make check-floorplan`) | met |
+| Die outline | 2:1, wider than tall | 742.9 x 371.5 um | T17 | met |
+| Routing and DRC | slices M1 to M5, top M1 to M7, no fault | no router fault at either level; slice DRC and routing pass (R19); the top's drc failed four grid rules on T16, and on T17 the kit's deck finds none of them on clips at those places, but sign-off's drc has not ended | R19, T16, T17 | open at the top |
+| IR drop | 1% slice, 2% top | slice 0.43%; top 1.41% (VDD) and 1.11% (VSS) | R19, T17 (sign-off) | met |
+| Coverage | 90% of lines and branches | slice 100% and 99.7% (R19), top 99.9% and 99.7% (T16) | whole sign-off runs | met |
+| Mutants | 26 of 30 and 14 of 20 | slice 27/30 and 19/20 (R19), top 28/30 and 19/20 (T16) | whole sign-off runs (`runs/mutants.rst`) | met |
+| Sign-off | SIGNOFF PASS at every level | slice: PASS (R19); top: FAIL on T16 (drc, four grid rules), T17's run not ended | `make signoff` | slice met, top open |
+| Kit update: banned cells | none after the ECO | none at either level (17 SLVT scan flops replaced in the slice) | U1, U2 (`make check-banned`) | met |
+| Kit update: timing at the raised capacitance | every target | flat setup +12.8 ps, hold +5.1 ps, clock 557.5 to 630.9 ps (skew 73.4 ps); slice sign-off setup +16.6 ps, hold +4.7 ps (partial run) | U1, U2 (`make flat-timing-eco clock-levels-eco`) | met on R18 and T16, not signed off |
 
 ## Size
 
@@ -60,7 +64,7 @@ synthesis, layout, simulation and equivalence tools, which `tools/README.rst` na
 |---|---|
 | `bash .ci/run` | The test command: installs packages, then `make check` (about 75 minutes) |
 | `make check` | Sign-off's lock, design and bench of both levels, synthesis, layout to GDS of both levels with sign-off's layout and timing checks, the floorplan check, early sign-off on both placed layouts, flat timing and the clock across the levels, equivalence, scan shift, the four-state reset checks, coverage and mutants of both levels |
-| `make signoff` | Every level to GDS, one whole sign-off run a level, and the project's own checks |
+| `make signoff` | Every level to GDS, one whole sign-off run a level, the project's own checks, then the ECO, its sign-off and its checks |
 | `make bench` | The twelve bench runs in Verilator |
 | `make bench-pending` | The bench runs that `signoff/pending` lists as known misses, each of which must still fail |
 | `make synth-slice`, `make synth-top` | Synthesis of each level |
@@ -75,33 +79,41 @@ synthesis, layout, simulation and equivalence tools, which `tools/README.rst` na
 | `make scan-shift-slice`, `make scan-shift-top` | Scan shift simulation through every chain |
 | `make reset-x`, `make reset-edges` | The four-state simulation in which no control output is unknown after reset, and the edges at which each level's ports go quiet in reset |
 | `make check-mutants-rdc_slice`, `check-mutants-rdc_top` | Sign-off's mutant check of each level (about 12 and 26 minutes) |
+| `make raised-trial` | Flat timing and the clock of the routed layouts with the kit update's wire capacitance, before the ECO |
+| `make eco` | The kit-update ECO on both levels' routed databases, in the flow variant `kit_update` (`make eco-slice`, `eco-views-slice`, `eco-top` for its steps) |
+| `make check-banned` | Fails if either ECO layout holds a cell that the kit update bans |
+| `make flat-timing-eco`, `make clock-levels-eco` | Flat timing and the clock across the levels after the ECO, at the raised capacitance |
+| `make signoff-rdc_slice_eco`, `signoff-rdc_top_eco` | Sign-off of each level after the ECO (`signoff/*_eco.toml`), with the original layout as frozen start |
+| `make handoff-eco` | The hand-off views of both levels after the ECO in `build/handoff/kit_update/` |
 | `make model` | The two Murphi models (needs the `rumur` package), outside CI |
 
 ## Closed and open
 
 Closed: the specification, interface and review documents, the Murphi models, the full RTL of both levels, the
 self-checking bench (twelve runs, all passing, also on both levels' netlists from random start states), coverage and
-mutants of both levels with every survivor answered (`runs/mutants.rst`), the slice's sign-off (R18, SIGNOFF PASS,
-`runs/signoff.csv`), the slice's floorplan, clock tree and route (`runs/slice_route.rst`), the supply grids of both
-levels, the routed timing and slew repair, the top's clock trunk and route (`runs/top_route.rst`), GDS of both
-levels, hand-off views, and flat timing and the clock across the levels on T16 (`runs/flat_timing.rst`).
+mutants of both levels with every survivor answered (`runs/mutants.rst`), the slice's sign-off (R19, SIGNOFF PASS),
+the slice's floorplan, clock tree and route (`runs/slice_route.rst`), the supply grids of both levels, the routed
+timing and slew repair, the top's clock trunk and route (`runs/top_route.rst`), GDS of both levels, hand-off views,
+flat timing and the clock across the levels on T17 (`runs/flat_timing.rst`), the raised-capacitance trial
+(`runs/kit_update_trial.rst`), and the kit-update ECO's scripts with their own checks (`runs/kit_update.rst`).
 
 Open, with the reason:
-- The top has no whole sign-off run to its end. T16's run passed 21 checks, and sdc, exceptions, constrained and
-  clocks timed out after 60 minutes in the constraint audit on a loaded machine. `signoff/rdc_top.toml` now triples
-  the time-outs, and a run of those four alone passed them. DRC samples a fifth of the top's 10 um windows (about
-  550) and was ended after 119 of them, so the top's DRC and levels checks have no verdict on T16 (routing passed in
-  `make check` on the same DEF). At that rate DRC alone takes over three hours, so the next whole run is started
-  with the machine to itself.
-- Flat setup across the hierarchy has 2.6 ps to spare (T16 with R18), on the path from a slice's steering queue in
-  the top into that slice's request register.
-- The slice's routed setup moved between -2 and +27 ps over runs that differ only in their grid, repair settings or
-  one gate of RTL. The queue-state reads into the line table's clock gates are its longest paths.
-- The slice's clock arrives at registers in 258 to 292 ps and at the memories in 277 to 303 ps after the tree (R18,
-  estimated wires, slow corner with derates), up to 23 ps over the plan's 280 ps share. The total across the levels
-  is within 650 ps (622.5 ps).
-- The whole sign-off runs of R18 and T16 were made with the bench before the two line eviction cases that answer
-  mutants; the mutant figures after them come from `--only mutants` runs.
-- The kit-update ECO and its sign-off are not done.
+- The top is not signed off. T16's whole run failed drc on four grid rules (`runs/top_route.rst`), which the grid
+  fix of R19 and T17 clears at the places checked. T17's whole run had passed 25 checks (lock, size, structure, design, placement, bench, crossings, equiv, coverage, rtl, gatesim, grid, electrical, parasitics, corners, slack, macros, mutants, power, lvs, ir, exceptions, clocks, constrained, sdc)
+  when this commit was made; routing, drc, which checks 570 windows of the top, and levels had not ended.
+  Its result is the next item to record.
+- Scan shift through every chain, equivalence and the four-state reset simulation pass on R19 and T17, as do flat
+  timing and the clock across the levels.
+- The slice's routed setup moves between -2 and +28 ps over runs that differ only in their grid, repair settings or
+  one gate of RTL (R19 +23.3 ps, R18 +27.9 ps). The queue-state reads into the line table's clock gates are its
+  longest paths. Hold inside a slice has 4.0 ps (R19).
+- The slice's own drc check did not report the M4 faults at its memories that the top's found (sampled windows and
+  empty memory layouts); they are cleared in R19's grid, and only the top's run judges them.
+- The kit-update ECO was built and checked on R18 and T16, before the grid fix. It is to be built again on R19 and
+  T17 (`make eco`), and signed off whole at both levels (`make signoff-rdc_slice_eco signoff-rdc_top_eco`). The ECO
+  sign-off configurations hold the same limits as the originals and compare with them as frozen start.
+- `runs/signoff.csv` holds the slice's figures of R18's recorded run. R19's whole run was made in a separate checkout
+  without `--record`, where the lock check had no lock to compare (not applicable); its figures are given here and in
+  `runs/slice_route.rst`.
 - The slice's assertions judge the random start state before the slice's reset register has taken the reset; the
   bench turns them off until the fifth edge of the first reset.
