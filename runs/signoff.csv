@@ -31,16 +31,16 @@ rdc_top,bench_part_filled_beats_thresh1,0
 rdc_top,bench_timeout_offset_largest,135
 rdc_top,bench_window_end_ns,3470
 rdc_top,bench_window_start_ns,1520
-rdc_top,cell_area_um2,17737.3
+rdc_top,cell_area_um2,17491.9
 rdc_top,core_area_um2,271019
 rdc_top,die_area_um2,275974
 rdc_top,excepted_endpoints,1262
 rdc_top,exceptions,9
-rdc_top,hold_slack_ns,0.006887
+rdc_top,hold_slack_ns,0.005519
 rdc_top,max_delays_ns,0.952
 rdc_top,period_ns,0.952
-rdc_top,power_mw,511.56
-rdc_top,setup_slack_ns,0.009016
+rdc_top,power_mw,511.558
+rdc_top,setup_slack_ns,0.032833
 rdc_top,synth_cells,72614
 rdc_top,timed_endpoints,99646
-rdc_top,wire_length_um,1.8809e+06
+rdc_top,wire_length_um,1.83233e+06

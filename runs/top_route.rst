@@ -236,7 +236,17 @@ T17 is the top of commit ``89d450d`` on R19's views. It routed without a fault; 
 flow's own timing after the routed repair reads +41.3 ps setup and +5.9 ps hold, and
 its cells and macros take 191,346 um2 (71%).
 
-A whole sign-off run of T17 (``signoff run signoff/rdc_top.toml --record``, on all 15
-cores) had passed 25 checks when this record was written, with setup +32.8 ps at SS, hold +5.5 ps at FF and a drop of 1.41% (VDD) and 1.11%
-(VSS), up from 1.21% and 0.94% in T16 with the fewer cuts in each stack; drc had
-checked about a third of its 570 windows.
+The whole sign-off run of T17 (``signoff run signoff/rdc_top.toml --record``, on all
+15 cores) gave the top's first SIGNOFF PASS, recorded in ``runs/signoff.csv``::
+
+    PASS  slack        36 of 36 items passed, 1074 s
+    PASS  mutants      2 of 2 items passed, 1588 s
+    PASS  ir           2 of 2 items passed, 2898 s
+    PASS  clocks       16 of 16 items passed, 3452 s
+    PASS  routing      6 of 6 items passed, 4000 s
+    PASS  drc          3 of 3 items passed, 5931 s
+    PASS  levels       1 of 1 items passed, 0 s
+    SIGNOFF PASS rdc_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Setup is +32.8 ps at SS and hold +5.5 ps at FF. The drop is 1.41% (VDD)
+and 1.11% (VSS), up from 1.21% and 0.94% in T16 with the fewer cuts in each stack.

@@ -11,7 +11,7 @@ macros each).
 The layouts of this commit are R19 (slice) and T17 (the top on R19's views). They differ from R18 and T16 only in
 the supply grids, which were changed to clear the four DRC rules that failed the first whole sign-off run of the top
 (T16, `runs/top_route.rst`). The slice is **signed off**: R19's whole sign-off run gave SIGNOFF PASS. The top is
-**not signed off** yet: T17's whole sign-off run had passed 25 checks, slack among them, when this commit was made, and its routing, drc and levels checks had not ended. The RTL was frozen with the slice at 175.7 x 141.0 um and
+**signed off** too: T17's whole sign-off run gave SIGNOFF PASS (29 checks). The RTL was frozen with the slice at 175.7 x 141.0 um and
 the die at 742.9 x 371.4 um (`doc/plan.rst`, RTL freeze), and has changed once since, for a failing bench run (review
 row 19).
 
@@ -41,11 +41,11 @@ the specification's uncertainty, on its own extraction of the routed layout. R19
 | Slice utilization | starts at 62% | 62.0% at floorplan, 71% routed | R19 | met |
 | Channels between slices | at most 12 um | 11.85 to 11.91 um | T17 (`make check-floorplan`) | met |
 | Die outline | 2:1, wider than tall | 742.9 x 371.5 um | T17 | met |
-| Routing and DRC | slices M1 to M5, top M1 to M7, no fault | no router fault at either level; slice DRC and routing pass (R19); the top's drc failed four grid rules on T16, and on T17 the kit's deck finds none of them on clips at those places, but sign-off's drc has not ended | R19, T16, T17 | open at the top |
+| Routing and DRC | slices M1 to M5, top M1 to M7, no fault | no router fault at either level; slice DRC and routing pass (R19); the top's drc failed four grid rules on T16 and passes on T17 | R19, T17 (sign-off) | met |
 | IR drop | 1% slice, 2% top | slice 0.43%; top 1.41% (VDD) and 1.11% (VSS) | R19, T17 (sign-off) | met |
-| Coverage | 90% of lines and branches | slice 100% and 99.7% (R19), top 99.9% and 99.7% (T16) | whole sign-off runs | met |
-| Mutants | 26 of 30 and 14 of 20 | slice 27/30 and 19/20 (R19), top 28/30 and 19/20 (T16) | whole sign-off runs (`runs/mutants.rst`) | met |
-| Sign-off | SIGNOFF PASS at every level | slice: PASS (R19); top: FAIL on T16 (drc, four grid rules), T17's run not ended | `make signoff` | slice met, top open |
+| Coverage | 90% of lines and branches | slice 100% and 99.7% (R19), top 99.9% and 99.7% (T17) | whole sign-off runs | met |
+| Mutants | 26 of 30 and 14 of 20 | slice 27/30 and 19/20 (R19), top 28/30 and 19/20 (T17) | whole sign-off runs (`runs/mutants.rst`) | met |
+| Sign-off | SIGNOFF PASS at every level | slice: PASS (R19); top: PASS (T17) | whole sign-off runs | met |
 | Kit update: banned cells | none after the ECO | none at either level (17 SLVT scan flops replaced in the slice) | U1, U2 (`make check-banned`) | met |
 | Kit update: timing at the raised capacitance | every target | flat setup +12.8 ps, hold +5.1 ps, clock 557.5 to 630.9 ps (skew 73.4 ps); slice sign-off setup +16.6 ps, hold +4.7 ps (partial run) | U1, U2 (`make flat-timing-eco clock-levels-eco`) | met on R18 and T16, not signed off |
 
@@ -89,21 +89,16 @@ synthesis, layout, simulation and equivalence tools, which `tools/README.rst` na
 
 ## Closed and open
 
-Closed: the specification, interface and review documents, the Murphi models, the full RTL of both levels, the
+Closed: both levels' sign-off (R19 and T17, SIGNOFF PASS), with scan shift through every chain, equivalence, the
+four-state reset simulation, flat timing and the clock across the levels passing on the same layouts; the specification, interface and review documents, the Murphi models, the full RTL of both levels, the
 self-checking bench (twelve runs, all passing, also on both levels' netlists from random start states), coverage and
-mutants of both levels with every survivor answered (`runs/mutants.rst`), the slice's sign-off (R19, SIGNOFF PASS),
+mutants of both levels with every survivor answered (`runs/mutants.rst`),
 the slice's floorplan, clock tree and route (`runs/slice_route.rst`), the supply grids of both levels, the routed
 timing and slew repair, the top's clock trunk and route (`runs/top_route.rst`), GDS of both levels, hand-off views,
 flat timing and the clock across the levels on T17 (`runs/flat_timing.rst`), the raised-capacitance trial
 (`runs/kit_update_trial.rst`), and the kit-update ECO's scripts with their own checks (`runs/kit_update.rst`).
 
 Open, with the reason:
-- The top is not signed off. T16's whole run failed drc on four grid rules (`runs/top_route.rst`), which the grid
-  fix of R19 and T17 clears at the places checked. T17's whole run had passed 25 checks (lock, size, structure, design, placement, bench, crossings, equiv, coverage, rtl, gatesim, grid, electrical, parasitics, corners, slack, macros, mutants, power, lvs, ir, exceptions, clocks, constrained, sdc)
-  when this commit was made; routing, drc, which checks 570 windows of the top, and levels had not ended.
-  Its result is the next item to record.
-- Scan shift through every chain, equivalence and the four-state reset simulation pass on R19 and T17, as do flat
-  timing and the clock across the levels.
 - The slice's routed setup moves between -2 and +28 ps over runs that differ only in their grid, repair settings or
   one gate of RTL (R19 +23.3 ps, R18 +27.9 ps). The queue-state reads into the line table's clock gates are its
   longest paths. Hold inside a slice has 4.0 ps (R19).
@@ -112,7 +107,7 @@ Open, with the reason:
 - The kit-update ECO was built and checked on R18 and T16, before the grid fix. It is to be built again on R19 and
   T17 (`make eco`), and signed off whole at both levels (`make signoff-rdc_slice_eco signoff-rdc_top_eco`). The ECO
   sign-off configurations hold the same limits as the originals and compare with them as frozen start.
-- `runs/signoff.csv` holds the slice's figures of R18's recorded run. R19's whole run was made in a separate checkout
+- `runs/signoff.csv` holds the top's figures of T17's recorded run and the slice's of R18's. R19's whole run was made in a separate checkout
   without `--record`, where the lock check had no lock to compare (not applicable); its figures are given here and in
   `runs/slice_route.rst`.
 - The slice's assertions judge the random start state before the slice's reset register has taken the reset; the
