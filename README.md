@@ -35,7 +35,7 @@ the specification's uncertainty, on its own extraction of the routed layout. R19
 | Slice slew and capacitance | 320 ps | worst 305.4 ps at the slow corner, clock 27.2 ps at TT (limit 60 ps) | R19 (whole sign-off run) | met |
 | Top setup and hold, routed | 0 ps | setup +32.8 ps, hold +5.5 ps, in both modes | T17 (whole sign-off run, slack check) | met |
 | Flat setup and hold across the hierarchy | 0 ps | setup +9.9 ps and hold +4.1 ps in func, setup +725.4 ps and hold +4.1 ps in shift | T17 with R19 (`make flat-timing`) | met |
-| Slice clock tree | 280 ps, 45 ps skew | registers 228.3 to 255.9 ps (spread 27.6 ps), memories 249.3 to 275.6 ps from the slice's clock pin, routed, slow corner with late derate | T17 with R19 (`make clock-levels`) | met |
+| Slice clock tree | 280 ps, 45 ps skew | registers 228.3 to 255.9 ps (spread 27.6 ps), memories 249.3 to 275.6 ps from the slice's clock pin, routed, slow corner with the late derate on every pin; first register to last memory 47.3 ps | T17 with R19 (`make clock-levels`) | insertion met; skew met at the registers, 2.3 ps over with the memories |
 | Clock insertion and skew across levels | 650 ps, 120 ps | 516.7 to 577.5 ps (skew 60.8 ps) slow, 316.4 to 359.7 ps (skew 43.2 ps) fast | T17 with R19 (`make clock-levels`) | met |
 | SLVT share | at most 28% | slice 8.9%, top 3.0% of placed cells | R19, T17 (`make check-floorplan`) | met |
 | Slice utilization | starts at 62% | 62.0% at floorplan, 71% routed | R19 | met |
@@ -102,6 +102,9 @@ Open, with the reason:
 - The slice's routed setup moves between -2 and +28 ps over runs that differ only in their grid, repair settings or
   one gate of RTL (R19 +23.3 ps, R18 +27.9 ps). The queue-state reads into the line table's clock gates are its
   longest paths. Hold inside a slice has 4.0 ps (R19).
+- The slice's memories are clocked about 20 ps after its registers, so the spread from the first register to the
+  last memory clock pin is 47.3 ps at the slow corner with the late derate on every pin (R19), over the plan's 45 ps
+  share of the slice's tree; the registers alone spread 27.6 ps, and the skew across the levels is 60.8 ps of 120.
 - The slice's own drc check did not report the M4 faults at its memories that the top's found (sampled windows and
   empty memory layouts); they are cleared in R19's grid, and only the top's run judges them.
 - The kit-update ECO was built and checked on R18 and T16, before the grid fix. It is to be built again on R19 and
