@@ -9,18 +9,18 @@ rdc_slice,bench_part_filled_beats_thresh1,0
 rdc_slice,bench_timeout_offset_largest,135
 rdc_slice,bench_window_end_ns,3470
 rdc_slice,bench_window_start_ns,1520
-rdc_slice,cell_area_um2,8451.73
+rdc_slice,cell_area_um2,8364.94
 rdc_slice,core_area_um2,24086.1
 rdc_slice,die_area_um2,24781.8
 rdc_slice,excepted_endpoints,0
 rdc_slice,exceptions,1
-rdc_slice,hold_slack_ns,0.00559
+rdc_slice,hold_slack_ns,0.003982
 rdc_slice,period_ns,0.952
-rdc_slice,power_mw,65.8731
-rdc_slice,setup_slack_ns,0.027862
+rdc_slice,power_mw,65.9118
+rdc_slice,setup_slack_ns,0.023307
 rdc_slice,synth_cells,37658
 rdc_slice,timed_endpoints,54116
-rdc_slice,wire_length_um,489581
+rdc_slice,wire_length_um,487528
 rdc_top,bench_cpl_beats_per_kcycle,1000
 rdc_top,bench_cpl_beats_per_kcycle_thresh1,1000
 rdc_top,bench_hit_latency_cycles,10

@@ -440,7 +440,9 @@ commit, without ``--record``) passed::
     SIGNOFF PASS rdc_slice: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, goals, faults
 
 The lock check had no lock to compare in that checkout, and was therefore not
-applicable. The routed tree now meets the plan's share: in flat timing with T17, the
+applicable. A second whole run in the main checkout, with ``--record``, gave
+``SIGNOFF PASS rdc_slice: 27 passed`` with the lock check passing, and its figures are
+in ``runs/signoff.csv``. The routed tree now meets the plan's share: in flat timing with T17, the
 slice's registers are clocked 228.3 to 255.9 ps after the slice's clock pin (27.6 ps of
 spread) and its memories 249.3 to 275.6 ps, at the slow corner with the late derate,
 against 250.6 to 306.3 ps (55.7 ps) in R18. Hold inside the slice has 4.0 ps at the

@@ -110,8 +110,5 @@ Open, with the reason:
 - The kit-update ECO was built and checked on R18 and T16, before the grid fix. It is to be built again on R19 and
   T17 (`make eco`), and signed off whole at both levels (`make signoff-rdc_slice_eco signoff-rdc_top_eco`). The ECO
   sign-off configurations hold the same limits as the originals and compare with them as frozen start.
-- `runs/signoff.csv` holds the top's figures of T17's recorded run and the slice's of R18's. R19's whole run was made in a separate checkout
-  without `--record`, where the lock check had no lock to compare (not applicable); its figures are given here and in
-  `runs/slice_route.rst`.
 - The slice's assertions judge the random start state before the slice's reset register has taken the reset; the
   bench turns them off until the fifth edge of the first reset.
