@@ -25,3 +25,8 @@ name = "core_clk"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.029]
+
+# Outline fixed at RTL freeze: 175.7 x 141.0 um, from 62% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 24800

@@ -62,3 +62,8 @@ min = 1000
 [[goal]]
 figure = "bench_hit_latency_cycles"
 max = 11
+
+# Outline fixed at RTL freeze: 742.9 x 371.4 um, 2:1, from 62% slice utilization
+[[goal]]
+figure = "die_area_um2"
+max = 276000
