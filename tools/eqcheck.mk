@@ -26,32 +26,27 @@ define equivalence_verdict
 	esac
 endef
 
-.PHONY: eqcheck-slice eqcheck-top eqcheck-slice-broken equivalence-slice equivalence-top equivalence-slice-broken
-eqcheck-slice: last-netlist-slice
+.PHONY: equivalence-slice equivalence-top equivalence-slice-broken
+equivalence-slice: last-netlist-slice
 	@$(call equivalence_run,rdc_slice,$(SLICE_SOURCES),clk,rdc_slice,); \
 	$(call equivalence_verdict,rdc_slice)
 
 # With two clocks the job turns control_rule off, so glitches and crossings at the top are left to the bench and to
 # sign-off's crossing check. The slice is a black box, compared at its pins.
-eqcheck-top: last-netlist-top
+equivalence-top: last-netlist-top
 	@$(call equivalence_run,rdc_top,$(TOP_SOURCES),clk apb_pclk,rdc_top,--blackbox rdc_slice); \
 	$(call equivalence_verdict,rdc_top)
 
 # Show that the proof fails on a copy of the slice's last netlist with init_done inverted
 # The copy is made from a netlist that has just been proved, so that the inversion is the only difference.
-eqcheck-slice-broken: eqcheck-slice
+equivalence-slice-broken: equivalence-slice
 	@echo "equivalence of a copy of the slice with init_done inverted; the proof must end as not equivalent"
 	@{ $(call equivalence_run,rdc_slice,$(SLICE_SOURCES),clk,rdc_slice_broken,--invert init_done); exit $$status; } \
 	  | tee $(EQUIVALENCE_DIR)/rdc_slice_broken.log; \
 	status=$${PIPESTATUS[0]}; \
 	if [ $$status -eq 1 ] && grep -q 'Found difference for PO: init_done' $(EQUIVALENCE_DIR)/rdc_slice_broken.log; then \
-	  echo "eqcheck-slice-broken: the proof found the inverted init_done: PASS"; \
+	  echo "equivalence-slice-broken: the proof found the inverted init_done: PASS"; \
 	else \
-	  echo "eqcheck-slice-broken: the proof did not end as not equivalent on init_done: FAIL"; \
+	  echo "equivalence-slice-broken: the proof did not end as not equivalent on init_done: FAIL"; \
 	  exit 1; \
 	fi
-
-# Names of these targets without the tool's name
-equivalence-slice: eqcheck-slice
-equivalence-top: eqcheck-top
-equivalence-slice-broken: eqcheck-slice-broken
