@@ -223,7 +223,7 @@ Cases found by the models and the bench
      - The head entry is read by comparing the pointer with each entry, which
        leaves no unknown value. Reachable states are unchanged, since the
        pointer wraps at 5.
-     - ``make eqcheck-top``
+     - ``make equivalence-top``
    * - 18
      - Gate-level bench runs from random start states: the slice's ``fr_valid``
        is high at the first edge with ``rst_n`` low, before the slice's reset

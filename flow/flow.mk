@@ -1,6 +1,6 @@
 # Layout flow targets
 
--include tools/laypnr.mk
+-include tools/layout.mk
 
 LAYOUT_ROOT = $(abspath $(BUILD))/pnr
 PICTURE_DIR ?= $(CURDIR)/runs
@@ -88,7 +88,7 @@ final_level = flock $(LAYOUT_ROOT)/placement.lock $(call layout_flow,$(1)) GDS_A
 
 # Slice
 SLICE_LAYOUT = $(LAYOUT_ROOT)/rdc_slice
-SLICE_SETTINGS = flow/rdc_slice/config.mk tools/laypnr.mk $(DONT_USE_LIST)
+SLICE_SETTINGS = flow/rdc_slice/config.mk tools/layout.mk $(DONT_USE_LIST)
 SLICE_FLOORPLAN_INPUTS = $(BUILD)/syn/rdc_slice/synth.v sdc/rdc_slice.sdc $(SLICE_SETTINGS) \
   flow/rdc_slice/macros.tcl flow/rdc_slice/pins.tcl flow/rdc_slice/pdn.tcl flow/rdc_slice/side_straps.tcl \
   flow/rdc_slice/post_pdn.tcl flow/common/scan_swap.tcl
@@ -141,7 +141,7 @@ check-floorplan-slice: place-slice
 
 # Top
 TOP_LAYOUT = $(LAYOUT_ROOT)/rdc_top
-TOP_SETTINGS = flow/rdc_top/config.mk tools/laypnr.mk $(DONT_USE_LIST)
+TOP_SETTINGS = flow/rdc_top/config.mk tools/layout.mk $(DONT_USE_LIST)
 TOP_FLOORPLAN_INPUTS = $(BUILD)/syn/rdc_top/synth.v sdc/rdc_top.sdc $(TOP_SETTINGS) \
   $(SLICE_LAYOUT)/views.sum flow/rdc_top/slices.tcl flow/rdc_top/pins.tcl flow/rdc_top/pdn.tcl \
   flow/common/scan_swap.tcl

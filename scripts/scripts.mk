@@ -8,7 +8,7 @@ LEVELS := rdc_slice rdc_top
 CHECK_STEPS := check-lock $(foreach level,$(LEVELS),check-bench-$(level)) synth-slice synth-top \
 	place-slice final-slice views-slice check-layout-rdc_slice place-top final-top check-layout-rdc_top \
 	check-floorplan-slice check-floorplan-top $(foreach level,$(LEVELS),check-early-$(level)) \
-	flat-timing clock-levels eqcheck-slice eqcheck-top scan-shift-slice scan-shift-top reset-x reset-edges \
+	flat-timing clock-levels equivalence-slice equivalence-top scan-shift-slice scan-shift-top reset-x reset-edges \
 	$(foreach level,$(LEVELS),check-coverage-$(level))
 
 # Steps of make check that run beside the others from the start, on three cores each
@@ -65,7 +65,7 @@ check-lock:
 
 # Steps of make signoff, in order: every level to GDS, the sign-off of each level, then the project's own checks
 SIGNOFF_STEPS := final-slice views-slice final-top $(foreach level,$(LEVELS),signoff-$(level)) \
-	flat-timing clock-levels scan-shift-slice scan-shift-top reset-x eqcheck-slice eqcheck-top \
+	flat-timing clock-levels scan-shift-slice scan-shift-top reset-x equivalence-slice equivalence-top \
 	eco $(foreach level,$(LEVELS),signoff-$(level)_eco) check-banned flat-timing-eco clock-levels-eco
 SIGNOFF_DIR := $(BUILD)/signoff
 

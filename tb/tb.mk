@@ -12,7 +12,7 @@ BENCH_PERIOD := 0.952
 BENCH_JOBS ?= 2
 BENCH_BINARY := $(BENCH_DIR)/verilator/Vrdc_tb
 
-.PHONY: bench bench-build bench-poppy
+.PHONY: bench bench-build bench-four-state
 
 # Build the bench once
 $(BENCH_BINARY): $(BENCH_RTL) $(BENCH_SOURCES) $(BENCH_INCLUDES)
@@ -63,8 +63,8 @@ bench-pending: $(BENCH_BINARY)
 	test $$passing -eq 0
 
 # The same runs in the four-state simulator that tools/ names
-bench-poppy: $(BENCH_RTL) $(BENCH_SOURCES) $(BENCH_INCLUDES)
-	@if [ -z "$(SIMULATOR)" ]; then echo "bench-poppy: SIMULATOR is not set in tools/tools.mk"; exit 1; fi
+bench-four-state: $(BENCH_RTL) $(BENCH_SOURCES) $(BENCH_INCLUDES)
+	@if [ -z "$(SIMULATOR)" ]; then echo "bench-four-state: SIMULATOR is not set in tools/tools.mk"; exit 1; fi
 	@mkdir -p $(BENCH_DIR)/four_state
 	@printf "%s\n" $(SIMULATOR_INCLUDE)tb $(BENCH_RTL) $(BENCH_SOURCES) > $(BENCH_DIR)/four_state/files.f
 	@passed=0; failed=0; \

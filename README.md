@@ -75,7 +75,7 @@ synthesis, layout, simulation and equivalence tools, which `tools/README.rst` na
 | `make check-layout-rdc_slice`, `check-layout-rdc_top` | Sign-off's layout and timing checks on each routed level |
 | `make check-floorplan` | The floorplan, scan, SLVT, channel and outline check of both placed levels |
 | `make flat-timing`, `make clock-levels` | Flat timing of the top with every slice's netlist and parasitics, and the clock's insertion and skew across the levels |
-| `make eqcheck-slice`, `make eqcheck-top` | Equivalence of each level's last netlist with its RTL |
+| `make equivalence-slice`, `make equivalence-top` | Equivalence of each level's last netlist with its RTL |
 | `make scan-shift-slice`, `make scan-shift-top` | Scan shift simulation through every chain |
 | `make reset-x`, `make reset-edges` | The four-state simulation in which no control output is unknown after reset, and the edges at which each level's ports go quiet in reset |
 | `make check-mutants-rdc_slice`, `check-mutants-rdc_top` | Sign-off's mutant check of each level (about 12 and 26 minutes) |
