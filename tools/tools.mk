@@ -56,6 +56,40 @@ synth-slice: $(SYNTHESIS_DIR)/dont_use.txt
 synth-top: $(SYNTHESIS_DIR)/dont_use.txt
 	$(call synthesize_level,rdc_top,$(TOP_SOURCES),sdc/rdc_top.sdc,blackbox=rdc_slice $(if $(SLICE_LIBERTY),box_lib=$(SLICE_LIBERTY)),$(SLICE_LIBERTY))
 
+# Cells of each unit: each level synthesized again with its units kept as modules, once with their borders kept and
+# once optimised across them as in the flat run, and once flat with constant and equal registers let go
+UNIT_DIR := $(SYNTHESIS_DIR)/units
+SLICE_UNITS := rdc_event_arbiter rdc_queue_state_table rdc_queue_update rdc_line_table rdc_parking_table \
+	rdc_refill_request rdc_reorder_buffer rdc_descriptor_cache rdc_response_output rdc_credit_buffer rdc_credit_counter
+TOP_UNITS := rdc_core_control rdc_request_steering rdc_doorbell_routing rdc_request_arbiter rdc_tag_pool \
+	rdc_completion_distribution rdc_response_arbiter rdc_statistics rdc_apb_registers rdc_credit_buffer \
+	rdc_credit_counter rdc_sync rdc_reset_sync
+TOP_BOX_WORDS := blackbox=rdc_slice $(if $(SLICE_LIBERTY),box_lib=$(SLICE_LIBERTY))
+unit_comma := ,
+unit_empty :=
+unit_space := $(unit_empty) $(unit_empty)
+unit_list = $(subst $(unit_space),$(unit_comma),$(strip $(1)))
+
+# Synthesize level $(1) as run $(2) with more words $(3)
+define unit_synthesis
+	@mkdir -p $(UNIT_DIR)/$(1)_$(2)
+	@echo "unit cells of $(1), run $(2): running, log in $(UNIT_DIR)/$(1)_$(2)/synthesis.log"
+	@$(SYNTHESIS) tools/unit_cells.tcl top=$(1) out=$(UNIT_DIR)/$(1)_$(2) sdc=sdc/$(1).sdc \
+		dont_use=$(SYNTHESIS_DIR)/dont_use.txt files=$(SYNTHESIS_DIR)/$(1)/files.txt threads=$(THREADS) $(3) \
+		> $(UNIT_DIR)/$(1)_$(2)/synthesis.log 2>&1 \
+		|| { tail -20 $(UNIT_DIR)/$(1)_$(2)/synthesis.log; echo "unit cells of $(1), run $(2): failed"; exit 1; }
+endef
+
+.PHONY: unit-cells
+unit-cells: synth-slice synth-top
+	$(call unit_synthesis,rdc_slice,kept,borders=kept keep=$(call unit_list,$(SLICE_UNITS)))
+	$(call unit_synthesis,rdc_slice,across,borders=across)
+	$(call unit_synthesis,rdc_slice,settled,borders=none registers=settled)
+	$(call unit_synthesis,rdc_top,kept,borders=kept keep=$(call unit_list,$(TOP_UNITS)) $(TOP_BOX_WORDS))
+	$(call unit_synthesis,rdc_top,across,borders=across $(TOP_BOX_WORDS))
+	$(call unit_synthesis,rdc_top,settled,borders=none registers=settled $(TOP_BOX_WORDS))
+	$(PYTHON) scripts/unit_cells.py --flat $(SYNTHESIS_DIR) --units $(UNIT_DIR) --out $(UNIT_DIR)/units.txt
+
 # Four-state simulator
 SIMULATOR := poppy sim
 SIMULATOR_FLAGS := --timescale 1ns/1ps --threads $(THREADS) --build-threads $(THREADS)
