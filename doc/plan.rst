@@ -66,6 +66,103 @@ The floorplan, the clock trunk and the sign-off are for ``SLICES`` = 7.
 Another value needs its own floorplan, because the die holds two rows of
 four slice places.
 
+Cells by unit
+~~~~~~~~~~~~~
+
+The requirements estimate 35,000 cells for a slice and 32,000 for the top.
+The planned sizes are now the synthesized ones, from ``make synth-slice
+synth-top`` at the RTL of this document's commit.
+
+===================  ======================  =======  =========  ============
+Level                Requirements' estimate  Cells    Registers  Cell area
+===================  ======================  =======  =========  ============
+``rdc_slice``        35,000                  37,658   12,427     6,365.0 um2
+``rdc_top``          32,000                  72,614   23,127     11,542.6 um2
+Block, 7 slices      312,000 at 8 slices     336,220  110,116
+===================  ======================  =======  =========  ============
+
+``make unit-cells`` gives the cells of each unit. It synthesizes each level
+again with the same libraries, threshold voltages, don't-use list and
+settings, keeps the modules named below as levels of hierarchy, and counts
+the cells under each instance. Clock gates count as cells. The registers of
+each unit equal those that the flat netlist names under the unit's
+instances, so the register columns are exact.
+
+======================================  ==================================  ======  =========  =====
+Slice unit                              Instances                           Cells   Registers  Share
+======================================  ==================================  ======  =========  =====
+Slice registers                         ``rdc_slice`` itself: reset,           373        107   1.0%
+                                        configuration, cycle count and
+                                        input registers
+Request and doorbell buffers            ``request_buffer``,                  1,148        284   3.0%
+                                        ``doorbell_buffer``
+Event arbiter                           ``arbiter``                            539         74   1.4%
+Queue-state table                       ``queue_state``                        762        151   2.0%
+Update stage                            ``update``                             460          0   1.2%
+Line table                              ``lines``                            7,285      2,853  18.9%
+Parking table and its CAM               ``parking``                         12,417      2,870  32.3%
+Demand predictor and read requests      ``refills``                          3,555        638   9.2%
+Reorder buffer                          ``reorder``                          5,008      1,818  13.0%
+Descriptor cache                        ``cache``                              598        136   1.6%
+Response outputs                        ``responses``                        6,237      3,484  16.2%
+Credit counters                         ``refills.credits``,                    63         12   0.2%
+                                        ``responses.port[*].counter``
+Sum of the units                                                            38,445     12,427
+Flat synthesis                                                              37,658     12,427
+======================================  ==================================  ======  =========  =====
+
+The request and refill pipelines are the slice's own registers, the two
+buffers, the event arbiter, the update stage and the read request registers
+of ``refills``. The CAM holds 1,152 of the parking table's registers, a
+9-bit queue number for each of its 128 entries, and the predictor's
+refill-wanted bits are 512 of the registers of ``refills``.
+
+======================================  ==================================  ======  =========  =====
+Top unit                                Instances                           Cells   Registers  Share
+======================================  ==================================  ======  =========  =====
+Request steering                        ``request_steering``                 5,959      1,753   7.7%
+Doorbell routing                        ``doorbell_routing``                   546        128   0.7%
+Credit counters toward the slices       14 ``rdc_credit_counter``              326         56   0.4%
+Request arbiter                         ``request_arbiter``                  3,236        961   4.2%
+Read request buffers                    7 ``rdc_credit_buffer`` of           3,800        980   4.9%
+                                        ``request_arbiter``
+Tag pool                                ``tag_pool``                        11,895      4,917  15.3%
+Completion distribution                 ``completion_distribution``          3,584      1,624   4.6%
+Response arbiters                       ``response_arbiter0``,               4,403        788   5.7%
+                                        ``response_arbiter1``
+Response buffers                        14 ``rdc_credit_buffer`` of         39,998     10,584  51.5%
+                                        the response arbiters
+Statistics                              ``statistics``                       1,502        423   1.9%
+Core control                            ``core_control``                       650        272   0.8%
+APB registers                           ``apb_registers``                    1,687        623   2.2%
+Synchronizers                           3 ``rdc_sync``,                         50         18   0.1%
+                                        2 ``rdc_reset_sync``
+Ties                                    ``rdc_top`` itself                      47          0   0.1%
+Sum of the units                                                            77,683     23,127
+Flat synthesis                                                              72,614     23,127
+======================================  ==================================  ======  =========  =====
+
+The top is more than twice its estimate because it buffers responses in
+flops. Each of its 14 response buffers, one for each slice and Ethernet
+port, holds four responses of 187 bits, and with their read multiplexers
+they make up half of the top. The tag pool's free list and tag table, also
+in flops, add 15%. The 256-bit completion path takes 4.6% (six 256-bit
+registers, the input, the look-up and four broadcast copies), and the
+crossings take 50 cells of synchronizers beside the 1,687 cells of the APB
+registers.
+
+With its units kept, each level has more cells than the flat run, because
+synthesis can't merge logic over a kept border: 787 more in the slice (2.1%)
+and 5,069 at the top (7.0%). A border of the slice kept alone changes its
+count by 446 cells down (the line table, ``make unit-cells
+SLICE_UNITS=rdc_line_table``) to 516 up (the descriptor cache). At the top
+two borders make most of the difference. Kept alone, the credit buffers add
+2,578 cells, because each buffer's read multiplexer no longer merges with
+the arbiter's choice among the buffers (``TOP_UNITS=rdc_credit_buffer``),
+and core control adds 1,140 cells in the units that take their resets and
+configuration from it (``TOP_UNITS=rdc_core_control``). Read a unit's cells
+as its size with its border kept.
+
 Hit path
 --------
 
