@@ -118,63 +118,109 @@ if {[info exists ::env(CLOCK_SINK_REACH)] && $::env(CLOCK_SINK_REACH) ne ""} {
   puts "clock completion: CLOCK_SINK_REACH is not set, no register moved"
 }
 
-if {[info exists ::memory_clock_pins]} {
+# Read the constraints again, so that port budgets count from the built tree
+set ::clock_tree_built 1
+read_sdc $::env(CONSTRAINTS_FILE)
+estimate_parasitics -placement
+
+# Hang each memory clock pin on the tree net that clocks it nearest the registers
+# A buffer of its own stands beside the pin, since the pin's 25 fF at the end of a leaf's
+# long wire arrived 20 to 50 ps after the registers. Its input goes on the tree net whose
+# timed arrival at the pin comes nearest the registers' median. Nets of the source's own
+# tree are tried, nearest driver first, and nets behind clock gates never.
+proc tree_nets {block source} {
+  set nets {}
+  foreach net [$block getNets] {
+    if {[regexp "^clknet_(leaf_)?\\d+(_\\d+)*(__f)?_$source\$" [$net getName]] && [driver_of $net] ne ""} {
+      lappend nets $net
+    }
+  }
+  return $nets
+}
+proc pin_arrival {iterm} {
+  set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  set pin [get_pins -quiet [string map {\\ {}} $name]]
+  if {$pin eq ""} {
+    set pin [get_pins -quiet $name]
+  }
+  if {$pin eq ""} {
+    error "clock completion: no timing pin $name"
+  }
+  return [get_property $pin arrival_max_rise]
+}
+
+if {[info exists ::memory_clock_pins] && [llength $::memory_clock_pins]} {
   set units [$block getDbUnitsPerMicron]
+  set reach [expr {$::env(MEMORY_CLOCK_REACH) * $units}]
+  set tries $::env(MEMORY_CLOCK_TRIES)
+  set master [[ord::get_db] findMaster $::env(MEMORY_CLOCK_BUFFER)]
+  if {$master eq "NULL"} {
+    error "clock completion: no cell $::env(MEMORY_CLOCK_BUFFER)"
+  }
+
+  # Time the registers' clock pins
+  estimate_parasitics -placement
+  set register_pins {}
+  foreach inst [$block getInsts] {
+    if {[regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} {
+      set name "[$inst getName]/CLK"
+      set pin [get_pins -quiet [string map {\\ {}} $name]]
+      if {$pin eq ""} {
+        set pin [get_pins -quiet $name]
+      }
+      lappend register_pins $pin
+    }
+  }
+  proc register_arrivals {pins} {
+    set arrivals {}
+    foreach pin $pins {
+      set arrival [get_property $pin arrival_max_rise]
+      if {$arrival ne "" && $arrival < 1e20} {
+        lappend arrivals $arrival
+      }
+    }
+    return $arrivals
+  }
+  set arrivals [register_arrivals $register_pins]
+  if {[llength $arrivals] == 0} {
+    error "clock completion: no register clock pin is timed"
+  }
+  set arrivals [lsort -real $arrivals]
+  set median [lindex $arrivals [expr {[llength $arrivals] / 2}]]
+  set first [lindex $arrivals 0]
+  puts [format "clock completion: registers clocked at %.1f to %.1f ps, median %.1f ps" $first \
+    [lindex $arrivals end] $median]
+
   set index 0
   foreach pair $::memory_clock_pins {
     lassign $pair iterm source
     lassign [pin_center $iterm] x y
-    set best ""
-    set best_distance 0
-    foreach net [$block getNets] {
-      if {![string match "clknet_leaf_*_$source" [$net getName]] || ![drives_registers_only $net]} {
-        continue
+
+    # Clock the memories that start the longest paths with the first registers
+    set target $median
+    foreach pattern $::env(MEMORY_CLOCK_EARLY) {
+      if {[string match $pattern [[$iterm getInst] getName]]} {
+        set target $first
       }
-      set driver [driver_of $net]
-      if {$driver eq ""} {
-        continue
-      }
-      lassign [pin_center $driver] dx dy
-      set distance [expr {abs($dx - $x) + abs($dy - $y)}]
-      if {$best eq "" || $distance < $best_distance} {
-        set best $driver
-        set best_distance $distance
-      }
-    }
-    if {$best eq ""} {
-      error "clock completion: no leaf of $source for [[$iterm getInst] getName]"
     }
 
-    # Copy the leaf's buffer onto the leaf's input net
-    set leaf [$best getInst]
-    set feed ""
-    foreach input [$leaf getITerms] {
-      if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
-        set feed [$input getNet]
-      }
-    }
-    if {$feed eq ""} {
-      error "clock completion: leaf buffer [$leaf getName] has no input net"
-    }
-
-    set master [$leaf getMaster]
+    # Stand a buffer just outside the memory's halo, level with its pin
     set buffer [odb::dbInst_create $block $master "clkbuf_memory_$index"]
     set net [odb::dbNet_create $block "clknet_memory_$index"]
     $net setSigType CLOCK
+    set input ""
     foreach pin [$buffer getITerms] {
       set mterm [$pin getMTerm]
       if {[$mterm getSigType] in {POWER GROUND}} {
         continue
       }
       if {[$pin isInputSignal]} {
-        $pin connect $feed
+        set input $pin
       } elseif {[$pin isOutputSignal]} {
         $pin connect $net
       }
     }
     $iterm connect $net
-
-    # Stand the buffer just outside the memory's halo, level with its pin
     set box [[$iterm getInst] getBBox]
     set halo [expr {int(3.0 * $units)}]
     if {$x - [$box xMin] < [$box xMax] - $x} {
@@ -184,16 +230,61 @@ if {[info exists ::memory_clock_pins]} {
     }
     $buffer setLocation $bx [expr {$y - [$master getHeight] / 2}]
     $buffer setPlacementStatus PLACED
-    puts [format "clock completion: %s/%s on %s from %s, leaf %.1f um away" [[$iterm getInst] getName] \
-      [[$iterm getMTerm] getName] [$buffer getName] [$feed getName] [expr {$best_distance / double($units)}]]
+
+    # List the tree nets whose driver lies within reach and is clocked early enough, nearest first
+    set candidates {}
+    foreach tree [tree_nets $block $source] {
+      set driver [driver_of $tree]
+      lassign [pin_center $driver] dx dy
+      set distance [expr {abs($dx - $x) + abs($dy - $y)}]
+      set lead [expr {$target - [pin_arrival $driver]}]
+      if {$distance <= $reach && $lead >= $::env(MEMORY_CLOCK_LEAD_MIN) && $lead <= $::env(MEMORY_CLOCK_LEAD_MAX)} {
+        lappend candidates [list $tree $distance]
+      }
+    }
+    set candidates [lrange [lsort -real -index 1 $candidates] 0 [expr {$tries - 1}]]
+    if {[llength $candidates] == 0} {
+      error "clock completion: no tree net of $source within reach of [[$iterm getInst] getName]"
+    }
+
+    # Time the pin on each and keep the nearest to the target
+    # The buffer's load delays the net's other sinks, so a net whose registers then come
+    # later than the latest register so far counts that delay twice against it.
+    set latest [tcl::mathfunc::max {*}[register_arrivals $register_pins]]
+    set best ""
+    foreach candidate $candidates {
+      lassign $candidate tree distance
+      $input connect $tree
+      estimate_parasitics -placement
+      set arrival [pin_arrival $iterm]
+      set later [expr {max(0.0, [tcl::mathfunc::max {*}[register_arrivals $register_pins]] - $latest)}]
+      $input disconnect
+      if {$arrival eq "" || $arrival > 1e20} {
+        continue
+      }
+      set cost [expr {abs($arrival - $target) + 2.0 * $later}]
+      if {$best eq "" || $cost < [lindex $best 3]} {
+        set best [list $tree $arrival $distance $cost $later]
+      }
+    }
+    if {$best eq ""} {
+      error "clock completion: no tree net clocks [[$iterm getInst] getName]"
+    }
+    lassign $best tree arrival distance cost later
+    $input connect $tree
+    puts [format "clock completion: %s/%s on %s from %s, driver %.1f um away, %.1f ps (%+.1f ps), registers %+.1f ps, %d nets tried" \
+      [[$iterm getInst] getName] [[$iterm getMTerm] getName] [$buffer getName] [$tree getName] \
+      [expr {$distance / double($units)}] $arrival [expr {$arrival - $target}] $later [llength $candidates]]
     incr index
   }
+  estimate_parasitics -placement
 }
 
-# Read the constraints again, so that port budgets count from the built tree
-set ::clock_tree_built 1
-read_sdc $::env(CONSTRAINTS_FILE)
-estimate_parasitics -placement
+
+# Order the scan chains by clock leaf
+if {[info exists ::env(SCAN_CHAIN_FILE)]} {
+  source [file join [file dirname [info script]] scan_order.tcl]
+}
 
 # Report the tree before repair
 source [file join [file dirname [info script]] clock_report.tcl]

@@ -19,3 +19,17 @@ export HOLD_DELAY_CELLS = HB*xp67_ASAP7_75t_L
 # Build the tree from the kit's strong SLVT buffers
 # The kit update bans no buffer, and SLVT saves about 40 ps of insertion.
 export CTS_BUF_LIST = BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL
+
+# Memory clock buffers, and the tree nets that they may hang on
+# A net is tried when its driver is within the reach (um) and clocked between the two leads
+# (ps) ahead of the registers' median, since the buffer and its wire take about 20 to 45 ps.
+export MEMORY_CLOCK_BUFFER = BUFx12f_ASAP7_75t_SL
+export MEMORY_CLOCK_REACH = 90
+export MEMORY_CLOCK_LEAD_MIN = 15
+export MEMORY_CLOCK_LEAD_MAX = 90
+export MEMORY_CLOCK_TRIES = 12
+
+# Memories clocked with the first registers rather than the median
+# The queue-state reads start the slice's longest paths, into the line table and the
+# write-back register, while the paths into these macros have 90 ps or more in hand.
+export MEMORY_CLOCK_EARLY = queue_state.*
