@@ -45,7 +45,7 @@ check_level = $(call layout_flow,$(1)) run OPENROAD_EXE=$(PICTURE_EXE) \
 COMMON_PLACE_INPUTS = flow/common/scan_stitch.tcl flow/common/release_blockages.tcl \
   flow/common/placed_report.tcl flow/common/picture.tcl
 COMMON_CTS_INPUTS = flow/common/clock_prepare.tcl flow/common/clock_finish.tcl flow/common/clock_report.tcl \
-  flow/common/stage_report.tcl
+  flow/common/scan_order.tcl flow/common/stage_report.tcl
 COMMON_ROUTE_INPUTS = flow/common/stage_report.tcl flow/common/route_repair.tcl flow/common/route_eco.tcl flow/common/route_timing.tcl \
   flow/common/route_slew.tcl tools/repair_settings.tcl
 
@@ -180,6 +180,42 @@ final-top: route-top
 
 .PHONY: check-floorplan
 check-floorplan: check-floorplan-slice check-floorplan-top
+
+# Show that the floorplan check fails on each bad copy of a placed layout
+# Each case edits a copy of one level's placed DEF and names the checks that must fail.
+FLOORPLAN_CASES_DIR = $(abspath $(BUILD))/checks/floorplan_cases
+
+define floorplan_cases
+	@for case in $(sort $(wildcard tests/cases/floorplan/$(2)_*.sed)); do \
+	  name=$$(basename $$case .sed); \
+	  echo "floorplan case $$name"; \
+	  sed -f $$case $(LAYOUT_ROOT)/$(1)/placed.def > $(FLOORPLAN_CASES_DIR)/$$name.def || exit 1; \
+	  if cmp -s $(LAYOUT_ROOT)/$(1)/placed.def $(FLOORPLAN_CASES_DIR)/$$name.def; then \
+	    echo "$$name: the case left the layout unchanged: FAIL"; echo FAIL >> $(FLOORPLAN_CASES_DIR)/results; continue; \
+	  fi; \
+	  $(call check_level,$(1)) CHECK_DEF=$(FLOORPLAN_CASES_DIR)/$$name.def > $(FLOORPLAN_CASES_DIR)/$$name.log 2>&1; \
+	  status=$$?; \
+	  missing=0; \
+	  while read -r expected; do \
+	    grep -q "^$$expected" $(FLOORPLAN_CASES_DIR)/$$name.log || { echo "  missing: $$expected"; missing=1; }; \
+	  done < <(sed -n 's/^# expect: //p' $$case); \
+	  grep -h '^FAIL' $(FLOORPLAN_CASES_DIR)/$$name.log | sed 's/^/  /'; \
+	  if [ $$status -ne 0 ] && [ $$missing -eq 0 ] && grep -q '^# expect: ' $$case; then \
+	    echo "$$name: the check failed as expected: PASS"; echo PASS >> $(FLOORPLAN_CASES_DIR)/results; \
+	  else \
+	    echo "$$name: the check did not fail as expected (exit $$status): FAIL"; echo FAIL >> $(FLOORPLAN_CASES_DIR)/results; \
+	  fi; \
+	done
+endef
+
+.PHONY: check-floorplan-cases
+check-floorplan-cases: place-slice place-top
+	@rm -rf $(FLOORPLAN_CASES_DIR) && mkdir -p $(FLOORPLAN_CASES_DIR) && touch $(FLOORPLAN_CASES_DIR)/results
+	$(call floorplan_cases,rdc_slice,slice)
+	$(call floorplan_cases,rdc_top,top)
+	@passed=$$(grep -c PASS $(FLOORPLAN_CASES_DIR)/results); failed=$$(grep -c FAIL $(FLOORPLAN_CASES_DIR)/results); \
+	echo "floorplan cases: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0 && test $$passed -gt 0
 
 # Hand-off views of the slice: GDS, abstract, timing views, netlist, parasitics and constraints
 HANDOFF_DIR = $(BUILD)/handoff
