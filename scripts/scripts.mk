@@ -4,91 +4,63 @@ SIGNOFF ?= signoff
 CHECK_DIR := $(BUILD)/check
 LEVELS := rdc_slice rdc_top
 
-# Steps of make check, in order; each is a make target
-CHECK_STEPS := check-lock $(foreach level,$(LEVELS),check-bench-$(level)) synth-slice synth-top \
-	place-slice final-slice views-slice check-layout-rdc_slice place-top final-top check-layout-rdc_top \
-	check-floorplan-slice check-floorplan-top $(foreach level,$(LEVELS),check-early-$(level)) \
-	flat-timing clock-levels equivalence-slice equivalence-top scan-shift-slice scan-shift-top reset-x reset-edges \
-	$(foreach level,$(LEVELS),check-coverage-$(level))
-
-# Steps of make check that run beside the others from the start, on three cores each
-# The mutant checks need nothing that the other steps build and take about 12 and 26
-# minutes, so they run alongside the layout.
-CHECK_BESIDE := $(foreach level,$(LEVELS),check-mutants-$(level))
-CHECK_BESIDE_CORES := 3
+# Steps of make check, in chains that run side by side
+# Sign-off's lock, design and bench checks run within the coverage runs. Each level's
+# early sign-off and routed layout checks wait for its placement and final layout, and
+# the top's layout waits for the slice's views. The layout steps take eight threads,
+# the mutant runs three cores each and the other sign-off runs four.
+CHECK_CHAINS := \
+	"check-lock check-coverage-rdc_slice check-coverage-rdc_top" \
+	"check-mutants-rdc_slice/SIGNOFF_CORES=3" \
+	"check-mutants-rdc_top/SIGNOFF_CORES=3" \
+	"synth-slice place-slice check-floorplan-slice final-slice views-slice equivalence-slice" \
+	"@place-slice check-early-rdc_slice @final-slice check-layout-rdc_slice" \
+	"synth-top @views-slice place-top check-floorplan-top check-floorplan-cases final-top equivalence-top" \
+	"@place-top check-early-rdc_top @final-top check-layout-rdc_top"
+CHECK_ORDER := check-lock $(foreach level,$(LEVELS),check-coverage-$(level) check-mutants-$(level)) \
+	synth-slice synth-top place-slice check-floorplan-slice check-early-rdc_slice final-slice views-slice \
+	check-layout-rdc_slice equivalence-slice place-top check-floorplan-top check-floorplan-cases check-early-rdc_top final-top \
+	check-layout-rdc_top equivalence-top
 
 .PHONY: check early check-lock $(foreach level,$(LEVELS),check-bench-$(level) check-early-$(level))
 
-# Run every step, report each, and fail if any failed
-check:
-	@mkdir -p $(CHECK_DIR)
-	@passed=0; failed=0; \
-	for step in $(CHECK_BESIDE); do \
-		echo "check: $$step started beside the other steps"; \
-		rm -f $(CHECK_DIR)/$$step.status; \
-		( start=$$(date +%s); \
-		  $(MAKE) --no-print-directory $$step SIGNOFF_CORES=$(CHECK_BESIDE_CORES) > $(CHECK_DIR)/$$step.log 2>&1; \
-		  echo "$$? $$(( $$(date +%s) - start ))" > $(CHECK_DIR)/$$step.status ) & \
-	done; \
-	for step in $(CHECK_STEPS); do \
-		start=$$(date +%s); \
-		echo "check: $$step"; \
-		if $(MAKE) --no-print-directory $$step > $(CHECK_DIR)/$$step.log 2>&1 \
-			&& ! grep -q 'Nothing to be done' $(CHECK_DIR)/$$step.log; then \
-			passed=$$((passed + 1)); result=pass; \
-		else \
-			failed=$$((failed + 1)); result=FAIL; \
-			tail -25 $(CHECK_DIR)/$$step.log | sed 's/^/    /'; \
-		fi; \
-		grep -h '^SIGNOFF \|^LOCK ' $(CHECK_DIR)/$$step.log | sed 's/^/    /'; \
-		printf 'check: %-24s %s %5d s\n' $$step $$result $$(( $$(date +%s) - start )); \
-	done; \
-	echo "check: waiting for $(CHECK_BESIDE)"; \
-	wait; \
-	for step in $(CHECK_BESIDE); do \
-		status=1; seconds=0; \
-		if [ -f $(CHECK_DIR)/$$step.status ]; then read -r status seconds < $(CHECK_DIR)/$$step.status; fi; \
-		if [ "$$status" = 0 ]; then \
-			passed=$$((passed + 1)); result=pass; \
-		else \
-			failed=$$((failed + 1)); result=FAIL; \
-			tail -25 $(CHECK_DIR)/$$step.log | sed 's/^/    /'; \
-		fi; \
-		grep -h '^SIGNOFF \|^LOCK ' $(CHECK_DIR)/$$step.log | sed 's/^/    /'; \
-		printf 'check: %-24s %s %5d s\n' $$step $$result $$seconds; \
-	done; \
-	echo "$$passed passed, $$failed failed"; \
-	test $$failed -eq 0
+# Run every chain, report each step, and fail if any failed
+check: $(DONT_USE_LIST)
+	@bash scripts/run_steps.sh check $(CHECK_DIR) "$(CHECK_ORDER)" -- $(CHECK_CHAINS)
 
 check-lock:
 	$(SIGNOFF) lock
 
-# Steps of make signoff, in order: every level to GDS, the sign-off of each level, then the project's own checks
-SIGNOFF_STEPS := final-slice views-slice final-top $(foreach level,$(LEVELS),signoff-$(level)) \
-	flat-timing clock-levels scan-shift-slice scan-shift-top reset-x equivalence-slice equivalence-top \
-	eco $(foreach level,$(LEVELS),signoff-$(level)_eco) check-banned flat-timing-eco clock-levels-eco
+# Steps of make signoff: every level to GDS, one whole sign-off run a level, and the project's own checks
+# The own checks wait for the top's final layout and run beside the sign-off runs. The
+# kit update's part follows once the original's has ended.
+SIGNOFF_RUN_CORES ?= $(shell nproc)
+SIGNOFF_CHAINS := \
+	"final-slice views-slice final-top signoff-rdc_slice/SIGNOFF_CORES=$(SIGNOFF_RUN_CORES) \
+	  signoff-rdc_top/SIGNOFF_CORES=$(SIGNOFF_RUN_CORES)" \
+	"reset-x reset-edges" \
+	"@final-top check-floorplan-slice check-floorplan-top flat-timing clock-levels scan-shift-slice scan-shift-top \
+	  equivalence-slice equivalence-top"
+SIGNOFF_ORDER := final-slice views-slice final-top $(foreach level,$(LEVELS),signoff-$(level)) \
+	check-floorplan-slice check-floorplan-top flat-timing clock-levels scan-shift-slice scan-shift-top reset-x \
+	reset-edges equivalence-slice equivalence-top
+SIGNOFF_ECO_CHAINS := \
+	"eco signoff-rdc_slice_eco/SIGNOFF_CORES=$(SIGNOFF_RUN_CORES) signoff-rdc_top_eco/SIGNOFF_CORES=$(SIGNOFF_RUN_CORES)" \
+	"@eco check-banned flat-timing-eco clock-levels-eco"
+SIGNOFF_ECO_ORDER := eco $(foreach level,$(LEVELS),signoff-$(level)_eco) check-banned flat-timing-eco clock-levels-eco
 SIGNOFF_DIR := $(BUILD)/signoff
 
 .PHONY: signoff $(foreach level,$(LEVELS),signoff-$(level) signoff-$(level)_eco)
 
 # Rebuild every level to GDS, sign each off, and run the project's checks, reporting each step
-signoff:
-	@mkdir -p $(SIGNOFF_DIR)
-	@passed=0; failed=0; \
-	for step in $(SIGNOFF_STEPS); do \
-		start=$$(date +%s); \
-		echo "signoff: $$step"; \
-		if $(MAKE) --no-print-directory $$step > $(SIGNOFF_DIR)/$$step.log 2>&1; then \
-			passed=$$((passed + 1)); result=pass; \
-		else \
-			failed=$$((failed + 1)); result=FAIL; \
-			tail -25 $(SIGNOFF_DIR)/$$step.log | sed 's/^/    /'; \
-		fi; \
-		grep -h '^SIGNOFF ' $(SIGNOFF_DIR)/$$step.log | sed 's/^/    /'; \
-		printf 'signoff: %-24s %s %5d s\n' $$step $$result $$(( $$(date +%s) - start )); \
-	done; \
-	echo "$$passed passed, $$failed failed"; \
-	test $$failed -eq 0
+.PHONY: signoff-original signoff-kit-update
+signoff: signoff-original signoff-kit-update
+
+signoff-original: $(DONT_USE_LIST)
+	@bash scripts/run_steps.sh signoff $(SIGNOFF_DIR)/steps "$(SIGNOFF_ORDER)" -- $(SIGNOFF_CHAINS)
+
+signoff-kit-update: signoff-original
+	@bash scripts/run_steps.sh signoff $(SIGNOFF_DIR)/steps "$(SIGNOFF_ECO_ORDER)" -- $(SIGNOFF_ECO_CHAINS)
 
 # Sign off one level on its final layout, one whole run at a time
 $(foreach level,$(LEVELS),signoff-$(level)): signoff-%:
@@ -115,9 +87,11 @@ early: $(foreach level,$(LEVELS),check-early-$(level))
 
 # Sign-off's layout and timing checks on each level's routed layout
 # These fail on an illegal macro, an unconnected supply, an open, a short or a router
-# fault, on negative slack or a slew over its limit, on an unconstrained endpoint and on
-# a constraint that matches nothing, unless the pending list names the item.
-LAYOUT_CHECKS := lock,macros,grid,routing,parasitics,slack,electrical,constrained,exceptions
+# fault, on negative slack or a slew over its limit, unless the pending list names the
+# item. Unconstrained endpoints and constraints that match nothing are judged by the
+# early run on the placed layout, which reads the same constraints and registers; on
+# the routed top they took 36 of the step's 58 minutes.
+LAYOUT_CHECKS := lock,macros,grid,routing,parasitics,slack,electrical
 
 .PHONY: $(foreach level,$(LEVELS),check-layout-$(level))
 $(foreach level,$(LEVELS),check-layout-$(level)): check-layout-%:
