@@ -27,7 +27,7 @@ proc scan_first_stage {inst} {
 # back the load and the net that it sits on.
 proc scan_next {net index} {
   set nets [list $net]
-  for {set depth 0} {$depth < 6 && [llength $nets] > 0} {incr depth} {
+  for {set depth 0} {$depth < 64 && [llength $nets] > 0} {incr depth} {
     set found {}
     set further {}
     foreach net $nets {
