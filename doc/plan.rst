@@ -281,6 +281,13 @@ The chains are ordered as :doc:`Interface <interface>` (Ports of rdc_top)
 states, and each chain stays inside one clock domain. No chain ends on the
 first stage of a synchronizer.
 
+The flops of each chain are chosen by location after global placement. Once
+the clock tree stands, each chain is wired again so that it runs through all
+the flops of one clock leaf before it moves to the next, with its flops,
+ports and length unchanged. Two flops on one leaf see almost no skew, while
+the late derate on the unshared branches of two leaves gives 7 to 15 ps, and
+every hold cell on a shift path had stood on a link between leaves.
+
 Resets
 ------
 
@@ -558,12 +565,16 @@ flat clock script measures insertion and skew across the hierarchy.
 Inside a slice the tree builder clocks the registers and clock gates from
 the west-edge pin. The memories' clock pins are taken off the clock net
 before the tree is built, since the builder would give them a tree of their
-own. Each one then gets a buffer of its own beside the pin, fed from the net
-that feeds the nearest register leaf, so that it stands at a leaf buffer's
-depth. Hung directly on a leaf, a memory got that leaf's long wire on top
-and was clocked up to 90 ps after the registers. The queue-state memories
-may be fed from higher up the tree, since their reads start the update
-stage, the slice's longest paths.
+own. Each one then gets a buffer of its own beside the pin. The buffer's
+input goes on the tree net, among those whose driver is near enough, on
+which the timer puts the memory pin closest to its target: the median of
+the registers' arrivals, or for the queue-state memories the earliest
+register's. A net whose registers would then come later than the latest
+register counts that delay twice against it. The queue-state reads start
+the update stage, the slice's longest paths, while the paths into these
+macros have 90 ps or more in hand. Fed from the net that feeds the nearest
+register leaf, as before, a memory's buffer got that net's long wire and a
+slow edge, and the memories were clocked about 20 ps after the registers.
 
 Port budgets
 ------------

@@ -62,9 +62,9 @@ synthesis, layout, simulation and equivalence tools, which `tools/README.rst` na
 
 | Command | What it does |
 |---|---|
-| `bash .ci/run` | The test command: installs packages, then `make check` (about 75 minutes) |
-| `make check` | Sign-off's lock, design and bench of both levels, synthesis, layout to GDS of both levels with sign-off's layout and timing checks, the floorplan check, early sign-off on both placed layouts, flat timing and the clock across the levels, equivalence, scan shift, the four-state reset checks, coverage and mutants of both levels |
-| `make signoff` | Every level to GDS, one whole sign-off run a level, the project's own checks, then the ECO, its sign-off and its checks |
+| `bash .ci/run` | The test command: installs packages, then `make check` |
+| `make check` | Sign-off's lock, design, bench, coverage and mutants of both levels, synthesis and layout to GDS of both levels, the floorplan and scan check with its bad cases, early sign-off on both placed layouts, sign-off's layout and timing checks on both routed layouts, and equivalence of both levels' last netlists, in parallel chains (`scripts/run_steps.sh`) |
+| `make signoff` | `make signoff-original` (every level to GDS, one whole sign-off run a level, and beside them the floorplan check, flat timing, the clock across the levels, scan shift, the four-state reset, reset edges and equivalence), then `make signoff-kit-update` (the ECO, its sign-off and its checks) |
 | `make bench` | The twelve bench runs in Verilator |
 | `make bench-pending` | The bench runs that `signoff/pending` lists as known misses, each of which must still fail |
 | `make synth-slice`, `make synth-top` | Synthesis of each level |
@@ -74,6 +74,9 @@ synthesis, layout, simulation and equivalence tools, which `tools/README.rst` na
 | `make handoff` | The hand-off views of both levels in `build/handoff/` |
 | `make check-layout-rdc_slice`, `check-layout-rdc_top` | Sign-off's layout and timing checks on each routed level |
 | `make check-floorplan` | The floorplan, scan, SLVT, channel and outline check of both placed levels |
+| `make check-floorplan-cases` | The same check on the bad layouts of `tests/cases/floorplan`, each of which must fail as its case says |
+| `make hold-cells`, `make hold-cells-top` | The hold repair's cells of each routed level by class, with area and power |
+| `make unit-cells` | Cells and registers of each unit of both levels (`doc/plan.rst`, Cells by unit) |
 | `make flat-timing`, `make clock-levels` | Flat timing of the top with every slice's netlist and parasitics, and the clock's insertion and skew across the levels |
 | `make equivalence-slice`, `make equivalence-top` | Equivalence of each level's last netlist with its RTL |
 | `make scan-shift-slice`, `make scan-shift-top` | Scan shift simulation through every chain |
