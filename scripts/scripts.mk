@@ -38,7 +38,7 @@ SIGNOFF_RUN_CORES ?= $(shell nproc)
 SIGNOFF_CHAINS := \
 	"final-slice views-slice final-top signoff-rdc_slice/SIGNOFF_CORES=$(SIGNOFF_RUN_CORES) \
 	  signoff-rdc_top/SIGNOFF_CORES=$(SIGNOFF_RUN_CORES)" \
-	"reset-x reset-edges" \
+	"@final-top reset-x reset-edges" \
 	"@final-top check-floorplan-slice check-floorplan-top flat-timing clock-levels scan-shift-slice scan-shift-top \
 	  equivalence-slice equivalence-top"
 SIGNOFF_ORDER := final-slice views-slice final-top $(foreach level,$(LEVELS),signoff-$(level)) \
