@@ -147,33 +147,67 @@ alone and for hold in both modes. In shift, set ``scan_en`` to 1 and run
 ``clk`` and ``apb_pclk`` at 100 MHz. The chain lengths are those of the
 routed netlist that you receive.
 
-Hand-off views
---------------
+Hand-off sets
+-------------
 
-``make handoff`` writes the views of the installed kit's release from the
-routed databases to ``build/handoff/rdc_slice/`` and ``build/handoff/rdc_top/``,
-and runs the flow first where a database is missing. The views of the updated
-kit's release, after the ECO, are not built yet. The README states the
-sign-off result of each release.
+You receive one hand-off set for each kit release. ``make handoff`` writes
+the installed kit's set to ``build/handoff/original/``, and ``make
+handoff-eco`` writes the kit update's set, built after the ECO, to
+``build/handoff/kit_update/``. Each set holds a folder for each level, a
+``README.txt`` with the verdict of each level's sign-off run, and a
+``SHA256SUMS`` file for ``sha256sum -c``. The README of the repository
+states the sign-off result of each release.
 
-=================  ==============================================  ============
-View               Files                                           Corners
-=================  ==============================================  ============
-Layout             ``rdc_top.gds``, with the slices merged in,
-                   and the slice's ``final.gds``
-Abstract           ``rdc_slice.lef``
-Timing models      ``rdc_slice_slow.lib``, ``rdc_slice_typical.lib``,  SS, TT, FF
-                   ``rdc_slice_fast.lib``
-Netlists           ``rdc_top.v`` and ``rdc_slice.v``, routed and
-                   with scan
-Parasitics         ``rdc_top.spef`` and ``rdc_slice_CORNER.spef``  one model
-Constraints        ``rdc_top.sdc`` and ``rdc_slice.sdc``, each     func, shift
-                   with both modes (``SIGNOFF_MODE``)
-=================  ==============================================  ============
+===================================  ============  ==========================================
+File                                 Corners,      Source
+                                     modes
+===================================  ============  ==========================================
+``rdc_top/rdc_top.gds``                            The top's GDS step, with the slice's GDS
+                                                   merged in
+``rdc_slice/rdc_slice.gds``                        The slice's GDS step
+``rdc_slice/rdc_slice.lef``                        The slice's views step
+``rdc_slice/rdc_slice_CORNER.lib``   slow,         The slice's views step, one session for
+                                     typical,      each corner
+                                     fast
+``rdc_top/rdc_top.v``                              The top's final stage, routed and with
+                                                   scan
+``rdc_slice/rdc_slice.v``                          The slice's views step, routed and with
+                                                   scan
+``rdc_top/rdc_top.spef``             every corner  The top's final stage
+``rdc_slice/rdc_slice_CORNER.spef``  slow,         The slice's views step
+                                     typical,
+                                     fast
+``LEVEL/LEVEL_MODE.sdc``             func, shift   The level's sign-off run, as applied at SS
+``LEVEL/timing/MODE_SS_setup.rpt``   func, shift   The level's sign-off run, setup at SS
+``LEVEL/timing/MODE_FF_hold.rpt``    func, shift   The level's sign-off run, hold at FF
+===================================  ============  ==========================================
 
-The kit's extraction rules hold one model, so one set of parasitics serves
-every corner. The top's own abstract and timing models and the timing
-reports of each release are not written yet.
+The original set takes its layouts and views from the routed databases and
+its constraints and reports from the whole sign-off runs ``rdc_slice`` and
+``rdc_top``. The kit update's set takes them from the ECO's flow variant
+``kit_update`` and from the runs ``rdc_slice_eco`` and ``rdc_top_eco``. A
+set is written only once the level's sign-off run has ended, and
+``HANDOFF_SIGNOFF_DIR`` points the targets at the runs of another build.
+
+The kit's extraction rules hold one model, so the top is extracted once and
+``rdc_top.spef`` serves every corner. The slice's three SPEF files are
+extracted with the same rules, once in each corner's session of the views
+step.
+
+The block's constraints serve both modes from one file for each level, with
+``scan_en`` held by case analysis at 0 in func and at 1 in shift. Each
+mode's SDC file in the set is what the sign-off run applied at SS. Its port
+delays are referred to the register clock pin at the mean clock arrival,
+which the run picks at each corner. The timing reports carry 5% on-chip
+variation and the specification's clock uncertainty. The top's own
+abstract and timing models are not written.
+
+``make check-handoff`` and ``make check-handoff-eco`` list the files of a set
+and fail, with a FAIL line for each, when a file is missing or empty. They
+read the set as it stands and build nothing. ``make check-handoff-broken``
+copies the original set, takes away or empties the files that
+``tests/cases/handoff_broken.txt`` names, and passes only when the check
+fails on exactly those files.
 
 The corners are SS at 0.63 V and 100 C, FF at 0.77 V and 0 C, and TT at
 0.70 V and 25 C. Each timing model is written in a session that loads its
@@ -181,4 +215,4 @@ corner alone, from constraints without a driving cell on the clock port, so
 the arcs hold no driver delay of yours. The LEF views of the two releases
 will be equal, because the ECO changes neither the outline nor the pins. The
 updated kit's wire capacitance is 8% higher on M1 to M5 and 5% higher on M6
-and M7, so use the ``eco`` release's parasitics with that kit.
+and M7, so use the ``kit_update`` set's parasitics with that kit.

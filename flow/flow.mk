@@ -217,29 +217,127 @@ check-floorplan-cases: place-slice place-top
 	echo "floorplan cases: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0 && test $$passed -gt 0
 
-# Hand-off views of the slice: GDS, abstract, timing views, netlist, parasitics and constraints
+# Hand-off sets
+# Each kit release gets its own folder. A set takes its constraints and timing reports
+# from the level's whole sign-off run, so that run must have ended (report.json).
 HANDOFF_DIR = $(BUILD)/handoff
-SLICE_HANDOFF_FILES = final.gds rdc_slice.lef rdc_slice_slow.lib rdc_slice_typical.lib rdc_slice_fast.lib \
-  rdc_slice.v rdc_slice_slow.spef rdc_slice_typical.spef rdc_slice_fast.spef
+HANDOFF_SIGNOFF_DIR = $(BUILD)/signoff
+HANDOFF_CORNERS = slow typical fast
+HANDOFF_MODES = func shift
+HANDOFF_KIT_original = the installed ASAP7 kit
+HANDOFF_KIT_kit_update = the kit update (8% more wire capacitance on M1 to M5, 5% on M6 and M7)
 
-.PHONY: handoff-slice
+# Stop unless sign-off run $(1) has ended
+handoff_ended = test -s $(HANDOFF_SIGNOFF_DIR)/$(1)/report.json || \
+  { echo "handoff: the sign-off run $(HANDOFF_SIGNOFF_DIR)/$(1) has not ended, run make signoff-$(1)"; exit 1; }
+
+# Copy the sign-off constraints and reports of run $(2) into folder $(1)
+# A mode's SDC is the one the run wrote at SS, with scan_en set by case analysis.
+handoff_signoff = mkdir -p $(1)/timing && \
+  for mode in $(HANDOFF_MODES); do \
+    timing=$(HANDOFF_SIGNOFF_DIR)/$(2)/timing/$$mode; \
+    cp $$timing/SS/effective.sdc $(1)/$(firstword $(subst _eco,,$(2)))_$$mode.sdc && \
+    cp $$timing/SS/setup.rpt $(1)/timing/$${mode}_SS_setup.rpt && \
+    cp $$timing/FF/hold.rpt $(1)/timing/$${mode}_FF_hold.rpt || exit 1; \
+  done
+
+# Write the slice's part of release $(1) from its layout folder $(2) and sign-off run $(3)
+# The part is written aside and moved in whole, so a failed copy leaves the last part as it was.
+define handoff_slice
+	@set -e; \
+	$(call handoff_ended,$(3)); \
+	part=$(HANDOFF_DIR)/$(1)/rdc_slice; \
+	rm -rf $$part.new && mkdir -p $$part.new; \
+	cp $(2)/final.gds $$part.new/rdc_slice.gds; \
+	cp $(addprefix $(2)/rdc_slice,.lef .v $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib _$(corner).spef)) $$part.new; \
+	$(call handoff_signoff,$$part.new,$(3)); \
+	rm -rf $$part && mv $$part.new $$part; \
+	echo "handoff: slice of the $(1) release in $$part"
+endef
+
+# Write the top's part of release $(1) from its layout folder $(2), results $(3) and sign-off run $(4)
+# The kit has one extraction model, so the flow writes one SPEF that serves every corner.
+define handoff_top
+	@set -e; \
+	$(call handoff_ended,$(4)); \
+	part=$(HANDOFF_DIR)/$(1)/rdc_top; \
+	rm -rf $$part.new && mkdir -p $$part.new; \
+	cp $(2)/final.gds $$part.new/rdc_top.gds; \
+	cp $(3)/6_final.v $$part.new/rdc_top.v; \
+	cp $(3)/6_final.spef $$part.new/rdc_top.spef; \
+	$(call handoff_signoff,$$part.new,$(4)); \
+	rm -rf $$part && mv $$part.new $$part; \
+	echo "handoff: top of the $(1) release in $$part"
+endef
+
+# Write release $(1)'s README, with the verdicts of sign-off runs $(2), and its checksums
+define handoff_notes
+	@set -e; \
+	folder=$(HANDOFF_DIR)/$(1); \
+	{ sed -e 's|@RELEASE@|$(1)|' -e 's|@KIT@|$(HANDOFF_KIT_$(1))|' flow/handoff_readme.txt; \
+	  for run in $(2); do \
+	    verdict=$$($(PYTHON) -c 'import json, sys; print(json.load(open(sys.argv[1]))["verdict"])' \
+	      $(HANDOFF_SIGNOFF_DIR)/$$run/report.json); \
+	    echo "$$run: SIGNOFF $$verdict"; \
+	  done; } > $$folder/README.txt; \
+	cd $$folder && rm -f SHA256SUMS && find . -type f ! -name 'SHA256SUMS*' | sed 's|^\./||' | LC_ALL=C sort | xargs sha256sum > SHA256SUMS.new; \
+	mv SHA256SUMS.new SHA256SUMS; \
+	echo "handoff: $(1) release in $$folder"
+endef
+
+.PHONY: handoff-slice handoff-top handoff
 handoff-slice: final-slice views-slice
 	@test -f $(SLICE_LAYOUT)/final.sum || { echo "handoff: the slice has no final layout"; exit 1; }
-	@mkdir -p $(HANDOFF_DIR)/rdc_slice
-	cp $(addprefix $(SLICE_LAYOUT)/,$(SLICE_HANDOFF_FILES)) sdc/rdc_slice.sdc $(HANDOFF_DIR)/rdc_slice
-	@echo "handoff: slice views in $(HANDOFF_DIR)/rdc_slice"
+	$(call handoff_slice,original,$(SLICE_LAYOUT),rdc_slice)
 
-# Hand-off views of the top: GDS with the slices merged, netlist, parasitics and constraints
-TOP_HANDOFF_RESULTS = $(call results_of,rdc_top)
-
-.PHONY: handoff-top handoff
 handoff-top: final-top
 	@test -f $(TOP_LAYOUT)/final.sum || { echo "handoff: the top has no final layout"; exit 1; }
-	@mkdir -p $(HANDOFF_DIR)/rdc_top
-	cp $(TOP_LAYOUT)/final.gds $(HANDOFF_DIR)/rdc_top/rdc_top.gds
-	cp $(TOP_HANDOFF_RESULTS)/6_final.v $(HANDOFF_DIR)/rdc_top/rdc_top.v
-	cp $(TOP_HANDOFF_RESULTS)/6_final.spef $(HANDOFF_DIR)/rdc_top/rdc_top.spef
-	cp sdc/rdc_top.sdc $(HANDOFF_DIR)/rdc_top
-	@echo "handoff: top views in $(HANDOFF_DIR)/rdc_top"
+	$(call handoff_top,original,$(TOP_LAYOUT),$(call results_of,rdc_top),rdc_top)
 
 handoff: handoff-slice handoff-top
+	$(call handoff_notes,original,rdc_slice rdc_top)
+
+# Check that a hand-off set holds every file, none of them empty
+# The checks read the set as it stands and build nothing.
+HANDOFF_BROKEN_CASE = tests/cases/handoff_broken.txt
+HANDOFF_BROKEN_DIR = $(abspath $(BUILD))/checks/handoff_broken
+
+.PHONY: check-handoff check-handoff-broken
+check-handoff:
+	$(PYTHON) scripts/check_handoff.py $(HANDOFF_DIR)/original
+
+# Show that the check fails on exactly the files that the case takes away or empties
+# The copy is hard-linked, so a file is emptied by replacing it, never by writing into it.
+check-handoff-broken:
+	@set -e; \
+	rm -rf $(HANDOFF_BROKEN_DIR) && mkdir -p $(HANDOFF_BROKEN_DIR); \
+	test -d $(HANDOFF_DIR)/original || { echo "check-handoff-broken: no set $(HANDOFF_DIR)/original: FAIL"; exit 1; }; \
+	cp -al $(abspath $(HANDOFF_DIR))/original $(HANDOFF_BROKEN_DIR)/original; \
+	: > $(HANDOFF_BROKEN_DIR)/expected; \
+	while read -r action file; do \
+	  case "$$action" in \
+	    ""|\#*) continue ;; \
+	  esac; \
+	  test -f $(HANDOFF_BROKEN_DIR)/original/$$file || \
+	    { echo "check-handoff-broken: the set has no $$file to $$action: FAIL"; exit 1; }; \
+	  case "$$action" in \
+	    remove) rm $(HANDOFF_BROKEN_DIR)/original/$$file; echo "FAIL $$file: missing" >> $(HANDOFF_BROKEN_DIR)/expected ;; \
+	    empty) rm $(HANDOFF_BROKEN_DIR)/original/$$file; : > $(HANDOFF_BROKEN_DIR)/original/$$file; \
+	      echo "FAIL $$file: empty" >> $(HANDOFF_BROKEN_DIR)/expected ;; \
+	    *) echo "check-handoff-broken: can't read '$$action $$file' in $(HANDOFF_BROKEN_CASE): FAIL"; exit 1 ;; \
+	  esac; \
+	  echo "check-handoff-broken: $$action $$file"; \
+	done < $(HANDOFF_BROKEN_CASE); \
+	test -s $(HANDOFF_BROKEN_DIR)/expected || { echo "check-handoff-broken: the case changes nothing: FAIL"; exit 1; }; \
+	status=0; \
+	$(PYTHON) scripts/check_handoff.py $(HANDOFF_BROKEN_DIR)/original > $(HANDOFF_BROKEN_DIR)/check.log 2>&1 || status=$$?; \
+	sed 's/^/  /' $(HANDOFF_BROKEN_DIR)/check.log; \
+	grep '^FAIL ' $(HANDOFF_BROKEN_DIR)/check.log | LC_ALL=C sort > $(HANDOFF_BROKEN_DIR)/failed || true; \
+	LC_ALL=C sort -o $(HANDOFF_BROKEN_DIR)/expected $(HANDOFF_BROKEN_DIR)/expected; \
+	if [ $$status -eq 1 ] && cmp -s $(HANDOFF_BROKEN_DIR)/expected $(HANDOFF_BROKEN_DIR)/failed; then \
+	  echo "check-handoff-broken: the check failed on exactly the broken files: PASS"; \
+	else \
+	  echo "check-handoff-broken: the check did not fail as expected (exit $$status): FAIL"; \
+	  diff $(HANDOFF_BROKEN_DIR)/expected $(HANDOFF_BROKEN_DIR)/failed | sed -n 's/^< /  not reported: /p; s/^> /  also reported: /p'; \
+	  exit 1; \
+	fi

@@ -70,15 +70,18 @@ eco-top: final-top eco-views-slice
 
 eco: eco-top
 
-# Hand-off views of both levels after the ECO, beside the original release's
-ECO_HANDOFF_DIR = $(HANDOFF_DIR)/kit_update
+# Hand-off set of the kit update, beside the original release's
+.PHONY: handoff-eco-slice handoff-eco-top handoff-eco check-handoff-eco
+handoff-eco-slice: eco-views-slice
+	@test -f $(SLICE_LAYOUT)/kit_update_views.sum || { echo "handoff: the slice has no ECO views"; exit 1; }
+	$(call handoff_slice,kit_update,$(SLICE_LAYOUT)/kit_update,rdc_slice_eco)
 
-.PHONY: handoff-eco
-handoff-eco: eco-top
-	@mkdir -p $(ECO_HANDOFF_DIR)/rdc_slice $(ECO_HANDOFF_DIR)/rdc_top
-	cp $(addprefix $(SLICE_LAYOUT)/kit_update/,$(SLICE_HANDOFF_FILES)) sdc/rdc_slice.sdc $(ECO_HANDOFF_DIR)/rdc_slice
-	cp $(TOP_LAYOUT)/kit_update/final.gds $(ECO_HANDOFF_DIR)/rdc_top/rdc_top.gds
-	cp $(call eco_results_of,rdc_top)/6_final.v $(ECO_HANDOFF_DIR)/rdc_top/rdc_top.v
-	cp $(call eco_results_of,rdc_top)/6_final.spef $(ECO_HANDOFF_DIR)/rdc_top/rdc_top.spef
-	cp sdc/rdc_top.sdc $(ECO_HANDOFF_DIR)/rdc_top
-	@echo "handoff: views of both levels after the kit update in $(ECO_HANDOFF_DIR)"
+handoff-eco-top: eco-top
+	@test -f $(TOP_LAYOUT)/kit_update.sum || { echo "handoff: the top has no ECO layout"; exit 1; }
+	$(call handoff_top,kit_update,$(TOP_LAYOUT)/kit_update,$(call eco_results_of,rdc_top),rdc_top_eco)
+
+handoff-eco: handoff-eco-slice handoff-eco-top
+	$(call handoff_notes,kit_update,rdc_slice_eco rdc_top_eco)
+
+check-handoff-eco:
+	$(PYTHON) scripts/check_handoff.py $(HANDOFF_DIR)/kit_update
