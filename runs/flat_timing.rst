@@ -146,6 +146,28 @@ The slices' clock pins are reached in 288.4 to 294.2 ps at the slow corner, and 
 slices' registers 228.3 to 255.9 ps after their pins, within the plan's shares of 330
 and 280 ps.
 
+Top T18 on slice R25
+--------------------
+
+R25 and T18 come from the whole ``make signoff-original`` run of commit ``774bf5a`` in
+a fresh clone (``clean_signoff.rst``). They add the memory clock by timing and the scan
+order by clock leaf to R19 and T17 (``slice_margins.rst``, ``hold_cells.rst``)::
+
+    PASS setup/slow/func: worst slack +28.6 ps, 0 endpoints missing, total 0.0 ps
+    PASS setup/slow/shift: worst slack +746.3 ps, 0 endpoints missing, total 0.0 ps
+    PASS hold/fast/func: worst slack +8.5 ps, 0 endpoints missing, total 0.0 ps
+    PASS hold/fast/shift: worst slack +8.5 ps, 0 endpoints missing, total 0.0 ps
+    PASS clock/insertion/slow: late insertion 521.7 to 581.9 ps, the limit is 650 ps
+    PASS clock/skew/slow: late skew 60.2 ps, the limit is 120 ps
+    PASS clock/insertion/fast: early insertion 326.2 to 363.5 ps, the limit is 650 ps
+    PASS clock/skew/fast: early skew 37.2 ps, the limit is 120 ps
+
+The slices' clock pins are reached in 305.5 to 313.6 ps at the slow corner. Inside a
+slice the registers follow their pin by 227.2 to 262.3 ps (35.1 ps of spread) and the
+memories by 216.2 to 243.0 ps, so the slice's sinks spread over 46.1 ps, 1.1 ps over
+the plan's 45 ps share (R19: 47.3 ps, memories last). The queue-state macros lead the
+first register by 11 ps, on purpose, since their reads start the slice's longest paths.
+
 Not checked
 -----------
 

@@ -47,7 +47,7 @@ old chain met them and each leaf's flops from the one nearest the last. Each cha
 keeps its flops, ports and length. The memories' clock arrival was moved at the same
 time (``slice_margins.rst``), which serves the memory inputs.
 
-Trial C is R19's placement with both changes (``slice_margins.rst``)::
+R25 is R19's placement with both changes (``slice_margins.rst``)::
 
     scan order: chain 0, 3106 flops on 255 clock nets, links across nets 1949 before and 254 after
     scan order: chain 1, 3107 flops on 294 clock nets, links across nets 2130 before and 293 after
@@ -55,7 +55,7 @@ Trial C is R19's placement with both changes (``slice_margins.rst``)::
     scan order: chain 3, 3107 flops on 227 clock nets, links across nets 1773 before and 226 after
 
 =====================  ==============  ==============
-Slice                  R19             C
+Slice                  R19             R25
 =====================  ==============  ==============
 Links across leaves    7,724           1,127
 Scan shift cells       2,605           537
@@ -68,7 +68,7 @@ Leakage, slow corner   19,271 nW       12,307 nW
 Hold slack, sign-off   +4.0 ps         +7.8 ps
 =====================  ==============  ==============
 
-At the top, the top level built on C's views (trial C, the top's own cells only)::
+At the top, T18 is the top built on R25's views (the top's own cells only)::
 
     class                   chains   cells  buffers    delay  area um2
     scan shift                 505     654      654        0     51.88
@@ -78,7 +78,7 @@ At the top, the top level built on C's views (trial C, the top's own cells only)
     total                     2164    6987     6987        0    553.59
 
 =====================  ==============  ==============
-Top level              T17             C
+Top level              T17             T18
 =====================  ==============  ==============
 Scan shift cells       4,169           654
 All hold cells         11,944          6,987
@@ -90,5 +90,5 @@ Over the block (seven slices and the top) the hold cells fall from 44,760 to 23,
 The top's register-to-register and port cells keep far more slack than they need
 (means of 45 and 34 ps on T17); why was not found.
 
-Not checked here: the scan shift simulation and the floorplan check on C's chains (both
+Not checked here: the scan shift simulation and the floorplan check on R25's chains (both
 run on the layouts of the sign-off run), and the power at the bench's activity.

@@ -67,6 +67,15 @@ R19  rdc_slice  routed  +23.3     0.00       +4.0/0.0           no fault        
 T17  rdc_top    routed  +32.8     0.00       +5.5/0.0           no fault               191,346 (71%)      ``top_route.rst``
 U1   rdc_slice  ECO     +16.6     0.00       +4.7/0.0           no fault               not read           ``kit_update.rst``
 U2   rdc_top    ECO     +19.4     0.00       +10.1/0.0          no fault               not read           ``kit_update.rst``
+R20  rdc_slice  routed  +14.7     0.00       +3.8/0.0           not read               not read           ``slice_margins.rst``
+R21  rdc_slice  routed  +3.1      0.00       +4.6/0.0           not read               not read           ``slice_margins.rst``
+R22  rdc_slice  routed  +25.5     0.00       +5.3/0.0           not read               not read           ``slice_margins.rst``
+R23  rdc_slice  routed  +31.6     0.00       +5.8/0.0           not read               16,944 (70%)       ``slice_margins.rst``
+R24  rdc_slice  routed  -8.4      -0.09      +6.9/0.0           not read               not read           ``slice_margins.rst``
+R25  rdc_slice  routed  +34.6     0.00       +7.8/0.0           not read               16,890 (70%)       ``slice_margins.rst``
+R26  rdc_slice  routed  +15.0     0.00       +7.5/0.0           not read               16,742 (70%)       ``slice_margins.rst``
+R27  rdc_slice  routed  +37.2     0.00       +9.1/0.0           not read               16,832 (70%)       ``slice_margins.rst``
+T18  rdc_top    routed  +30.6     0.00       +8.9/0.0           not read               191,017 (70%)      ``hold_cells.rst``
 ===  =========  ======  ========  =========  =================  =====================  =================  =======================
 
 T1 to T4 hold eight slices and T5 on the design's default of seven. Routed runs from
@@ -79,5 +88,8 @@ now builds, and T16 the top on R18's views. ``make final-slice`` and ``make fina
 write these figures to the logs under ``build/pnr``. R19 and T17 are R18 and T16 with
 the grid fix. U1 and U2 are the kit-update ECO of R18 and T16, timed with the update's
 extraction: U1 by sign-off's slack check, U2 by the router's own timing after the ECO.
-The pictures here are drawn by ``flow/common/picture.tcl``, the slice's from R19 and
+R20 to R27 start from R19's placement and change the memory clock, the scan order
+and the repair settings from the clock tree on (``slice_margins.rst``); they are timed
+by sign-off's slack check alone, and their router faults were not read. T18 is the
+top on R25's views with the scan order by leaf. The pictures here are drawn by ``flow/common/picture.tcl``, the slice's from R19 and
 the top's from T17, and ``rdc_*_kit_update.png`` from U1 and U2.

@@ -9,18 +9,18 @@ rdc_slice,bench_part_filled_beats_thresh1,0
 rdc_slice,bench_timeout_offset_largest,135
 rdc_slice,bench_window_end_ns,3470
 rdc_slice,bench_window_start_ns,1520
-rdc_slice,cell_area_um2,8364.94
+rdc_slice,cell_area_um2,8192.66
 rdc_slice,core_area_um2,24086.1
 rdc_slice,die_area_um2,24781.8
 rdc_slice,excepted_endpoints,0
 rdc_slice,exceptions,1
-rdc_slice,hold_slack_ns,0.003982
+rdc_slice,hold_slack_ns,0.007813
 rdc_slice,period_ns,0.952
-rdc_slice,power_mw,65.9118
-rdc_slice,setup_slack_ns,0.023307
+rdc_slice,power_mw,65.9929
+rdc_slice,setup_slack_ns,0.034617
 rdc_slice,synth_cells,37658
 rdc_slice,timed_endpoints,54116
-rdc_slice,wire_length_um,487528
+rdc_slice,wire_length_um,481818
 rdc_top,bench_cpl_beats_per_kcycle,1000
 rdc_top,bench_cpl_beats_per_kcycle_thresh1,1000
 rdc_top,bench_hit_latency_cycles,10
@@ -31,16 +31,16 @@ rdc_top,bench_part_filled_beats_thresh1,0
 rdc_top,bench_timeout_offset_largest,135
 rdc_top,bench_window_end_ns,3470
 rdc_top,bench_window_start_ns,1520
-rdc_top,cell_area_um2,17491.9
+rdc_top,cell_area_um2,17162.4
 rdc_top,core_area_um2,271019
 rdc_top,die_area_um2,275974
 rdc_top,excepted_endpoints,1262
 rdc_top,exceptions,9
-rdc_top,hold_slack_ns,0.005519
+rdc_top,hold_slack_ns,0.008916
 rdc_top,max_delays_ns,0.952
 rdc_top,period_ns,0.952
-rdc_top,power_mw,511.558
-rdc_top,setup_slack_ns,0.032833
+rdc_top,power_mw,511.593
+rdc_top,setup_slack_ns,0.030563
 rdc_top,synth_cells,72614
 rdc_top,timed_endpoints,99646
-rdc_top,wire_length_um,1.83233e+06
+rdc_top,wire_length_um,1.83895e+06

@@ -5,7 +5,7 @@ R19 passed sign-off with two margins that would not hold: its memories were cloc
 about 20 ps after its registers, so the spread from the first register to the last
 memory was 47.3 ps against the plan's 45 ps share of the slice's tree, and its routed
 setup had moved between -2 and +28 ps over runs that differed only in grid, repair
-settings or one gate. The trials below start from R19's placement and change only the
+settings or one gate. The runs below (R20 to R27) start from R19's placement and change only the
 clock tree's completion and its repair settings.
 
 Cause
@@ -45,51 +45,51 @@ median of the registers' arrivals, and for the queue-state macros the first regi
 since their reads start the longest paths while the paths into them have 90 ps or more
 in hand. The scan chains are also wired again by clock leaf (``hold_cells.rst``).
 
-Trials
-------
+Runs
+----
 
 Setup is sign-off's at the slow corner and hold at the fast one (``--only
 parasitics,slack,clocks,electrical``). The repair settings are the project's (high
 effort, ``-area_per_period 20``) or the router's defaults, from the clock tree on.
 
 =====  ============================  ===========  =========  ========  ========  ===================
-Trial  Memory clock                  Scan order   Repair     Setup     Hold      Slew
+Run    Memory clock                  Scan order   Repair     Setup     Hold      Slew
 =====  ============================  ===========  =========  ========  ========  ===================
 R19    nearest register leaf's feed  by location  project    +23.3 ps  +4.0 ps   pass
-A      timed, median                 by location  project    +14.7 ps  +3.8 ps   pass
-B      timed, median                 by location  default    +3.1 ps   +4.6 ps   pass
-A2     timed, queue-state early      by location  project    +25.5 ps  +5.3 ps   9 pins over
-B2     timed, queue-state early      by location  default    +31.6 ps  +5.8 ps   5 pins over
-A3     as A2                         by leaf      project    -8.4 ps   +6.9 ps   pass
-C      as A2, register delay counted by leaf      project    +34.6 ps  +7.8 ps   pass
-E      as C                          by leaf      default    +15.0 ps  +7.5 ps   pass
-G      as C                          by leaf      no price   +37.2 ps  +9.1 ps   pass
+R20    timed, median                 by location  project    +14.7 ps  +3.8 ps   pass
+R21    timed, median                 by location  default    +3.1 ps   +4.6 ps   pass
+R22    timed, queue-state early      by location  project    +25.5 ps  +5.3 ps   9 pins over
+R23    timed, queue-state early      by location  default    +31.6 ps  +5.8 ps   5 pins over
+R24    as R22                        by leaf      project    -8.4 ps   +6.9 ps   pass
+R25    R22, with leaf load counted   by leaf      project    +34.6 ps  +7.8 ps   pass
+R26    as R25                        by leaf      default    +15.0 ps  +7.5 ps   pass
+R27    as R25                        by leaf      no price   +37.2 ps  +9.1 ps   pass
 =====  ============================  ===========  =========  ========  ========  ===================
 
-G keeps the project's high effort without its area price. E's setup is 14.99 ps, 0.01 ps
-short of the 15 ps that a second repair setting was asked to keep; with the router's
-default effort and price the repair stops once the paths meet its margin. A run of C
-with a routed setup margin of 20 ps in place of 10 gave the same DEF as C, since the
+R27 keeps the project's high effort without its area price. R26's setup is 14.99 ps, 0.01 ps
+short of the 15 ps that the slice is to keep at sign-off; with the router's
+default effort and price the repair stops once the paths meet its margin. A run of R25
+with a routed setup margin of 20 ps in place of 10 gave the same DEF as R25, since the
 routed repair found nothing to mend, which also shows the flow repeats exactly at eight
 threads.
 
-With the memories at the median (A, B) the queue-state paths stayed the worst, and with
-the router's default repair B kept only 3.1 ps. Clocked with the first registers (A2,
-B2), the same paths gained about 50 ps of clock: in C queue-state macro 3 is clocked at
-227.3 ps against 278.3 ps in R19. A3 put four memory buffers on one leaf net, which
-moved that leaf's registers 12 ps later, and missed by 8.4 ps; C counts that delay and
-chose other nets. A trial that clocked the queue-state macros 10 ps ahead of the first
+With the memories at the median (R20, R21) the queue-state paths stayed the worst, and with
+the router's default repair R21 kept only 3.1 ps. Clocked with the first registers (R22,
+R23), the same paths gained about 50 ps of clock: in R25 queue-state macro 3 is clocked at
+227.3 ps against 278.3 ps in R19. R24 put four memory buffers on one leaf net, which
+moved that leaf's registers 12 ps later, and missed by 8.4 ps; R25 counts that delay and
+chose other nets. A run that clocked the queue-state macros 10 ps ahead of the first
 register spread the memories and registers over 50.6 ps on placement wires, past the
 share, and was not routed to sign-off.
 
 Slew
 ----
 
-A2 and B2 broke the slew limit on nets from the reorder buffer's fields to cache bank
+R22 and R23 broke the slew limit on nets from the reorder buffer's fields to cache bank
 0's write data, whose pins face the west edge: the routes go round banks 0 and 1 and
 reach 225 to 262 um, and the routed slew repair's rounds moved the misses between nets
-without removing them. R19, A, A3 and C passed on the same placement. The floorplan
+without removing them. R19, R20, R24 and R25 passed on the same placement. The floorplan
 that sets these routes is unchanged and the risk stands.
 
 Not checked here: the whole sign-off run, the clock across the levels and flat timing
-of these trials; those are read on the layouts of the sign-off run.
+of these runs; those are read on the layouts of the sign-off run.
