@@ -72,10 +72,10 @@ R21  rdc_slice  routed  +3.1      0.00       +4.6/0.0           not read        
 R22  rdc_slice  routed  +25.5     0.00       +5.3/0.0           not read               not read           ``slice_margins.rst``
 R23  rdc_slice  routed  +31.6     0.00       +5.8/0.0           not read               16,944 (70%)       ``slice_margins.rst``
 R24  rdc_slice  routed  -8.4      -0.09      +6.9/0.0           not read               not read           ``slice_margins.rst``
-R25  rdc_slice  routed  +34.6     0.00       +7.8/0.0           not read               16,890 (70%)       ``slice_margins.rst``
+R25  rdc_slice  routed  +34.6     0.00       +7.8/0.0           no fault               16,890 (70%)       ``slice_margins.rst``
 R26  rdc_slice  routed  +15.0     0.00       +7.5/0.0           not read               16,742 (70%)       ``slice_margins.rst``
 R27  rdc_slice  routed  +37.2     0.00       +9.1/0.0           not read               16,832 (70%)       ``slice_margins.rst``
-T18  rdc_top    routed  +30.6     0.00       +8.9/0.0           not read               191,017 (70%)      ``hold_cells.rst``
+T18  rdc_top    routed  +30.6     0.00       +8.9/0.0           no fault               191,017 (70%)      ``hold_cells.rst``
 ===  =========  ======  ========  =========  =================  =====================  =================  =======================
 
 T1 to T4 hold eight slices and T5 on the design's default of seven. Routed runs from
@@ -90,6 +90,7 @@ the grid fix. U1 and U2 are the kit-update ECO of R18 and T16, timed with the up
 extraction: U1 by sign-off's slack check, U2 by the router's own timing after the ECO.
 R20 to R27 start from R19's placement and change the memory clock, the scan order
 and the repair settings from the clock tree on (``slice_margins.rst``); they are timed
-by sign-off's slack check alone, and their router faults were not read. T18 is the
-top on R25's views with the scan order by leaf. The pictures here are drawn by ``flow/common/picture.tcl``, the slice's from R19 and
-the top's from T17, and ``rdc_*_kit_update.png`` from U1 and U2.
+by sign-off's slack check alone, and their router faults were not read except R25's. T18 is the
+top on R25's views with the scan order by leaf. The clean sign-off run of ``774bf5a`` built R25
+and T18 again byte for byte and signed both off whole (``clean_signoff.rst``). The pictures here are drawn by ``flow/common/picture.tcl``, the slice's from R25 and
+the top's from T18, and ``rdc_*_kit_update.png`` from U1 and U2.
