@@ -8,7 +8,8 @@ LEVELS := rdc_slice rdc_top
 # Sign-off's lock, design and bench checks run within the coverage runs. Each level's
 # early sign-off and routed layout checks wait for its placement and final layout, and
 # the top's layout waits for the slice's views. The layout steps take eight threads,
-# the mutant runs three cores each and the other sign-off runs four.
+# the mutant runs three cores each and the other sign-off runs four, but for the top's
+# routed checks, which end the run alone.
 CHECK_CHAINS := \
 	"check-lock check-coverage-rdc_slice check-coverage-rdc_top" \
 	"check-mutants-rdc_slice/SIGNOFF_CORES=3" \
@@ -16,7 +17,7 @@ CHECK_CHAINS := \
 	"synth-slice place-slice check-floorplan-slice final-slice views-slice equivalence-slice" \
 	"@place-slice check-early-rdc_slice @final-slice check-layout-rdc_slice" \
 	"synth-top @views-slice place-top check-floorplan-top check-floorplan-cases final-top equivalence-top" \
-	"@place-top check-early-rdc_top @final-top check-layout-rdc_top"
+	"@place-top check-early-rdc_top @final-top check-layout-rdc_top/SIGNOFF_CORES=12"
 CHECK_ORDER := check-lock $(foreach level,$(LEVELS),check-coverage-$(level) check-mutants-$(level)) \
 	synth-slice synth-top place-slice check-floorplan-slice check-early-rdc_slice final-slice views-slice \
 	check-layout-rdc_slice equivalence-slice place-top check-floorplan-top check-floorplan-cases check-early-rdc_top final-top \
