@@ -618,9 +618,20 @@ Threshold voltage
 SLVT cells make up at most 28% of the cells at each level, counted on the
 slice's and the top's final netlists by the project's own script. LVT is
 unrestricted. Synthesis never maps flip-flops, latches or clock gates to SLVT
-(see `Kit update`_), but the flow's timing repair at the floorplan swapped 17 of
-the slice's registers to SLVT scan flops past the don't-use list. The signed-off
-slice keeps them, and the kit-update ECO replaces them.
+(see `Kit update`_), but the flow's timing repair at the floorplan put 17 of the
+slice's registers on SLVT flops past the don't-use list (R25).
+
+Why: the floorplan stage of the flow runs the layout tool's setup repair with
+the moves ``unbuffer, sizeup, swap, vt_swap``. Its threshold-voltage move picks
+among a cell's twins of other threshold voltages and put banned flops in all
+the same. R25's synthesized netlist holds no SLVT flop;
+its database after that repair (``2_1_floorplan.odb``) holds 13 ``DFFHQNx1``,
+3 ``DFFHQNx2`` and 1 ``DFFHQNx3`` of the SLVT set, counted with a query in the
+layout tool. The scan swap that follows keeps each flop's threshold voltage, so
+they end as ``SDFH*_ASAP7_75t_SL``. The original kit allows these cells. Taking
+the move out of the floorplan stage would change the signed-off slice's timing
+on the paths that it sped up, so the original release holds them, and the
+kit-update ECO replaces each by its LVT twin and repairs what that costs.
 
 Kit update
 ----------
@@ -654,8 +665,8 @@ It also raises wire capacitance by 8% on M1 to M5 and by 5% on M6 and M7.
   ``AOI221`` has another drive. Every banned cell is therefore on the
   don't-use list from the first synthesis, at every level. The list did not
   hold against the threshold-voltage swap of the flow's timing repair at the
-  floorplan, which left 17 SLVT scan flops in the slice (none in the top), so
-  the ECO can't assume that it finds none.
+  floorplan, which left 17 SLVT scan flops in the slice (none in the top; see
+  `Threshold voltage`_), so the ECO can't assume that it finds none.
 - Raised-capacitance trial. Before closure, time the routed slice and top
   with the raised capacitance, and keep the setup reserve that this trial
   shows through the rest of closure.
