@@ -15,35 +15,44 @@ The block
 ==================  ========================================================
 Item                Value
 ==================  ========================================================
-Outline             667.2 x 333.6 um (*estimate* of the plan, fixed at RTL
-                    freeze and then given by the LEF view)
-Signal layers       M1 to M7. The LEF view blocks every layer over the
-                    outline, so your wiring goes around the block
-Supply              ``VDD`` and ``VSS`` straps on M9, which are the block's
-                    supply pins. M8 and M9 inside the block carry its power
-                    mesh
-Current             266 mA per rail at 0.70 V (*estimate*, replaced by the
-                    workload power on the routed netlists)
-IR drop             3% of the supply inside the block, from its M9 pins
-                    (2% in the top, 1% in each slice). Your grid's drop up
-                    to the M9 pins comes on top of it and is yours to budget
+Outline             742.932 x 371.466 um (275,974 um2), origin at the
+                    southwest corner, as the top's DEF gives it. Seven slice
+                    blocks of 175.734 x 141.019 um stand inside it
+Signal layers       M2 to M7 inside the block. The block's signal pins are on
+                    M4 (west edge) and M5 (north and south edges)
+Supply              ``VDD`` and ``VSS`` on M9: 68 ``VDD`` and 69 ``VSS``
+                    straps of 1.6 um, running north to south over the whole
+                    height, in pairs every 10.8 um. They are the block's
+                    supply pins. Below them an M8 mesh runs east to west in
+                    pairs every 10.8 um, with via stacks down to the slices'
+                    M5 straps and the top's M5 straps and rails
+Power               511.6 mW in the top's sign-off power check (T18), about
+                    731 mA per rail at 0.70 V
+IR drop             The block is signed off at 2% of the supply in the top
+                    (measured 1.41% VDD, 1.37% VSS, T18) and 1% in each slice
+                    (0.50% and 0.46%, R25), counted from the M9 pins. Your
+                    grid's drop up to the M9 pins is outside these figures
+                    and is yours to budget
 ==================  ========================================================
 
 ========================================  =====  ======  ===================
 Ports                                     Pins   Layer   Edge
 ========================================  =====  ======  ===================
-``db_*``, ``fr_*``, ``cpl_*``             414    M7      North
-``pr0_*``, ``pr1_*``, ``rsp0_*``,         520    M7      South
-``rsp1_*``
-``clk``, ``rst_n``, ``apb_*``             85     M6      West, at the
+``db_*`` (50), ``fr_*`` (98),             414    M5      North
+``cpl_*`` (266)
+``pr0_*``, ``pr1_*`` (66 each),           520    M5      South
+``rsp0_*``, ``rsp1_*`` (194 each)
+``clk``, ``rst_n``, ``apb_*`` (83)        85     M4      West, at the
                                                          southwest corner
-``scan_en``, ``scan_in``, ``scan_out``    83     M6      West, above the
-                                                         clock and APB pins
+``scan_en``, ``scan_in[36:0]``,           75     M4      West, above the
+``scan_out[36:0]``                                       clock and APB pins
 ========================================  =====  ======  ===================
 
-Place the DMA engine's read channel and the doorbell source toward the north
-edge and the Ethernet ports' packet pipelines toward the south edge. The
-NIC's clock spine should end at the southwest corner, where ``clk`` enters.
+The pin counts and layers are read from the top's final DEF (T18). Place the
+DMA engine's read channel and the doorbell source toward the north edge and
+the Ethernet ports' packet pipelines toward the south edge. The NIC's clock
+spine should end at the southwest corner, where ``clk`` enters (``clk`` at
+y = 15.8 um on the west edge).
 
 Clocks
 ------
@@ -51,17 +60,55 @@ Clocks
 ``clk`` is the core clock, 1.05 GHz in functional mode and 100 MHz during
 scan shift. The block's clock tree takes at most 650 ps from the ``clk``
 pin to its registers, so that it matches the NIC's receive pipeline, and
-its skew stays within 120 ps across the hierarchy. The Liberty views give
-the clock latency that the block has as built.
+its skew stays within 120 ps across the hierarchy.
+
+Clock insertion to present to the chip's clock spine
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The project's flat clock script (``make clock-levels``) times every register
+and memory clock pin of the top and of all seven slices from the ``clk`` pin,
+on the extracted wires of both levels, with the sign-off derates (late at
+SS, early at FF). Balance the spine to the middle of the range, and count the
+half-range as the block's share of your skew.
+
+==================  ===================  ===================  ==============
+Release             SS, late (ps)        FF, early (ps)       Source
+==================  ===================  ===================  ==============
+Original            521.7 to 581.9,      326.2 to 363.5,      R25 and T18,
+                    middle 551.8,        middle 344.9,        clean sign-off
+                    skew 60.2            skew 37.2            run
+==================  ===================  ===================  ==============
+
+The slices' clock pins are reached 305.5 to 313.6 ps after ``clk`` at SS
+(the top's trunk), and each slice adds 216.2 to 262.3 ps (R25).
 
 ``apb_pclk`` runs at 100 MHz and is asynchronous to ``clk``. Every crossing
 between the two is inside the block, so you need no relation between them.
 
-Time your side of each port with the outside delays of the plan (Port
-budgets), counted from the mean clock arrival at the block's port
-registers. Drive each input with a cell of at least the strength of
+Port budgets
+~~~~~~~~~~~~
+
+The block was closed with these outside delays, counted from the mean clock
+arrival at the block's port registers (:doc:`Plan <plan>`, Port budgets).
+Your logic must meet them. Minimum input and output delays are 0, so hold
+at the ports needs no more of you than a delay of 0 at the pin.
+
+=============================  ======  =================  =====================
+Ports                          Mode    Yours (ps)         The block's, after
+                                                          29 ps of uncertainty
+                                                          (ps)
+=============================  ======  =================  =====================
+``db_*``, ``fr_*``, ``cpl_*``  func    476                447
+``pr*_*``, ``rsp*_*``          func    381                542
+``apb_*``                      both    4,000 (40%)        5,971
+``rst_n``, ``scan_*``          func    381 (40%)          542
+Every port                     shift   4,000 (40%)        5,971
+=============================  ======  =================  =====================
+
+Drive each input with a cell of at least the strength of
 ``BUFx4_ASAP7_75t_L``, and load each output with no more than 5 fF beyond
-the pin, or time the real load with the block's Liberty view.
+the pin. The hand-off sets give each mode's constraints as the sign-off run
+applied them.
 
 Resets
 ------

@@ -536,14 +536,24 @@ across the hierarchy, shared out as follows.
 ======================  =============  ==========  =============================
 Part                    Insertion      Skew        Measured from
 ======================  =============  ==========  =============================
-Top trunk               330 ps         65 ps       ``clk`` to each slice's clock
+Top trunk               330 ps         50 ps       ``clk`` to each slice's clock
                                                    pin, with the top's own tree
-Slice tree              280 ps         45 ps       slice clock pin to its flops
+Slice tree              280 ps         60 ps       slice clock pin to its flops
                                                    and macros
 Kept back               40 ps          10 ps       margin, and skew for the kit
                                                    update
 Total                   650 ps         120 ps
 ======================  =============  ==========  =============================
+
+The skew split was 65, 45 and 10 ps until the clean sign-off run of R25 and T18,
+which measured the trunk at 305.5 to 313.6 ps at the slices' clock pins (8.1 ps of
+spread) and the slice's sinks at 216.2 to 262.3 ps after its pin (46.1 ps), with 60.2
+ps across the levels, all at the slow corner with the late derate. The slice's spread
+is wide by design: its queue-state memories are clocked 11 ps before its first
+register, since their reads start its longest paths. Clocking them with the registers
+(runs R28 and R29) took the slice's routed setup from +29.0 ps to between +18.0 and
+-67.5 ps, for 1.1 ps of skew. The trunk, built by hand and balanced to the slice's
+views, needs far less than its 65 ps, so the slice gets 15 ps of it.
 
 The trunk runs up the west margin to the channel between the rows, and
 east along it to an H-tree whose center lies in the middle of the array

@@ -93,3 +93,45 @@ that sets these routes is unchanged and the risk stands.
 
 Not checked here: the whole sign-off run, the clock across the levels and flat timing
 of these runs; those are read on the layouts of the sign-off run.
+
+Memories after the first register (R28, R29)
+---------------------------------------------
+
+The clean sign-off run measured the slice's sinks at 216.2 to 262.3 ps after its clock
+pin (slow corner, late derate; ``clean_signoff.rst``): the queue-state macros 11 ps
+ahead of the first register, so 46.1 ps from first to last against the plan's 45 ps
+share. Two runs clocked those macros after the first register instead, with the target
+6 ps after it and a pin that the timer puts before the first register counting that
+lead twice, as the delay added to the latest register already counts.
+
+- R28 carried this change together with the removal of the 37 registers that serve no
+  function (``doc/plan.rst``, Cells by unit), from a new placement at eight threads. On
+  placement wires the memories came 259.9 to 275.0 ps, within the registers' 256.7 to
+  287.0 ps. The flow's own routed setup was +17.96 ps (R25: +29.03 ps on the same
+  report), and its routed slew repair found 22, 25, 10 and 14 pins over the limit in
+  four rounds, on the reorder buffer's fields at cache bank 0, without converging. The
+  run was stopped there. The two changes are not separated by R28.
+- R29 is R25's placement (kept, byte for byte) with the clock change alone, from the
+  clock tree on, at four threads. The search put the queue-state macros 16 to 21 ps
+  after the target (257.7 to 261.9 ps, against 223.1 to 248.7 ps in R25), since no
+  tree net near banks 2 and 3 gave a pin between the first register and the median
+  without a lead. The flow's own routed setup was -67.45 ps (TNS -28.8 ns) and hold
+  +7.25 ps, with no slew over the limit.
+
+============  ===================  ====================  ==================
+Run           Queue-state macros   Routed setup          Slew repair
+                                   (the flow's report)
+============  ===================  ====================  ==================
+R25           first register       +29.03 ps             nothing to mend
+R28           first register + 6   +17.96 ps             not converging
+              ps, new RTL
+R29           first register + 6   -67.45 ps             nothing to mend
+              ps
+============  ===================  ====================  ==================
+
+Clocking the queue-state macros with the registers costs the slice's longest paths far
+more setup than the 1.1 ps of share that it would win, so R25's memory clock stays, and
+the plan's split of the 120 ps now gives the slice tree 60 ps and the top's trunk 50 ps,
+from the measured spreads (``doc/plan.rst``, Clock distribution). Not checked here:
+sign-off's slack on R28 and R29 (the figures above are the flow's report after its
+routed timing repair), and R29's layout at eight threads.

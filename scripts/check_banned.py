@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-# Banned cells in a layout
+# Banned cells and the SLVT share of a layout
 
 import argparse
 import re
@@ -7,6 +7,13 @@ import sys
 from pathlib import Path
 
 COMPONENT = re.compile(r"^\s*-\s+(\S+)\s+(\S+)")
+
+# Cells that carry no logic: taps, fill and decaps, and the memories and slice blocks,
+# which are not standard cells
+PHYSICAL = re.compile(r"^(TAPCELL|FILLER|DECAP)")
+NOT_STANDARD = re.compile(r"^(fake|rdc_slice$)")
+SLVT = re.compile(r"_ASAP7_75t_SL$")
+STANDARD = re.compile(r"_ASAP7_75t_(L|R|SL|SRAM)$")
 
 
 def read_components(path):
@@ -41,10 +48,16 @@ def read_components(path):
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Fails when a layout holds a banned cell.")
-    parser.add_argument("--banned", type=Path, required=True, help="the banned cells, one a line")
+    parser = argparse.ArgumentParser(description="Fails when a layout holds a banned cell, or more SLVT cells than a share.")
+    parser.add_argument("--banned", type=Path, help="the banned cells, one a line")
+    parser.add_argument("--slvt-limit", type=float, help="the largest SLVT share of the logic cells, in percent")
     parser.add_argument("defs", type=Path, nargs="+", help="the layouts' DEF files")
     arguments = parser.parse_args()
+
+    if arguments.banned is None and arguments.slvt_limit is None:
+        sys.exit("check_banned: give --banned, --slvt-limit or both")
+    if arguments.banned is None:
+        return slvt_shares(arguments.defs, arguments.slvt_limit)
 
     # Read the banned list
     if not arguments.banned.is_file():
@@ -81,10 +94,47 @@ def main():
             print(f"PASS banned/{path}: no banned cell among {total} instances")
 
     # Report the verdict
+    if arguments.slvt_limit is not None:
+        failures += slvt_shares(arguments.defs, arguments.slvt_limit, final=False)
     if failures:
-        print(f"check_banned: {failures} of {len(arguments.defs)} layouts failed")
+        print(f"check_banned: {failures} failures in {len(arguments.defs)} layouts")
         sys.exit(1)
     print("check_banned: every layout passed")
+
+
+def slvt_shares(defs, limit, final=True):
+    # Count each layout's logic cells and its SLVT cells against the limit
+    # Every standard cell but taps, fill and decaps counts; macros and blocks don't.
+    failures = 0
+    for path in defs:
+        if not path.is_file():
+            print(f"FAIL slvt/{path}: no file")
+            failures += 1
+            continue
+        logic = 0
+        slvt = 0
+        for instance, master in read_components(path):
+            if PHYSICAL.match(master) or NOT_STANDARD.match(master):
+                continue
+            if not STANDARD.search(master):
+                sys.exit(f"check_banned: {path}: can't tell the threshold voltage of {instance} ({master})")
+            logic += 1
+            if SLVT.search(master):
+                slvt += 1
+        if logic == 0:
+            print(f"FAIL slvt/{path}: no logic cell")
+            failures += 1
+            continue
+        share = 100.0 * slvt / logic
+        verdict = "PASS" if share <= limit else "FAIL"
+        failures += verdict == "FAIL"
+        print(f"{verdict} slvt/{path}: {slvt} of {logic} logic cells are SLVT, {share:.1f}%, the limit is {limit:g}%")
+    if final:
+        if failures:
+            print(f"check_banned: {failures} of {len(defs)} layouts failed")
+            sys.exit(1)
+        print("check_banned: every layout passed")
+    return failures
 
 
 if __name__ == "__main__":

@@ -15,20 +15,25 @@ CLOCK_GATE_MODELS := $(sort $(wildcard models/ICG*.v))
 # Stages are listed in flow order, each as the stage's file, which the flow writes once the stage has finished, and
 # its database. A stage counts only while each stage before it counts and is no newer, so that a database left from
 # an older run is never taken.
-LAYOUT_STAGES := place.sum:3_place.odb cts.sum:4_cts.odb route.sum:5_route.odb final.sum:6_final.odb
+# The ECO's flow variant has one stage, whose database is the final one.
+NETLIST_VARIANT := base
+NETLIST_DIR := $(CHECKS_DIR)/netlist
+LAYOUT_STAGES_base := place.sum:3_place.odb cts.sum:4_cts.odb route.sum:5_route.odb final.sum:6_final.odb
+LAYOUT_STAGES_kit_update := kit_update.sum:6_final.odb
 
 # Write the netlist of level $(1) from its newest finished layout stage, with the netlist that the layout read, else
-# take the synthesized one
+# take the synthesized one; in the ECO's variant, its final database or nothing
+# The scan chains and the layout's input netlist are the original flow's, which the ECO keeps.
 # The files are written aside and then moved in, so that a check running beside never reads half a netlist.
 define last_netlist
-	@mkdir -p $(CHECKS_DIR)/netlist/$(1)
+	@mkdir -p $(NETLIST_DIR)/$(1)
 	@set -e; \
-	folder=$(CHECKS_DIR)/netlist/$(1); \
+	folder=$(NETLIST_DIR)/$(1); \
 	layout=$(CHECK_LAYOUT_ROOT)/$(1); \
-	results=$$layout/results/asap7/$(1)/base; \
+	results=$$layout/results/asap7/$(1)/$(NETLIST_VARIANT); \
 	database=""; \
 	previous=""; \
-	for stage in $(LAYOUT_STAGES); do \
+	for stage in $(LAYOUT_STAGES_$(NETLIST_VARIANT)); do \
 	  finished=$$layout/$${stage%%:*}; \
 	  if [ ! -f $$finished ] || [ ! -f $$results/$${stage#*:} ]; then break; fi; \
 	  if [ -n "$$previous" ] && [ $$previous -nt $$finished ]; then break; fi; \
@@ -43,8 +48,12 @@ define last_netlist
 	  NETLIST_DATABASE=$$database NETLIST_OUTPUT=$$scratch/last.v $(LAYOUT_SCRIPT) scripts/write_netlist.tcl \
 	    > $$folder/write.log 2>&1 || { tail -20 $$folder/write.log; echo "netlist of $(1): writing failed"; exit 1; }; \
 	  grep -h '^netlist:' $$folder/write.log; \
-	  if [ -f $$results/scan_chains.txt ]; then cp $$results/scan_chains.txt $$scratch/scan_chains.txt; fi; \
-	  cp $$results/1_2_yosys.v $$scratch/layout_input.v; \
+	  inputs=$$layout/results/asap7/$(1)/base; \
+	  if [ -f $$inputs/scan_chains.txt ]; then cp $$inputs/scan_chains.txt $$scratch/scan_chains.txt; fi; \
+	  cp $$inputs/1_2_yosys.v $$scratch/layout_input.v; \
+	elif [ $(NETLIST_VARIANT) != base ]; then \
+	  echo "netlist of $(1): no finished database in the flow variant $(NETLIST_VARIANT)"; \
+	  exit 1; \
 	elif [ -s $(SYNTHESIS_DIR)/$(1)/synth.v ]; then \
 	  echo "netlist of $(1): no finished layout stage, so the synthesized netlist is the last"; \
 	  database=$(SYNTHESIS_DIR)/$(1)/synth.v; \
@@ -82,7 +91,7 @@ SCAN_SHIFT = $(PYTHON) scripts/scan_shift/scan_shift.py --simulator "$(SIMULATOR
 define scan_shift
 	@set -o pipefail; \
 	start=$$(date +%s); \
-	folder=$(CHECKS_DIR)/netlist/$(1); \
+	folder=$(NETLIST_DIR)/$(1); \
 	echo "scan shift of $(1): netlist from $$(cat $$folder/source.txt)"; \
 	if [ ! -s $$folder/scan_chains.txt ]; then \
 	  echo "scan shift of $(1): the netlist has no stitched chains, since the level is not placed"; \
@@ -104,17 +113,17 @@ scan-shift-slice: last-netlist-slice $(CELL_MODELS_DIR)/cells.f
 # The top's first chains run four to a slice, through the slice's netlist.
 scan-shift-top: last-netlist-top last-netlist-slice $(CELL_MODELS_DIR)/cells.f
 	@mkdir -p $(SCAN_SHIFT_DIR)
-	@test -s $(CHECKS_DIR)/netlist/rdc_slice/scan_chains.txt || { echo "scan shift of rdc_top: the slice has no chains"; \
+	@test -s $(NETLIST_DIR)/rdc_slice/scan_chains.txt || { echo "scan shift of rdc_top: the slice has no chains"; \
 	  echo "scan shift: FAIL"; exit 1; }
 	$(call scan_shift,rdc_top,rdc_top,--clock clk --clock apb_pclk \
-	  --netlist $(CHECKS_DIR)/netlist/rdc_slice/last.v \
-	  --block-chains $(CHECKS_DIR)/netlist/rdc_slice/scan_chains.txt:rdc_slice:0)
+	  --netlist $(NETLIST_DIR)/rdc_slice/last.v \
+	  --block-chains $(NETLIST_DIR)/rdc_slice/scan_chains.txt:rdc_slice:0)
 
 # Show that the check fails on a copy of the slice with chain 2 cut in the middle
 scan-shift-slice-broken: last-netlist-slice $(CELL_MODELS_DIR)/cells.f
 	@mkdir -p $(SCAN_SHIFT_DIR)
 	@echo "scan shift on a copy of the slice with chain 2 cut; the check must fail on chain 2 alone"
-	@folder=$(CHECKS_DIR)/netlist/rdc_slice; \
+	@folder=$(NETLIST_DIR)/rdc_slice; \
 	log=$(SCAN_SHIFT_DIR)/rdc_slice_cut.log; \
 	$(SCAN_SHIFT) --top rdc_slice --netlist $$folder/last.v --chains $$folder/scan_chains.txt --clock clk --cut 2 \
 	  --work $(SCAN_SHIFT_DIR)/rdc_slice_cut > $$log 2>&1; \
@@ -274,6 +283,40 @@ raised-trial: kit-update-rc
 check-banned: kit-update-rc
 	$(PYTHON) scripts/check_banned.py --banned $(KIT_UPDATE_BANNED) \
 	  $(CHECK_LAYOUT_ROOT)/rdc_slice/kit_update/final.def $(CHECK_LAYOUT_ROOT)/rdc_top/kit_update/final.def
+
+# SLVT share of each level's final layout, before and after the ECO
+# The floorplan check counts the placed cells; these count the final ones, with the
+# clock tree's SLVT buffers and every repair cell. Taps, fill, decaps, memories and
+# slice blocks are left out.
+SLVT_LIMIT := 28
+SLVT_SHARE = $(PYTHON) scripts/check_banned.py --slvt-limit $(SLVT_LIMIT)
+
+.PHONY: slvt-share slvt-share-eco check-slvt-broken
+slvt-share:
+	$(SLVT_SHARE) $(CHECK_LAYOUT_ROOT)/rdc_slice/final.def $(CHECK_LAYOUT_ROOT)/rdc_top/final.def
+
+slvt-share-eco:
+	$(SLVT_SHARE) $(CHECK_LAYOUT_ROOT)/rdc_slice/kit_update/final.def $(CHECK_LAYOUT_ROOT)/rdc_top/kit_update/final.def
+
+# Show that the share check fails on a layout with three SLVT cells of four
+check-slvt-broken:
+	@if $(SLVT_SHARE) tests/cases/slvt_share_over.def; then \
+	  echo "check-slvt-broken: the check passed a layout with 75% SLVT cells: FAIL"; exit 1; \
+	else \
+	  echo "check-slvt-broken: the check failed as it should: PASS"; \
+	fi
+
+# Scan shift and equivalence of both levels' netlists after the ECO
+# The netlists are written from the ECO's final databases into folders of their own.
+ECO_NETLIST_VARIABLES = NETLIST_VARIANT=kit_update NETLIST_DIR=$(CHECKS_DIR)/netlist_kit_update \
+  SCAN_SHIFT_DIR=$(CHECKS_DIR)/scan_shift_kit_update EQUIVALENCE_DIR=$(CHECKS_DIR)/eqcheck_kit_update
+
+.PHONY: scan-shift-eco equivalence-eco
+scan-shift-eco:
+	$(MAKE) --no-print-directory scan-shift-slice scan-shift-top $(ECO_NETLIST_VARIABLES)
+
+equivalence-eco:
+	$(MAKE) --no-print-directory equivalence-slice equivalence-top $(ECO_NETLIST_VARIABLES)
 
 # Flat timing and the clock across the levels after the ECO, at the raised capacitance
 ECO_FLAT_VARIABLES = FLAT_DIR=$(abspath $(CHECKS_DIR))/flat_kit_update FLAT_SLICE_DIR=$(CHECK_LAYOUT_ROOT)/rdc_slice/kit_update \

@@ -11,14 +11,14 @@ LEVELS := rdc_slice rdc_top
 # the mutant runs three cores each and the other sign-off runs four, but for the top's
 # routed checks, which end the run alone.
 CHECK_CHAINS := \
-	"check-lock check-coverage-rdc_slice check-coverage-rdc_top" \
+	"check-lock check-slvt-broken check-coverage-rdc_slice check-coverage-rdc_top" \
 	"check-mutants-rdc_slice/SIGNOFF_CORES=3" \
 	"check-mutants-rdc_top/SIGNOFF_CORES=3" \
 	"synth-slice place-slice check-floorplan-slice final-slice views-slice equivalence-slice" \
 	"@place-slice check-early-rdc_slice @final-slice check-layout-rdc_slice" \
 	"synth-top @views-slice place-top check-floorplan-top check-floorplan-cases final-top equivalence-top" \
 	"@place-top check-early-rdc_top @final-top check-layout-rdc_top/SIGNOFF_CORES=12"
-CHECK_ORDER := check-lock $(foreach level,$(LEVELS),check-coverage-$(level) check-mutants-$(level)) \
+CHECK_ORDER := check-lock check-slvt-broken $(foreach level,$(LEVELS),check-coverage-$(level) check-mutants-$(level)) \
 	synth-slice synth-top place-slice check-floorplan-slice check-early-rdc_slice final-slice views-slice \
 	check-layout-rdc_slice equivalence-slice place-top check-floorplan-top check-floorplan-cases check-early-rdc_top final-top \
 	check-layout-rdc_top equivalence-top
@@ -40,15 +40,16 @@ SIGNOFF_CHAINS := \
 	"final-slice views-slice final-top signoff-rdc_slice/SIGNOFF_CORES=$(SIGNOFF_RUN_CORES) \
 	  signoff-rdc_top/SIGNOFF_CORES=$(SIGNOFF_RUN_CORES)" \
 	"@final-top reset-x reset-edges" \
-	"@final-top check-floorplan-slice check-floorplan-top flat-timing clock-levels scan-shift-slice scan-shift-top \
-	  equivalence-slice equivalence-top"
+	"@final-top check-floorplan-slice check-floorplan-top slvt-share flat-timing clock-levels scan-shift-slice \
+	  scan-shift-top equivalence-slice equivalence-top"
 SIGNOFF_ORDER := final-slice views-slice final-top $(foreach level,$(LEVELS),signoff-$(level)) \
-	check-floorplan-slice check-floorplan-top flat-timing clock-levels scan-shift-slice scan-shift-top reset-x \
+	check-floorplan-slice check-floorplan-top slvt-share flat-timing clock-levels scan-shift-slice scan-shift-top reset-x \
 	reset-edges equivalence-slice equivalence-top
 SIGNOFF_ECO_CHAINS := \
 	"eco signoff-rdc_slice_eco/SIGNOFF_CORES=$(SIGNOFF_RUN_CORES) signoff-rdc_top_eco/SIGNOFF_CORES=$(SIGNOFF_RUN_CORES)" \
-	"@eco check-banned flat-timing-eco clock-levels-eco"
-SIGNOFF_ECO_ORDER := eco $(foreach level,$(LEVELS),signoff-$(level)_eco) check-banned flat-timing-eco clock-levels-eco
+	"@eco check-banned slvt-share-eco flat-timing-eco clock-levels-eco scan-shift-eco equivalence-eco"
+SIGNOFF_ECO_ORDER := eco $(foreach level,$(LEVELS),signoff-$(level)_eco) check-banned slvt-share-eco flat-timing-eco \
+	clock-levels-eco scan-shift-eco equivalence-eco
 SIGNOFF_DIR := $(BUILD)/signoff
 
 .PHONY: signoff $(foreach level,$(LEVELS),signoff-$(level) signoff-$(level)_eco)

@@ -8,7 +8,7 @@ EQUIVALENCE_WALL_S := 1200
 # $$status
 define equivalence_run
 	start=$$(date +%s); \
-	tools/equivalence.sh --level $(1) --work $(EQUIVALENCE_DIR)/$(4) --netlists $(CHECKS_DIR)/netlist/$(1) \
+	tools/equivalence.sh --level $(1) --work $(EQUIVALENCE_DIR)/$(4) --netlists $(NETLIST_DIR)/$(1) \
 	  --sources "$(2)" --libraries "$(KIT_LIBRARIES)" --clocks "$(3)" --threads $(EQUIVALENCE_THREADS) \
 	  --wall $(EQUIVALENCE_WALL_S) --python $(PYTHON) $(5); \
 	status=$$?; \
