@@ -65,7 +65,10 @@ signoff-kit-update: signoff-original
 	@bash scripts/run_steps.sh signoff $(SIGNOFF_DIR)/steps "$(SIGNOFF_ECO_ORDER)" -- $(SIGNOFF_ECO_CHAINS)
 
 # Sign off one level on its final layout, one whole run at a time
-# SIGNOFF_FLAGS passes more options, such as --record or --release.
+# SIGNOFF_FLAGS passes more options, such as --record or --release, and SIGNOFF_ECO_FLAGS
+# those of the runs after the ECO. A release run compares its figures with the record,
+# so it can't write them: a configuration with no figures recorded takes --record first.
+SIGNOFF_ECO_FLAGS ?= $(SIGNOFF_FLAGS)
 $(foreach level,$(LEVELS),signoff-$(level)): signoff-%:
 	@test -s $(BUILD)/pnr/$*/final.gds || { echo "no final layout $(BUILD)/pnr/$*/final.gds"; exit 1; }
 	@mkdir -p $(SIGNOFF_DIR)
@@ -75,7 +78,7 @@ $(foreach level,$(LEVELS),signoff-$(level)): signoff-%:
 $(foreach level,$(LEVELS),signoff-$(level)_eco): signoff-%_eco:
 	@test -s $(BUILD)/pnr/$*/kit_update/final.gds || { echo "no ECO layout $(BUILD)/pnr/$*/kit_update/final.gds"; exit 1; }
 	@mkdir -p $(SIGNOFF_DIR)
-	flock $(SIGNOFF_DIR)/run.lock $(SIGNOFF) run signoff/$*_eco.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/$*_eco
+	flock $(SIGNOFF_DIR)/run.lock $(SIGNOFF) run signoff/$*_eco.toml -j $(SIGNOFF_CORES) $(SIGNOFF_ECO_FLAGS) --out $(SIGNOFF_DIR)/$*_eco
 
 # Sign-off's sources, design and bench on each level
 $(foreach level,$(LEVELS),check-bench-$(level)): check-bench-%:
