@@ -46,3 +46,14 @@ routing check ran, on the four cores that every such step then had. They now get
 twelve; that change was made after this run and its time was not measured. The
 30-minute aim is not met: the path through both levels' layouts to the top's routed
 checks takes 1,489 s before the last step starts.
+
+A full disk
+-----------
+
+The CI run of ``f9be84e`` failed after 928 s: the machine's disk had filled with
+earlier build folders, and both mutant steps, the slice's routed checks and the top's
+placement ended with ``OSError(28, 'No space left on device')``. ``.ci/run`` now
+starts with a step that fails, naming the figure, when the folder of ``build/`` has
+less than 20 GB free (a fresh ``make check`` wrote about 12 GB in the trial above). It
+was seen to fail on a copy whose bound was raised past the free space (``ci: only 73
+GB free for build/, 20 GB needed``) and to pass with the bound of 20 GB (73 GB free).
