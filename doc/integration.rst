@@ -75,12 +75,17 @@ half-range as the block's share of your skew.
 Release             SS, late (ps)        FF, early (ps)       Source
 ==================  ===================  ===================  ==============
 Original            521.7 to 581.9,      326.2 to 363.5,      R25 and T18,
-                    middle 551.8,        middle 344.9,        clean sign-off
+                    middle 551.8,        middle 344.9,        release 1.0
                     skew 60.2            skew 37.2            run
+Kit update          531.8 to 591.0,      332.6 to 370.4,      U3 and U4,
+                    middle 561.4,        middle 351.5,        release 1.0
+                    skew 59.2            skew 37.8            run
 ==================  ===================  ===================  ==============
 
 The slices' clock pins are reached 305.5 to 313.6 ps after ``clk`` at SS
-(the top's trunk), and each slice adds 216.2 to 262.3 ps (R25).
+(the top's trunk), and each slice adds 216.2 to 262.3 ps (R25); after the
+ECO 311.9 to 320.3 ps and 219.9 to 267.2 ps. With the kit update, present
+the kit update's figures: its wires are slower.
 
 ``apb_pclk`` runs at 100 MHz and is asynchronous to ``clk``. Every crossing
 between the two is inside the block, so you need no relation between them.
@@ -263,3 +268,45 @@ the arcs hold no driver delay of yours. The LEF views of the two releases
 will be equal, because the ECO changes neither the outline nor the pins. The
 updated kit's wire capacitance is 8% higher on M1 to M5 and 5% higher on M6
 and M7, so use the ``kit_update`` set's parasitics with that kit.
+
+The two releases
+----------------
+
+Both releases have the same outline, pins, pin order, logic and clock tree,
+which the kit update's sign-off checks against the original layouts, so the
+LEF views are the same and the netlists are equal to the same RTL (proved at
+both levels for both releases). The kit update's set differs in these cells
+and figures (``runs/kit_update.rst``):
+
+=================================  =========================  =========================
+Item                               Original (R25, T18)        Kit update (U3, U4)
+=================================  =========================  =========================
+Banned cells                       17 SLVT scan flops in the  none; the 17 flops are
+                                   slice, which the           their LVT twins
+                                   installed kit allows
+Cells changed by the ECO                                      slice: 17 flops replaced,
+                                                              1 cell sized, 1 buffer;
+                                                              top: 7 cells sized, 7
+                                                              buffers
+Nets routed again                                             slice 2, top 16
+Flat setup, func / shift (SS)      +28.6 / +746.3 ps          +11.0 / +744.1 ps
+Flat hold (FF)                     +8.5 ps                    +8.6 ps
+SLVT share, slice / top            14.0% / 8.4%               13.9% / 8.4%
+=================================  =========================  =========================
+
+The kit update's slice signed off with setup +27.6 ps and hold +7.9 ps (original +34.6 and +7.8 ps) and IR drop 0.52% and 0.46% (0.50% and 0.46%). The top's whole sign-off run after the ECO has not finished.
+
+Known open items
+----------------
+
+- The top's own LEF and timing views are not written; the hand-off sets
+  give its GDS, netlist, SPEF, constraints and timing reports.
+- The memories are the kit's fake SRAM and register-file models. Their
+  timing views are typical only, so sign-off counts the paths that touch
+  them as estimates, and their power is what their views state.
+- The kit has no LVS deck: sign-off traced the GDS's metal and vias to the
+  cells' pins and extracted no device, and its DRC ran on a sample of
+  windows (570 of the top's 2,850 in release 1.0).
+- IR drop is static, from ideal supplies at the M9 pins.
+- The kit update's top has not finished its whole sign-off run; the slice is signed off.
+

@@ -76,6 +76,9 @@ R25  rdc_slice  routed  +34.6     0.00       +7.8/0.0           no fault        
 R26  rdc_slice  routed  +15.0     0.00       +7.5/0.0           not read               16,742 (70%)       ``slice_margins.rst``
 R27  rdc_slice  routed  +37.2     0.00       +9.1/0.0           not read               16,832 (70%)       ``slice_margins.rst``
 T18  rdc_top    routed  +30.6     0.00       +8.9/0.0           no fault               191,017 (70%)      ``hold_cells.rst``
+R28  rdc_slice  routed  +18.0     0.00       +7.2/0.0           not read               not read           ``slice_margins.rst``
+R29  rdc_slice  routed  -67.5     -28.77     +7.3/0.0           not read               not read           ``slice_margins.rst``
+U3   rdc_slice  ECO     +27.6     0.00       +7.9/0.0           no fault               not read           ``kit_update.rst``
 ===  =========  ======  ========  =========  =================  =====================  =================  =======================
 
 T1 to T4 hold eight slices and T5 on the design's default of seven. Routed runs from
@@ -93,4 +96,9 @@ and the repair settings from the clock tree on (``slice_margins.rst``); they are
 by sign-off's slack check alone, and their router faults were not read except R25's. T18 is the
 top on R25's views with the scan order by leaf. The clean sign-off run of ``774bf5a`` built R25
 and T18 again byte for byte and signed both off whole (``clean_signoff.rst``). The pictures here are drawn by ``flow/common/picture.tcl``, the slice's from R25 and
-the top's from T18, and ``rdc_*_kit_update.png`` from U1 and U2.
+the top's from T18, and ``rdc_*_kit_update.png`` from U3 and U4. R28 and R29 clock the
+queue-state memories after the first register, R28 on the RTL without the 37 registers
+that serve no function and R29 on R25's placement at four threads; their figures are the
+flow's own after its routed timing repair, and R28 was stopped in its routed slew repair.
+U3 and U4 are the kit-update ECO of R25 and T18 built by the run of release 1.0
+(``release_1_0.rst``), timed by sign-off's whole runs with the update's extraction.

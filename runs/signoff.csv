@@ -21,6 +21,28 @@ rdc_slice,setup_slack_ns,0.034617
 rdc_slice,synth_cells,37658
 rdc_slice,timed_endpoints,54116
 rdc_slice,wire_length_um,481818
+rdc_slice_eco,bench_cpl_beats_per_kcycle,1000
+rdc_slice_eco,bench_cpl_beats_per_kcycle_thresh1,1000
+rdc_slice_eco,bench_hit_latency_cycles,10
+rdc_slice_eco,bench_lookups_per_kcycle,2000
+rdc_slice_eco,bench_lookups_per_kcycle_thresh1,2000
+rdc_slice_eco,bench_part_filled_beats,0
+rdc_slice_eco,bench_part_filled_beats_thresh1,0
+rdc_slice_eco,bench_timeout_offset_largest,135
+rdc_slice_eco,bench_window_end_ns,3470
+rdc_slice_eco,bench_window_start_ns,1520
+rdc_slice_eco,cell_area_um2,8192.75
+rdc_slice_eco,core_area_um2,24086.1
+rdc_slice_eco,die_area_um2,24781.8
+rdc_slice_eco,excepted_endpoints,0
+rdc_slice_eco,exceptions,1
+rdc_slice_eco,hold_slack_ns,0.007884
+rdc_slice_eco,period_ns,0.952
+rdc_slice_eco,power_mw,66.1147
+rdc_slice_eco,setup_slack_ns,0.027606
+rdc_slice_eco,synth_cells,37658
+rdc_slice_eco,timed_endpoints,54116
+rdc_slice_eco,wire_length_um,481789
 rdc_top,bench_cpl_beats_per_kcycle,1000
 rdc_top,bench_cpl_beats_per_kcycle_thresh1,1000
 rdc_top,bench_hit_latency_cycles,10
