@@ -274,8 +274,10 @@ The two releases
 
 Both releases have the same outline, pins, pin order, logic and clock tree,
 which the kit update's sign-off checks against the original layouts, so the
-LEF views are the same and the netlists are equal to the same RTL (proved at
-both levels for both releases). The kit update's set differs in these cells
+netlists are equal to the same RTL (proved at both levels for both releases),
+and the slice's LEF files of the two sets compare equal byte for byte. The
+slice's Liberty views differ in their delays and pin loads, the update's wires
+being heavier: its ``clk`` pin takes 2.69 fF at SS against 2.66 fF. The kit update's set differs in these cells
 and figures (``runs/kit_update.rst``):
 
 =================================  =========================  =========================

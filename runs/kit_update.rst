@@ -131,4 +131,4 @@ order, outline and clock tree kept). Whole runs with ``--record`` (``release_1_0
   and 19/20, DRC on 54 of 270 windows. The gate-level runs of the bench on U3's netlist
   give 2,000 lookups and 1,000 completion beats per 1,000 cycles and a hit latency of
   10 cycles, as on R25 (``signoff_rdc_slice_eco.txt``).
-- ``rdc_top_eco`` (U4): its whole run started after the slice's and was stopped unfinished, so that the release landed within the session; the checks that it had passed are in ``signoff_rdc_top_eco.txt``. It is the kit update's one open sign-off.
+- ``rdc_top_eco`` (U4): its whole run started after the slice's and was stopped unfinished, so that the release landed within the session; the 27 checks that it had passed by then, none failing, are in ``signoff_rdc_top_eco.txt``, with its DRC on 247 of 570 windows. It is the kit update's one open sign-off.

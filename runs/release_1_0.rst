@@ -84,4 +84,4 @@ equivalence-eco            pass    321       both levels
 =========================  ======  ========  =============================================
 
 ``runs/kit_update.rst`` gives what the ECO changed and its figures against the
-original release. The top's whole run after the ECO was stopped unfinished so that the release landed within the session, and ``make signoff-kit-update`` did not reach its end; ``make handoff-eco`` needs that run.
+original release. The top's whole run after the ECO was stopped unfinished so that the release landed within the session, and ``make signoff-kit-update`` did not reach its end. ``make handoff-eco-slice`` wrote the slice's half of the kit update's hand-off set (15 files, none empty, its LEF equal byte for byte to the original's); the top's half and ``make check-handoff-eco`` need the top's run.

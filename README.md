@@ -10,12 +10,11 @@ macros each).
 
 ## Release 1.0
 
-Release 1.0 is tag `v1.0`, commit `c925fbe`, from which its figures come: one run of `make signoff` in a fresh clone
+Release 1.0 is built from commit `c925fbe` and is not yet tagged: the kit update's top (U4) has not finished its whole sign-off run, which the tag `v1.0` waits for. The figures come from one run of `make signoff` in a fresh clone
 with an empty build folder and an empty home folder (`runs/release_1_0.rst`). Its first call, at `c97b3fc`, built both
 levels to GDS and ran the project's own checks, and stopped at the first sign-off run, since `--record` and
 `--release` can't be given together. Its second call, at `c925fbe`, which changes no input of the layout stages (each
-stage was kept by the content of its inputs), ran every whole sign-off run, the ECO and the own checks of both
-releases. The commits after `c925fbe` add records and documents only.
+stage was kept by the content of its inputs), ran both levels' whole sign-off runs of the original release, the ECO, the slice's whole run after it and the own checks of both releases; the top's whole run after the ECO was stopped unfinished, so that the work landed within the session. The commits after `c925fbe` add records and documents only.
 
 | Release | Kit | Slice | Top | Sign-off |
 |---|---|---|---|---|
@@ -41,7 +40,7 @@ Both columns come from the run of release 1.0.
 | Hit latency | at most 11 cycles | 10 | 10 on U3's netlist | met |
 | Slice setup and hold, routed, both modes | 0 ps | setup +34.6 ps, hold +7.8 ps | setup +27.6 ps, hold +7.9 ps | met |
 | Slice slew and capacitance | 320 ps | worst slew 265.5 ps | worst slew 286.0 ps | met |
-| Top setup and hold, routed, both modes | 0 ps | setup +30.6 ps, hold +8.9 ps; worst slew 303.6 ps | whole run not finished | original met; kit update: slice met, top open |
+| Top setup and hold, routed, both modes | 0 ps | setup +30.6 ps, hold +8.9 ps; worst slew 303.6 ps | whole run not finished; the layout tool's report after the ECO: setup +34.2 ps, hold +10.1 ps | original met; kit update: slice met, top open |
 | Flat setup and hold across the hierarchy (`make flat-timing`, `flat-timing-eco`) | 0 ps | setup +28.6 ps and hold +8.5 ps in func, setup +746.3 ps and hold +8.5 ps in shift | setup +11.0 ps and hold +8.6 ps in func, setup +744.1 ps and hold +8.6 ps in shift | met |
 | Clock insertion and skew across levels (`make clock-levels`, `clock-levels-eco`) | 650 ps, 120 ps | 521.7 to 581.9 ps (skew 60.2 ps) slow, 326.2 to 363.5 ps (skew 37.2 ps) fast | 531.8 to 591.0 ps (skew 59.2 ps) slow, 332.6 to 370.4 ps (skew 37.8 ps) fast; of the 10 ps kept back for the update, 0 used at SS and 0.6 ps at FF | met |
 | Slice clock tree | the plan's 280 ps and 60 ps share | sinks 216.2 to 262.3 ps after the slice's clock pin (46.1 ps) | 219.9 to 267.2 ps (47.3 ps) | met |
