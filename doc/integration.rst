@@ -170,8 +170,7 @@ After a core reset alone, every ring of the block restarts at index 0, and
 the APB registers keep their values except ``ENABLE``:
 
 #. Wait until ``STATUS.CORE_READY`` reads 1, then clear
-   ``STATUS.CORE_RESET``. A write of ``ENABLE`` = 1 before ``CORE_READY``
-   is ignored.
+   ``STATUS.CORE_RESET``.
 #. Restart every ring of the driver at index 0 and post its descriptors
    again from there.
 #. Write ``CTRL.ENABLE`` = 1, which sends the whole configuration to the

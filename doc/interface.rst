@@ -243,13 +243,15 @@ Refills
 ~~~~~~~
 
 The block fetches descriptors that the driver has posted, ahead of their
-use. A queue has at most one read outstanding. A read is requested on any
-event of a queue (a lookup, a doorbell, a landing or a retry) when the block
-is enabled, no read of the queue is outstanding, at least one descriptor is
-posted and not cached, the cached count is at most 2, and either the cached
-count is at most the threshold or the queue has parked requests. The limit of
-2 keeps every read inside the line's free slots, also for a queue with parked
-requests. Let ``f = consumer + cached``, the index
+use. A queue has at most one read outstanding. A queue wants a read while
+the block is enabled, no read of the queue is outstanding, at least one
+descriptor is posted and not cached, the cached count is at most 2, and
+either the cached count is at most the threshold or the queue has parked
+requests. Every event of the queue decides this again from the state that
+it leaves. The slice sends a wanted read later, sized from the queue's state
+at that time, and sends none if a later event has left the queue wanting
+none. The limit of 2 keeps every read inside the line's free slots, also for
+a queue with parked requests. Let ``f = consumer + cached``, the index
 of the next descriptor to fetch, and ``n`` the number posted beyond it. The
 read is
 
@@ -259,14 +261,12 @@ read is
 - else two descriptors at ``f``.
 
 The threshold is ``THRESH_FAST`` when the queue's last two lookups were at
-most ``RATE_GAP`` cycles apart, and ``THRESH_SLOW`` otherwise. Both are at
-most 2.
+most ``RATE_GAP`` cycles apart, counted modulo 65,536 cycles, and
+``THRESH_SLOW`` otherwise. Both are at most 2.
 
-A read that cannot be issued at once, for want of a reorder-buffer slot, a
-tag or a free cache line, is remembered for its queue and issued later from
-the queue's state at that time. A read lands once all its beats have
-arrived. A queue's reads land in issue order, and the descriptors of a
-landing are cached before any later lookup of the queue is answered.
+A read lands once all its beats have arrived. A queue's reads land in issue
+order, and the descriptors of a landing are cached before any later lookup
+of the queue is answered.
 
 Each slice caches up to four descriptors of each of up to 256 queues. When a
 read needs a line and none is free, a line whose queue has no read
@@ -421,8 +421,12 @@ Offset   Name                Type  Reset    Fields
 
 ``ENABLED`` is the enable that the core has acknowledged. ``CORE_READY`` is
 1 when the core is out of reset and has cleared its tables. ``BUSY`` is 1
-while a configuration transfer to the core is under way. The thresholds
-accept 0 to 2, and ``RING_LOG2`` 2 to 16.
+while a configuration transfer to the core is under way. ``STATUS`` shows
+each change within 1 us: a core reset sets ``CORE_RESET`` and clears
+``ENABLED``, the end of the table clear sets ``CORE_READY``, and ``BUSY``
+falls after the last configuration write, or after ``CORE_READY`` rises if
+that write came during a core reset. The thresholds accept 0 to 2, and
+``RING_LOG2`` 2 to 16.
 
 Statistics are 32-bit counters in the core that wrap. Each counts
 transfers at its port, at the edge of the transfer, so a request counts
@@ -434,9 +438,10 @@ holds the responses and fetch requests that transferred up to edge
 reads that transferred up to edge ``s - 3`` less those whose last beat
 transferred up to edge ``s - 4``. A read returns its register from one
 snapshot, taken at most 2 us before the read and no earlier than the
-snapshot of an earlier read. A core reset clears the counters, and a core
-reset or an APB reset clears the copy that reads return until the next
-snapshot arrives.
+snapshot of an earlier read. ``apb_pclk`` may stop between accesses. For
+2 us after it runs again, a read can return a snapshot from before it
+stopped. A core reset clears the counters, and a core reset or an APB reset
+clears the copy that reads return until the next snapshot arrives.
 
 Configuration reaches the core by a handshake that carries every
 configuration register at once. A write starts a transfer when none is under

@@ -406,9 +406,9 @@ top signals that cross a slice row route over it on M6 and M7.
 
 The block's host-side pins (``db_*``, ``fr_*``, ``cpl_*``) are on the north
 edge and its packet pins (``pr0_*``, ``pr1_*``, ``rsp0_*``, ``rsp1_*``) on
-the south edge, both on M7. ``clk``, ``rst_n`` and the APB pins are on the
-west edge at the southwest corner, and the scan pins above them, on M6. The
-supply pins are the top's M9 straps.
+the south edge, both on M5. ``clk``, ``rst_n`` and the APB pins are on the
+west edge at the southwest corner, with the scan pins above them, all on
+M4. The supply pins are the top's M9 straps.
 
 Slice pins
 ~~~~~~~~~~
@@ -648,7 +648,9 @@ Kit update
 
 A late kit update is absorbed by an ECO after closure. A script of the
 project builds the updated kit from the installed one, outside the
-repository. The update bans these cells:
+repository. The update bans the cells in the table below, which is the
+output of the project's banned-cell script (``scripts/banned_cells.py``)
+on the installed kit.
 
 ===========================================  ==================================
 Banned                                       Cells
@@ -658,14 +660,17 @@ SLVT flip-flops                              ``DFF*_ASAP7_75t_SL``,
 SLVT latches                                 ``DHL*_ASAP7_75t_SL``,
                                              ``DLL*_ASAP7_75t_SL``
 SLVT clock gates                             ``ICG*_ASAP7_75t_SL``
-Smallest drive of AOI and OAI cells with     ``AOI221xp5``, ``AOI222xp33``,
-more than four inputs, in every threshold    ``AOI311xp33``, ``AOI321xp33``,
-voltage (any ``_ASAP7_75t_*`` suffix)        ``AOI322xp5``, ``AOI331xp33``,
+Smallest drive of AOI and OAI cells with     ``A2O1A1O1Ixp25``, ``AOI221xp5``,
+more than four inputs, ``A2O1A1O1I``         ``AOI222xp33``, ``AOI311xp33``,
+included, in every threshold voltage (any    ``AOI321xp33``, ``AOI322xp5``,
+``_ASAP7_75t_*`` suffix)                     ``AOI32xp33``, ``AOI331xp33``,
                                              ``AOI332xp33``, ``AOI333xp33``,
-                                             ``OAI221xp5``, ``OAI222xp33``,
-                                             ``OAI311xp33``, ``OAI321xp33``,
-                                             ``OAI322xp33``, ``OAI331xp33``,
-                                             ``OAI332xp33``, ``OAI333xp33``
+                                             ``AOI33xp33``, ``OAI221xp5``,
+                                             ``OAI222xp33``, ``OAI311xp33``,
+                                             ``OAI321xp33``, ``OAI322xp33``,
+                                             ``OAI32xp33``, ``OAI331xp33``,
+                                             ``OAI332xp33``, ``OAI333xp33``,
+                                             ``OAI33xp33``
 ===========================================  ==================================
 
 It also raises wire capacitance by 8% on M1 to M5 and by 5% on M6 and M7.

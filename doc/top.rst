@@ -343,8 +343,11 @@ out of reset with its tables cleared.
 While the APB side sees the core in reset, ``ENABLE`` stays 0, and a write
 of 1 into it is ignored without an error. The other fields are written as
 usual and reach the core after its reset. A write of ``ENABLE`` = 1 made
-once ``rst_n`` has been high for a few ``apb_pclk`` cycles is kept, and the
-core takes it when it has cleared its tables.
+while ``rst_n`` is low is ignored. One made once ``rst_n`` has been high for
+four ``apb_pclk`` cycles is kept, and the core takes it when it has cleared
+its tables. One made in between may go either way, because ``core_running``
+rises at the fourth ``clk`` edge after ``rst_n`` rises and then passes two
+``apb_pclk`` flops.
 
 Crossings
 ---------

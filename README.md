@@ -80,7 +80,7 @@ synthesis, layout, simulation and equivalence tools, which `tools/README.rst` na
 | `make place-slice`, `cts-slice`, `grt-slice`, `route-slice`, `final-slice` | The slice's layout stages, each rerun only when its inputs' content changes |
 | `make views-slice` | The slice's LEF, Liberty, netlist and SPEF, from its routed database once it has one |
 | `make place-top`, `cts-top`, `grt-top`, `route-top`, `final-top` | The top's layout stages |
-| `make handoff` | The original kit's hand-off set of both levels (GDS, LEF, Liberty, netlists, SPEF, SDC by mode and sign-off timing reports) in `build/handoff/original/` |
+| `make handoff` | The original kit's hand-off set in `build/handoff/original/`, with the GDS, netlists, SPEF, SDC by mode and sign-off timing reports of both levels and the slice's LEF and Liberty |
 | `make check-handoff`, `check-handoff-broken` | Fails if the original set lacks a file or holds an empty one, and shows on a copy with files taken away or emptied that the check fails on exactly those |
 | `make check-layout-rdc_slice`, `check-layout-rdc_top` | Sign-off's layout and timing checks on each routed level |
 | `make check-floorplan` | The floorplan, scan, SLVT, channel and outline check of both placed levels |
@@ -134,6 +134,8 @@ Open, with the reason:
   the slice is to keep with any repair setting.
 - Cache bank 0's write-data pins face the slice's west edge, so the reorder buffer's fields reach them by routes of
   225 to 262 um round banks 0 and 1; two runs on R19's placement and R28 broke the slew limit there. R25 passes.
+- The top's own LEF and Liberty are not written. The hand-off sets give the top as GDS, netlist, SPEF, SDC and
+  timing reports, beside the slice's LEF and Liberty.
 - The original slice holds 17 SLVT scan flops, which the original kit allows and the ECO replaces (`doc/plan.rst`,
   Threshold voltage).
 - `make check` took 54 minutes in a fresh clone, against the 30-minute aim (`runs/ci_time.rst`).
