@@ -5,20 +5,21 @@ CHECK_DIR := $(BUILD)/check
 LEVELS := rdc_slice rdc_top
 
 # Steps of make check, in chains that run side by side
-# Sign-off's lock, design and bench checks run within the coverage runs. Each level's
+# Sign-off's lock, design and bench checks run within the coverage runs, and make bench
+# adds the bench runs that sign-off's list has no room for. Each level's
 # early sign-off and routed layout checks wait for its placement and final layout, and
 # the top's layout waits for the slice's views. The layout steps take eight threads,
 # the mutant runs three cores each and the other sign-off runs four, but for the top's
 # routed checks, which end the run alone.
 CHECK_CHAINS := \
-	"check-lock check-slvt-broken check-coverage-rdc_slice check-coverage-rdc_top" \
+	"check-lock check-slvt-broken bench/BENCH_JOBS=4 check-coverage-rdc_slice check-coverage-rdc_top" \
 	"check-mutants-rdc_slice/SIGNOFF_CORES=3" \
 	"check-mutants-rdc_top/SIGNOFF_CORES=3" \
 	"synth-slice place-slice check-floorplan-slice final-slice views-slice equivalence-slice" \
 	"@place-slice check-early-rdc_slice @final-slice check-layout-rdc_slice" \
 	"synth-top @views-slice place-top check-floorplan-top check-floorplan-cases final-top equivalence-top" \
 	"@place-top check-early-rdc_top @final-top check-layout-rdc_top/SIGNOFF_CORES=12"
-CHECK_ORDER := check-lock check-slvt-broken $(foreach level,$(LEVELS),check-coverage-$(level) check-mutants-$(level)) \
+CHECK_ORDER := check-lock check-slvt-broken bench $(foreach level,$(LEVELS),check-coverage-$(level) check-mutants-$(level)) \
 	synth-slice synth-top place-slice check-floorplan-slice check-early-rdc_slice final-slice views-slice \
 	check-layout-rdc_slice equivalence-slice place-top check-floorplan-top check-floorplan-cases check-early-rdc_top final-top \
 	check-layout-rdc_top equivalence-top

@@ -223,9 +223,8 @@ module rdc_reset_edges_tb;
     end
   endfunction
 
-  // Keep the design's assertions off, because they judge state that the reset has not reached yet
+  // Plusargs and first inputs
   initial begin
-    $assertoff(0, slice, top);
     if (!$value$plusargs("period_ns=%f", period_ns))
       period_ns = 0.952;
     void'($value$plusargs("slice_edge=%d", slice_edge));

@@ -231,6 +231,10 @@ module rdc_tb;
   bit slow_clear_reported = 1'b0;
   bit core_ready = 1'b0;
 
+  // Scan shift state
+  bit shifting = 1'b0;
+  longint shift_edges = 0;
+
   // Output stability
   bit previous_fr_valid = 1'b0;
   bit previous_fr_ready = 1'b0;
@@ -248,11 +252,9 @@ module rdc_tb;
   bit record_fetches = 1'b0;
   int unsigned fetch_order [$];
 
-  // Plusargs, seed and four-state detection. The design's assertions stay off until the first core reset has
-  // reached every register, because from a random start state the slice's own reset register can read as released.
+  // Plusargs, seed and four-state detection
   initial begin
     logic probe;
-    $assertoff(0, dut);
     if (!$value$plusargs("test=%s", test_name))
       test_name = "random";
     if (!$value$plusargs("period_ns=%f", period_ns))
@@ -327,6 +329,11 @@ module rdc_tb;
 
   function automatic void drive_inputs();
     rst_n = !core_reset_asserted;
+    scan_en = shifting;
+    if (shifting) begin
+      drive_shift();
+      return;
+    end
 
     // Packet requests
     for (int p = 0; p < 2; p++) begin
@@ -381,6 +388,27 @@ module rdc_tb;
     cpl_valid = host.beat_valid;
     cpl_tag = host.beat_tag;
     cpl_data = host.beat_data;
+  endfunction
+
+  // Drive random bits on every core input and chain in shift, because the blocks around this one shift as well and
+  // their outputs toggle. The shift loses whatever the ports show, so the partners keep no record of it.
+  function automatic void drive_shift();
+    logic [255:0] noise;
+    noise = random.wide();
+    db_valid = noise[0];
+    pr0_valid = noise[1];
+    pr1_valid = noise[2];
+    cpl_valid = noise[3];
+    fr_ready = noise[4];
+    rsp0_ready = noise[5];
+    rsp1_ready = noise[6];
+    cpl_tag = noise[15:8];
+    db_data = noise[63:16];
+    pr0_data = noise[127:64];
+    pr1_data = noise[191:128];
+    cpl_data = random.wide();
+    for (int i = 0; i < SCAN_CHAINS; i++)
+      scan_in[i] = 1'(random.next());
   endfunction
 
   // Request generators
@@ -475,6 +503,14 @@ module rdc_tb;
     bit transfers;
     cycle++;
     current_cycle = cycle;
+
+    // Judge nothing in shift, where the registers hold chain data and what the ports show is lost
+    if (scan_en !== 1'b0) begin
+      shift_edges++;
+      if (trace)
+        $display("[%0d] shift edge %0d at %0t", cycle, shift_edges, $time);
+      return;
+    end
     check_reset_rules();
 
     // No port transfers at an edge at which rst_n is low, whatever valid and ready show
@@ -559,8 +595,6 @@ module rdc_tb;
       reset_low_samples++;
       if (reset_low_samples == 1)
         model.disable_write(cycle);
-      if (reset_low_samples == RESET_QUIET_EDGE)
-        $asserton(0, dut);
       if (reset_low_samples >= RESET_QUIET_EDGE)
         check_quiet("during core reset");
       clearing = 1'b1;
@@ -970,6 +1004,7 @@ module rdc_tb;
       "macro_models": run_macro_models();
       "random": run_random();
       "parked_reenable": run_parked_reenable();
+      "scan_shift": run_scan_shift();
       default: fail($sformatf("no run named %s", test_name));
     endcase
     finish_run();

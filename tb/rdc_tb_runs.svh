@@ -1376,6 +1376,143 @@
     end
     drain(6000);
     check_statistics();
+
+    // Traffic again, then a scan shift and both resets
+    phase("traffic before a scan shift");
+    request_mode = GENERATE_RANDOM;
+    doorbell_mode = DOORBELL_RANDOM;
+    wait_cycles(200);
+    shift_and_restart(100, 4, 2, 2, 16, 0, 200);
+  endtask
+
+  // ------------------------------------------------------------------
+  // Scan shift in traffic, then both resets
+
+  // Hold the responses and completions for a while, so that the shift finds responses queued and reads in flight,
+  // then stop every agent
+  task automatic stop_for_shift();
+    response_mode[0] = READY_HELD;
+    response_mode[1] = READY_HELD;
+    host.hold_beats = 1'b1;
+    wait_cycles(40);
+    request_mode = GENERATE_NONE;
+    doorbell_mode = DOORBELL_NONE;
+    clear_agents();
+    wait_cycles(8);
+    phase($sformatf("traffic stopped with %0d reads in flight, %0d requests unanswered, rsp0_valid %b, rsp1_valid %b",
+                    host.open_reads, model.outstanding_requests(), rsp0_valid, rsp1_valid));
+    if (host.open_reads == 0)
+      fail("no read in flight when the shift starts");
+    if (rsp0_valid !== 1'b1 && rsp1_valid !== 1'b1)
+      fail("no response queued when the shift starts");
+  endtask
+
+  // Shift random bits through every chain at 100 MHz. The partners drop what they offer and the host forgets its
+  // reads, because the shift loses every transfer under way.
+  task automatic scan_shift(int unsigned cycles);
+    real functional_period;
+    longint target;
+    functional_period = period_ns;
+    host.core_reset(1'b0);
+    for (int p = 0; p < 2; p++)
+      request_valid[p] = 1'b0;
+    doorbell_valid = 1'b0;
+    period_ns = 10.0;
+    target = shift_edges + cycles;
+    shifting = 1'b1;
+    phase($sformatf("scan shift of %0d cycles at 10 ns with random scan_in", cycles));
+    wait (shift_edges == target);
+
+    // Leave shift straight into the core reset, so that no functional edge sees chain data
+    shifting = 1'b0;
+    core_reset_asserted = 1'b1;
+    period_ns = functional_period;
+  endtask
+
+  // Bring the block up as software does after a reset of both domains
+  task automatic bring_up_after_reset(int unsigned log2, int unsigned slow, int unsigned fast, int unsigned gap,
+                                      int unsigned timeout);
+    logic [31:0] status;
+    longint started;
+    int unsigned ids [$];
+    bit [1:0] answer;
+    longint latency;
+
+    // Wait for CORE_READY, then clear CORE_RESET
+    started = cycle;
+    status = 32'h0;
+    while (!status[STATUS_CORE_READY] && cycle - started < 2 * cycles_per_us + 400)
+      apb.read(REGISTER_STATUS, status);
+    if (!status[STATUS_CORE_READY])
+      fail($sformatf("STATUS.CORE_READY still 0 %0d cycles after the resets", cycle - started));
+    apb.write(REGISTER_STATUS, 32'h1);
+    apb.read(REGISTER_STATUS, status);
+    if (status[STATUS_CORE_RESET] || status[STATUS_ENABLED] || !status[STATUS_CORE_READY] || status[31:4] != 0)
+      fail($sformatf("STATUS %08h after CORE_RESET was cleared", status));
+    apb.expect_value(REGISTER_PREDICT, RESET_PREDICT, "PREDICT after both resets");
+    check_register_defaults(1'b1);
+    phase($sformatf("core ready, STATUS %08h, registers at their reset values", status));
+
+    // Check that a packet is answered NO_DESC_OFF before ENABLE
+    for (int p = 0; p < 2; p++)
+      ids.push_back(send_request(p, active_queues[random.below(active_queues.size())]));
+    foreach (ids[i]) begin
+      wait_answer(ids[i], 400, answer, latency);
+      if (answer != STATUS_NO_DESC_OFF)
+        fail($sformatf("packet on pr%0d before ENABLE answered with status %0d", i, answer));
+    end
+
+    // Configure, enable and post descriptors on every ring from index 0
+    configure(log2, slow, fast, gap, timeout);
+    enable_block();
+    foreach (active_queues[i])
+      ring_doorbell(active_queues[i], topup_value(active_queues[i], 1'b1));
+  endtask
+
+  // Stop the traffic, shift, reset both domains at once, and check traffic end to end after the bring-up
+  task automatic shift_and_restart(int unsigned cycles, int unsigned log2, int unsigned slow, int unsigned fast,
+                                   int unsigned gap, int unsigned timeout, int unsigned traffic);
+    host_keeps_reads = 1'b0;
+    stop_for_shift();
+    scan_shift(cycles);
+
+    // Hold rst_n for 20 cycles and apb_presetn for 5 from the end of the shift
+    phase("rst_n low for 20 cycles and apb_presetn for 5");
+    model.apb_reset(cycle);
+    fork
+      apb.reset(5);
+      begin
+        wait_cycles(20);
+        core_reset_asserted = 1'b0;
+      end
+    join
+    host.hold_beats = 1'b0;
+    response_mode[0] = READY_ALWAYS;
+    response_mode[1] = READY_ALWAYS;
+    bring_up_after_reset(log2, slow, fast, gap, timeout);
+
+    // Traffic after the shift
+    phase($sformatf("traffic for %0d cycles after the shift", traffic));
+    request_mode = GENERATE_RANDOM;
+    doorbell_mode = DOORBELL_RANDOM;
+    wait_cycles(traffic);
+    drain(6000);
+    check_statistics();
+  endtask
+
+  task automatic run_scan_shift();
+    watchdog_cycles = 20000;
+    start_block(4, 2, 2, 16, 2);
+    host.latency_min = 20;
+    host.latency_max = 200;
+    choose_spread_queues(7, 8);
+    request_percent[0] = 60;
+    request_percent[1] = 60;
+    request_mode = GENERATE_RANDOM;
+    doorbell_mode = DOORBELL_RANDOM;
+    phase("traffic on both ports");
+    wait_cycles(3000);
+    shift_and_restart(100, 4, 2, 2, 16, 2, 1500);
   endtask
 
   // ------------------------------------------------------------------

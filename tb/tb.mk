@@ -7,7 +7,7 @@ BENCH_RTL = rtl/rdc_pkg.sv $(wildcard rtl/lib/*.sv) $(sort $(wildcard rtl/slice/
 BENCH_SOURCES := tb/rdc_tb_pkg.sv tb/rdc_apb_master.sv tb/rdc_tb.sv
 BENCH_INCLUDES := tb/rdc_reference_model.svh tb/rdc_host_model.svh tb/rdc_tb_runs.svh
 BENCH_RUNS := workload workload_thresh1 hit_latency line_eviction credits tag_pool parking core_reset apb_reset \
-              reset_sweep macro_models random
+              reset_sweep macro_models random scan_shift
 BENCH_PERIOD := 0.952
 BENCH_JOBS ?= 2
 BENCH_BINARY := $(BENCH_DIR)/verilator/Vrdc_tb
@@ -41,7 +41,8 @@ bench: $(BENCH_BINARY)
 	  grep -h "^FIGURE" $(BENCH_DIR)/$$run.log | sed 's/^/  /'; \
 	  printf "%-18s %s %6.1f s\n" $$run $$result $$seconds; \
 	done; \
-	echo "$$passed passed, $$failed failed"
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
 
 # Runs that signoff/pending lists as known misses: each must still fail, and a row whose run passes must go
 BENCH_PENDING = $(shell sed -n 's/^bench-\([a-z0-9_]*\) .*/\1/p' signoff/pending 2>/dev/null)
@@ -82,7 +83,8 @@ bench-four-state: $(BENCH_RTL) $(BENCH_SOURCES) $(BENCH_INCLUDES)
 	  fi; \
 	  printf "%-18s %s %6.1f s\n" $$run $$result $$seconds; \
 	done; \
-	echo "$$passed passed, $$failed failed"
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
 
 # Coverage and mutants of each level for CI, four cores each
 SIGNOFF ?= signoff

@@ -401,10 +401,25 @@ module rdc_reorder_buffer (
   assign landing_line = held_line[held_read];
   assign landing_count = held_count[held_read];
 
+`ifndef SYNTHESIS
+  // Arm the checks after a reset
+  // Scan shift and power-up leave random state in the registers, so the checks judge nothing until a reset
+  // has acted since both.
+  bit checks_armed = 1'b0;
+
+  always @(posedge clk) begin
+    if (scan_en !== 1'b0) begin
+      checks_armed <= 1'b0;
+    end else if (rst_n === 1'b0) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // Check the pipeline's side, judging only state that a reset has already set
-  allocate_needs_slot: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  allocate_needs_slot: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || scan_en !== 1'b0 || !checks_armed)
                                         rst_n === 1'b1 && allocate |-> slot_available);
-  beat_needs_read: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  beat_needs_read: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || scan_en !== 1'b0 || !checks_armed)
                                     rst_n === 1'b1 && beat_valid |-> !free_vector[beat_slot]);
+`endif
 
 endmodule

@@ -220,10 +220,25 @@ module rdc_response_output
       end
     end
 
+`ifndef SYNTHESIS
+    // Arm the check after a reset
+    // Scan shift and power-up leave random state in the registers, so the check judges nothing until a reset
+    // has acted since both.
+    bit checks_armed = 1'b0;
+
+    always @(posedge clk) begin
+      if (scan_en !== 1'b0) begin
+        checks_armed <= 1'b0;
+      end else if (rst_n === 1'b0) begin
+        checks_armed <= 1'b1;
+      end
+    end
+
     // Check that the pipeline kept to answer_room. The sampled reset is tested as well, because the registers take
     // their reset values at the edge at which a one-cycle reset ends, and the state sampled there is from before it.
-    queue_never_overflows: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    queue_never_overflows: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || scan_en !== 1'b0 || !checks_armed)
                                             rst_n === 1'b1 |-> count_next <= 4'd8);
+`endif
   end
 
   assign port_credit = {rsp1_credit, rsp0_credit};

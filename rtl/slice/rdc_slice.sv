@@ -364,12 +364,27 @@ module rdc_slice
     .issue_count       (issue_count)
   );
 
+`ifndef SYNTHESIS
+  // Arm the checks after a reset
+  // Scan shift and power-up leave random state in the registers, so the checks judge nothing until a reset
+  // has acted since both.
+  bit checks_armed = 1'b0;
+
+  always @(posedge clk) begin
+    if (scan_en !== 1'b0) begin
+      checks_armed <= 1'b0;
+    end else if (reset_n === 1'b0) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // check that a landing fills its own queue's line
   always_ff @(posedge clk) begin
-    if (reset_n && event_valid && event_kind == EVENT_LANDING) begin
+    if (checks_armed && scan_en === 1'b0 && reset_n && event_valid && event_kind == EVENT_LANDING) begin
       assert (update_state.line_valid && !line_lost && update_state.line == event_line);
     end
   end
+`endif
 
   // line table
   rdc_line_table lines (
