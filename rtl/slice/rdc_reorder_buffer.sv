@@ -403,15 +403,23 @@ module rdc_reorder_buffer (
 
 `ifndef SYNTHESIS
   // Arm the checks after a reset
-  // Scan shift and power-up leave random state in the registers, so the checks judge nothing until a reset
-  // has acted since both.
+  // Scan shift and power-up leave random state in the registers, so the checks judge nothing until the reset
+  // has been low for eight edges since both. From a random start the reset register can read low for up to
+  // three edges before the reset reaches it, and the shortest reset keeps it low for sixteen.
   bit checks_armed = 1'b0;
+  int unsigned reset_low_edges = 0;
 
   always @(posedge clk) begin
     if (scan_en !== 1'b0) begin
       checks_armed <= 1'b0;
+      reset_low_edges <= 0;
     end else if (rst_n === 1'b0) begin
-      checks_armed <= 1'b1;
+      reset_low_edges <= reset_low_edges + 1;
+      if (reset_low_edges >= 7) begin
+        checks_armed <= 1'b1;
+      end
+    end else begin
+      reset_low_edges <= 0;
     end
   end
 
