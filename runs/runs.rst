@@ -102,3 +102,6 @@ that serve no function and R29 on R25's placement at four threads; their figures
 flow's own after its routed timing repair, and R28 was stopped in its routed slew repair.
 U3 and U4 are the kit-update ECO of R25 and T18 built by the run of release 1.0
 (``release_1_0.rst``), timed by sign-off's whole runs with the update's extraction.
+The runs of ``1e91fae`` built R25, T18, U3 and U4 again in an empty build folder, with
+the same synthesized netlists and the same figures, and signed them off again
+(``assertion_arming.rst``).

@@ -10,16 +10,16 @@ macros each).
 
 ## Release 1.0
 
-Release 1.0 is built from commit `c925fbe` and is not yet tagged: the kit update's top (U4) has not finished its whole sign-off run, which the tag `v1.0` waits for. The figures come from one run of `make signoff` in a fresh clone
-with an empty build folder and an empty home folder (`runs/release_1_0.rst`). Its first call, at `c97b3fc`, built both
-levels to GDS and ran the project's own checks, and stopped at the first sign-off run, since `--record` and
-`--release` can't be given together. Its second call, at `c925fbe`, which changes no input of the layout stages (each
-stage was kept by the content of its inputs), ran both levels' whole sign-off runs of the original release, the ECO, the slice's whole run after it and the own checks of both releases; the top's whole run after the ECO was stopped unfinished, so that the work landed within the session. The commits after `c925fbe` add records and documents only.
+Release 1.0 is not yet tagged: the kit update's top (U4) has not had a whole sign-off run to its end, which the tag
+`v1.0` waits for. Its figures come from commit `1e91fae`. In an empty build folder `make final-slice`, `views-slice`,
+`final-top` and `eco` built both levels of both releases, and one whole sign-off run of each level that the table
+names ran on them with the release bars (`runs/assertion_arming.rst`). Every sign-off and own figure equals that of
+the release run of `c925fbe` (`runs/release_1_0.rst`), whose synthesized netlists are the same byte for byte.
 
 | Release | Kit | Slice | Top | Sign-off |
 |---|---|---|---|---|
 | Original | the installed ASAP7 | R25 | T18 (on R25's views) | `rdc_slice` SIGNOFF PASS (29 checks, `--release`); `rdc_top` SIGNOFF PASS (30 checks, `--release`) |
-| Kit update | the update of the plan (banned cells, wire capacitance +8% on M1 to M5 and +5% on M6 and M7) | U3, the ECO of R25 | U4, the ECO of T18 on U3's views | `rdc_slice_eco` SIGNOFF PASS (29 checks, `--record`); `rdc_top_eco` not signed off: its whole run was stopped unfinished to land the release within the session |
+| Kit update | the update of the plan (banned cells, wire capacitance +8% on M1 to M5 and +5% on M6 and M7) | U3, the ECO of R25 | U4, the ECO of T18 on U3's views | `rdc_slice_eco` SIGNOFF PASS (30 checks, `--release`); `rdc_top_eco` not signed off: no whole run has reached its end |
 
 R25 and T18 are byte for byte the layouts of the clean sign-off run of `774bf5a` (`runs/clean_signoff.rst`). The
 ECO (`make eco`, `runs/kit_update.rst`) replaces banned cells, repairs timing at the raised capacitance by sizing and
@@ -31,7 +31,7 @@ the original layouts. `make handoff` and `make handoff-eco` write each release's
 
 Routed figures are sign-off's, at the slow corner for setup and the fast one for hold, with 5% on-chip variation and
 the specification's uncertainty, on its own extraction of the routed layout (the update's rules for the kit update).
-Both columns come from the run of release 1.0.
+Both columns come from the runs of `1e91fae`, but for the top's layout report after the ECO.
 
 | Target | Specification | Original (R25, T18) | Kit update (U3, U4) | Status |
 |---|---|---|---|---|
@@ -74,7 +74,7 @@ synthesis, layout, simulation and equivalence tools, which `tools/README.rst` na
 | `bash .ci/run` | The test command: installs packages, then `make check` (54 minutes, `runs/ci_time.rst`) |
 | `make check` | Sign-off's lock, design, bench, coverage and mutants of both levels, synthesis and layout to GDS of both levels, the floorplan and scan check with its bad cases, early sign-off on both placed layouts, sign-off's layout and timing checks on both routed layouts, and equivalence of both levels' last netlists, in parallel chains (`scripts/run_steps.sh`) |
 | `make signoff` | `make signoff-original` (every level to GDS, one whole sign-off run a level, and beside them the floorplan check, the SLVT share, flat timing, the clock across the levels, scan shift, the four-state reset, reset edges and equivalence), then `make signoff-kit-update` (the ECO, its whole sign-off runs, and the banned cells, SLVT share, flat timing, clock, scan shift and equivalence of its layouts). `SIGNOFF_FLAGS` passes `--record` or `--release` to the runs, and `SIGNOFF_ECO_FLAGS` to those after the ECO |
-| `make bench` | The twelve bench runs in Verilator |
+| `make bench` | The thirteen bench runs in Verilator: sign-off's twelve and `scan_shift`, a shift and both resets in traffic |
 | `make bench-pending` | The bench runs that `signoff/pending` lists as known misses, each of which must still fail |
 | `make synth-slice`, `make synth-top` | Synthesis of each level |
 | `make place-slice`, `cts-slice`, `grt-slice`, `route-slice`, `final-slice` | The slice's layout stages, each rerun only when its inputs' content changes |
@@ -110,7 +110,9 @@ bars (R25 and T18, SIGNOFF PASS with `--release`), with flat timing, the clock a
 the SLVT share, scan shift through every chain, the four-state reset, reset edges and equivalence passing on the same
 layouts; the kit-update ECO on those layouts (U3 and U4, `runs/kit_update.rst`), with no banned cell left, the slice signed off whole after the ECO (SIGNOFF PASS),
 and flat timing, the clock across the levels, the SLVT share, scan shift and equivalence passing on the ECO's layouts and
-netlists; both hand-off sets (`make handoff`, `make handoff-eco`) and the integration guide (`doc/integration.rst`);
+netlists; the original release's hand-off set (`make handoff`), the slice's half of the kit update's
+(`make handoff-eco-slice`) and the integration guide (`doc/integration.rst`); the slice's assertions, which hold in
+scan shift and from any start state, with a bench run that shifts in traffic (`runs/assertion_arming.rst`);
 the slice's memory clock and its setup margin (+34.6 ps with the project's repair, +37.2 ps without its area price;
 `runs/slice_margins.rst`), with the plan's skew split now trunk 50 ps, slice 60 ps and 10 ps kept back, since
 clocking the queue-state memories with the registers cost 11 to 97 ps of setup for 1.1 ps of skew (R28, R29); the scan
@@ -120,11 +122,11 @@ levels, the self-checking bench, coverage and mutants of both levels with every 
 (`runs/mutants.rst`), the supply grids, the routed repairs and the top's clock trunk.
 
 Open, with the reason:
-- The top's whole sign-off run after the ECO (`rdc_top_eco`, U4) was stopped unfinished, so that the release
-  landed within the session: the kit update is signed off at the slice only. Flat timing, the clock, scan shift,
-  equivalence, the banned cells and the SLVT share pass on U4. The next session runs `make signoff-rdc_top_eco`.
-- The ECO's sign-off runs wrote the record (`--record`), so the kit update has not yet had a run with the release bars;
-  the next whole run of `rdc_slice_eco` and `rdc_top_eco` takes `--release`.
+- The top after the ECO (`rdc_top_eco`, U4) is not signed off: its one whole run so far was stopped after 27
+  passing checks, with its DRC unfinished, so the kit update is signed off at the slice only and the top's half of
+  its hand-off set and `make check-handoff-eco` wait for it. Flat timing, the clock, scan shift, equivalence, the
+  banned cells and the SLVT share pass on U4. Its first whole run writes the record (`--record`), and a run with
+  the release bars follows.
 - A synthesis run that lets equal and constant registers go found 37 registers that serve no function (32 in the
   slice, 5 at the top). Their removal is written on the branch `no-function-registers` and passes the bench,
   coverage, the reset checks and equivalence, but is not in release 1.0: the only layout built with it (R28, which
@@ -139,5 +141,3 @@ Open, with the reason:
 - The original slice holds 17 SLVT scan flops, which the original kit allows and the ECO replaces (`doc/plan.rst`,
   Threshold voltage).
 - `make check` took 54 minutes in a fresh clone, against the 30-minute aim (`runs/ci_time.rst`).
-- The slice's assertions judge the random start state before the slice's reset register has taken the reset; the
-  bench turns them off until the fifth edge of the first reset.
