@@ -66,3 +66,26 @@ rdc_top,setup_slack_ns,0.030563
 rdc_top,synth_cells,72614
 rdc_top,timed_endpoints,99646
 rdc_top,wire_length_um,1.83895e+06
+rdc_top_eco,bench_cpl_beats_per_kcycle,1000
+rdc_top_eco,bench_cpl_beats_per_kcycle_thresh1,1000
+rdc_top_eco,bench_hit_latency_cycles,10
+rdc_top_eco,bench_lookups_per_kcycle,2000
+rdc_top_eco,bench_lookups_per_kcycle_thresh1,2000
+rdc_top_eco,bench_part_filled_beats,0
+rdc_top_eco,bench_part_filled_beats_thresh1,0
+rdc_top_eco,bench_timeout_offset_largest,135
+rdc_top_eco,bench_window_end_ns,3470
+rdc_top_eco,bench_window_start_ns,1520
+rdc_top_eco,cell_area_um2,17163.3
+rdc_top_eco,core_area_um2,271019
+rdc_top_eco,die_area_um2,275974
+rdc_top_eco,excepted_endpoints,1262
+rdc_top_eco,exceptions,9
+rdc_top_eco,hold_slack_ns,0.009428
+rdc_top_eco,max_delays_ns,0.952
+rdc_top_eco,period_ns,0.952
+rdc_top_eco,power_mw,513.077
+rdc_top_eco,setup_slack_ns,0.027438
+rdc_top_eco,synth_cells,72614
+rdc_top_eco,timed_endpoints,99646
+rdc_top_eco,wire_length_um,1.83896e+06
