@@ -295,7 +295,10 @@ Flat hold (FF)                     +8.5 ps                    +8.6 ps
 SLVT share, slice / top            14.0% / 8.4%               13.9% / 8.4%
 =================================  =========================  =========================
 
-The kit update's slice signed off with setup +27.6 ps and hold +7.9 ps (original +34.6 and +7.8 ps) and IR drop 0.52% and 0.46% (0.50% and 0.46%). The top's whole sign-off run after the ECO has not finished.
+After the ECO the slice signed off with setup +27.6 ps and hold +7.9 ps
+(original +34.6 and +7.8 ps) and IR drop 0.52% and 0.46% (0.50% and 0.46%),
+and the top with setup +27.4 ps and hold +9.4 ps (+30.6 and +8.9 ps), worst
+slew 305.4 ps (303.6 ps) and IR drop 1.41% and 1.38% (1.41% and 1.37%).
 
 Known open items
 ----------------
@@ -309,5 +312,4 @@ Known open items
   cells' pins and extracted no device, and its DRC ran on a sample of
   windows (570 of the top's 2,850 in release 1.0).
 - IR drop is static, from ideal supplies at the M9 pins.
-- The kit update's top has not finished its whole sign-off run; the slice is signed off.
 

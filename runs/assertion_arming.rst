@@ -86,7 +86,7 @@ final netlists of both levels of both releases equal to the changed RTL.
 Sign-off again
 --------------
 
-Each level whose result the README states ran one whole sign-off run at ``1e91fae``,
+Each configuration ran whole sign-off runs at ``1e91fae``,
 one at a time on the rebuilt layouts, with ``-j 14`` for the slice (the own checks of
 the changed RTL ran beside it) and ``-j 15`` for the others:
 
@@ -96,15 +96,19 @@ Configuration       Layout  Verdict           Checks  Time (s)  Setup      Hold 
 ``rdc_slice``       R25     SIGNOFF PASS      29      1,039     +34.6 ps   +7.8 ps    ``--release``
 ``rdc_top``         T18     SIGNOFF PASS      30      3,328     +30.6 ps   +8.9 ps    ``--release``
 ``rdc_slice_eco``   U3      SIGNOFF PASS      30      1,062     +27.6 ps   +7.9 ps    ``--release``
-TOP_ECO_ROW
+``rdc_top_eco``     U4      SIGNOFF PASS      30      3,348     +27.4 ps   +9.4 ps    ``--record``
+``rdc_top_eco``     U4      SIGNOFF PASS      31      3,394     +27.4 ps   +9.4 ps    ``--release``
 ==================  ======  ================  ======  ========  =========  =========  =================
 
-Every figure that the record holds lies within its 2%, and those above equal the
-release run's. The top's DRC ran on the same 570 of 2,850 windows. None of these runs
+In the runs with ``--release`` every figure that the record holds lies within its 2%,
+and the first three equal those of release 1.0's run. ``rdc_top_eco``, whose run of
+release 1.0 was stopped unfinished, had no figures recorded, so its first run wrote
+them (``--record``) and its second ran with the release bars. The top's DRC ran on the same 570 of 2,850 windows. None of these runs
 noted the twelve bench runs as over sign-off's 40 s. ``make handoff`` and
 ``make check-handoff`` then passed with all 26 files, and ``make handoff-eco-slice``
 wrote the slice's half of the kit update's set (15 files, its LEF equal byte for byte
-to the original's).
+to the original's). Once ``rdc_top_eco`` had passed, ``make handoff-eco`` and
+``make check-handoff-eco`` passed with all 26 files of the kit update's set.
 
 Not checked: in RTL simulation the SRAM contents survive the shift, since the bench
 does not reach inside the design, and the APB inputs stay idle during the shift.

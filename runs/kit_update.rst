@@ -121,14 +121,24 @@ Sign-off after the ECO
 ``signoff/rdc_slice_eco.toml`` and ``rdc_top_eco.toml`` hold the same limits as the
 original configurations, extract every corner with the update's rules, and compare
 each layout with its signed-off original as frozen start (logic, ports, pins, pin
-order, outline and clock tree kept). Whole runs with ``--record`` (``release_1_0.rst``):
+order, outline and clock tree kept). Whole runs:
 
-- ``rdc_slice_eco`` (U3): SIGNOFF PASS, 29 checks passed; not applicable: antenna,
-  rebuilt, levels, faults, record (the figures were written, not compared). Frozen
+- ``rdc_slice_eco`` (U3): SIGNOFF PASS in the run of release 1.0 with ``--record``
+  (``release_1_0.rst``), 29 checks passed; not applicable: antenna, rebuilt, levels,
+  faults, record (the figures were written, not compared). The run of ``1e91fae`` with
+  ``--release`` passed 30 checks, the record among them, with the same figures. Frozen
   passes with the original R25 as start. Setup +27.6 ps (R25: +34.6 ps), hold +7.9 ps
   (+7.8 ps), worst slew 286.0 ps (265.5 ps) of 320 ps, IR drop 0.52% VDD and 0.46% VSS
   (0.50% and 0.46%), power 66.1 mW (66.0 mW), coverage 100% and 99.7%, mutants 27/30
   and 19/20, DRC on 54 of 270 windows. The gate-level runs of the bench on U3's netlist
   give 2,000 lookups and 1,000 completion beats per 1,000 cycles and a hit latency of
   10 cycles, as on R25 (``signoff_rdc_slice_eco.txt``).
-- ``rdc_top_eco`` (U4): its whole run started after the slice's and was stopped unfinished, so that the release landed within the session; the 27 checks that it had passed by then, none failing, are in ``signoff_rdc_top_eco.txt``, with its DRC on 247 of 570 windows. It is the kit update's one open sign-off.
+- ``rdc_top_eco`` (U4): the run of release 1.0 was stopped unfinished after 27
+  passing checks. The run of ``1e91fae`` (``assertion_arming.rst``) gave SIGNOFF PASS,
+  30 checks passed with ``--record``; not applicable: antenna, rebuilt, faults,
+  record. Its next run, with ``--release``, passed 31 checks, the record among them.
+  Frozen passes with T18 as start, and levels on U3. Setup +27.4 ps (T18:
+  +30.6 ps), hold +9.4 ps (+8.9 ps), worst slew 305.4 ps (303.6 ps) of 320 ps, IR drop
+  1.41% VDD and 1.38% VSS (1.41% and 1.37%), power 513.1 mW (511.6 mW), coverage 99.9%
+  and 99.7%, mutants 28/30 and 19/20, DRC on 570 of 2,850 windows
+  (``signoff_rdc_top_eco.txt``).

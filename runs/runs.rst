@@ -79,6 +79,7 @@ T18  rdc_top    routed  +30.6     0.00       +8.9/0.0           no fault        
 R28  rdc_slice  routed  +18.0     0.00       +7.2/0.0           not read               not read           ``slice_margins.rst``
 R29  rdc_slice  routed  -67.5     -28.77     +7.3/0.0           not read               not read           ``slice_margins.rst``
 U3   rdc_slice  ECO     +27.6     0.00       +7.9/0.0           no fault               not read           ``kit_update.rst``
+U4   rdc_top    ECO     +27.4     0.00       +9.4/0.0           no fault               not read           ``kit_update.rst``
 ===  =========  ======  ========  =========  =================  =====================  =================  =======================
 
 T1 to T4 hold eight slices and T5 on the design's default of seven. Routed runs from
@@ -103,5 +104,5 @@ flow's own after its routed timing repair, and R28 was stopped in its routed sle
 U3 and U4 are the kit-update ECO of R25 and T18 built by the run of release 1.0
 (``release_1_0.rst``), timed by sign-off's whole runs with the update's extraction.
 The runs of ``1e91fae`` built R25, T18, U3 and U4 again in an empty build folder, with
-the same synthesized netlists and the same figures, and signed them off again
-(``assertion_arming.rst``).
+the same synthesized netlists and the same figures, signed off R25, T18 and U3 again and
+U4 for the first time (``assertion_arming.rst``).

@@ -10,16 +10,15 @@ macros each).
 
 ## Release 1.0
 
-Release 1.0 is not yet tagged: the kit update's top (U4) has not had a whole sign-off run to its end, which the tag
-`v1.0` waits for. Its figures come from commit `1e91fae`. In an empty build folder `make final-slice`, `views-slice`,
-`final-top` and `eco` built both levels of both releases, and one whole sign-off run of each level that the table
-names ran on them with the release bars (`runs/assertion_arming.rst`). Every sign-off and own figure equals that of
-the release run of `c925fbe` (`runs/release_1_0.rst`), whose synthesized netlists are the same byte for byte.
+Release 1.0's figures come from commit `1e91fae`, and it is not tagged. In an empty build folder `make final-slice`,
+`views-slice`, `final-top` and `eco` built both levels of both releases, and whole sign-off runs of each level ran on
+them, with the flags that the table gives (`runs/assertion_arming.rst`). Every figure that the release run of
+`c925fbe` (`runs/release_1_0.rst`) also gave is the same, and its synthesized netlists are the same byte for byte.
 
 | Release | Kit | Slice | Top | Sign-off |
 |---|---|---|---|---|
 | Original | the installed ASAP7 | R25 | T18 (on R25's views) | `rdc_slice` SIGNOFF PASS (29 checks, `--release`); `rdc_top` SIGNOFF PASS (30 checks, `--release`) |
-| Kit update | the update of the plan (banned cells, wire capacitance +8% on M1 to M5 and +5% on M6 and M7) | U3, the ECO of R25 | U4, the ECO of T18 on U3's views | `rdc_slice_eco` SIGNOFF PASS (30 checks, `--release`); `rdc_top_eco` not signed off: no whole run has reached its end |
+| Kit update | the update of the plan (banned cells, wire capacitance +8% on M1 to M5 and +5% on M6 and M7) | U3, the ECO of R25 | U4, the ECO of T18 on U3's views | `rdc_slice_eco` SIGNOFF PASS (30 checks, `--release`); `rdc_top_eco` SIGNOFF PASS (31 checks, `--release`, after a first run that wrote its record) |
 
 R25 and T18 are byte for byte the layouts of the clean sign-off run of `774bf5a` (`runs/clean_signoff.rst`). The
 ECO (`make eco`, `runs/kit_update.rst`) replaces banned cells, repairs timing at the raised capacitance by sizing and
@@ -31,7 +30,7 @@ the original layouts. `make handoff` and `make handoff-eco` write each release's
 
 Routed figures are sign-off's, at the slow corner for setup and the fast one for hold, with 5% on-chip variation and
 the specification's uncertainty, on its own extraction of the routed layout (the update's rules for the kit update).
-Both columns come from the runs of `1e91fae`, but for the top's layout report after the ECO.
+Both columns come from the runs of `1e91fae`.
 
 | Target | Specification | Original (R25, T18) | Kit update (U3, U4) | Status |
 |---|---|---|---|---|
@@ -40,7 +39,7 @@ Both columns come from the runs of `1e91fae`, but for the top's layout report af
 | Hit latency | at most 11 cycles | 10 | 10 on U3's netlist | met |
 | Slice setup and hold, routed, both modes | 0 ps | setup +34.6 ps, hold +7.8 ps | setup +27.6 ps, hold +7.9 ps | met |
 | Slice slew and capacitance | 320 ps | worst slew 265.5 ps | worst slew 286.0 ps | met |
-| Top setup and hold, routed, both modes | 0 ps | setup +30.6 ps, hold +8.9 ps; worst slew 303.6 ps | whole run not finished; the layout tool's report after the ECO: setup +34.2 ps, hold +10.1 ps | original met; kit update: slice met, top open |
+| Top setup and hold, routed, both modes | 0 ps | setup +30.6 ps, hold +8.9 ps; worst slew 303.6 ps | setup +27.4 ps, hold +9.4 ps; worst slew 305.4 ps | met |
 | Flat setup and hold across the hierarchy (`make flat-timing`, `flat-timing-eco`) | 0 ps | setup +28.6 ps and hold +8.5 ps in func, setup +746.3 ps and hold +8.5 ps in shift | setup +11.0 ps and hold +8.6 ps in func, setup +744.1 ps and hold +8.6 ps in shift | met |
 | Clock insertion and skew across levels (`make clock-levels`, `clock-levels-eco`) | 650 ps, 120 ps | 521.7 to 581.9 ps (skew 60.2 ps) slow, 326.2 to 363.5 ps (skew 37.2 ps) fast | 531.8 to 591.0 ps (skew 59.2 ps) slow, 332.6 to 370.4 ps (skew 37.8 ps) fast; of the 10 ps kept back for the update, 0 used at SS and 0.6 ps at FF | met |
 | Slice clock tree | the plan's 280 ps and 60 ps share | sinks 216.2 to 262.3 ps after the slice's clock pin (46.1 ps) | 219.9 to 267.2 ps (47.3 ps) | met |
@@ -49,10 +48,10 @@ Both columns come from the runs of `1e91fae`, but for the top's layout report af
 | Slice utilization | starts at 62% | 62.0% at floorplan, 70% routed | unchanged | met |
 | Channels between slices | at most 12 um | 11.85 to 11.91 um | unchanged | met |
 | Die outline | 2:1; slice 24,800 um2 and die 276,000 um2 at most | 742.9 x 371.5 um (275,974 um2); slice 175.7 x 141.0 um (24,782 um2) | unchanged (sign-off's frozen check) | met |
-| Routing and DRC | slices M1 to M5, top M1 to M7, no fault | no router fault and no DRC violation at either level | slice: no router fault, no DRC violation; top: whole run not finished | original met; kit update: slice met, top open |
-| IR drop | 1% slice, 2% top | slice 0.50% (VDD), 0.46% (VSS); top 1.41%, 1.37% | slice 0.52% (VDD), 0.46% (VSS); top: whole run not finished | original met; kit update: slice met, top open |
-| Coverage | 90% of lines and branches | slice 100% and 99.7%, top 99.9% and 99.7% | slice 100% and 99.7%; top: whole run not finished | original met; kit update: slice met, top open |
-| Mutants | 26 of 30 and 14 of 20 | slice 27/30 and 19/20, top 28/30 and 19/20 | slice 27/30 and 19/20; top: whole run not finished | original met; kit update: slice met, top open |
+| Routing and DRC | slices M1 to M5, top M1 to M7, no fault | no router fault and no DRC violation at either level | no router fault and no DRC violation at either level | met |
+| IR drop | 1% slice, 2% top | slice 0.50% (VDD), 0.46% (VSS); top 1.41%, 1.37% | slice 0.52% (VDD), 0.46% (VSS); top 1.41%, 1.38% | met |
+| Coverage | 90% of lines and branches | slice 100% and 99.7%, top 99.9% and 99.7% | slice 100% and 99.7%, top 99.9% and 99.7% | met |
+| Mutants | 26 of 30 and 14 of 20 | slice 27/30 and 19/20, top 28/30 and 19/20 | slice 27/30 and 19/20, top 28/30 and 19/20 | met |
 | Scan shift through every chain, equivalence (`make scan-shift-*`, `equivalence-*`, and their `-eco` runs) | pass | 4 + 37 chains; both levels proved | 4 + 37 chains; both levels proved (`make scan-shift-eco`, `equivalence-eco`) | met |
 | Four-state reset and reset edges (`make reset-x`, `reset-edges`) | pass | pass (9 of 9 edges) | same RTL and synthesized netlists | met |
 
@@ -108,10 +107,10 @@ synthesis, layout, simulation and equivalence tools, which `tools/README.rst` na
 Closed: release 1.0 (`runs/release_1_0.rst`): the original release signed off whole at both levels with the release
 bars (R25 and T18, SIGNOFF PASS with `--release`), with flat timing, the clock across the levels, the floorplan check,
 the SLVT share, scan shift through every chain, the four-state reset, reset edges and equivalence passing on the same
-layouts; the kit-update ECO on those layouts (U3 and U4, `runs/kit_update.rst`), with no banned cell left, the slice signed off whole after the ECO (SIGNOFF PASS),
-and flat timing, the clock across the levels, the SLVT share, scan shift and equivalence passing on the ECO's layouts and
-netlists; the original release's hand-off set (`make handoff`), the slice's half of the kit update's
-(`make handoff-eco-slice`) and the integration guide (`doc/integration.rst`); the slice's assertions, which hold in
+layouts; the kit-update ECO on those layouts (U3 and U4, `runs/kit_update.rst`), with no banned cell left, both
+levels signed off whole after the ECO, and flat timing, the clock across the levels, the SLVT share, scan shift and
+equivalence passing on the ECO's layouts and netlists; both hand-off sets (`make handoff`, `make handoff-eco`)
+and the integration guide (`doc/integration.rst`); the slice's assertions, which hold in
 scan shift and from any start state, with a bench run that shifts in traffic (`runs/assertion_arming.rst`);
 the slice's memory clock and its setup margin (+34.6 ps with the project's repair, +37.2 ps without its area price;
 `runs/slice_margins.rst`), with the plan's skew split now trunk 50 ps, slice 60 ps and 10 ps kept back, since
@@ -122,11 +121,6 @@ levels, the self-checking bench, coverage and mutants of both levels with every 
 (`runs/mutants.rst`), the supply grids, the routed repairs and the top's clock trunk.
 
 Open, with the reason:
-- The top after the ECO (`rdc_top_eco`, U4) is not signed off: its one whole run so far was stopped after 27
-  passing checks, with its DRC unfinished, so the kit update is signed off at the slice only and the top's half of
-  its hand-off set and `make check-handoff-eco` wait for it. Flat timing, the clock, scan shift, equivalence, the
-  banned cells and the SLVT share pass on U4. Its first whole run writes the record (`--record`), and a run with
-  the release bars follows.
 - A synthesis run that lets equal and constant registers go found 37 registers that serve no function (32 in the
   slice, 5 at the top). Their removal is written on the branch `no-function-registers` and passes the bench,
   coverage, the reset checks and equivalence, but is not in release 1.0: the only layout built with it (R28, which
